@@ -1,0 +1,412 @@
+.. ============================================================================
+.. interface.rst  --  ports, registers and link protocol of inversion-stf
+.. ============================================================================
+
+=========================
+inversion-stf interface
+=========================
+
+.. sectnum::
+   :suffix: .
+
+inversion-stf receives syndrome slices from four controller boards, one four-lane link per board, and hands
+complete rounds to the decoder. The PHY lanes enter at the west edge, the decoder egress leaves at the east
+edge, and the register interface, credit return and clock inputs sit at the north edge. Every output is driven
+from a flop. This document holds what is seen at the ports and in the registers. The slice format, rates,
+derived sizes and the internal pipeline are given in the specification of the block.
+
+Top-level ports
+===============
+
+PHY lanes
+---------
+
+Each of the 16 lanes has the ports below, with N = 0 to 15. Lanes 4p to 4p+3 belong to port p, and lane 4p+L is
+lane L of that port's flit.
+
+=================== ===== ===== ========== ============================================================
+Port                Dir   Width Clock      Meaning
+=================== ===== ===== ========== ============================================================
+``rx_clk_N``        in    1                Recovered lane clock, 1.0 GHz +/-300 ppm
+``rx_rst_n_N``      in    1     async      Lane reset, active low
+``lane_valid_N``    in    1     rx_clk_N   A word is present on ``lane_data_N`` and ``lane_ctrl_N``
+``lane_ctrl_N``     in    1     rx_clk_N   1 marks a control word, whose code is ``lane_data_N[7:0]``
+``lane_data_N``     in    32    rx_clk_N   Lane word
+=================== ===== ===== ========== ============================================================
+
+Decoder egress
+--------------
+
+The egress is a valid/ready interface on ``core_clk``. A beat is taken at a rising edge of ``core_clk`` where
+``egress_valid`` and ``egress_ready`` are both 1. While ``egress_valid`` is 1 and the beat is not taken, every
+egress output holds its value.
+
+=================== ===== ===== ========== ============================================================
+Port                Dir   Width Clock      Meaning
+=================== ===== ===== ========== ============================================================
+``egress_valid``    out   1     core_clk   A beat is presented
+``egress_ready``    in    1     core_clk   The decoder takes the beat
+``egress_data``     out   512   core_clk   Quarter p (bits 128p+127 to 128p) carries port p, see `Egress beats`_
+``egress_round``    out   16    core_clk   Round number of the beat
+``egress_beat``     out   5     core_clk   Beat index k, 0 to 31
+``egress_last``     out   1     core_clk   1 when k is 31
+``egress_error``    out   4     core_clk   Bit p is 1 when port p's slice k/4 is missing and quarter p is zero
+=================== ===== ===== ========== ============================================================
+
+Registers and interrupt
+-----------------------
+
+The register interface is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit address and 32-bit data. It has no
+protection or cache signals. Address bits 1 and 0 are ignored.
+
+===================== ===== ===== ========== ==========================================================
+Port                  Dir   Width Clock      Meaning
+===================== ===== ===== ========== ==========================================================
+``s_axi_awvalid``     in    1     cfg_clk    Write address valid
+``s_axi_awready``     out   1     cfg_clk    Write address accepted
+``s_axi_awaddr``      in    12    cfg_clk    Write address
+``s_axi_wvalid``      in    1     cfg_clk    Write data valid
+``s_axi_wready``      out   1     cfg_clk    Write data accepted
+``s_axi_wdata``       in    32    cfg_clk    Write data
+``s_axi_wstrb``       in    4     cfg_clk    Byte enables
+``s_axi_bvalid``      out   1     cfg_clk    Write response valid
+``s_axi_bready``      in    1     cfg_clk    Write response taken
+``s_axi_bresp``       out   2     cfg_clk    Always 0 (OKAY)
+``s_axi_arvalid``     in    1     cfg_clk    Read address valid
+``s_axi_arready``     out   1     cfg_clk    Read address accepted
+``s_axi_araddr``      in    12    cfg_clk    Read address
+``s_axi_rvalid``      out   1     cfg_clk    Read data valid
+``s_axi_rready``      in    1     cfg_clk    Read data taken
+``s_axi_rdata``       out   32    cfg_clk    Read data
+``s_axi_rresp``       out   2     cfg_clk    Always 0 (OKAY)
+``irq``               out   1     cfg_clk    Interrupt, active high, level
+===================== ===== ===== ========== ==========================================================
+
+Flow control
+------------
+
+The flow-control outputs are single-cycle pulses on ``core_clk``.
+
+=================== ===== ===== ========== ============================================================
+Port                Dir   Width Clock      Meaning
+=================== ===== ===== ========== ============================================================
+``credit_return``   out   4     core_clk   Bit p pulses once for each credit given to board p
+``round_tick``      out   1     core_clk   Pulses once when the readout of a round completes
+=================== ===== ===== ========== ============================================================
+
+Clocks and resets
+-----------------
+
+All resets are active low and may be asserted and released at any time. Each is synchronized inside the block
+to every domain that it resets, in assertion and in release. Minimum lengths are derived in the specification,
+Resets.
+
+=================== ===== ===== ========== ============================================================
+Port                Dir   Width Clock      Meaning
+=================== ===== ===== ========== ============================================================
+``core_clk``        in    1                Core clock, 1.35 GHz
+``core_rst_n``      in    1     async      Core reset
+``cfg_clk``         in    1                Register clock, ``core_clk``/2, rising edges aligned
+``cfg_rst_n``       in    1     async      Register block reset
+=================== ===== ===== ========== ============================================================
+
+Test
+----
+
+The test ports are used in the shift mode only. In the functional mode ``test_mode`` and ``scan_en`` are held
+at 0 and ``scan_out`` is driven low.
+
+=================== ===== ===== ========== ============================================================
+Port                Dir   Width Clock      Meaning
+=================== ===== ===== ========== ============================================================
+``scan_clk``        in    1                Scan shift clock, 100 MHz
+``test_mode``       in    1     static     1 replaces every clock root by ``scan_clk``
+``scan_en``         in    1     static     1 selects the scan path of every scan flop
+``scan_in``         in    40    scan_clk   Chain inputs, bits 8p to 8p+7 to port p, 32 to 39 to the top
+``scan_out``        out   40    scan_clk   Chain outputs, same numbering
+=================== ===== ===== ========== ============================================================
+
+Lane word protocol
+==================
+
+Words and control codes
+-----------------------
+
+A word is transferred on a lane in every ``rx_clk_N`` cycle in which ``lane_valid_N`` is 1. A word with
+``lane_ctrl_N`` at 0 is a data word. A word with ``lane_ctrl_N`` at 1 is a control word, and its code is
+``lane_data_N[7:0]``, as listed in the following table.
+
+======== ========= =====================================================================================
+Code     Name      Meaning
+======== ========= =====================================================================================
+8'hBC    MARKER    Alignment marker, sent on all four lanes at the same word position
+8'h1C    IDLE      Fill word, removed on arrival and never stored
+8'hFB    HEADER    Header word of a slice, with 24 header bits in ``lane_data_N[31:8]``
+other              Stored and handled as a data word
+======== ========= =====================================================================================
+
+A flit is one stored word from each of the four lanes of a port, taken at the same position. Lane L supplies
+flit bits 32L+31 to 32L. A flit is one of four kinds (marker, idle, header or data) and the board sends every
+flit with the same kind on all four lanes. The block treats a flit as a header when at least two of its lanes
+carry ``lane_ctrl_N`` at 1 with code HEADER, so that a bit error on one lane can neither hide nor create a
+header. The header fields, encodings and CRC are defined in the specification, Flits and headers.
+
+Alignment markers and lock
+--------------------------
+
+Every 256th valid word of a lane is a MARKER, so that 255 valid words lie between two markers. The count
+includes idles and every other valid word. A lane locks when it sees two markers 256 words apart, and the
+second marker is the first word that it stores. A locked lane loses lock when a marker is missing at its
+expected position or appears at any other position. Once all four lanes of a port hold a marker within the
+deskew window of each other, the port is aligned, and from then on every flit whose four words are
+markers is dropped. A flit with a marker on one to three lanes ends the alignment and takes the port down.
+
+Slices and credits
+------------------
+
+A slice is a header flit followed by the number of payload flits given in its length field (0 to 4). The
+block returns credits on ``credit_return[p]``, one pulse per credit, and one credit allows the board to send
+one slice of any size. A board holds no credits after a port re-initialization and receives 11 credits
+(the ingress space) in consecutive cycles as soon as the port comes up. Further credits follow as slices
+leave the ingress and as rounds are read out. A credit is never taken back.
+
+The board turnaround is measured from a ``credit_return`` pulse at the block's pin to the first word of the
+slice that it allows at the lane pins. Correct operation does not depend on it, but the round rate holds only
+up to the turnaround derived in the specification, Credits.
+
+Board obligations
+-----------------
+
+Each board must keep to the following rules. A broken rule costs slices of that board's own port only,
+apart from rounds that then leave by the stall timeout.
+
+#. A slice is sent only while the board holds a credit, and every slice uses one credit.
+#. Slices are sent in (round, slice) order: slices 0 to 7 of a round, then the next round (16-bit modular).
+   A round with no syndrome bits is sent as sparse slices with a count of 0, one header flit each.
+#. After a port re-initialization with start round S, the board drops its remaining credits and starts at
+   slice 0 of round S once new credits arrive.
+#. Markers go on all four lanes at the same word position, every 256 valid words.
+#. Idles go at the same word positions on all four lanes, and every flit carries the same kind on all four
+   lanes.
+#. Lane-to-lane skew stays within 12 words, and the lane rate within 1.0 GHz +/-300 ppm. All four lanes of
+   one board run at the same frequency.
+
+Egress beats
+============
+
+A released round leaves as 32 beats, k = 0 to 31, in consecutive cycles unless ``egress_ready`` is low. The
+beat fields are listed in the following table.
+
+====================================== ==================================================================
+Field                                  Value in beat k
+====================================== ==================================================================
+``egress_data[128p+127:128p]``         Word k mod 4 of slice k/4 of port p, or zero if that slice is
+                                       missing
+``egress_error[p]``                    1 if slice k/4 of port p is missing
+``egress_round``                       Round number, the same in all 32 beats
+``egress_beat``                        k
+``egress_last``                        1 for k = 31
+====================================== ==================================================================
+
+Word w of a slice is bits 128w+127 to 128w of its 512-bit detector bitmap. A slice is missing when it was not
+written before the round was released, which only happens in a release by the stall timeout. Rounds leave in
+increasing round order, and no round is skipped. The decoder may hold ``egress_ready`` low for any number of
+cycles, and no beat is lost or repeated.
+
+Registers
+=========
+
+Access rules
+------------
+
+Every access is answered with OKAY. Reads of an unused address return 0, and writes to it are ignored, as
+are writes to read-only registers. In read-write registers and in IRQ_STATUS, ``s_axi_wstrb`` selects the
+bytes written. The command registers (BASE as a write, and PORT_INIT) act on any write whose ``s_axi_wstrb``
+is not zero and then use all 32 bits of ``s_axi_wdata``. A write with ``s_axi_wstrb`` at zero changes
+nothing.
+
+One write and one read can be in progress at a time. The write address and write data can arrive in either
+order or together, and the write is performed once both have been accepted. A read issued after a write's
+response has been received returns the written value, and a command has taken effect by then.
+
+Status bits, counters and the working copies of the controls are held on ``core_clk``. A read returns their
+value at one ``cfg_clk`` edge, all 32 bits together. The interrupt output is
+``irq = |(IRQ_STATUS & IRQ_ENABLE)`` from a ``cfg_clk`` flop. It follows a change of either register by one
+``cfg_clk`` cycle.
+
+Register map
+------------
+
+The registers are listed in the following table. Addresses are byte addresses, and p is the port number, 0 to
+3. Counters are 32 bits wide and wrap.
+
+========== ================== ====== =========== ====================================================
+Address    Name               Access Reset       Fields
+========== ================== ====== =========== ====================================================
+0x000      ID                 RO     0x53544601  Block identifier
+0x004      CONTROL            RW     0x00000001  [0] ``timeout_enable``
+0x008      TIMEOUT            RW     0x00000800  [15:0] stall timeout in core cycles (2048)
+0x00C      BASE               RW     0x00000000  [15:0] read: current base round. Write: sets base,
+                                                 only while no port is PENDING or UP
+0x010      PORT_INIT          WO     0x00000000  [15:0] start round S, [17:16] port. Reads 0
+0x014      PORT_STATE         RO     0x00000000  [3:0] up, [7:4] pending, [11:8] down, [15:12] aligned,
+                                                 bit p for port p
+0x018      LANE_LOCK          RO     0x00000000  [15:0] bit N is 1 while lane N is locked
+0x01C      IRQ_STATUS         W1C    0x00000000  Sticky event bits, see the following table
+0x020      IRQ_ENABLE         RW     0x00000000  Same bit positions as IRQ_STATUS
+0x040+16p  DISCARD_COUNT_p    RO     0x00000000  Slices of port p discarded for CRC or format errors
+0x044+16p  WINDOW_COUNT_p     RO     0x00000000  Window errors of port p
+0x048+16p  DUPLICATE_COUNT_p  RO     0x00000000  Duplicate errors of port p
+0x04C+16p  SLICE_COUNT_p      RO     0x00000000  Slices of port p written to its bank
+0x080      ROUND_COUNT        RO     0x00000000  Rounds released
+0x084      TIMEOUT_COUNT      RO     0x00000000  Rounds released by the stall timeout
+========== ================== ====== =========== ====================================================
+
+Unused bits read 0. Bits 31 to 16 of BASE, TIMEOUT, PORT_STATE and LANE_LOCK and bits 31 to 1 of CONTROL are
+not stored.
+
+The bits of IRQ_STATUS are set by the events in the following table and cleared by writing 1. Each bit is
+sticky until cleared.
+
+========= ================= ==========================================================================
+Bits      Name              Set when
+========= ================= ==========================================================================
+[3:0]     ``port_down``     Port p leaves UP for DOWN (lock loss, lane reset, buffer overflow or lost
+                            alignment)
+[7:4]     ``discard``       A slice of port p is discarded for a CRC or format error
+[11:8]    ``window``        A slice of port p raises the window error
+[15:12]   ``duplicate``     A slice of port p raises the duplicate error
+[16]      ``timeout``       A round is released by the stall timeout
+[17]      ``init_reject``   A PORT_INIT is rejected because its start round lies behind base
+========= ================= ==========================================================================
+
+Every slice that leaves the ingress of a port while the port is UP adds one to exactly one of
+DISCARD_COUNT_p, WINDOW_COUNT_p, DUPLICATE_COUNT_p and SLICE_COUNT_p. A slice whose first word passed the
+window check, and whose later word finds its round already closed, counts as one window error.
+
+Port commands
+-------------
+
+A PORT_INIT write with start round S for port p is rejected when S lies behind base, that is when
+(S - base) mod 65536 is 32768 or more. The ``init_reject`` bit is then set and nothing else changes.
+Otherwise the port goes to PENDING from any state, with its ingress flushed and no credits given. When base
+reaches S, the port goes UP, its slot and ingress counters load 64 and 11, and credits start. The port states
+and the credit counters are defined in the specification, Credits and Port states.
+
+A BASE write sets base only while every port is IDLE or DOWN, and is otherwise ignored.
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as given in the following table. An
+entry marked "order free" allows either outcome, and a check must accept both.
+
+======================================== ====================================================================
+Requests                                 Outcome
+======================================== ====================================================================
+W1C and a hardware set of one bit        In one ``core_clk`` cycle, the set wins and the bit stays 1.
+Read and write of one register           In one ``cfg_clk`` cycle, the read returns the value before the
+                                         write.
+Write address and data in either order   Both are accepted and the write is performed once both have
+                                         arrived. Neither is dropped.
+Back-to-back writes                      Each write is performed, in order, and the last value remains. Two
+                                         PORT_INIT writes are both executed.
+Counter increment and a read             Order free. The read returns the value before or after the
+                                         increment, never a mix of the two.
+BASE write while a port is PENDING or UP The write is ignored.
+BASE write and a readout completion      The written value wins.
+PORT_INIT and a lock loss of that port   The PORT_INIT is executed as usual. The ``port_down`` bit is set if
+                                         the port was UP, and the port then waits in PENDING.
+Port reaching UP and readout completion  The counters load 64 and 11. The readout that made base equal to S
+                                         adds nothing.
+Credit pulse and a slice leaving         Both are counted. The ingress counter loses one and gains one.
+Credit pulse and a readout completion    Both are counted. The slot counter loses one and gains 8.
+Credit pulse due and port leaving UP     Order free. The pulse may or may not be sent, and the board drops
+                                         its credits at the next re-initialization.
+Bank write and a readout read            The read goes first. The write waits in the staging and
+                                         ``wr_ready`` falls, so no word is lost.
+Decoder stall inside a readout           Staged writes go ahead in the stalled cycles, and the readout
+                                         resumes where it stopped.
+Window check and release of one round    The round is closed from the cycle in which its release starts, so
+                                         the slice raises the window error.
+Duplicate right after the first copy     The second copy raises the duplicate error even when its word 0
+                                         directly follows word 3 of the first.
+Timeout expiry and round completion      The release counts as a completion, with no ``timeout`` bit, no
+                                         TIMEOUT_COUNT increment and no ``egress_error`` bit.
+TIMEOUT write while the timer runs       The new value applies from the next core cycle. A count at or above
+                                         it expires at once.
+Slices of several ports for one round    No conflict, because each port has its own bank and presence bits.
+======================================== ====================================================================
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. The outputs during each reset are listed in
+the following table, with what the reset clears.
+
+============== ================================ ================================================
+Reset          Outputs while in reset           Cleared
+============== ================================ ================================================
+core_rst_n     ``egress_valid``,                Every ``core_clk`` register of both levels, and
+               ``credit_return``,               the write side of all 16 lanes. Every register
+               ``round_tick`` and the AXI ready value returns to its reset value (base 0,
+               outputs at 0. Lane words are     every port IDLE). Bank contents are kept but
+               ignored.                         unused.
+cfg_rst_n      AXI ready and valid outputs and  The AXI state. Register values are kept,
+               ``irq`` at 0                     because they are held on ``core_clk``.
+rx_rst_n_N     None. Lane N words are ignored.  Lane N lock and buffer. Port N/4 goes DOWN if it
+                                                was UP.
+============== ================================ ================================================
+
+A transfer offered in the first cycle after a reset rises is held by its ready output until the reset
+synchronizers release, and is then accepted. An AXI transaction accepted before ``core_rst_n`` falls is
+answered normally, although a write whose effect reaches the core side during the reset is lost. After the
+core reset every port is IDLE and no credit is sent until software has set BASE, if needed, and written
+PORT_INIT for each port.
+
+Partition ports
+===============
+
+Each of the four partitions ``rx_port`` has the ports below. The lane ports lie on the west edge, all others
+on the east edge. Every ``wr_*``, ``ctrl_*`` and ``stat_*`` port is registered on both sides of the boundary.
+The lane ports reach the partition's input flops through buffers in the top's west strip.
+
+======================== ===== ===== ========== ============================================================
+Port                     Dir   Width Clock      Meaning
+======================== ===== ===== ========== ============================================================
+``rx_clk_L``             in    1                Lane clock, L = 0 to 3
+``rx_rst_n_L``           in    1     async      Lane reset
+``lane_valid_L``         in    1     rx_clk_L   As at the top
+``lane_ctrl_L``          in    1     rx_clk_L   As at the top
+``lane_data_L``          in    32    rx_clk_L   As at the top
+``core_clk``             in    1                Core clock
+``core_rst_n``           in    1     async      Core reset
+``wr_valid``             out   1     core_clk   A word is presented
+``wr_round``             out   16    core_clk   Round of the word's slice
+``wr_slice``             out   3     core_clk   Slice index of the word's slice
+``wr_word``              out   2     core_clk   Word index w within the slice
+``wr_data``              out   128   core_clk   Word w, bits 128w+127 to 128w of the bitmap
+``wr_discard``           out   1     core_clk   Pulse for a slice that left without being sent
+``wr_ready``             in    1     core_clk   The top can take words
+``ctrl_enable``          in    1     core_clk   Port up when 1, ingress flushed and idle when 0
+``stat_lock``            out   4     core_clk   Per-lane lock, synchronized
+``stat_aligned``         out   1     core_clk   Deskew is aligned
+``stat_down``            out   1     core_clk   Lock loss, lane reset, overflow or lost alignment since
+                                                ``ctrl_enable`` rose. Held until ``ctrl_enable`` is 0
+``stat_crc_error``       out   1     core_clk   Pulse per slice discarded for CRC
+``stat_format_error``    out   1     core_clk   Pulse per slice discarded for encoding, length or count
+``stat_framing_error``   out   1     core_clk   Pulse per flit dropped outside a slice
+``stat_slice``           out   1     core_clk   Pulse per slice sent, with its word 3
+``scan_clk``             in    1                Scan shift clock
+``test_mode``            in    1     static     Clock roots to ``scan_clk``
+``scan_en``              in    1     static     Scan path select
+``scan_in``              in    8     scan_clk   Chain inputs
+``scan_out``             out   8     scan_clk   Chain outputs
+======================== ===== ===== ========== ============================================================
+
+The write stream has no per-word handshake. The top drives ``wr_ready`` from a flop, the partition registers
+it, and the partition presents a word only in a cycle in which its registered copy is 1. The top takes every
+word presented. The words of a slice are sent in order, word 0 first, and slices are never interleaved,
+although a slice can pause between words while ``wr_ready`` is low. ``wr_valid`` and ``wr_discard`` can be 1
+in the same cycle. The top counts a slice as having left the partition when it takes word 3 or a
+``wr_discard`` pulse. While ``ctrl_enable`` is 0 the partition presents no word and no discard.

@@ -1,0 +1,649 @@
+.. ============================================================================
+.. plan.rst  --  specification of the inversion-stf receive fabric
+.. ============================================================================
+
+=============================
+inversion-stf specification
+=============================
+
+.. sectnum::
+   :suffix: .
+
+inversion-stf is the syndrome receive fabric of a quantum-controller hub ASIC, built in ASAP7 with a 1.35 GHz
+core clock. Four identical port partitions ``rx_port`` (``u_port0`` to ``u_port3``, port 0 northmost) each
+terminate a four-lane link from one controller board, expand the syndrome slices that arrive on it and pass
+them to the top ``inversion_stf``. The top holds one 256x128 reorder bank per port (``u_bank0`` to
+``u_bank3``, each a ``fakeram_256x128``), a round barrier that releases complete rounds in order, a 512-bit
+egress to the decoder, credit return and AXI4-Lite registers. The ports and registers are specified in the
+interface document.
+
+The design has two levels, listed in the following table with the planned sizes.
+
+============= ================= ============================== =============== =============================
+Level         Module            Instances                      Planned cells   Memories
+============= ================= ============================== =============== =============================
+partition     ``rx_port``       ``u_port0`` to ``u_port3``     65,000 each     none
+top           ``inversion_stf`` one                            25,000 own      four ``fakeram_256x128``
+============= ================= ============================== =============== =============================
+
+One partition is hardened and placed four times, all in R0. The total is about 285,000 cells and four SRAMs.
+
+Data flow
+=========
+
+A round is 32 slices, 8 from each port. A slice is the 512-bit detector bitmap of one port, sent compressed
+as one header flit and up to four payload flits. Every slice passes the partition units below in order, from
+west to east.
+
+======================= ======================== ============== ==============================================
+Unit                    Instance                 Clock          Function
+======================= ======================== ============== ==============================================
+lane receiver (4)       ``u_lane0`` to 3         ``rx_clk_L``   Marker search and lock, idle removal
+elastic buffer (4)      ``u_ebuf0`` to 3         both           64 x 33 bits, Gray pointers
+deskew                  ``u_deskew``             ``core_clk``   Lane alignment, one 128-bit flit per cycle
+CRC and flit parser     ``u_parser``             ``core_clk``   CRC-32, header decode, framing, dispatch
+decompression engines   ``u_engine[i]``          ``core_clk``   ``ENGINE_COUNT`` engines, slice to bitmap
+write queue             ``u_write_queue``        ``core_clk``   Two finished slices, sent as four words
+port status             ``u_status``             ``core_clk``   ``stat_*`` outputs
+======================= ======================== ============== ==============================================
+
+The top units follow in the next table.
+
+======================= ============================ =========================================================
+Unit                    Instance                     Function
+======================= ============================ =========================================================
+bank controller (4)     ``u_bankctl0`` to 3          Window and duplicate checks, write staging, reads first
+bank (4)                ``u_bank0`` to 3             One ``fakeram_256x128`` per port
+round barrier           ``u_barrier``                Eight round slots, release of the base round
+egress                  ``u_egress``                 32 beats per round, skid per quarter
+credit return           ``u_credit``                 Two counters per port, ``credit_return`` pulses
+port control            ``u_port_control``           Port states, start round, ``ctrl_enable``
+status                  ``u_status``                 Event counters, sticky bits, control copies
+register block          ``u_regs``                   AXI4-Lite slave on ``cfg_clk``
+======================= ============================ =========================================================
+
+Because each bank feeds only its own quarter of the egress bus, the 512 egress flops need no multiplexer
+across the die, and each quarter is placed at the east edge beside its bank.
+
+Lane words, lock and idle removal
+=================================
+
+Each lane delivers 32-bit words with a control flag on its own ``rx_clk``. The control codes (MARKER 8'hBC,
+IDLE 8'h1C, HEADER 8'hFB) and the board's obligations are given in the interface document. The lane receiver
+counts every valid word and runs the lock state machine in the following table, with a marker spacing of
+256 words.
+
+========== ============================================ ================================================
+State      Event                                        Result
+========== ============================================ ================================================
+SEARCH     MARKER                                       CHECK, count from this marker, nothing stored
+CHECK      MARKER exactly 256 words after the first     LOCKED, this marker is the first word stored
+CHECK      MARKER earlier                               CHECK again from this marker
+CHECK      no MARKER at word 256                        SEARCH
+LOCKED     MARKER at its expected position              Stored
+LOCKED     MARKER missing or at another position        SEARCH, word not stored, port goes down
+========== ============================================ ================================================
+
+A locked lane stores every valid word except IDLE. Idles are removed before the buffer but still count
+towards the marker spacing. A word that arrives while the buffer is full is dropped and raises the overflow
+event, which takes the port down. The lock status of each lane reaches ``core_clk`` through a three-stage
+synchronizer. Markers take one word in 256 of the link.
+
+Elastic buffer and deskew
+=========================
+
+Each lane has an elastic buffer of 64 entries of 33 bits (control flag and data) in flip-flops. The pointers
+are 7-bit Gray codes. The write pointer reaches ``core_clk`` through three synchronizer stages, and the read
+pointer reaches ``rx_clk`` through two. The core side reads the storage directly, which is safe because the
+synchronized write pointer lags the write of the entry by at least two cycles.
+
+Deskew has two states. In SEARCH, a lane whose oldest word is not a marker is popped and dropped, and a lane
+whose oldest word is a marker is held. The first held marker starts a window of 24 core cycles. If all four
+lanes hold a marker within the window, the four markers are popped together and deskew is ALIGNED. Otherwise
+the held markers are dropped at the end of the window and the search goes on. In ALIGNED, one word is popped
+from each lane as one flit in every cycle in which all four lanes hold a word and the parser is not stalled.
+An all-marker flit is dropped. A flit with a marker on one to three lanes ends the alignment, returns deskew
+to SEARCH and takes the port down, as do a lock loss and a lane reset. The cycle in which deskew pops a flit
+is the core-side read of that flit.
+
+The window covers the skew that the lanes can show at the deskew. Twelve words of lane skew take at most
+12 x 1000.3 ps = 12.0 ns, which is 16.2 core cycles. The write pointer synchronizers of two lanes can differ
+by one core cycle, and a word arrives at any point of its 1.35-core-cycle slot, which adds about 2.4 cycles.
+The skew seen at deskew is therefore at most about 18.6 core cycles, and the window of 24 keeps 5 cycles of
+margin. Marker k of one lane can only be paired with marker k+1 of another when the marker spacing is below
+the window plus the skew, and so below twice the window (48 core cycles). The spacing is 256 words, at
+least 256 x 999.7 ps / 740.7 ps = 345.5 core cycles, and a wrong pairing cannot occur. A lane held for the
+whole window stores at most 19 more words, which the buffer absorbs during the search.
+
+Flits and headers
+=================
+
+A flit is one word from each lane, with lane L in flit bits 32L+31 to 32L. A header flit is a flit in which at
+least two lanes carry the control flag with code HEADER. Its 96 header bits H are taken from bits 31 to 8 of
+the four words, with ``H[24L+23:24L]`` in bits 31 to 8 of lane L. The header fields are listed in the
+following table.
+
+=============== ============= ==========================================================================
+Bits            Field         Value
+=============== ============= ==========================================================================
+H[15:0]         round         Round number, 16-bit modular
+H[18:16]        slice         Slice index within the port, 0 to 7
+H[20:19]        encoding      0 raw, 1 sparse index list, 2 run-length, 3 reserved
+H[23:21]        length        Number of payload flits, 0 to 4
+H[29:24]        count         Sparse indices (0 to 56) or runs (0 to 32), 0 for raw
+H[31:30]        zero          Sent as zero, not checked
+H[63:32]        crc           CRC-32 of the slice
+H[95:64]        zero          Sent as zero, not checked
+=============== ============= ==========================================================================
+
+The CRC field sits in flit bits 63 to 48 (H[47:32]) and 87 to 72 (H[63:48]). Payload flits are sent with the
+control flag at 0 on every lane.
+
+Encodings and engines
+=====================
+
+The bitmap B[511:0] of a slice starts at zero, and each encoding sets its bits as listed in the following
+table. A slice whose encoding is reserved, or whose length and count do not match as shown, is a format
+error and is discarded in the partition.
+
+============ ======================= ============================ ===============================================
+Encoding     Length                  Entry layout in flit k       Effect
+============ ======================= ============================ ===============================================
+raw          4, count 0              whole flit                   ``B[128k+127:128k]`` = flit k
+sparse       ceil(count / 14)        entry j in bits 9j+8 to 9j,  Entry e = 14k+j below count sets B[index].
+                                     j = 0 to 13, bits 127 and    Entries at or past count are ignored.
+                                     126 zero
+run-length   ceil(count / 8)         run j in bits 16j+15 to 16j, Run e = 8k+j below count sets B[start] to
+                                     start in bits 8 to 0,        B[min(start + length - 1, 511)].
+                                     length - 1 in bits 15 to 9
+============ ======================= ============================ ===============================================
+
+A sparse slice with a count of 0 is a single header flit and stands for an empty bitmap. The parser
+dispatches each slice whole to a free engine when its header arrives, and stalls deskew when no engine is
+free. An engine expands one slice at a time into its 512-bit slice register, at the rates in the following
+table. The overhead of about 2 cycles per slice covers dispatch and the hand-over to the write queue.
+
+============ ========================= ===================== ==================================
+Encoding     Rate of one engine        Largest slice         Cycles, with 2 of overhead
+============ ========================= ===================== ==================================
+raw          128 bits per cycle        4 payload flits       6
+sparse       6 indices per cycle       56 indices            12
+run-length   4 runs per cycle          32 runs               10
+============ ========================= ===================== ==================================
+
+A finished slice moves to the write queue only after its CRC has passed. A slice that fails is dropped there
+and leaves as a discard.
+
+CRC
+===
+
+Each slice carries a CRC-32 with the parameters in the following table. They are the parameters known as
+CRC-32/MPEG-2, whose check value over the ASCII string 123456789 is 0x0376E6E7.
+
+==================== =========================================================================
+Parameter            Value
+==================== =========================================================================
+Polynomial           0x04C11DB7
+Initial value        0xFFFFFFFF
+Bit order            No reflection of input or output. Each flit is fed as 128 bits, bit 127
+                     first
+Final XOR            None
+Coverage             Every flit of the slice in order, header first, with the CRC field (flit
+                     bits 63 to 48 and 87 to 72) taken as zero. The HEADER code bytes are
+                     covered, the control flags are not.
+==================== =========================================================================
+
+The slice passes when the computed value equals H[63:32]. For example, the header-only sparse slice of
+round 1, slice 0 (H[23:0] = 24'h080001) has the CRC 0x10A89C04 and the header flit
+128'h000000FB_0010A8FB_9C0400FB_080001FB.
+
+Framing recovery
+================
+
+Every header flit starts exactly one slice, whatever its length field says, and every slice leaves the
+partition exactly once, written as four words or discarded. The parser takes payload flits after a header
+until the length is reached. A header that arrives earlier ends the current slice, which is discarded as a
+CRC error whatever its computed CRC, and starts the next one. A payload flit that arrives while no slice is
+open is dropped and raises the framing event. A bit error in the length field therefore costs at most the
+slice itself and the one after it, and the count of slices that leave stays equal to the count of headers,
+which the ingress credit relies on. A single-lane error in a header code neither hides the header nor
+creates a false one, because two lanes must agree.
+
+Write queue and write stream
+============================
+
+The write queue holds two finished slices, so that an engine is free as soon as its slice is finished.
+Slices enter the queue in the order in which they finish. With more than one engine this can differ from
+their arrival order (a header-only slice can overtake a dense sparse slice), and the top does not rely on
+the order. Each slice is sent as four words, word w being ``B[128w+127:128w]``, word 0 first.
+
+The write stream to the top has no per-word handshake. The top drives ``wr_ready`` from a flop, the
+partition registers it and presents a word only while its registered copy is 1, and the top takes every
+word presented. After the top lowers ``wr_ready``, up to three more words arrive: one in each of the top's
+ready flop, the partition's ready flop and the partition's output flop. The top's write staging must
+therefore keep room for three words when it lowers ``wr_ready``, and holds one more word of margin. The top
+counts a slice as having left the partition when it takes word 3 or a ``wr_discard`` pulse.
+
+Bank addressing
+===============
+
+Bank p holds the slices of port p. It is a single-port SRAM of 256 words of 128 bits, addressed as in the
+following table. Each round slot takes 32 consecutive words.
+
+============= ============================= ================================================
+Address bits  Write                         Read k of a readout (k = 0 to 31)
+============= ============================= ================================================
+[7:5]         ``round[2:0]``                ``base[2:0]``
+[4:2]         ``slice``                     ``k[4:2]``
+[1:0]         ``word``                      ``k[1:0]``
+============= ============================= ================================================
+
+A read and a write never share a cycle, and reads go first. The bank wrapper ``bank_sram`` has its own
+simulation model with a plain write, because the model supplied with the memory ORs each write into the old
+word. No logic relies on the read data holding while the SRAM is not enabled.
+
+Window, stale and duplicate rules
+=================================
+
+Base is the oldest round not yet read out. A round is closed from the cycle in which its release starts.
+Each slice (round r, slice s) of port p is checked when its word 0 arrives, and every staged word is checked
+again at its write against the full 16-bit round number, as listed in the following table.
+
+=============== ======================== ============================================= ==========================
+Check           When                     Fails when                                    Result
+=============== ======================== ============================================= ==========================
+window          word 0                   (r - base) mod 65536 is above 7, or r is      Window error, no word
+                                         closed                                        written
+duplicate       word 0                   presence bit (r mod 8, p, s) is set           Duplicate error, no word
+                                                                                       written
+recheck         each staged write        r is no longer in the window or is closed     Word dropped, presence
+                                                                                       not set, one window error
+                                                                                       for the slice
+=============== ======================== ============================================= ==========================
+
+The presence bit is set when word 3 is written. The duplicate check sees a presence bit set by word 3 of the
+preceding slice even when word 0 follows it directly. The window check covers stale rounds, a peer more than
+seven rounds ahead and a slice that arrives after its round was released by the timeout. The recheck stops a
+late slice of a released round r from being stored as data of round r+8, which shares its slot.
+
+Round barrier and release
+=========================
+
+The barrier holds eight slots, indexed by ``round[2:0]``, each with a 16-bit round number and 32 presence
+bits (bit 8p+s). The base round is released when all 32 presence bits of its slot are set and the slot's
+round number equals base, or when the stall timer expires. The decision takes one cycle, an AND of 32 bits
+and one 16-bit compare, made for the base slot only.
+
+One readout runs at a time, and a round's first read comes at least 32 cycles after the previous round's
+last read. The 32 cycles between readouts are the write window, in which each port can write its 32 words of
+the next round. A readout is 32 reads, one per cycle unless the egress is stalled, in all four banks in
+lockstep. It completes when its last read is issued. Base then advances by one, the slot's presence bits
+clear, each port's slot counter gains 8 and ``round_tick`` pulses for one cycle. Writes go ahead in every
+cycle in which no read is issued, including the cycles of an egress stall.
+
+Stall timeout
+=============
+
+The stall timer counts core cycles while ``timeout_enable`` is 1, no readout is running, the base round is
+incomplete and at least one presence bit of any slot is set. It holds while ``timeout_enable`` is 0 and clears
+at each release. It expires when its count reaches TIMEOUT (2048 at reset, about 1.5 us and 32 round
+periods), and the base round is then released with its missing slices read as zero and marked in
+``egress_error``. A port that is down therefore never stops the other ports. When expiry and completion fall
+in the same cycle, the release counts as a completion.
+
+Egress
+======
+
+Beat k of a readout carries word k mod 4 of slice k/4 of every port, port p in ``egress_data[128p+127:128p]``.
+All egress outputs come from flops, and ``egress_ready`` is registered on entry.
+
+Each quarter has a skid buffer sized from the read pipeline. A read issued in cycle t reaches the egress
+register three cycles later, and the read control sees the decoder's ready one cycle late through its input
+flop. When the decoder refuses a beat, the reads issued in the three cycles before the control sees the
+refusal are still in flight. The egress register has already taken the next beat by then, and the refused
+beat must also be kept. The skid therefore holds the three reads in flight plus one, four beats per quarter. A
+skid of two loses a beat when three reads are in flight.
+
+Credits
+=======
+
+A credit lets a board send its next slice, in (round, slice) order. The top keeps two counters per port, and
+``credit_return[p]`` pulses for one cycle when the port is UP and both counters are above zero. Each pulse
+takes one from each counter. The counters are listed in the following table.
+
+================ ============ =========================================================================
+Counter          Loaded       Gains
+================ ============ =========================================================================
+slots owed       64           8 at each readout completion while the port is UP, whether or not every
+                              slice of the round arrived
+ingress space    F = 11       1 for each slice that leaves the partition, written or discarded
+================ ============ =========================================================================
+
+A slot's credit returns once, when its round is read out. A board that obeys its credits therefore cannot
+write a slot that is still in use. A discard returns ingress space and no slot. The slot counter covers the
+eight rounds of the window (8 x 8 = 64 slices), and the ingress counter bounds the slices inside the
+partition.
+
+F is the number of the largest (raw, five-flit) slices that the ingress holds after its allowances. Each lane
+buffer has 64 words. Twelve words are kept for lane skew and about five for pointer synchronization, which
+leaves 47 words, or 9 raw slices of 5 words per lane. With the 2 slices of the write queue, F = 9 + 2 = 11. The
+engines also hold slices but are not counted, which keeps F the same for every ``ENGINE_COUNT``.
+
+With F credits circulating, a port passes F slices per credit loop, and one round per 64 cycles needs one
+slice per 8 cycles. The loop is the board turnaround plus about 40 core cycles inside the block, made up as in
+the following table.
+
+================================================================= ============
+Part of the credit loop                                           Core cycles
+================================================================= ============
+lane input flop and buffer write, 2 ``rx_clk`` cycles              3
+remaining 4 words of a raw slice on the link                       5
+lane skew, 12 words                                                16
+write pointer synchronization                                      4
+deskew pop to word 3 taken at the top (see Release latency)        12
+ingress counter and ``credit_return`` flop                         1
+total                                                              about 40
+================================================================= ============
+
+An estimate that spreads the writes evenly over the 64 cycles gives F x 8 - 40 = 48 core cycles. The banks
+write only inside the 32-cycle window between readouts, so the tighter count is 64 + 4 x (F - 8) - 40 = 36
+core cycles (26.7 ns). The largest board turnaround at which one round per 64 cycles holds is therefore 36 core
+cycles. The testbench's boards use 20 cycles.
+
+Port states
+===========
+
+Each port has the states in the following table, held in the top on ``core_clk``. ``ctrl_enable`` is 1 in
+UP only.
+
+========== ============== ========= ====================================================================
+State      ctrl_enable    Credits   Entered
+========== ============== ========= ====================================================================
+IDLE       0              none      By the core reset
+PENDING    0              none      By an accepted PORT_INIT with start round S, from any state
+UP         1              yes       From PENDING when base equals S. The counters load 64 and F.
+DOWN       0              none      From UP when ``stat_down`` is 1. Sets the ``port_down`` bit.
+========== ============== ========= ====================================================================
+
+The start round S is shared with the board, which begins at slice 0 of round S with no credits. Credits are
+withheld until base reaches S, so that the 64 slot credits match rounds S to S+7 exactly. A PORT_INIT whose S
+lies behind base ((S - base) mod 65536 of 32768 or more) is rejected and sets ``init_reject``, because the
+slots of a round already passed cannot be matched. Software chooses S ahead of base by at least the time it
+needs to restart the board. If S equals base and base's release has already started, the port's slices of
+round S are window errors. A BASE write takes effect only while every port is IDLE or DOWN.
+
+A lane reset or a lock loss takes an UP port to DOWN. Its ingress is flushed and its rounds then leave by the
+timeout until software re-initializes it.
+
+Round rate and engine count
+===========================
+
+A bank sustains one round per 64 cycles, with 32 writes and 32 reads. Each port must therefore deliver 8
+slices per 64 cycles. A link delivers one flit per ``rx_clk`` cycle, at most 1.0003 GHz / 1.35 GHz = 0.741
+flits per core cycle, and the 40 flits of a raw round take 54 core cycles. The worst slice for an engine is a
+sparse slice of 56 indices, 10 cycles of expansion plus about 2 of overhead. The following table gives the
+port's time per round for each ``ENGINE_COUNT``.
+
+============== ============================ ==================== ===================== ==========
+ENGINE_COUNT   Engines, 8 x 12 / count      Link, 40 flits       Port time per round   Meets 64
+============== ============================ ==================== ===================== ==========
+1              96                           54                   96                    no
+2              48                           54                   54                    yes
+3              32                           54                   54                    yes
+4              24                           54                   54                    yes
+============== ============================ ==================== ===================== ==========
+
+Values 2 to 4 meet the rate, and the link, not the engines, then sets each port's pace. ``ENGINE_COUNT`` is
+set once in ``rx_port`` at the first synthesis, to the value among these that brings the total nearest
+285,000 cells, and is never overridden at instantiation. The planned value is 3. The final value and the cell
+counts behind it are recorded in the run records.
+
+Release latency
+===============
+
+The release latency of a round runs from the core-side read (the deskew pop) of its last flit to its first
+egress beat. It is taken over uncontended rounds only, and must not exceed 24 core cycles. A round is
+contended when its last write met a bank read, an older round still pending or being read out, or the
+32-cycle write window after the previous readout.
+
+The pipeline stages are budgeted as in the following table. The budget is replaced by the figure measured
+in the paced runs of the testbench.
+
+===================================================== ============== ==================
+Stage                                                 Raw slice      Sparse slice
+===================================================== ============== ==================
+deskew pop                                            1              1
+CRC and parse                                         2              2
+dispatch                                              1              1
+expansion of the last flit                            1              up to 4
+CRC result                                            1              1
+four words across two boundary registers              6              6
+window check and write                                2              2
+presence and release                                  2              2
+read and egress register                              3              3
+total                                                 19             up to 22
+===================================================== ============== ==================
+
+A sparse slice of 56 indices that arrives at the full link rate leaves its engine about 6 cycles of work
+after its last flit, not 4, which brings that case to about 24 cycles.
+
+Buffer sizing
+=============
+
+The elastic buffer depth of 64 words covers 12 words of lane skew, about 5 words of pointer
+synchronization, 9 raw slices of ingress space and one marker. The write side sees a read about 5 words
+late: one core cycle in the read pointer flop (0.74 words), two synchronizer stages, up to one cycle of
+sampling and the write pointer flop. The core side sees a written word 3 to 4 core cycles late.
+
+The core clock is faster than every link, even at +300 ppm: a lane fills at most 1.0003 words per ns and
+deskew drains 1.35 flits per ns. Frequency drift therefore never fills a buffer. A buffer fills only while
+deskew is held, by a busy parser, by the write hold-off or during the deskew search, and the credits bound
+that to F slices. All four lanes of one board run at one frequency, and the skew between them is a fixed
+phase offset that does not grow. Lanes of different ports are never compared.
+
+Writes are held off for at most 32 consecutive cycles by a readout, and a decoder stall inside a readout frees
+the bank for writes in every stalled cycle. During a hold-off the write queue fills, the engines keep their
+finished slices and the parser stalls deskew. The link then fills the buffers at up to 0.741 flits per cycle,
+24 flits in 32 cycles. The ingress counter keeps the slices inside the partition at F or fewer, which the
+buffers hold as derived in Credits.
+
+Resets
+======
+
+Each clock domain has its own active-low reset: ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n_0`` to
+``rx_rst_n_15``. Every reset is synchronized, in assertion and in release, to each domain that it resets (two
+stages on ``cfg_clk`` and ``rx_clk``, three on ``core_clk``), and functional flops take a synchronous reset
+from that synchronizer. No timed path then sees an asynchronous change, and every reset and removal path is
+an ordinary timed path. The cost is that a clock must run during a reset and that the reset acts a few
+cycles late, which the minimum lengths include. The effect of each reset alone is listed in the following
+table.
+
+=============== ===========================================================================================
+Reset           Effect of the reset alone
+=============== ===========================================================================================
+core_rst_n      Resets every ``core_clk`` register of both levels and, through each lane's reset
+                synchronizer, the write side of all 16 lanes, so the Gray pointers restart together. Base
+                is 0, every port is IDLE and no credit is sent until software sets the start rounds.
+cfg_rst_n       Resets the register block only. The core-side copies of the controls, the status bits and
+                the counters are kept.
+rx_rst_n_N      Resets lane N and, through a ``core_clk`` synchronizer, the core side of its buffer.
+                Deskew of port N/4 returns to SEARCH and an UP port goes DOWN. Other ports continue.
+=============== ===========================================================================================
+
+A reset must stay asserted until every flop that it clears has been reset and every synchronizer behind them
+holds reset values, with the delay of its own synchronizers counted. The longest chain of each reset is
+derived in the following table in cycles of each clock, with ``rx_clk`` at its slowest where its cycles are
+turned into time and at its fastest where time is turned into its cycles.
+
+============ ==================================================================== ========= =========
+Reset        Longest chain                                                        Needed    Minimum
+============ ==================================================================== ========= =========
+core_rst_n   lane write side, 1 + 2 + 1 rx cycles (5.4 core cycles), then the     10 core   16 core
+             write pointer synchronizer, 3 + 1 core cycles
+cfg_rst_n    sampling 1, two stages, one reset edge                               4 cfg     4 cfg
+rx_rst_n_N   lane write side, 1 + 2 + 1 rx cycles, then the write pointer         7 rx      8 rx
+             synchronizer, 3 + 1 core cycles (3.0 rx cycles)
+============ ==================================================================== ========= =========
+
+The read pointer chains are shorter: 9.05 core cycles for ``core_rst_n`` and 6.7 ``rx_clk`` cycles for
+``rx_rst_n_N``. A ``cfg_clk`` write strobe lasts two core cycles and is covered by all three. During a core
+reset every ``rx_clk`` must run. A lane whose clock is stopped must be reset again by its own ``rx_rst_n``
+once its clock runs.
+
+Clocks and modes
+================
+
+The clocks are listed in the following table. The setup uncertainty is 3% of the period, rounded up to
+0.1 ps, and the hold uncertainty is 8 ps everywhere.
+
+=============================== ================== ============ ============ ================================
+Clock                           Source             Period       Setup unc.   Where
+=============================== ================== ============ ============ ================================
+``core_clk``                    chip PLL           740.7 ps     22.3 ps      both levels
+``cfg_clk``                     ``core_clk`` / 2   1481.4 ps    44.5 ps      top
+``rx_clk_0`` to ``rx_clk_15``   PHY recovery       999.7 ps     30.0 ps      partitions (``rx_clk_0`` to 3)
+``scan_clk``                    test pin           10 ns        300 ps       both levels, shift mode
+=============================== ================== ============ ============ ================================
+
+The ``rx_clk`` period is that of 1.0 GHz + 300 ppm. ``core_clk`` and ``cfg_clk`` are one synchronous family
+with aligned rising edges, and the crossings of the register block are timed. A ``cfg_clk`` write strobe
+spans two core cycles, and the core side loads each control copy once, on the strobe's rising edge. Events
+are counted on ``core_clk``, because a one-cycle core pulse can fall between two ``cfg_clk`` edges. Every
+``rx_clk`` is asynchronous to all other clocks.
+
+The clock trees have the targets in the following table.
+
+======================================== ==========================================================
+Item                                     Target
+======================================== ==========================================================
+``core_clk`` insertion                   at most 640 ps at any register
+``core_clk`` skew                        120 ps across the hierarchy, 60 ps within a partition
+``rx_clk`` trees                         at most 380 ps insertion and 60 ps skew each
+port registers                           within 30 ps of their clock's mean arrival, both levels
+Gray pointer buses                       80 ps bit-to-bit arrival skew, 600 ps launch to first
+                                         synchronizer flop, at both corners
+======================================== ==========================================================
+
+The top balances its sinks and banks to the partitions' mean register arrival, which is the clock pin
+delay plus the partition's own insertion. The egress quarters and the ready flop hang on one balanced branch
+at the east edge.
+
+The two modes are set by static pins, as listed in the following table. Each level muxes its clock roots to
+``scan_clk`` under ``test_mode`` in its ``clock_mux`` wrapper.
+
+========= ============ ========== ===========================================================
+Mode      test_mode    scan_en    Clocks
+========= ============ ========== ===========================================================
+func      0            0          ``core_clk``, ``cfg_clk``, ``rx_clk_0`` to ``rx_clk_15``
+shift     1            1          ``scan_clk`` only, at every root
+========= ============ ========== ===========================================================
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers. The top's budgets are listed in the following
+table, with what remains inside the block after the external share and the setup uncertainty.
+
+==================================== ============ ================== =========== ======================
+Interface                            Clock        Outside            Inside      Edge
+==================================== ============ ================== =========== ======================
+PHY lanes                            rx_clk_N     input 350 ps       619.7 ps    west
+decoder egress                       core_clk     in and out 480 ps  238.4 ps    east
+AXI4-Lite and ``irq``                cfg_clk      in and out 670 ps  766.9 ps    north
+``credit_return``, ``round_tick``    core_clk     output 300 ps      418.4 ps    north
+scan                                 scan_clk     in and out 3.0 ns  6.7 ns      south
+==================================== ============ ================== =========== ======================
+
+The egress takes 65% outside, because the decoder array sits across the die behind an unretimed repeater
+channel. The 238 ps left inside allow only a flop at each pin. The egress flops therefore stand at the east edge with
+the banks right behind them. The scan ports take 30% of the 10 ns shift period on each side for the test pads
+and the route across the chip, and the 6.7 ns left covers a buffered path from pin to the first or last flop
+of a chain many times over. ``scan_en`` and ``test_mode`` are static in each mode.
+
+Every ``wr_*``, ``ctrl_*`` and ``stat_*`` port of a partition is registered on both sides of the boundary. Its
+budget is listed in the following table as a share of the core period.
+
+============================== ========== ====================== ====================
+Ports                          Direction  Outside (60%)          Inside
+============================== ========== ====================== ====================
+``wr_*`` except ``wr_ready``   out        output 444.4 ps        274.0 ps
+``stat_*``                     out        output 444.4 ps        274.0 ps
+``wr_ready``, ``ctrl_*``       in         input 444.4 ps         274.0 ps
+lane ports                     in         input 350 ps           619.7 ps
+scan ports                     both       3.0 ns                 6.7 ns
+============================== ========== ====================== ====================
+
+The outside share holds the route from the partition's east edge across its bank to the top's flops in the
+logic column, about 25 um over the macro on M5 to M7 with one buffer (under 100 ps), the skew of up to 120 ps
+between the levels and the setup time, about 240 ps in all. The inside share holds one clock-to-output or
+setup time and the route between the port flop and its pin, because the write queue and its flops lie at the
+east edge. The lane ports keep the top's 350 ps, because the west strip adds only a buffer of a few tens of
+picoseconds. ``core_rst_n`` and ``rx_rst_n_L`` feed reset synchronizers only and are treated as asynchronous
+inputs.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from the PHYs at the west edge to the decoder at the east edge. The
+sizes in the following table are estimates, replaced by measured areas at RTL freeze, when the outline is
+fixed.
+
+=============================== ======================== ======================================================
+Item                            Value                    Derivation
+=============================== ======================== ======================================================
+partition cell area             10,500 um2               15,000 scan flops x 0.36 um2 + 50,000 cells x 0.1 um2
+partition area                  15,900 um2               at 66% starting utilization
+partition outline               150 x 107 um             1.4:1, sqrt(15,900 x 1.4) = 149.2 um, 65.4% as rounded
+column height                   440 um                   4 x 107 um + 3 channels x 4 um
+SRAM                            16.72 x 84.0 um          1,404 um2 each, 5,618 um2 for four
+top content                     9,118 um2                3,500 um2 of cells + 5,618 um2 of SRAM
+area outside the partitions     14,706 um2               9,118 um2 / 0.62
+east strip                      26.3 um                  (14,706 - 3 x 440 - 3 x 4 x 150) / 440
+core (block outline)            179.3 x 440 um           3 + 150 + 26.3, about 180 x 440 um
+=============================== ======================== ======================================================
+
+Top utilization is the top's standard-cell and SRAM area over the core area outside the partitions, 62% at
+the start of placement. The four partitions stand in a column against the west edge, all in R0, with 4 um
+channels between them against a limit of 12 um. No signal crosses a channel, because every partition port
+other than the lanes leaves at the east edge. The 4 um hold the power rings and halos. A 3 um strip
+along the west edge holds the top's lane port buffers. Each partition's four lane receivers and elastic
+buffers stand in four fenced regions along its west edge, one per lane, beside their pins and their small
+``rx_clk`` trees. The core-side synchronizers and deskew lie just east of them to keep each Gray bus short.
+The engines fill the middle, and the write queue and its pins lie at the east edge.
+
+Each bank lies east of its own partition, mirrored (MY) so that its pins face east. The write stream crosses
+over the macro on M5 to M7. The east strip leaves 26.3 - 16.72 = 9.6 um beside each bank, and after a halo
+of about 1 um on each side a logic column of about 7 um holds the bank controller, the SRAM input flops and
+the bank's egress quarter at the east edge. The banks are 23 um shorter than the partitions, and the 27 um
+gaps between them hold the barrier at mid-height and the register block, credit and round-tick flops at the
+north end. The test port buffers sit at the south end. A partition has 144 pins on its west edge and 184 on
+its east edge, about 0.6 um of edge per pin on one layer.
+
+Power grid and IR drop
+======================
+
+Partitions route signals on M1 to M6 and carry their grid up to M6, with power pins on M6. The top routes
+signals on M1 to M7 and has a mesh on M8 and M9. The mesh is fed across pad-sized areas at assumed chip bump
+sites 50 um apart, because feeding single points at about 2 W/mm2 drops about 3.5%, more than the whole
+budget. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared out between the levels, since
+their drops add, as listed in the following table.
+
+============== ========== ===========
+Level          Share      Drop
+============== ========== ===========
+partition      0.5%       3.15 mV
+top            2.5%       15.75 mV
+============== ========== ===========
+
+Each SRAM is counted at 6 mW. At about 2 W/mm2 the logic draws about 160 mW and the four SRAMs 24 mW, about
+290 mA at 0.63 V. SLVT cells are at most 35% of each level's cells.
+
+Scan
+====
+
+Each partition has 8 scan chains: one for each lane's ``rx_clk`` domain and four for ``core_clk``. The top
+has 8 chains on ``core_clk`` and ``cfg_clk``, for 40 in all (``scan_in[8p+7:8p]`` to port p, bits 39 to 32 to
+the top). A lockup latch is placed wherever a chain changes clock tree. No chain ends on a synchronizer's
+first stage, because the scan-out route would load that stage and shorten its resolution time. Clock gates
+take ``scan_en`` on their test enable. The lane chains are the longest, about 2,200 flops each, because each
+holds its lane's 64 x 33 buffer, and shift in about 22 us at 100 MHz.
