@@ -1,0 +1,15 @@
+# ------------------------------------------------------------------------------
+# Makefile  --  build, test and layout targets of inversion-stf
+# ------------------------------------------------------------------------------
+
+BUILD  ?= build
+LEVELS := rx_port inversion_stf
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: model bench synth place early check-floorplan ci signoff"
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
