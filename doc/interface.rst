@@ -170,6 +170,10 @@ one slice of any size. A board holds no credits after a port re-initialization a
 (the ingress space) in consecutive cycles as soon as the port comes up. Further credits follow as slices
 leave the ingress and as rounds are read out. A credit is never taken back.
 
+A payload flit that arrives outside a slice means that a header was lost, and the port is taken down. A
+header-only slice whose header code is corrupted on three or more lanes is lost without any event, and its
+unit of ingress space is not returned until the next PORT_INIT.
+
 The board turnaround is measured from a ``credit_return`` pulse at the block's pin to the first word of the
 slice that it allows at the lane pins. Correct operation does not depend on it, but the round rate holds only
 up to the turnaround derived in the specification, Credits.
@@ -183,8 +187,8 @@ apart from rounds that then leave by the stall timeout.
 #. A slice is sent only while the board holds a credit, and every slice uses one credit.
 #. Slices are sent in (round, slice) order: slices 0 to 7 of a round, then the next round (16-bit modular).
    A round with no syndrome bits is sent as sparse slices with a count of 0, one header flit each.
-#. After a port re-initialization with start round S, the board drops its remaining credits and starts at
-   slice 0 of round S once new credits arrive.
+#. Before software writes PORT_INIT with start round S, the board is restarted with the same S. It drops its
+   remaining credits and starts at slice 0 of round S once new credits arrive.
 #. Markers go on all four lanes at the same word position, every 256 valid words.
 #. Idles go at the same word positions on all four lanes, and every flit carries the same kind on all four
    lanes.
@@ -271,13 +275,13 @@ sticky until cleared.
 ========= ================= ==========================================================================
 Bits      Name              Set when
 ========= ================= ==========================================================================
-[3:0]     ``port_down``     Port p leaves UP for DOWN (lock loss, lane reset, buffer overflow or lost
-                            alignment)
+[3:0]     ``port_down``     Port p leaves UP for DOWN (lock loss, lane reset, buffer overflow, lost
+                            alignment or a payload flit outside a slice)
 [7:4]     ``discard``       A slice of port p is discarded for a CRC or format error
 [11:8]    ``window``        A slice of port p raises the window error
 [15:12]   ``duplicate``     A slice of port p raises the duplicate error
 [16]      ``timeout``       A round is released by the stall timeout
-[17]      ``init_reject``   A PORT_INIT is rejected because its start round lies behind base
+[17]      ``init_reject``   A PORT_INIT is rejected (see `Port commands`_)
 ========= ================= ==========================================================================
 
 Every slice that leaves the ingress of a port while the port is UP adds one to exactly one of
@@ -287,11 +291,23 @@ window check, and whose later word finds its round already closed, counts as one
 Port commands
 -------------
 
-A PORT_INIT write with start round S for port p is rejected when S lies behind base, that is when
-(S - base) mod 65536 is 32768 or more. The ``init_reject`` bit is then set and nothing else changes.
-Otherwise the port goes to PENDING from any state, with its ingress flushed and no credits given. When base
-reaches S, the port goes UP, its slot and ingress counters load 64 and 11, and credits start. The port states
-and the credit counters are defined in the specification, Credits and Port states.
+A PORT_INIT write with start round S for port p is accepted unless one of the following holds, in which case
+the ``init_reject`` bit is set and nothing else changes:
+
+* S lies behind base, that is (S - base) mod 65536 is 32768 or more.
+* S equals base and the release of the base round has started.
+
+An accepted PORT_INIT moves the port to PENDING from any state. The port's ingress and its words still waiting
+for the bank are dropped, no credits are given, and the port's presence bits are cleared in every round slot
+except the one being read out, so that the board can resend those rounds without a duplicate error. The port
+goes UP in the first cycle in which base equals S, its slot and ingress counters load 64 and 11, and credits
+start. That cycle can be the cycle of the PORT_INIT itself. The board must be restarted with the same S
+before PORT_INIT is written.
+
+Base advances only by readouts, and the stall timer runs only while some slice is present. While no port is
+UP, base stops once the rounds already present have been read out, and a port brought up then must be given
+S equal to the current base. The port
+states and the credit counters are defined in the specification, Credits and Port states.
 
 A BASE write sets base only while every port is IDLE or DOWN, and is otherwise ignored.
 
@@ -317,6 +333,12 @@ BASE write while a port is PENDING or UP The write is ignored.
 BASE write and a readout completion      The written value wins.
 PORT_INIT and a lock loss of that port   The PORT_INIT is executed as usual. The ``port_down`` bit is set if
                                          the port was UP, and the port then waits in PENDING.
+PORT_INIT and a readout completion       S is compared with base after the completion. A port whose S equals
+                                         the new base goes UP in that cycle.
+PORT_INIT with S equal to base during    Rejected, with ``init_reject`` set, from the cycle in which the
+the release of base                      release of base starts.
+PORT_INIT and a presence bit set for     The port's bits are cleared except in the slot under readout, and
+that port                                a word of the port still waiting for the bank sets none.
 Port reaching UP and readout completion  The counters load 64 and 11. The readout that made base equal to S
                                          adds nothing.
 Credit pulse and a slice leaving         Both are counted. The ingress counter loses one and gains one.
@@ -395,7 +417,8 @@ Port                     Dir   Width Clock      Meaning
                                                 ``ctrl_enable`` rose. Held until ``ctrl_enable`` is 0
 ``stat_crc_error``       out   1     core_clk   Pulse per slice discarded for CRC
 ``stat_format_error``    out   1     core_clk   Pulse per slice discarded for encoding, length or count
-``stat_framing_error``   out   1     core_clk   Pulse per flit dropped outside a slice
+``stat_framing_error``   out   1     core_clk   Pulse per flit dropped outside a slice. The top then takes
+                                                an UP port DOWN
 ``stat_slice``           out   1     core_clk   Pulse per slice sent, with its word 3
 ``scan_clk``             in    1                Scan shift clock
 ``test_mode``            in    1     static     Clock roots to ``scan_clk``

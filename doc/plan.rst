@@ -203,11 +203,20 @@ Framing recovery
 Every header flit starts exactly one slice, whatever its length field says, and every slice leaves the
 partition exactly once, written as four words or discarded. The parser takes payload flits after a header
 until the length is reached. A header that arrives earlier ends the current slice, which is discarded as a
-CRC error whatever its computed CRC, and starts the next one. A payload flit that arrives while no slice is
-open is dropped and raises the framing event. A bit error in the length field therefore costs at most the
-slice itself and the one after it, and the count of slices that leave stays equal to the count of headers,
-which the ingress credit relies on. A single-lane error in a header code neither hides the header nor
+CRC error whatever its computed CRC, and starts the next one. A bit error in the length field therefore costs
+at most the slice itself and the one after it, and the count of slices that leave stays equal to the count of
+headers, which the ingress credit relies on. A single-lane error in a header code neither hides the header nor
 creates a false one, because two lanes must agree.
+
+A payload flit that arrives while no slice is open is dropped and pulses ``stat_framing_error``, and the top
+then takes the port down. Such a flit means that a header was not recognized, and the slice that it started
+never returns its ingress space. The port is taken down because its ingress count can no longer be trusted,
+and software restores it with PORT_INIT.
+
+A header-only slice (a sparse slice with a count of 0) whose header code is lost on three or more lanes
+leaves no trace, because no payload flit follows it. Its unit of ingress space is not returned until the next
+PORT_INIT. After F such losses the port receives no further credit and its rounds leave by the stall timeout
+only. This weakness is accepted, because it needs a triple-lane error in one header flit.
 
 Write queue and write stream
 ============================
@@ -219,10 +228,29 @@ the order. Each slice is sent as four words, word w being ``B[128w+127:128w]``, 
 
 The write stream to the top has no per-word handshake. The top drives ``wr_ready`` from a flop, the
 partition registers it and presents a word only while its registered copy is 1, and the top takes every
-word presented. After the top lowers ``wr_ready``, up to three more words arrive: one in each of the top's
-ready flop, the partition's ready flop and the partition's output flop. The top's write staging must
-therefore keep room for three words when it lowers ``wr_ready``, and holds one more word of margin. The top
-counts a slice as having left the partition when it takes word 3 or a ``wr_discard`` pulse.
+word presented. The top counts a slice as having left the partition when it takes word 3 or a
+``wr_discard`` pulse.
+
+The ready loop holds four registers: the top's ready flop, the partition's ready flop, the partition's output
+flop and the top's input register. The top computes ``wr_ready`` from the staging fill after the current
+cycle, and after the last cycle in which it computes a 1, up to four more words can reach the staging, one
+per register of the loop. The staging is sized as in the following table.
+
+=========================== ========== ==============================================================
+Item                        Value      Derivation
+=========================== ========== ==============================================================
+words in flight             4          one per register of the loop
+margin                      1 word
+``wr_ready`` limit          5 words    ``wr_ready`` is 1 only while the fill after the current cycle
+                                       is at most 5. Five staged words cover the four cycles from a
+                                       rising ``wr_ready`` until the first word sent on it is staged.
+staging depth               10 words   limit + words in flight + margin
+=========================== ========== ==============================================================
+
+At the end of a readout the staging holds up to nine words and drains one per cycle, and no cycle of the
+following write window is lost. The bank pipeline model confirms the rule at its own size: with three
+registers in the loop and a staging of three words, the staging never overflows when ready is 1 only at a
+fill of 0, and overflows when ready is 1 at a fill of 1. The full-size values were not run in the model.
 
 Bank addressing
 ===============
@@ -263,8 +291,16 @@ recheck         each staged write        r is no longer in the window or is clos
 
 The presence bit is set when word 3 is written. The duplicate check sees a presence bit set by word 3 of the
 preceding slice even when word 0 follows it directly. The window check covers stale rounds, a peer more than
-seven rounds ahead and a slice that arrives after its round was released by the timeout. The recheck stops a
-late slice of a released round r from being stored as data of round r+8, which shares its slot.
+seven rounds ahead and a slice that arrives after its round was released by the timeout.
+
+The recheck is needed because a slice can pass the check at word 0 just before its round is released by the
+timeout, while its later words still wait in the staging behind the readout. The bank pipeline model shows
+the case without the recheck. Round r is released in the cycle in which word 0 of a slice is written, the
+remaining words wait during the readout, and they are written after base has moved to r+1. The slice is then
+stored and marked present as data of round r+8, which shares its slot, and the copy that round r+8 later
+receives is a duplicate. With the decoder stalling during the readout, the same words land in the slot under
+readout instead. With the recheck every word of the slice written after the release has started is dropped,
+and no presence bit is set.
 
 Round barrier and release
 =========================
@@ -278,7 +314,8 @@ One readout runs at a time, and a round's first read comes at least 32 cycles af
 last read. The 32 cycles between readouts are the write window, in which each port can write its 32 words of
 the next round. A readout is 32 reads, one per cycle unless the egress is stalled, in all four banks in
 lockstep. It completes when its last read is issued. Base then advances by one, the slot's presence bits
-clear, each port's slot counter gains 8 and ``round_tick`` pulses for one cycle. Writes go ahead in every
+clear, the slot counter of each UP port gains 8 and ``round_tick`` pulses for one cycle. A PENDING port whose
+start round equals the new base goes UP in that same cycle (see Port states). Writes go ahead in every
 cycle in which no read is issued, including the cycles of an egress stall.
 
 Stall timeout
@@ -311,18 +348,25 @@ A credit lets a board send its next slice, in (round, slice) order. The top keep
 ``credit_return[p]`` pulses for one cycle when the port is UP and both counters are above zero. Each pulse
 takes one from each counter. The counters are listed in the following table.
 
-================ ============ =========================================================================
-Counter          Loaded       Gains
-================ ============ =========================================================================
-slots owed       64           8 at each readout completion while the port is UP, whether or not every
-                              slice of the round arrived
-ingress space    F = 11       1 for each slice that leaves the partition, written or discarded
-================ ============ =========================================================================
+================ ============ ============ ===========================================================
+Counter          Loaded       Width        Gains
+================ ============ ============ ===========================================================
+slots owed       64           10 bits,     8 at each readout completion while the port is UP, whether
+                              saturating   or not every slice of the round arrived
+ingress space    F = 11       4 bits       1 for each slice that leaves the partition, written or
+                                           discarded
+================ ============ ============ ===========================================================
 
 A slot's credit returns once, when its round is read out. A board that obeys its credits therefore cannot
 write a slot that is still in use. A discard returns ingress space and no slot. The slot counter covers the
 eight rounds of the window (8 x 8 = 64 slices), and the ingress counter bounds the slices inside the
 partition.
+
+The slot counter exceeds 64 only when a board holds its credits while its rounds are released by the stall
+timeout. Each such round adds 8, the board falls behind base, and its later slices fail the window check
+until it catches up. Ten bits count a lag of up to 119 rounds (64 + 8 x 119 = 1016). The counter saturates
+at 1023 beyond that, which withholds credits and never grants too many, and the board is then brought back
+with PORT_INIT.
 
 F is the number of the largest (raw, five-flit) slices that the ingress holds after its allowances. Each lane
 buffer has 64 words. Twelve words are kept for lane skew and about five for pointer synchronization, which
@@ -362,18 +406,40 @@ State      ctrl_enable    Credits   Entered
 IDLE       0              none      By the core reset
 PENDING    0              none      By an accepted PORT_INIT with start round S, from any state
 UP         1              yes       From PENDING when base equals S. The counters load 64 and F.
-DOWN       0              none      From UP when ``stat_down`` is 1. Sets the ``port_down`` bit.
+DOWN       0              none      From UP when ``stat_down`` is 1 or ``stat_framing_error`` pulses.
+                                    Sets the ``port_down`` bit.
 ========== ============== ========= ====================================================================
 
-The start round S is shared with the board, which begins at slice 0 of round S with no credits. Credits are
-withheld until base reaches S, so that the 64 slot credits match rounds S to S+7 exactly. A PORT_INIT whose S
-lies behind base ((S - base) mod 65536 of 32768 or more) is rejected and sets ``init_reject``, because the
-slots of a round already passed cannot be matched. Software chooses S ahead of base by at least the time it
-needs to restart the board. If S equals base and base's release has already started, the port's slices of
-round S are window errors. A BASE write takes effect only while every port is IDLE or DOWN.
+A port is brought up in two steps. Software first restarts the board with start round S, and the board then
+waits at slice 0 of round S for its first credit. Software then writes PORT_INIT with the same S. Credits are
+withheld until base reaches S, so that the 64 slot credits match rounds S to S+7 exactly. S is compared with
+base after any readout completion in the same cycle, and the port goes UP in the cycle in which they are
+equal. This includes the cycle of the PORT_INIT itself when S already equals base. Without this order base
+could pass S in the cycle of the compare, and the port would wait in PENDING for a full wrap of the round
+number.
 
-A lane reset or a lock loss takes an UP port to DOWN. Its ingress is flushed and its rounds then leave by the
-timeout until software re-initializes it.
+An accepted PORT_INIT flushes the port's ingress and drops the port's words still in the top's input register
+and write staging. It also clears the port's presence bits in every slot except the one under readout. A
+presence bit left set would be credited once in the 64 loaded at UP and again when its round is read out,
+which puts the board a round beyond the window. The board resends its rounds from S into empty slots, and
+no duplicate error is raised.
+
+A PORT_INIT is rejected, with ``init_reject`` set and nothing else changed, in the following cases:
+
+* S lies behind base, that is (S - base) mod 65536 is 32768 or more, because the slots of a round already
+  passed cannot be matched.
+* S equals base and the release of base has started. The slots of that round return at its readout
+  completion, and crediting them at PORT_INIT as well would also put the board a round beyond the window.
+
+The stall timer counts only while a presence bit is set. While no port is UP, base therefore stops once the
+rounds already present have been read out, and a PENDING port with S ahead of base would never come up. A
+port brought up while no other port is UP must be given S equal to base, read from the BASE register, and it
+then goes UP at the PORT_INIT. If base has moved in the meantime the PORT_INIT is rejected, and the bring-up
+is repeated with the new base. After a core reset base is 0. A BASE write takes effect only while every port
+is IDLE or DOWN.
+
+A lane reset, a lock loss, a buffer overflow, a lost alignment or a framing event takes an UP port to DOWN.
+Its ingress is flushed and its rounds then leave by the timeout until software re-initializes it.
 
 Round rate and engine count
 ===========================
