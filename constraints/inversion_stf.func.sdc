@@ -1,0 +1,120 @@
+# =============================================================================
+# inversion_stf.func.sdc  --  top level, functional mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# Times in ps, capacitance in fF
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name core_clk -period 740.7 [get_ports core_clk]
+set_clock_uncertainty -setup 22.3 [get_clocks core_clk]
+set_clock_uncertainty -hold  8.0  [get_clocks core_clk]
+
+# cfg_clk is core_clk divided by two in the chip clock controller and enters
+# on a pin of its own, rising with every other core_clk edge. It is a clock
+# on its port rather than a generated clock, because the divider lies outside
+# the block and the tree is built from this pin. Both waveforms start at 0,
+# so every cfg_clk and core_clk crossing is timed on the aligned edges.
+create_clock -name cfg_clk -period 1481.4 -waveform {0.0 740.7} [get_ports cfg_clk]
+set_clock_uncertainty -setup 44.5 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8.0  [get_clocks cfg_clk]
+
+for {set lane 0} {$lane < 16} {incr lane} {
+  create_clock -name rx_clk_$lane -period 999.7 [get_ports rx_clk_$lane]
+  set_clock_uncertainty -setup 30.0 [get_clocks rx_clk_$lane]
+  set_clock_uncertainty -hold  8.0  [get_clocks rx_clk_$lane]
+}
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional roots through the clock muxes
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan flops take their functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Variation, drivers and loads
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# Every input, clocks included, is driven by a BUFx4, the size of the last
+# repeater of the decoder channel and of the chip's buffers at the other
+# edges. The flow sets ::timing_views to 1 for any view written from here.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set port_driver [get_name [lindex [get_lib_cells */BUFx4_ASAP7_75t_*] 0]]
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
+
+# Each output drives the first repeater of a channel (BUFx4, 0.5 fF) after
+# about 20 um of M4 to M5 wire at 0.17 fF/um.
+set_load 4.0 [all_outputs]
+
+# =============================================================================
+# Decoder egress (core_clk, east edge)
+# =============================================================================
+
+# 65% outside, for the unretimed repeater channel to the decoder array
+set egress_budget 480.0
+
+set egress_inputs  [get_ports egress_ready]
+set egress_outputs [get_ports {egress_valid egress_data* egress_round* egress_beat* egress_last egress_error*}]
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max $egress_budget $egress_inputs
+set_input_delay  {*}$outside -min 0.0            $egress_inputs
+set_output_delay {*}$outside -max $egress_budget $egress_outputs
+set_output_delay {*}$outside -min 0.0            $egress_outputs
+
+# =============================================================================
+# Flow control (core_clk, north edge)
+# =============================================================================
+
+set flow_outputs [get_ports {credit_return* round_tick}]
+set_output_delay {*}$outside -max 300.0 $flow_outputs
+set_output_delay {*}$outside -min 0.0   $flow_outputs
+
+# =============================================================================
+# Registers (cfg_clk, north edge)
+# =============================================================================
+
+set register_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set register_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
+set outside [at_mean_arrival cfg_clk]
+set_input_delay  {*}$outside -max 670.0 $register_inputs
+set_input_delay  {*}$outside -min 0.0   $register_inputs
+set_output_delay {*}$outside -max 670.0 $register_outputs
+set_output_delay {*}$outside -min 0.0   $register_outputs
+
+# =============================================================================
+# Lanes (rx_clk_0 to rx_clk_15, west edge)
+# =============================================================================
+
+for {set lane 0} {$lane < 16} {incr lane} {
+  set lane_inputs [get_ports "lane_data_${lane}\[*\] lane_ctrl_$lane lane_valid_$lane"]
+  set outside [at_mean_arrival rx_clk_$lane]
+  set_input_delay {*}$outside -max 350.0 $lane_inputs
+  set_input_delay {*}$outside -min 0.0   $lane_inputs
+}
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# The raw resets may change at any time. At this level they reach only the
+# first stages of the top's reset synchronizers and the reset pins of the
+# port partitions, which synchronize them inside, so they are bounded like
+# crossings.
+set reset_inputs [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
+set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
+# Asynchronous reset inputs carry no hold requirement
+set_false_path -hold -from $reset_inputs

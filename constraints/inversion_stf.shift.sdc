@@ -1,0 +1,69 @@
+# =============================================================================
+# inversion_stf.shift.sdc  --  top level, scan shift mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# Times in ps, capacitance in fF
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+# The clock muxes put scan_clk on every root, so it is the only clock
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Every clock root through its mux to scan_clk
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan flops take their scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Variation, drivers and loads
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# Drivers and loads as in the functional mode
+if {![info exists ::timing_views] || !$::timing_views} {
+  set port_driver [get_name [lindex [get_lib_cells */BUFx4_ASAP7_75t_*] 0]]
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# =============================================================================
+# Ports on scan_clk
+# =============================================================================
+
+# The tester pads and the route across the chip take 30% of the shift period
+# on each side. The functional data ports get the same budget, because the
+# chains toggle them while shifting.
+set scan_budget 3000.0
+
+set shift_inputs [get_ports {scan_in* scan_en lane_data_* lane_ctrl_* lane_valid_* egress_ready s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max $scan_budget $shift_inputs
+set_input_delay  {*}$outside -min 0.0          $shift_inputs
+set_output_delay {*}$outside -max $scan_budget [all_outputs]
+set_output_delay {*}$outside -min 0.0          [all_outputs]
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# The raw resets stay free while shifting, so they keep the functional
+# mode's bound.
+set reset_inputs [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
+set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
+# Asynchronous reset inputs carry no hold requirement
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,78 @@
+# =============================================================================
+# inversion_stf.toml  --  sign-off of the top level
+# =============================================================================
+
+include = "signoff/inversion_stf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/inversion_stf/synth.v"
+def   = "build/flow/inversion_stf/final.def"
+gds   = "build/flow/inversion_stf/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/inversion_stf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/inversion_stf.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "rx_port"
+lef  = "build/flow/rx_port/rx_port.lef"
+gds  = "build/flow/rx_port/final.gds"
+lib  = { slow = "build/flow/rx_port/rx_port_slow.lib", typical = "build/flow/rx_port/rx_port_typical.lib", fast = "build/flow/rx_port/rx_port_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the locked limits
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized in assertion and release into every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
+modes  = ["shift"]
+reason = "the tester holds every reset inactive while shifting, and the synchronizer flops then take their scan input"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
