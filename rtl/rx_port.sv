@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rx_port #(
-  parameter int ENGINE_COUNT = 3
+  parameter int ENGINE_COUNT = 2
 ) (
   // PHY lanes
   input  logic         lane_valid_0,
