@@ -192,10 +192,12 @@ module elastic_buffer
   // Checks
   // ===========================================================================
 
-`ifndef SYNTHESIS
   // A board that obeys its credits never fills the buffer.
-  assert property (@(posedge write_clk) disable iff (!write_reset_n) !(write_valid && full))
-    else $error("elastic buffer overflow, lane word dropped");
-`endif
+  always_ff @(posedge write_clk) begin
+    if (write_reset_n) begin
+      a_no_overflow: assert (!(write_valid && full))
+        else $error("elastic buffer overflow, lane word dropped");
+    end
+  end
 
 endmodule

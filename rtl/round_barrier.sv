@@ -1,0 +1,272 @@
+// =============================================================================
+// round_barrier.sv  --  round slots, release and readout sequencer
+// =============================================================================
+
+module round_barrier
+  import stf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // controls
+  input  logic             timeout_enable,
+  input  logic [15:0]      timeout_cycles,
+  input  logic             base_load,
+  input  logic [15:0]      base_load_round,
+  input  logic [3:0]       port_clear,
+
+  // presence sets from the bank controllers
+  input  logic [3:0]       presence_set,
+  input  logic [3:0][2:0]  presence_slot,
+  input  logic [3:0][2:0]  presence_slice,
+  output logic [3:0][63:0] port_presence,
+
+  // window state
+  output logic [15:0]      base,
+  output logic [15:0]      base_plus_one,
+  output logic [12:0]      base_block_next,
+  output logic             base_closed,
+  output logic             base_advance,
+  output logic [7:0]       slot_epoch,
+  output logic [7:0]       slot_closed,
+
+  // readout
+  input  logic             read_allow,
+  output logic             read_issue,
+  output logic [15:0]      read_round,
+  output logic [2:0]       read_slot,
+  output logic [4:0]       read_beat,
+  output logic [3:0]       read_missing,
+
+  // events
+  output logic             readout_done,
+  output logic             round_tick,
+  output logic             round_released,
+  output logic             timeout_release
+);
+
+  localparam logic [4:0] LAST_BEAT = 5'(BEATS_PER_ROUND - 1);
+  localparam logic [4:0] GAP_START = 5'(WRITE_WINDOW - 1);
+
+  // ===========================================================================
+  // Release decision
+  // ===========================================================================
+
+  logic [ROUND_SLOTS-1:0][31:0] presence;
+  logic [15:0]      timer;
+  logic             active;
+  logic             complete;
+  logic             any_present;
+  logic             expired;
+  logic             release_now;
+
+  // One cycle: the AND of the base slot's 32 bits and the timer compare
+  assign complete    = &presence[base[2:0]];
+  assign any_present = |presence;
+  assign expired     = timeout_enable && any_present && (timer >= timeout_cycles);
+  assign release_now = !active && !base_load && (complete || expired);
+
+  // ---------------------------------------------------------------------------
+  // Stall timer
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || base_load || release_now) begin
+      timer <= '0;
+    end else if (timeout_enable && !active && !complete && any_present && (timer != 16'hFFFF)) begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // ===========================================================================
+  // Readout sequencer
+  // ===========================================================================
+
+  logic [4:0]  beat;
+  logic [4:0]  gap;
+  logic [15:0] release_round;
+  logic [2:0]  release_slot;
+  logic        overridden;
+  logic        gap_done;
+  logic        last_read;
+
+  assign gap_done     = (gap == 5'd0);
+  assign read_issue   = active && gap_done && read_allow;
+  assign last_read    = read_issue && (beat == LAST_BEAT);
+  assign base_advance = last_read && !overridden;
+
+  // A BASE write during a readout leaves that readout to finish with every
+  // quarter marked missing. Its end then moves neither base nor credits.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active     <= 1'b0;
+      beat       <= '0;
+      overridden <= 1'b0;
+    end else if (release_now) begin
+      active     <= 1'b1;
+      beat       <= '0;
+      overridden <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        beat <= beat + 5'd1;
+      end
+      if (last_read) begin
+        active <= 1'b0;
+      end
+      if (base_load && active) begin
+        overridden <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      release_round <= base;
+      release_slot  <= base[2:0];
+    end
+  end
+
+  // Write window between readouts
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gap <= '0;
+    end else if (last_read) begin
+      gap <= GAP_START;
+    end else if (!gap_done) begin
+      gap <= gap - 5'd1;
+    end
+  end
+
+  assign read_round = release_round;
+  assign read_slot  = release_slot;
+  assign read_beat  = beat;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      read_missing[port] = overridden || !presence[release_slot][8*port + int'(beat[4:2])];
+    end
+  end
+
+  // ===========================================================================
+  // Base and slot state
+  // ===========================================================================
+
+  // The written value wins over a readout completion in the same cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      base            <= '0;
+      base_plus_one   <= 16'd1;
+      base_block_next <= 13'd1;
+    end else if (base_load) begin
+      base            <= base_load_round;
+      base_plus_one   <= base_load_round + 16'd1;
+      base_block_next <= base_load_round[15:3] + 13'd1;
+    end else if (base_advance) begin
+      base            <= base_plus_one;
+      base_plus_one   <= base_plus_one + 16'd1;
+      if (base[2:0] == 3'd7) begin
+        base_block_next <= base_block_next + 13'd1;
+      end
+    end
+  end
+
+  // The base slot is closed from the cycle after the release decision
+  always_ff @(posedge clk) begin
+    if (!reset_n || base_load) begin
+      slot_closed <= '0;
+    end else if (release_now) begin
+      slot_closed <= 8'(1) << base[2:0];
+    end else if (last_read) begin
+      slot_closed <= '0;
+    end
+  end
+
+  assign base_closed = |slot_closed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_epoch <= '0;
+    end else if (base_advance) begin
+      slot_epoch[release_slot] <= !slot_epoch[release_slot];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Presence bits
+  // ---------------------------------------------------------------------------
+  // Bit 8p+s of slot i is slice s of port p. A port re-initialization clears
+  // the port's bits except in the slot under readout, and a clear wins over a
+  // set in the same cycle.
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || base_load) begin
+      presence <= '0;
+    end else begin
+      for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
+        for (int port = 0; port < 4; port++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            if (base_advance && (int'(release_slot) == slot)) begin
+              presence[slot][8*port + slice] <= 1'b0;
+            end else if (port_clear[port] && !slot_closed[slot]) begin
+              presence[slot][8*port + slice] <= 1'b0;
+            end else if (presence_set[port] && (int'(presence_slot[port]) == slot) && (int'(presence_slice[port]) == slice)) begin
+              presence[slot][8*port + slice] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
+        port_presence[port][8*slot +: 8] = presence[slot][8*port +: 8];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Events
+  // ===========================================================================
+
+  // An expiry in the cycle of completion counts as a completion
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      readout_done    <= 1'b0;
+      round_tick      <= 1'b0;
+      round_released  <= 1'b0;
+      timeout_release <= 1'b0;
+    end else begin
+      readout_done    <= base_advance;
+      round_tick      <= last_read;
+      round_released  <= release_now;
+      timeout_release <= release_now && !complete;
+    end
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      a_single_readout: assert (!(release_now && active))
+        else $error("release while a readout is active");
+      a_read_in_readout: assert (!read_issue || (active && read_allow))
+        else $error("read outside a readout");
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        a_set_open_slot: assert (!(presence_set[port] && slot_closed[presence_slot[port]]))
+          else $error("presence set for a closed round");
+        a_set_once: assert (!(presence_set[port] && presence[presence_slot[port]][8*port + int'(presence_slice[port])]))
+          else $error("presence set twice for one slice");
+      end
+    end
+  end
+
+endmodule
