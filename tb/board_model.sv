@@ -1,0 +1,185 @@
+// =============================================================================
+// board_model.sv  --  controller board driving one four-lane port
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module board_model
+  import stf_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              core_clk,
+  input  logic              credit_pulse,
+  input  logic              counting,
+  output logic [3:0]        rx_clk,
+  output logic [3:0]        lane_valid,
+  output logic [3:0]        lane_ctrl,
+  output logic [3:0][31:0]  lane_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Word stream, shared by the four lanes
+  // ---------------------------------------------------------------------------
+
+  localparam int DEPTH = 256;
+
+  logic [127:0] stream_data [DEPTH];
+  logic         stream_ctrl [DEPTH];
+  logic [3:0]   stream_kill [DEPTH];
+
+  real          period;
+  real          start_time;
+  real          phase [4];
+  bit           running;
+  longint       position;
+
+  int           credits;
+  real          credit_ready[$];
+  slice_item    current;
+  int           flit_index;
+  int           flits_sent;
+
+  initial begin
+    running = 1'b0;
+    rx_clk = '0;
+    lane_valid = '0;
+    lane_ctrl = '0;
+    lane_data = '0;
+    credits = 0;
+    current = null;
+    flits_sent = 0;
+  end
+
+  // take time of stream word n on the slowest lane
+  function automatic real take_time(longint n);
+    real latest = 0.0;
+    real t;
+    for (int lane = 0; lane < 4; lane++) begin
+      t = start_time + real'(n + model.skew[PORT][lane] + 1) * period + phase[lane];
+      if (t > latest)
+        latest = t;
+    end
+    return latest;
+  endfunction
+
+  function automatic void put(longint n, logic [127:0] data, logic ctrl);
+    stream_data[n % DEPTH] = data;
+    stream_ctrl[n % DEPTH] = ctrl;
+    stream_kill[n % DEPTH] = '0;
+  endfunction
+
+  function automatic logic [127:0] repeat_code(logic [7:0] code);
+    return {4{24'h0, code}};
+  endfunction
+
+  // one stream word: marker, slice flit or idle
+  function automatic void generate_word(longint n);
+    real now = start_time + real'(n) * period;
+
+    while (credit_ready.size() > 0 && credit_ready[0] <= now) begin
+      void'(credit_ready.pop_front());
+      credits++;
+    end
+
+    if (current == null && model.drop_request[PORT]) begin
+      credits = 0;
+      credit_ready.delete();
+      model.drop_request[PORT] = 1'b0;
+    end
+
+    if (n % MARKER_SPACING == 0) begin
+      put(n, repeat_code(CODE_MARKER), 1'b1);
+      if (model.kill_marker[PORT] >= 0) begin
+        stream_kill[n % DEPTH][model.kill_marker[PORT]] = 1'b1;
+        model.kill_marker[PORT] = -1;
+      end
+      return;
+    end
+
+    if (current == null && credits > 0 && model.plan[PORT].size() > 0) begin
+      current = model.plan[PORT].pop_front();
+      credits--;
+      flit_index = 0;
+      model.sent_slices[PORT]++;
+      model.last_round_started[PORT] = current.round;
+      model.any_started[PORT] = 1'b1;
+    end
+
+    if (current == null) begin
+      put(n, repeat_code(CODE_IDLE), 1'b1);
+      return;
+    end
+
+    put(n, current.flits[flit_index], flit_index == 0);
+    flits_sent++;
+    flit_index++;
+    if (flit_index == current.flits.size()) begin
+      model.slice_sent(current, take_time(n));
+      current = null;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream generator at the lane rate
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    wait (model != null);
+    wait (model.boards_go);
+    period = 1.0 / (1.0 + model.ppm[PORT] * 1.0e-6);
+    start_time = $realtime + 0.05;
+    for (int lane = 0; lane < 4; lane++)
+      phase[lane] = period * (0.1 + 0.8 * real'(rnd(1000)) / 1000.0);
+    position = 0;
+    running = 1'b1;
+    forever begin
+      #(start_time + real'(position) * period - $realtime);
+      generate_word(position);
+      position++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes: own clock phase, own word skew
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    longint cycle;
+    longint index;
+
+    initial begin
+      cycle = 0;
+      wait (running);
+      for (longint edge_count = 0; ; edge_count++) begin
+        #(start_time + real'(edge_count) * period + phase[lane] - $realtime);
+        rx_clk[lane] = 1'b1;
+        #(period / 2.0);
+        rx_clk[lane] = 1'b0;
+      end
+    end
+
+    always @(posedge rx_clk[lane]) begin
+      index = cycle - longint'(model.skew[PORT][lane]);
+      cycle <= cycle + 1;
+      lane_valid[lane] <= 1'b1;
+      if (index < 0 || index >= position || stream_kill[index % DEPTH][lane]) begin
+        lane_ctrl[lane] <= 1'b1;
+        lane_data[lane] <= {24'h0, CODE_IDLE};
+      end else begin
+        lane_ctrl[lane] <= stream_ctrl[index % DEPTH];
+        lane_data[lane] <= stream_data[index % DEPTH][32*lane +: 32];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credits, usable after the turnaround
+  // ---------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (counting && credit_pulse === 1'b1)
+      credit_ready.push_back($realtime + real'(model.turnaround) * model.core_period);
+  end
+
+endmodule

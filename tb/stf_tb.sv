@@ -1,0 +1,1626 @@
+// =============================================================================
+// stf_tb.sv  --  self-checking testbench of inversion_stf
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module stf_tb;
+  import stf_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  localparam int    INGRESS_CYCLES = 7;         // lane pin to deskew pop: buffer write 3, pointer sync 4
+  localparam int    LATENCY_LIMIT  = 24;
+  localparam int    ROUND_LIMIT    = 64;
+  localparam real   WATCHDOG_NS    = 40000.0;
+
+  real   period_ns;
+  string test_name;
+  int    seed;
+  int    turnaround;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  logic        core_clk;
+  logic        cfg_clk;
+  logic        core_rst_n;
+  logic        cfg_rst_n;
+  logic [15:0] rx_rst_n;
+  logic [15:0] rx_clk;
+  logic [15:0] lane_valid;
+  logic [15:0] lane_ctrl;
+  logic [31:0] lane_data [16];
+
+  longint      cycle;
+  real         core_start;
+
+  // cfg_clk toggles on every rising core_clk edge, in the same process
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk  = 1'b0;
+    wait (period_ns > 0.0);
+    core_start = $realtime + period_ns;
+    for (longint edge_count = 0; ; edge_count++) begin
+      #(core_start + real'(edge_count) * period_ns - $realtime);
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic         egress_valid;
+  logic         egress_ready;
+  logic [511:0] egress_data;
+  logic [15:0]  egress_round;
+  logic [4:0]   egress_beat;
+  logic         egress_last;
+  logic [3:0]   egress_error;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+
+  logic [3:0]   credit_return;
+  logic         round_tick;
+
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  assign scan_clk  = 1'b0;
+  assign scan_en   = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in   = '0;
+
+  inversion_stf dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .cfg_clk          (cfg_clk),
+    .cfg_rst_n        (cfg_rst_n),
+    .rx_clk_0       (rx_clk[0]),
+    .rx_rst_n_0     (rx_rst_n[0]),
+    .lane_valid_0   (lane_valid[0]),
+    .lane_ctrl_0    (lane_ctrl[0]),
+    .lane_data_0    (lane_data[0]),
+    .rx_clk_1       (rx_clk[1]),
+    .rx_rst_n_1     (rx_rst_n[1]),
+    .lane_valid_1   (lane_valid[1]),
+    .lane_ctrl_1    (lane_ctrl[1]),
+    .lane_data_1    (lane_data[1]),
+    .rx_clk_2       (rx_clk[2]),
+    .rx_rst_n_2     (rx_rst_n[2]),
+    .lane_valid_2   (lane_valid[2]),
+    .lane_ctrl_2    (lane_ctrl[2]),
+    .lane_data_2    (lane_data[2]),
+    .rx_clk_3       (rx_clk[3]),
+    .rx_rst_n_3     (rx_rst_n[3]),
+    .lane_valid_3   (lane_valid[3]),
+    .lane_ctrl_3    (lane_ctrl[3]),
+    .lane_data_3    (lane_data[3]),
+    .rx_clk_4       (rx_clk[4]),
+    .rx_rst_n_4     (rx_rst_n[4]),
+    .lane_valid_4   (lane_valid[4]),
+    .lane_ctrl_4    (lane_ctrl[4]),
+    .lane_data_4    (lane_data[4]),
+    .rx_clk_5       (rx_clk[5]),
+    .rx_rst_n_5     (rx_rst_n[5]),
+    .lane_valid_5   (lane_valid[5]),
+    .lane_ctrl_5    (lane_ctrl[5]),
+    .lane_data_5    (lane_data[5]),
+    .rx_clk_6       (rx_clk[6]),
+    .rx_rst_n_6     (rx_rst_n[6]),
+    .lane_valid_6   (lane_valid[6]),
+    .lane_ctrl_6    (lane_ctrl[6]),
+    .lane_data_6    (lane_data[6]),
+    .rx_clk_7       (rx_clk[7]),
+    .rx_rst_n_7     (rx_rst_n[7]),
+    .lane_valid_7   (lane_valid[7]),
+    .lane_ctrl_7    (lane_ctrl[7]),
+    .lane_data_7    (lane_data[7]),
+    .rx_clk_8       (rx_clk[8]),
+    .rx_rst_n_8     (rx_rst_n[8]),
+    .lane_valid_8   (lane_valid[8]),
+    .lane_ctrl_8    (lane_ctrl[8]),
+    .lane_data_8    (lane_data[8]),
+    .rx_clk_9       (rx_clk[9]),
+    .rx_rst_n_9     (rx_rst_n[9]),
+    .lane_valid_9   (lane_valid[9]),
+    .lane_ctrl_9    (lane_ctrl[9]),
+    .lane_data_9    (lane_data[9]),
+    .rx_clk_10       (rx_clk[10]),
+    .rx_rst_n_10     (rx_rst_n[10]),
+    .lane_valid_10   (lane_valid[10]),
+    .lane_ctrl_10    (lane_ctrl[10]),
+    .lane_data_10    (lane_data[10]),
+    .rx_clk_11       (rx_clk[11]),
+    .rx_rst_n_11     (rx_rst_n[11]),
+    .lane_valid_11   (lane_valid[11]),
+    .lane_ctrl_11    (lane_ctrl[11]),
+    .lane_data_11    (lane_data[11]),
+    .rx_clk_12       (rx_clk[12]),
+    .rx_rst_n_12     (rx_rst_n[12]),
+    .lane_valid_12   (lane_valid[12]),
+    .lane_ctrl_12    (lane_ctrl[12]),
+    .lane_data_12    (lane_data[12]),
+    .rx_clk_13       (rx_clk[13]),
+    .rx_rst_n_13     (rx_rst_n[13]),
+    .lane_valid_13   (lane_valid[13]),
+    .lane_ctrl_13    (lane_ctrl[13]),
+    .lane_data_13    (lane_data[13]),
+    .rx_clk_14       (rx_clk[14]),
+    .rx_rst_n_14     (rx_rst_n[14]),
+    .lane_valid_14   (lane_valid[14]),
+    .lane_ctrl_14    (lane_ctrl[14]),
+    .lane_data_14    (lane_data[14]),
+    .rx_clk_15       (rx_clk[15]),
+    .rx_rst_n_15     (rx_rst_n[15]),
+    .lane_valid_15   (lane_valid[15]),
+    .lane_ctrl_15    (lane_ctrl[15]),
+    .lane_data_15    (lane_data[15]),
+    .egress_valid     (egress_valid),
+    .egress_ready     (egress_ready),
+    .egress_data      (egress_data),
+    .egress_round     (egress_round),
+    .egress_beat      (egress_beat),
+    .egress_last      (egress_last),
+    .egress_error     (egress_error),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .irq              (irq),
+    .credit_return    (credit_return),
+    .round_tick       (round_tick),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Boards
+  // ---------------------------------------------------------------------------
+
+  logic              counting;
+  logic [3:0][3:0]   board_clk;
+  logic [3:0][3:0]   board_valid;
+  logic [3:0][3:0]   board_ctrl;
+  logic [3:0][3:0][31:0] board_data;
+
+  for (genvar p = 0; p < 4; p++) begin : g_board
+    board_model #(.PORT(p)) u_board (
+      .core_clk     (core_clk),
+      .credit_pulse (credit_return[p]),
+      .counting     (counting),
+      .rx_clk       (board_clk[p]),
+      .lane_valid   (board_valid[p]),
+      .lane_ctrl    (board_ctrl[p]),
+      .lane_data    (board_data[p])
+    );
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign rx_clk[4*p+l]     = board_clk[p][l];
+      assign lane_valid[4*p+l] = board_valid[p][l];
+      assign lane_ctrl[4*p+l]  = board_ctrl[p][l];
+      assign lane_data[4*p+l]  = board_data[p][l];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Failure and pass
+  // ---------------------------------------------------------------------------
+
+  bit finished;
+
+  function automatic void fail(string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL test=%s t=%0.3fns cycle=%0d: %s", test_name, $realtime, cycle, message);
+      $finish;
+    end
+  endfunction
+
+  task automatic pass();
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: run did not finish");
+  end
+
+  // a data mismatch is reported with the error counters read after it
+  string pending_failure;
+  bit    failure_pending;
+
+  initial begin
+    failure_pending = 1'b0;
+    wait (failure_pending);
+    report_counters();
+    fail(pending_failure);
+  end
+
+  function automatic void fail_with_counters(string message);
+    if (!failure_pending) begin
+      pending_failure = message;
+      failure_pending = 1'b1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Decoder
+  // ---------------------------------------------------------------------------
+
+  int   ready_percent;       // 100: always ready
+  int   stall_round;         // one-cycle stall at this round and beat, -1 none
+  int   stall_beat;
+  bit   hold_ready_low;
+
+  initial begin
+    egress_ready = 1'b0;
+    ready_percent = 100;
+    stall_round = -1;
+    stall_beat = 0;
+    hold_ready_low = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      if (hold_ready_low)
+        egress_ready = 1'b0;
+      else if (stall_round >= 0 && egress_valid === 1'b1 && int'(egress_round) == stall_round
+               && int'(egress_beat) == stall_beat) begin
+        egress_ready = 1'b0;
+        stall_round = -1;
+      end else
+        egress_ready = (rnd(100) < ready_percent);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress, credit and tick monitor
+  // ---------------------------------------------------------------------------
+
+  bit          checking;             // reset has acted on the outputs
+  int          reset_cycles;
+  int          expect_beat;
+  bit          round_error;
+  logic        last_valid;
+  logic        last_ready;
+  logic [511:0] last_data;
+  logic [15:0] last_round;
+  logic [4:0]  last_beat;
+  logic [3:0]  last_error;
+  int          ready_run;
+  int          ticks;
+  int          rounds_out;
+  real         first_beat_time[int];
+  int          first_beat_round[$];
+  real         first_beat_at[$];
+  int          worst_latency;
+  int          latency_rounds;
+  bit          measure_latency;
+  int          round_ends;
+
+  initial begin
+    checking = 1'b0;
+    reset_cycles = 0;
+    expect_beat = 0;
+    round_error = 1'b0;
+    last_valid = 1'b0;
+    ready_run = 0;
+    ticks = 0;
+    rounds_out = 0;
+    worst_latency = -1000;
+    latency_rounds = 0;
+    measure_latency = 1'b0;
+    counting = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      last_valid <= 1'b0;
+      if (reset_cycles >= 4) begin
+        checking <= 1'b1;
+        if (egress_valid !== 1'b0 || credit_return !== 4'b0 || round_tick !== 1'b0)
+          fail($sformatf("outputs active during core reset: valid=%b credit=%b tick=%b",
+                         egress_valid, credit_return, round_tick));
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+
+    if (checking && core_rst_n === 1'b1) begin
+      if ($isunknown({egress_valid, credit_return, round_tick}))
+        fail("egress_valid, credit_return or round_tick unknown after reset");
+      monitor_egress();
+      monitor_credits();
+      last_valid <= egress_valid;
+      last_ready <= egress_ready;
+      last_data  <= egress_data;
+      last_round <= egress_round;
+      last_beat  <= egress_beat;
+      last_error <= egress_error;
+      ready_run  <= egress_ready ? ready_run + 1 : 0;
+    end
+  end
+
+  task automatic monitor_egress();
+    string message;
+    logic  any_error;
+
+    if (last_valid === 1'b1 && last_ready === 1'b0) begin
+      if (egress_valid !== 1'b1 || egress_data !== last_data || egress_round !== last_round
+          || egress_beat !== last_beat || egress_error !== last_error)
+        fail("egress outputs changed while a beat was refused");
+    end
+
+    if (expect_beat != 0 && egress_valid !== 1'b1 && ready_run >= 6)
+      fail($sformatf("gap in readout of round %04h before beat %0d with the decoder ready",
+                     model.egress_round, expect_beat));
+
+    if (egress_valid !== 1'b1 || egress_ready !== 1'b1)
+      return;
+
+    if (int'(egress_round) != model.egress_round)
+      fail($sformatf("egress round %04h, expected %04h", egress_round, model.egress_round));
+    if (int'(egress_beat) != expect_beat)
+      fail($sformatf("egress beat %0d of round %04h, expected %0d", egress_beat, egress_round, expect_beat));
+    if (egress_last !== (expect_beat == 31))
+      fail($sformatf("egress_last %b at beat %0d", egress_last, expect_beat));
+
+    if (expect_beat == 0) begin
+      first_beat_round.push_back(int'(egress_round));
+      first_beat_at.push_back($realtime);
+      if (measure_latency)
+        note_latency(int'(egress_round), $realtime - period_ns);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      message = model.check_quarter(int'(egress_round), p, expect_beat, egress_data[128*p +: 128],
+                                    egress_error[p]);
+      if (message != "")
+        fail_with_counters(message);
+    end
+    any_error = |egress_error;
+    round_error = round_error | any_error;
+
+    if (expect_beat == 31) begin
+      model.round_done(int'(egress_round), round_error | any_error);
+      rounds_out++;
+      round_error = 1'b0;
+      expect_beat = 0;
+    end else
+      expect_beat++;
+  endtask
+
+  // latency from the last word at the lane pins, less the ingress stages
+  function automatic void note_latency(int round, real launch);
+    int cycles;
+    if (!model.round_take.exists(round))
+      return;
+    cycles = int'($ceil((launch - model.round_take[round]) / period_ns)) - INGRESS_CYCLES;
+    latency_rounds++;
+    if (cycles > worst_latency)
+      worst_latency = cycles;
+  endfunction
+
+  task automatic monitor_credits();
+    if (round_tick === 1'b1) begin
+      model.round_tick();
+      ticks++;
+      round_ends++;
+    end
+    if (ticks - rounds_out > 2 || ticks < rounds_out)
+      fail($sformatf("round_tick count %0d against %0d rounds out", ticks, rounds_out));
+
+    for (int p = 0; p < 4; p++) begin
+      if (credit_return[p] === 1'b1) begin
+        if (model.state[p] == PORT_IDLE || model.state[p] == PORT_PENDING)
+          fail($sformatf("credit to port %0d while %s", p, model.state[p].name()));
+        model.credits[p]++;
+        if (model.credits[p] > model.slot_limit(p))
+          fail($sformatf("port %0d credit %0d over the slot limit %0d", p, model.credits[p],
+                         model.slot_limit(p)));
+        if (model.credits[p] > model.ingress_limit(p))
+          fail($sformatf("port %0d credit %0d over the ingress limit %0d", p, model.credits[p],
+                         model.ingress_limit(p)));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+
+  // Inputs change at the falling cfg_clk edge, and a handshake is seen there
+  // from the ready value that the next rising edge will sample.
+  int write_done_cycle;
+  int read_done_cycle;
+
+  initial begin
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1'b1;
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF, input int order = 0);
+    bit address_done;
+    bit data_done;
+    bit address_seen;
+    bit data_seen;
+    bit response_seen;
+    int wait_count;
+
+    @(negedge cfg_clk);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    if (order != 2) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = address;
+    end
+    if (order != 1) begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata  = data;
+      s_axi_wstrb  = strobe;
+    end
+    wait_count = 0;
+    while (!(address_done && data_done)) begin
+      address_seen = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_seen    = s_axi_wvalid && s_axi_wready === 1'b1;
+      @(negedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (address_seen) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_seen) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+        write_done_cycle = int'(cycle);
+      end
+      if (address_done && !data_done && !s_axi_wvalid) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+      end
+      if (data_done && !address_done && !s_axi_awvalid) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = address;
+      end
+      if (++wait_count > 200)
+        fail($sformatf("AXI write to %03h not accepted", address));
+    end
+    wait_count = 0;
+    do begin
+      response_seen = s_axi_bvalid === 1'b1;
+      if (response_seen && s_axi_bresp !== 2'b00)
+        fail($sformatf("AXI write to %03h answered %b", address, s_axi_bresp));
+      @(negedge cfg_clk);
+      if (cfg_rst_n !== 1'b1)
+        return;
+      if (++wait_count > 200)
+        fail($sformatf("AXI write to %03h has no response", address));
+    end while (!response_seen);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    bit address_seen;
+    bit data_seen;
+    int wait_count;
+
+    @(negedge cfg_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = address;
+    wait_count = 0;
+    do begin
+      address_seen = s_axi_arready === 1'b1;
+      @(negedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        s_axi_arvalid = 1'b0;
+        data = 'x;
+        return;
+      end
+      if (++wait_count > 200)
+        fail($sformatf("AXI read of %03h not accepted", address));
+    end while (!address_seen);
+    s_axi_arvalid = 1'b0;
+    read_done_cycle = int'(cycle);
+    wait_count = 0;
+    do begin
+      data_seen = s_axi_rvalid === 1'b1;
+      data = s_axi_rdata;
+      if (data_seen && s_axi_rresp !== 2'b00)
+        fail($sformatf("AXI read of %03h answered %b", address, s_axi_rresp));
+      @(negedge cfg_clk);
+      if (++wait_count > 200)
+        fail($sformatf("AXI read of %03h has no data", address));
+    end while (!data_seen);
+    if ($isunknown(data))
+      fail($sformatf("AXI read of %03h returned %h", address, data));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  // lane resets end after their own count of rx_clk cycles
+  int lane_reset_cycles [16];
+
+  for (genvar n = 0; n < 16; n++) begin : g_lane_reset
+    initial lane_reset_cycles[n] = 0;
+
+    always @(negedge rx_clk[n]) begin
+      if (lane_reset_cycles[n] > 0) begin
+        lane_reset_cycles[n] <= lane_reset_cycles[n] - 1;
+        if (lane_reset_cycles[n] == 1)
+          rx_rst_n[n] <= 1'b1;
+      end
+    end
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    core_cycles(24);
+    model.core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rx_rst_n = '1;
+    counting = 1'b1;
+    core_cycles(8);
+  endtask
+
+  // every lane of the ports locked and their deskew aligned
+  task automatic wait_aligned(logic [3:0] ports);
+    logic [31:0] lock;
+    logic [31:0] state;
+    logic [15:0] lane_mask;
+    lane_mask = '0;
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        lane_mask[4*p +: 4] = 4'hF;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      axi_read(REG_LANE_LOCK, lock);
+      axi_read(REG_PORT_STATE, state);
+      if ((lock[15:0] & lane_mask) == lane_mask && (state[15:12] & ports) == ports)
+        return;
+      core_cycles(20);
+    end
+    fail($sformatf("ports %b not aligned: LANE_LOCK %04h PORT_STATE %04h", ports, lock[15:0], state[15:0]));
+  endtask
+
+  // the board drops its credits before the command, as the interface asks
+  task automatic init_port(int port, int round);
+    bit accepted;
+    model.drop_request[port] = 1'b1;
+    for (int i = 0; i < 400 && model.drop_request[port]; i++)
+      @(posedge core_clk);
+    if (model.drop_request[port])
+      fail($sformatf("board %0d did not drop its credits", port));
+    accepted = model.port_init(port, round);
+    axi_write(REG_PORT_INIT, {14'h0, port[1:0], round[15:0]});
+  endtask
+
+  task automatic set_base(int value);
+    model.set_base(value);
+    axi_write(REG_BASE, value);
+  endtask
+
+  function automatic void plan_rounds(int port, int first, int count, int mix);
+    slice_item item;
+    for (int r = first; r < first + count; r++)
+      for (int s = 0; s < 8; s++) begin
+        item = new(port, r, s);
+        item.make_mixed(mix);
+        model.plan_slice(item, FATE_WRITE);
+      end
+  endfunction
+
+  function automatic slice_item planned(int port, int round, int slice, int mix);
+    slice_item item = new(port, round, slice);
+    item.make_mixed(mix);
+    return item;
+  endfunction
+
+  task automatic wait_released(int count, int limit_cycles);
+    for (int i = 0; i < limit_cycles && model.rounds_released < count; i++)
+      @(posedge core_clk);
+    if (model.rounds_released < count)
+      report_counters();
+    if (model.rounds_released < count)
+      fail($sformatf("%0d rounds released, expected %0d (base %04h)", model.rounds_released, count,
+                     model.base));
+  endtask
+
+  task automatic wait_plans_sent(int limit_cycles);
+    int pending;
+    for (int i = 0; i < limit_cycles; i++) begin
+      pending = 0;
+      for (int p = 0; p < 4; p++)
+        pending += model.plan[p].size();
+      if (pending == 0)
+        return;
+      @(posedge core_clk);
+    end
+    fail("boards still hold planned slices");
+  endtask
+
+  // quiet point: credits, counters, interrupts and states against the model
+  task automatic settle_and_check(int quiet_cycles = 400);
+    logic [31:0] value;
+    logic [31:0] state;
+    logic [31:0] expected_state;
+    int          counter;
+    core_cycles(quiet_cycles);
+
+    for (int p = 0; p < 4; p++)
+      if (model.state[p] == PORT_UP && model.credits[p] != model.credits_owed(p))
+        fail($sformatf("port %0d received %0d credits, rules give %0d (slots %0d, ingress %0d)", p,
+                       model.credits[p], model.credits_owed(p), model.slot_limit(p), model.ingress_limit(p)));
+
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++) begin
+        axi_read(REG_DISCARD + 12'(16 * p + 4 * c), value);
+        counter = int'(value);
+        if (counter < model.count_lo[p][c] || counter > model.count_hi[p][c])
+          fail($sformatf("counter %03h reads %0d, expected %0d to %0d", REG_DISCARD + 16 * p + 4 * c,
+                         counter, model.count_lo[p][c], model.count_hi[p][c]));
+      end
+    expect_register(REG_ROUNDS, model.rounds_released);
+    expect_register(REG_TIMEOUTS, model.rounds_timed_out);
+    axi_read(REG_IRQ_STATUS, value);
+    if ((value[17:0] & ~model.irq_maybe) !== (model.irq_expected & ~model.irq_maybe) || value[31:18] != 0)
+      fail($sformatf("IRQ_STATUS %05h, expected %05h", value, model.irq_expected));
+
+    expected_state = '0;
+    for (int p = 0; p < 4; p++) begin
+      expected_state[p]     = model.state[p] == PORT_UP;
+      expected_state[4 + p] = model.state[p] == PORT_PENDING;
+      expected_state[8 + p] = model.state[p] == PORT_DOWN;
+    end
+    axi_read(REG_PORT_STATE, state);
+    if (state[11:0] !== expected_state[11:0] || state[31:16] != 0)
+      fail($sformatf("PORT_STATE %04h, expected %03h in bits 11:0", state, expected_state[11:0]));
+    expect_register(REG_BASE, model.base);
+  endtask
+
+  // counters of every port, printed ahead of a failure
+  task automatic report_counters();
+    logic [31:0] value;
+    string       line;
+    line = "counters (discard window duplicate slices):";
+    for (int p = 0; p < 4; p++) begin
+      line = {line, $sformatf(" port %0d", p)};
+      for (int c = 0; c < 4; c++) begin
+        axi_read(REG_DISCARD + 12'(16 * p + 4 * c), value);
+        line = {line, $sformatf(" %0d/%0d", value, model.count_hi[p][c])};
+      end
+    end
+    axi_read(REG_PORT_STATE, value);
+    line = {line, $sformatf(", PORT_STATE %04h", value[15:0])};
+    axi_read(REG_IRQ_STATUS, value);
+    line = {line, $sformatf(", IRQ_STATUS %05h", value)};
+    $display("%s", line);
+  endtask
+
+  task automatic clear_irq();
+    axi_write(REG_IRQ_STATUS, 32'h3_FFFF);
+    model.irq_expected = '0;
+    expect_register(REG_IRQ_STATUS, 0);
+  endtask
+
+  // bring every port up at round start after alignment
+  task automatic start_ports(int start, int timeout_value = -1);
+    reset_all();
+    if (timeout_value >= 0)
+      axi_write(REG_TIMEOUT, timeout_value);
+    wait_aligned(4'hF);
+    if (start != 0)
+      set_base(start);
+    for (int p = 0; p < 4; p++)
+      init_port(p, start);
+  endtask
+
+  function automatic void random_boards(int ppm_mode, bit full_skew);
+    for (int p = 0; p < 4; p++) begin
+      if (ppm_mode > 0)
+        model.ppm[p] = 300.0;
+      else if (ppm_mode < 0)
+        model.ppm[p] = -300.0;
+      else
+        model.ppm[p] = real'(rnd(601) - 300);
+      for (int l = 0; l < 4; l++)
+        model.skew[p][l] = rnd(13);
+      if (full_skew) begin
+        model.skew[p][rnd(4)] = 0;
+        model.skew[p][(p + 1) % 4] = 12;
+      end
+    end
+  endfunction
+
+  // CRC of the specification's worked example
+  function automatic void check_encoder();
+    logic [95:0]  header;
+    logic [127:0] flit;
+    logic [31:0]  crc;
+    header = '0;
+    header[23:0] = 24'h080001;
+    crc = crc_flit(32'hFFFF_FFFF, header_flit(header));
+    header[63:32] = crc;
+    flit = header_flit(header);
+    if (crc !== 32'h10A8_9C04 || flit !== 128'h000000FB_0010A8FB_9C0400FB_080001FB)
+      fail($sformatf("encoder self-check: CRC %08h flit %h", crc, flit));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------------
+  // Board set-up per run
+  // ---------------------------------------------------------------------------
+
+  function automatic void choose_boards();
+    case (test_name)
+      "ppm_plus", "paced_plus":   random_boards(1, 1'b1);
+      "ppm_minus", "paced_minus": random_boards(-1, 1'b1);
+      default:                    random_boards(0, 1'b0);
+    endcase
+    if (test_name == "reinit") begin
+      for (int l = 0; l < 3; l++)
+        model.skew[1][l] = 0;
+      model.skew[1][3] = 12;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Feeder: keeps the boards of feeding ports supplied with rounds
+  // ---------------------------------------------------------------------------
+
+  bit feeding[4];
+  int feed_round;
+
+  initial begin
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1'b0;
+    feed_round = 0;
+    forever begin
+      @(posedge core_clk);
+      if (feeding[0] || feeding[1] || feeding[2] || feeding[3]) begin
+        bit full_plan;
+        full_plan = 1'b0;
+        for (int p = 0; p < 4; p++)
+          if (feeding[p] && model.plan[p].size() >= 16)
+            full_plan = 1'b1;
+        if (!full_plan) begin
+          for (int p = 0; p < 4; p++)
+            if (feeding[p])
+              plan_rounds(p, feed_round, 1, 1);
+          feed_round = (feed_round + 1) & 'hFFFF;
+        end
+      end
+    end
+  end
+
+  task automatic wait_feed_released(int limit_cycles);
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1'b0;
+    for (int i = 0; i < limit_cycles && model.egress_round != feed_round; i++)
+      @(posedge core_clk);
+    if (model.egress_round != feed_round)
+      fail($sformatf("rounds up to %04h not released, egress at %04h", feed_round, model.egress_round));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    localparam int ROUNDS = 24;
+    localparam int SKIP   = 4;
+    real mean;
+    int  round_cycles;
+
+    start_ports(0);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, 0, ROUNDS, 1);
+    wait_released(ROUNDS, 8000);
+
+    mean = (first_beat_at[ROUNDS - 1] - first_beat_at[SKIP]) / real'(ROUNDS - 1 - SKIP) / period_ns;
+    round_cycles = int'(mean);
+    for (int r = 1; r < ROUNDS; r++)
+      $display("round %0d interval %0.1f", r, (first_beat_at[r] - first_beat_at[r - 1]) / period_ns);
+    $display("FIGURE round_cycles %0d", round_cycles);
+    if (round_cycles > ROUND_LIMIT)
+      fail($sformatf("mean of %0.2f core cycles per round, limit %0d", mean, ROUND_LIMIT));
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: ppm_plus, ppm_minus
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ppm();
+    localparam int ROUNDS = 32;
+    start_ports(0);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, 0, ROUNDS, 0);
+    wait_released(ROUNDS, 10000);
+    settle_and_check();
+    expect_register(REG_LANE_LOCK, 32'h0000_FFFF);
+    expect_register(REG_PORT_STATE, 32'h0000_F00F);
+    $display("ppm %0.0f: %0d rounds complete, lanes locked, no port down", model.ppm[0], ROUNDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: paced_plus, paced_minus
+  // ---------------------------------------------------------------------------
+
+  task automatic run_paced();
+    localparam int ROUNDS = 12;
+    start_ports(0);
+    measure_latency = 1'b1;
+    for (int r = 0; r < ROUNDS; r++) begin
+      for (int p = 0; p < 4; p++)
+        plan_rounds(p, r, 1, 1);
+      wait_released(r + 1, 3000);
+      for (int i = 0; i < 100 && ticks < r + 1; i++)
+        @(posedge core_clk);
+      core_cycles(32 + 8);
+    end
+    measure_latency = 1'b0;
+    $display("FIGURE release_latency %0d", worst_latency);
+    if (latency_rounds != ROUNDS)
+      fail($sformatf("latency taken over %0d rounds, expected %0d", latency_rounds, ROUNDS));
+    if (worst_latency > LATENCY_LIMIT)
+      fail($sformatf("release latency %0d core cycles, limit %0d", worst_latency, LATENCY_LIMIT));
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: stalls
+  // ---------------------------------------------------------------------------
+
+  task automatic run_stalls();
+    localparam int ROUNDS = 48;
+    start_ports(0);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, 0, ROUNDS, 1);
+
+    // one refused cycle at each beat position
+    for (int r = 0; r < 32; r++) begin
+      stall_beat = r;
+      stall_round = r;
+      wait_released(r + 1, 3000);
+      if (stall_round >= 0)
+        fail($sformatf("stall at beat %0d of round %0d never applied", r, r));
+    end
+
+    ready_percent = 60;
+    wait_released(36, 3000);
+    ready_percent = 100;
+
+    // long stall in mid-readout: boards must stop at the slot limit
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge core_clk);
+      if (egress_valid === 1'b1 && egress_round == 16'd36 && egress_beat == 5'd13)
+        break;
+    end
+    hold_ready_low = 1'b1;
+    core_cycles(500);
+    for (int p = 0; p < 4; p++)
+      if (model.credits[p] != model.slot_limit(p))
+        fail($sformatf("port %0d holds %0d credits during the stall, slot rule gives %0d", p,
+                       model.credits[p], model.slot_limit(p)));
+    hold_ready_low = 1'b0;
+    wait_released(ROUNDS, 6000);
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: errors
+  // ---------------------------------------------------------------------------
+
+  function automatic void extra(int port, int round, int slice, fate_t fate, int kind);
+    slice_item item = new(port, round, slice);
+    case (kind)
+      0: begin
+        item.make_mixed(1);
+        item.break_crc();
+      end
+      1: begin
+        item.make_raw();
+        item.encoding = ENC_RESERVED;
+        item.seal();
+      end
+      2: begin
+        item.make_sparse(20);
+        item.count = 40;
+        item.seal();
+      end
+      default: item.make_mixed(1);
+    endcase
+    model.plan_slice(item, fate);
+  endfunction
+
+  task automatic run_errors();
+    localparam int ROUNDS = 14;
+    slice_item item;
+    logic [31:0] value;
+
+    start_ports(0, 400);
+    for (int r = 0; r < ROUNDS; r++)
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 8; s++) begin
+          if (p == 0 && r == 2 && s == 3)
+            extra(0, r, s, FATE_DISCARD, 0);
+          if (p == 1 && r == 2 && s == 0) begin
+            extra(1, r, s, FATE_DISCARD, 0);
+            extra(1, r, s, FATE_DISCARD, 0);
+            extra(1, r, s, FATE_DISCARD, 0);
+            extra(1, r, s, FATE_DISCARD, 1);
+            extra(1, r, s, FATE_DISCARD, 2);
+          end
+
+          item = new(p, r, s);
+          if (r == 5 && p == 0 && s == 5) begin
+            item.make_raw();
+            item.flip_length_bit(2);
+            model.plan_slice(item, FATE_DISCARD);
+          end else if (r == 5 && p == 1 && s == 2) begin
+            item.make_sparse(1 + rnd(14));
+            item.flip_length_bit(1);
+            model.plan_slice(item, FATE_DISCARD);
+          end else if (r == 5 && p == 2 && s == 7) begin
+            item.make_mixed(1);
+            item.break_crc();
+            model.plan_slice(item, FATE_DISCARD);
+          end else begin
+            item.make_mixed(1);
+            model.plan_slice(item, FATE_WRITE);
+          end
+
+          if (p == 2 && r == 3 && s == 1) begin
+            extra(2, r + 8, s, FATE_WINDOW, 3);
+            extra(2, 'hFFFF, s, FATE_WINDOW, 3);
+          end
+          if (p == 3 && r == 3 && s == 2)
+            extra(3, r, s, FATE_DUPLICATE, 3);
+          if (p == 3 && r == 7 && s == 4) begin
+            extra(3, r + 9, s, FATE_WINDOW, 3);
+            extra(3, 'hFFF0, s, FATE_WINDOW, 3);
+            extra(3, r, s, FATE_DUPLICATE, 3);
+            extra(3, r, s, FATE_DISCARD, 0);
+          end
+        end
+    wait_released(ROUNDS, 12000);
+    settle_and_check();
+    if (model.rounds_timed_out != 1)
+      fail($sformatf("%0d rounds timed out, expected only round 5", model.rounds_timed_out));
+
+    // W1C of a subset, then the interrupt output
+    axi_write(REG_IRQ_STATUS, 32'h0000_00F0);
+    model.irq_expected[7:4] = 4'h0;
+    expect_register(REG_IRQ_STATUS, model.irq_expected);
+    axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
+    core_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with the timeout bit set and enabled");
+    axi_write(REG_IRQ_ENABLE, 32'h0000_00F0);
+    core_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high with only cleared bits enabled");
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0800);
+    core_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with window bit of port 3 set and enabled");
+    clear_irq();
+    core_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after every bit was cleared");
+    axi_read(REG_IRQ_ENABLE, value);
+    if (value !== 32'h0000_0800)
+      fail($sformatf("IRQ_ENABLE reads %08h", value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: timeout
+  // ---------------------------------------------------------------------------
+
+  // the lost slice is sent with a broken CRC, so that it still takes its credit
+  function automatic void plan_skipping(int port, int first, int count, int skip_round, int skip_slice);
+    slice_item item;
+    for (int r = first; r < first + count; r++)
+      for (int s = 0; s < 8; s++) begin
+        item = planned(port, r, s, 1);
+        if (r == skip_round && s == skip_slice) begin
+          item.break_crc();
+          model.plan_slice(item, FATE_DISCARD);
+        end else
+          model.plan_slice(item, FATE_WRITE);
+      end
+  endfunction
+
+  task automatic run_timeout();
+    localparam int ROUNDS = 20;
+    slice_item late;
+    int        start_cycle;
+
+    start_ports(0, 300);
+    plan_skipping(0, 0, 11, -1, 0);
+    plan_skipping(1, 0, ROUNDS, 2, 4);
+    plan_skipping(2, 0, 6, 5, 6);
+    plan_skipping(3, 0, 9, 8, 1);
+
+    // late slice while its round is being read out
+    for (int i = 0; i < 6000; i++) begin
+      @(negedge core_clk);
+      if (egress_valid === 1'b1 && egress_round == 16'd5 && egress_beat == 5'd0)
+        break;
+    end
+    if (!(egress_valid === 1'b1 && egress_round == 16'd5))
+      fail("round 5 never reached the egress");
+    hold_ready_low = 1'b1;
+    late = planned(2, 5, 6, 1);
+    model.plan_slice(late, FATE_WINDOW);
+    for (int i = 0; i < 400 && !late.sent; i++)
+      @(posedge core_clk);
+    if (!late.sent)
+      fail("late slice of round 5 not sent");
+    core_cycles(80);
+    hold_ready_low = 1'b0;
+    plan_skipping(2, 6, ROUNDS - 6, -1, 0);
+
+    // late slice after its round was read out
+    wait_released(9, 4000);
+    late = planned(3, 8, 1, 1);
+    model.plan_slice(late, FATE_WINDOW);
+    plan_skipping(3, 9, ROUNDS - 9, -1, 0);
+
+    // timeout disabled while round 11 lacks a slice
+    axi_write(REG_CONTROL, 0);
+    plan_skipping(0, 11, 3, 11, 0);
+    wait_released(11, 4000);
+    core_cycles(900);
+    if (model.rounds_released != 11)
+      fail($sformatf("round released with the timeout disabled (%0d released)", model.rounds_released));
+    axi_write(REG_CONTROL, 1);
+    start_cycle = int'(cycle);
+    wait_released(12, 400);
+    if (int'(cycle) - start_cycle > 300 + 40)
+      fail($sformatf("round 11 released %0d cycles after the timeout was enabled", int'(cycle) - start_cycle));
+
+    // TIMEOUT lowered below a running count expires at once
+    axi_write(REG_TIMEOUT, 32'h0000_FFFF);
+    plan_skipping(0, 14, 1, 14, 3);
+    wait_released(14, 3000);
+    core_cycles(500);
+    if (model.rounds_released != 14)
+      fail("round 14 released before its timeout");
+    axi_write(REG_TIMEOUT, 300);
+    start_cycle = int'(cycle);
+    wait_released(15, 200);
+    if (int'(cycle) - start_cycle > 40)
+      fail($sformatf("round 14 released %0d cycles after TIMEOUT fell below its count", int'(cycle) - start_cycle));
+
+    plan_skipping(0, 15, ROUNDS - 15, -1, 0);
+    wait_released(ROUNDS, 8000);
+    settle_and_check();
+    if (model.rounds_timed_out != 5)
+      fail($sformatf("%0d rounds timed out, expected 5", model.rounds_timed_out));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reinit
+  // ---------------------------------------------------------------------------
+
+  // software restart of one port after it went down
+  task automatic restart_port(int port, bit try_reject);
+    logic [31:0] state;
+    int          start;
+    int          behind;
+
+    wait_aligned(4'b0001 << port);
+    if (try_reject) begin
+      behind = (model.base - 1) & 'hFFFF;
+      init_port(port, behind);
+      axi_read(REG_PORT_STATE, state);
+      if (state[8 + port] !== 1'b1 || state[4 + port] !== 1'b0)
+        fail($sformatf("rejected PORT_INIT changed the state of port %0d: %04h", port, state[15:0]));
+      axi_read(REG_IRQ_STATUS, state);
+      if (state[IRQ_INIT_REJECT] !== 1'b1)
+        fail("init_reject not set by a start round behind base");
+    end
+
+    start = (model.base + 3) & 'hFFFF;
+    if (model.any_started[port] && ((model.last_round_started[port] + 1 - start) & 'hFFFF) < 32768)
+      start = (model.last_round_started[port] + 1) & 'hFFFF;
+    while (((feed_round - start) & 'hFFFF) >= 32768) begin
+      for (int p = 0; p < 4; p++)
+        if (feeding[p])
+          plan_rounds(p, feed_round, 1, 1);
+      feed_round = (feed_round + 1) & 'hFFFF;
+    end
+    init_port(port, start);
+    axi_read(REG_PORT_STATE, state);
+    if (((start - model.base) & 'hFFFF) > 1 && state[4 + port] !== 1'b1)
+      fail($sformatf("port %0d not PENDING after PORT_INIT: %04h", port, state[15:0]));
+    for (int r = start; ((feed_round - r) & 'hFFFF) != 0 && ((feed_round - r) & 'hFFFF) < 32768; r++)
+      plan_rounds(port, r & 'hFFFF, 1, 1);
+    feeding[port] = 1'b1;
+  endtask
+
+  // a port that fails: the model and its board forget what is in flight
+  task automatic lose_port(int port);
+    feeding[port] = 1'b0;
+    model.port_lost(port);
+    model.drop_request[port] = 1'b1;
+    for (int i = 0; i < 200 && model.drop_request[port]; i++)
+      @(posedge core_clk);
+    model.drop_plan(port);
+  endtask
+
+  task automatic wait_port_down(int port);
+    logic [31:0] state;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      axi_read(REG_PORT_STATE, state);
+      if (state[8 + port] === 1'b1)
+        return;
+      core_cycles(10);
+    end
+    fail($sformatf("port %0d never went DOWN", port));
+  endtask
+
+  task automatic run_reinit();
+    start_ports(0, 300);
+    feed_round = 0;
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1'b1;
+    wait_released(3, 4000);
+
+    // lock loss on lane 0 of port 1, whose lane 3 lags by 12 words
+    model.kill_marker[1] = 0;
+    lose_port(1);
+    wait_port_down(1);
+    restart_port(1, 1'b1);
+    wait_released(model.rounds_released + 8, 8000);
+    wait_feed_released(8000);
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: resets
+  // ---------------------------------------------------------------------------
+
+  task automatic cfg_reset_in_write(int offset);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    axi_read(REG_TIMEOUT, old_value);
+    new_value = 300 + offset + 1;
+    write_done_cycle = -1;
+    fork
+      axi_write(REG_TIMEOUT, new_value);
+    join_none
+    for (int i = 0; i < 100 && write_done_cycle < 0; i++)
+      @(posedge core_clk);
+    while (int'(cycle) < write_done_cycle + offset)
+      @(posedge core_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+        || s_axi_rvalid !== 1'b0 || irq !== 1'b0)
+      fail("AXI outputs or irq active during cfg reset");
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    axi_read(REG_TIMEOUT, value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("TIMEOUT %08h after cfg reset in a write, expected %08h or %08h", value, old_value,
+                     new_value));
+    expect_register(REG_IRQ_ENABLE, 32'h0000_1000);
+    expect_register(REG_CONTROL, 1);
+    expect_register(REG_ID, BLOCK_ID);
+  endtask
+
+  task automatic core_reset_in_write(int offset, bit with_others);
+    logic [31:0] state;
+    int          new_base;
+
+    write_done_cycle = -1;
+    fork
+      axi_write(REG_TIMEOUT, 500);
+    join_none
+    for (int i = 0; i < 100 && write_done_cycle < 0; i++)
+      @(posedge core_clk);
+    while (int'(cycle) < write_done_cycle + offset)
+      @(posedge core_clk);
+
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1'b0;
+    core_rst_n = 1'b0;
+    if (with_others) begin
+      cfg_rst_n = 1'b0;
+      for (int n = 0; n < 16; n++)
+        lane_reset_cycles[n] = 8;
+      rx_rst_n = '0;
+      fork
+        begin
+          repeat (4) @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      join_none
+    end
+    repeat (16) @(posedge core_clk);
+    @(negedge core_clk);
+
+    // the model and the boards start again with the block
+    model.core_reset();
+    expect_beat = 0;
+    round_error = 1'b0;
+    ticks = 0;
+    rounds_out = 0;
+    for (int p = 0; p < 4; p++) begin
+      model.drop_request[p] = 1'b1;
+      model.drop_plan(p);
+    end
+    core_rst_n = 1'b1;
+    axi_read(REG_PORT_STATE, state);
+    if (state[11:0] !== 12'h000)
+      fail($sformatf("PORT_STATE %04h right after core reset", state[15:0]));
+    if (with_others)
+      wait (rx_rst_n === 16'hFFFF);
+    expect_register(REG_TIMEOUT, 32'h0000_0800);
+    expect_register(REG_BASE, 0);
+    expect_register(REG_ROUNDS, 0);
+
+    wait_aligned(4'hF);
+    axi_write(REG_TIMEOUT, 300);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_1000);
+    new_base = rnd(65536);
+    set_base(new_base);
+    feed_round = new_base;
+    for (int p = 0; p < 4; p++) begin
+      init_port(p, new_base);
+      feeding[p] = 1'b1;
+    end
+  endtask
+
+  task automatic lane_reset(int port, int lane);
+    int n = 4 * port + lane;
+    core_cycles(rnd(200));
+    $display("lane reset of lane %0d at %0.1f ns", n, $realtime);
+    lane_reset_cycles[n] = 8;
+    rx_rst_n[n] = 1'b0;
+    lose_port(port);
+    wait (rx_rst_n[n] === 1'b1);
+    wait_port_down(port);
+    restart_port(port, 1'b0);
+  endtask
+
+  task automatic run_resets();
+    start_ports(0, 300);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_1000);
+    feed_round = 0;
+    for (int p = 0; p < 4; p++)
+      feeding[p] = 1'b1;
+    wait_released(2, 4000);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      core_cycles(20 + rnd(100));
+      $display("cfg reset %0d cycles after a write at %0.1f ns", offset, $realtime);
+      cfg_reset_in_write(offset);
+    end
+
+    lane_reset(1 + rnd(2), rnd(4));
+    wait_released(model.rounds_released + 2, 6000);
+    lane_reset(3, rnd(4));
+    wait_released(model.rounds_released + 2, 6000);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      core_cycles(20 + rnd(100));
+      $display("core reset %0d cycles after a write at %0.1f ns", offset, $realtime);
+      core_reset_in_write(offset, 1'b0);
+      wait_released(2, 6000);
+    end
+
+    core_cycles(rnd(100));
+    $display("all resets together at %0.1f ns", $realtime);
+    core_reset_in_write(rnd(4), 1'b1);
+    wait_released(2, 6000);
+    wait_feed_released(8000);
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] last_count;
+    int          lower;
+    int          start;
+    slice_item   stale[$];
+    real         last_clear;
+
+    reset_all();
+
+    // reset values
+    expect_register(REG_ID, BLOCK_ID);
+    expect_register(REG_CONTROL, 32'h0000_0001);
+    expect_register(REG_TIMEOUT, 32'h0000_0800);
+    expect_register(REG_BASE, 0);
+    expect_register(REG_PORT_INIT, 0);
+    expect_register(REG_PORT_STATE, 0, 32'hFFFF_0FFF);
+    expect_register(REG_IRQ_STATUS, 0);
+    expect_register(REG_IRQ_ENABLE, 0);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++)
+        expect_register(REG_DISCARD + 12'(16 * p + 4 * c), 0);
+    expect_register(REG_ROUNDS, 0);
+    expect_register(REG_TIMEOUTS, 0);
+    expect_register(12'h024, 0);
+    expect_register(12'h03C, 0);
+    expect_register(12'h088, 0);
+    expect_register(12'h0FC, 0);
+    expect_register(12'hFFC, 0);
+
+    // read-write fields and byte strobes
+    axi_write(REG_CONTROL, 0);
+    expect_register(REG_CONTROL, 0);
+    axi_write(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 1);
+    axi_write(REG_TIMEOUT, 32'h0000_1234, 4'b0001);
+    expect_register(REG_TIMEOUT, 32'h0000_0834);
+    axi_write(REG_TIMEOUT, 32'h0000_1234, 4'b0010);
+    expect_register(REG_TIMEOUT, 32'h0000_1234);
+    axi_write(REG_TIMEOUT, 32'h0000_FFFF, 4'b0000);
+    expect_register(REG_TIMEOUT, 32'h0000_1234);
+    axi_write(REG_TIMEOUT, 32'hABCD_EF01);
+    expect_register(REG_TIMEOUT, 32'h0000_EF01);
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0000, 4'b0100);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_FFFF);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0000, 4'b0011);
+    expect_register(REG_IRQ_ENABLE, 0);
+
+    // read-only and unused addresses ignore writes
+    axi_write(REG_ID, 0);
+    expect_register(REG_ID, BLOCK_ID);
+    axi_write(REG_PORT_STATE, 32'hFFFF_FFFF);
+    expect_register(REG_PORT_STATE, 0, 32'hFFFF_0FFF);
+    axi_write(REG_ROUNDS, 32'hFFFF_FFFF);
+    expect_register(REG_ROUNDS, 0);
+    axi_write(REG_SLICES, 32'hFFFF_FFFF);
+    expect_register(REG_SLICES, 0);
+    axi_write(12'h024, 32'hFFFF_FFFF);
+    expect_register(12'h024, 0);
+
+    // write channel orders and back-to-back writes
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0001, 4'hF, 1);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0001);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0002, 4'hF, 2);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0002);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0004, 4'hF, 1);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0008, 4'hF, 2);
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0010, 4'hF, 0);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0010);
+    axi_write(REG_IRQ_ENABLE, 0);
+
+    // read and write of one register together
+    old_value = 32'h0000_EF01;
+    write_done_cycle = -1;
+    fork
+      axi_write(REG_TIMEOUT, 32'h0000_0123);
+      axi_read(REG_TIMEOUT, value);
+    join
+    if (read_done_cycle == write_done_cycle && value !== old_value)
+      fail($sformatf("read in the cycle of a write returned %08h, expected the old %08h", value, old_value));
+    if (value !== old_value && value !== 32'h0000_0123)
+      fail($sformatf("read beside a write returned %08h", value));
+    expect_register(REG_TIMEOUT, 32'h0000_0123);
+    axi_write(REG_TIMEOUT, 32'h0000_0800);
+
+    // BASE is writable while every port is IDLE
+    axi_write(REG_BASE, 32'h0000_1234);
+    expect_register(REG_BASE, 32'h0000_1234);
+    axi_write(REG_BASE, 32'h0000_4321, 4'b0000);
+    expect_register(REG_BASE, 32'h0000_1234);
+
+    // traffic, two PORT_INIT writes back to back
+    wait_aligned(4'hF);
+    start = 'h0100;
+    set_base(start);
+    for (int p = 0; p < 4; p++)
+      init_port(p, start);
+    expect_register(REG_PORT_INIT, 0);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, start, 8, 1);
+
+    // BASE write ignored while ports are UP
+    axi_write(REG_BASE, 32'h0000_4321);
+    axi_read(REG_BASE, value);
+    if (value[15:0] == 16'h4321)
+      fail("BASE write took effect with ports UP");
+
+    // counters read while they count
+    last_count = 0;
+    for (int i = 0; i < 40; i++) begin
+      lower = 8 * model.rounds_released;
+      axi_read(REG_SLICES, value);
+      if (value < last_count || int'(value) < lower || int'(value) > model.sent_slices[0])
+        fail($sformatf("SLICE_COUNT_0 %0d outside %0d to %0d (previous %0d)", value, lower,
+                       model.sent_slices[0], last_count));
+      last_count = value;
+      lower = model.rounds_released;
+      axi_read(REG_ROUNDS, value);
+      if (int'(value) < lower || int'(value) > ticks + 1)
+        fail($sformatf("ROUND_COUNT %0d outside %0d to %0d", value, lower, ticks + 1));
+      core_cycles(rnd(20));
+    end
+
+    // window events against W1C of their bit
+    wait_plans_sent(4000);
+    for (int i = 0; i < 12; i++) begin
+      slice_item item = new(0, start - 1, i % 8);
+      item.make_raw();
+      model.plan_slice(item, FATE_WINDOW);
+      stale.push_back(item);
+    end
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, start + 8, 8, 1);
+    for (int i = 0; i < 2000 && !stale[0].sent; i++)
+      @(posedge core_clk);
+    axi_write(REG_IRQ_STATUS, 32'h0000_0100);
+    for (int i = 0; i < 2000 && !stale[5].sent; i++)
+      @(posedge core_clk);
+    axi_write(REG_IRQ_STATUS, 32'h0000_0100);
+    last_clear = $realtime;
+    wait_released(16, 6000);
+    if (stale[11].take_time <= last_clear)
+      model.irq_maybe[8] = 1'b1;
+    settle_and_check();
+
+    // interrupt output follows status and enable
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0100);
+    core_cycles(8);
+    if (irq !== model.irq_expected[8] && !model.irq_maybe[8])
+      fail("irq does not follow the window bit of port 0");
+    axi_write(REG_IRQ_STATUS, 32'h0000_0100);
+    core_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after its bit was cleared");
+    expect_register(REG_IRQ_STATUS, 0, 32'h0000_0100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: wrap
+  // ---------------------------------------------------------------------------
+
+  task automatic run_wrap();
+    localparam int ROUNDS = 16;
+    start_ports('hFFF8);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, 'hFFF8, ROUNDS, 1);
+    wait_released(ROUNDS, 8000);
+    settle_and_check();
+    expect_register(REG_BASE, 32'h0000_0008);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":                 run_workload();
+      "ppm_plus", "ppm_minus":    run_ppm();
+      "paced_plus", "paced_minus": run_paced();
+      "stalls":                   run_stalls();
+      "errors":                   run_errors();
+      "timeout":                  run_timeout();
+      "reinit":                   run_reinit();
+      "resets":                   run_resets();
+      "registers":                run_registers();
+      "wrap":                     run_wrap();
+      default:                    fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    finished = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    cycle = 0;
+    round_ends = 0;
+    period_ns = 0.0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("turnaround=%d", turnaround))
+      turnaround = TURNAROUND;
+    rng_seed(seed);
+    model = new();
+    model.core_period = period_ns;
+    model.turnaround = turnaround;
+    check_encoder();
+    choose_boards();
+    model.boards_go = 1'b1;
+    run_test();
+    pass();
+  end
+
+endmodule
