@@ -1,0 +1,333 @@
+// =============================================================================
+// decomp_engine.sv  --  expansion of one slice into a 512-bit bitmap
+// =============================================================================
+
+module decomp_engine
+  import stf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         enable,
+
+  // dispatch
+  input  logic         start,
+  input  logic [1:0]   start_encoding,
+  input  logic [5:0]   start_count,
+  input  logic [2:0]   start_length,
+  input  logic [15:0]  start_round,
+  input  logic [2:0]   start_slice,
+
+  // payload
+  input  logic         payload,
+  input  logic [1:0]   payload_index,
+  input  logic [127:0] payload_data,
+
+  // outcome and hand-over
+  input  logic         abort_slice,
+  input  logic         result,
+  input  logic         result_pass,
+  input  logic         release_slice,
+  output logic         busy,
+  output logic         ready,
+  output logic         failed,
+  output logic [511:0] bitmap,
+  output logic [15:0]  round,
+  output logic [2:0]   slice
+);
+
+  localparam int SPARSE_ENTRIES = SPARSE_PER_FLIT * MAX_PAYLOAD;
+  localparam int RUN_ENTRIES    = RUNS_PER_FLIT * MAX_PAYLOAD;
+  localparam int SPARSE_STEPS   = (SPARSE_ENTRIES + SPARSE_PER_CYCLE - 1) / SPARSE_PER_CYCLE;
+  localparam int RUN_STEPS      = (RUN_ENTRIES + RUNS_PER_CYCLE - 1) / RUNS_PER_CYCLE;
+
+  // ---------------------------------------------------------------------------
+  // Decoders
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [7:0] equal3(input logic [2:0] value);
+    logic [7:0] lines;
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = (value == 3'(k));
+    end
+    return lines;
+  endfunction
+
+  function automatic logic [7:0] above3(input logic [2:0] value);
+    logic [7:0] lines;
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = (3'(k) > value);
+    end
+    return lines;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Slice state
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]   encoding;
+  logic         passed;
+  logic [5:0]   remaining;
+  logic [3:0]   step;
+  logic [2:0]   flits_received;
+  logic [2:0]   flits_expected;
+  logic [127:0] buffer [MAX_PAYLOAD];
+
+  logic [SPARSE_PER_CYCLE-1:0] sparse_valid;
+  logic [8:0]                  sparse_index [SPARSE_PER_CYCLE];
+  logic [RUNS_PER_CYCLE-1:0]   pick_valid;
+  logic [8:0]                  pick_start [RUNS_PER_CYCLE];
+  logic [6:0]                  pick_extra [RUNS_PER_CYCLE];
+  logic [RUNS_PER_CYCLE-1:0]   run_valid;
+  logic [8:0]                  run_start [RUNS_PER_CYCLE];
+  logic [9:0]                  run_end [RUNS_PER_CYCLE];
+
+  logic       drained;
+  logic [2:0] needed_flit;
+  logic       step_go;
+  logic [5:0] step_size;
+
+  assign drained = (remaining == 6'd0) && (sparse_valid == '0) && (pick_valid == '0) && (run_valid == '0);
+  assign ready   = busy && passed && !failed && drained;
+
+  // ---------------------------------------------------------------------------
+  // Step control
+  // ---------------------------------------------------------------------------
+
+  // Step s of a sparse slice reaches index 6s+5, in flit (6s+5)/14, and
+  // step s of a run-length slice reaches run 4s+3, in flit s/2
+  function automatic logic [2:0] sparse_flit(input logic [3:0] number);
+    logic [2:0] flit;
+    flit = '0;
+    for (int s = 0; s < SPARSE_STEPS; s++) begin
+      if (number == 4'(s)) begin
+        flit = 3'((SPARSE_PER_CYCLE * s + SPARSE_PER_CYCLE - 1) / SPARSE_PER_FLIT);
+      end
+    end
+    return flit;
+  endfunction
+
+  always_comb begin
+    if (encoding == ENC_SPARSE) begin
+      needed_flit = sparse_flit(step);
+      step_size   = (remaining > 6'(SPARSE_PER_CYCLE)) ? 6'(SPARSE_PER_CYCLE) : remaining;
+    end else begin
+      needed_flit = 3'(step >> 1);
+      step_size   = (remaining > 6'(RUNS_PER_CYCLE)) ? 6'(RUNS_PER_CYCLE) : remaining;
+    end
+  end
+
+  assign step_go = busy && !failed && (remaining != 6'd0)
+                && ((flits_received > needed_flit) || (flits_received == flits_expected));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !enable || release_slice) begin
+      busy           <= 1'b0;
+      passed         <= 1'b0;
+      failed         <= 1'b0;
+      encoding       <= ENC_RAW;
+      remaining      <= '0;
+      step           <= '0;
+      flits_received <= '0;
+      flits_expected <= '0;
+      sparse_valid   <= '0;
+      pick_valid     <= '0;
+      run_valid      <= '0;
+    end else if (start) begin
+      busy           <= 1'b1;
+      passed         <= 1'b0;
+      failed         <= 1'b0;
+      encoding       <= start_encoding;
+      remaining      <= (start_encoding == ENC_RAW) ? 6'd0 : start_count;
+      step           <= '0;
+      flits_received <= '0;
+      flits_expected <= start_length;
+      sparse_valid   <= '0;
+      pick_valid     <= '0;
+      run_valid      <= '0;
+    end else begin
+      if (payload) begin
+        flits_received <= flits_received + 3'd1;
+      end
+
+      if (result && result_pass) begin
+        passed <= 1'b1;
+      end
+      if (abort_slice || (result && !result_pass)) begin
+        failed <= 1'b1;
+      end
+
+      if (step_go) begin
+        step      <= step + 4'd1;
+        remaining <= remaining - step_size;
+      end
+
+      for (int j = 0; j < SPARSE_PER_CYCLE; j++) begin
+        sparse_valid[j] <= step_go && (encoding == ENC_SPARSE) && (remaining > 6'(j));
+      end
+      for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
+        pick_valid[j] <= step_go && (encoding == ENC_RUNS) && (remaining > 6'(j));
+      end
+      run_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      round <= start_round;
+      slice <= start_slice;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Payload buffer and entry selection
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (payload) begin
+      buffer[payload_index] <= payload_data;
+    end
+  end
+
+  logic [8:0] sparse_pick [SPARSE_PER_CYCLE];
+  logic [15:0] run_pick [RUNS_PER_CYCLE];
+
+  // One-hot AND-OR selection by step keeps the select tree shallow
+  always_comb begin
+    for (int j = 0; j < SPARSE_PER_CYCLE; j++) begin
+      sparse_pick[j] = '0;
+      for (int s = 0; s < SPARSE_STEPS; s++) begin
+        if (SPARSE_PER_CYCLE * s + j < SPARSE_ENTRIES) begin
+          sparse_pick[j] = sparse_pick[j]
+            | ({9{step == 4'(s)}}
+               & buffer[(SPARSE_PER_CYCLE * s + j) / SPARSE_PER_FLIT]
+                       [9 * ((SPARSE_PER_CYCLE * s + j) % SPARSE_PER_FLIT) +: 9]);
+        end
+      end
+    end
+    for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
+      run_pick[j] = '0;
+      for (int s = 0; s < RUN_STEPS; s++) begin
+        run_pick[j] = run_pick[j]
+          | ({16{step == 4'(s)}}
+             & buffer[(RUNS_PER_CYCLE * s + j) / RUNS_PER_FLIT]
+                     [16 * ((RUNS_PER_CYCLE * s + j) % RUNS_PER_FLIT) +: 16]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SPARSE_PER_CYCLE; j++) begin
+      sparse_index[j] <= sparse_pick[j];
+    end
+    for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
+      pick_start[j] <= run_pick[j][8:0];
+      pick_extra[j] <= run_pick[j][15:9];
+      run_start[j]  <= pick_start[j];
+      run_end[j]    <= 10'(pick_start[j]) + 10'(pick_extra[j]) + 10'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bitmap
+  // ---------------------------------------------------------------------------
+
+  logic [511:0] sparse_bits;
+  logic [511:0] run_bits;
+
+  // Sparse indices through three 3-to-8 predecoders each
+  logic [7:0] index_high [SPARSE_PER_CYCLE];
+  logic [7:0] index_middle [SPARSE_PER_CYCLE];
+  logic [7:0] index_low [SPARSE_PER_CYCLE];
+
+  always_comb begin
+    for (int j = 0; j < SPARSE_PER_CYCLE; j++) begin
+      index_high[j]   = sparse_valid[j] ? equal3(sparse_index[j][8:6]) : 8'd0;
+      index_middle[j] = equal3(sparse_index[j][5:3]);
+      index_low[j]    = equal3(sparse_index[j][2:0]);
+    end
+  end
+
+  // Run bounds as thermometers, where bit i is set when i >= bound. An end
+  // of 512 or more clips the run at bit 511. That bit enters at the last gate
+  // because its fanout tree would otherwise sit ahead of the thermometer.
+  logic [RUNS_PER_CYCLE-1:0][511:0] start_at_least;
+  logic [RUNS_PER_CYCLE-1:0][511:0] end_at_least;
+
+  for (genvar j = 0; j < RUNS_PER_CYCLE; j++) begin : g_run
+    logic [7:0]  start_high_above;
+    logic [7:0]  start_high_equal;
+    logic [7:0]  start_middle_above;
+    logic [7:0]  start_middle_equal;
+    logic [7:0]  start_low;
+    logic [7:0]  end_high_above;
+    logic [7:0]  end_high_equal;
+    logic [7:0]  end_middle_above;
+    logic [7:0]  end_middle_equal;
+    logic [7:0]  end_low;
+    logic [63:0] start_lower;
+    logic [63:0] end_lower;
+
+    assign start_high_above   = above3(run_start[j][8:6]);
+    assign start_high_equal   = equal3(run_start[j][8:6]);
+    assign start_middle_above = above3(run_start[j][5:3]);
+    assign start_middle_equal = equal3(run_start[j][5:3]);
+    assign start_low          = above3(run_start[j][2:0]) | equal3(run_start[j][2:0]);
+    assign end_high_above     = above3(run_end[j][8:6]);
+    assign end_high_equal     = equal3(run_end[j][8:6]);
+    assign end_middle_above   = above3(run_end[j][5:3]);
+    assign end_middle_equal   = equal3(run_end[j][5:3]);
+    assign end_low            = above3(run_end[j][2:0]) | equal3(run_end[j][2:0]);
+
+    for (genvar q = 0; q < 64; q++) begin : g_lower
+      assign start_lower[q] = start_middle_above[q/8] || (start_middle_equal[q/8] && start_low[q%8]);
+      assign end_lower[q]   = end_middle_above[q/8] || (end_middle_equal[q/8] && end_low[q%8]);
+    end
+
+    for (genvar i = 0; i < 512; i++) begin : g_bit
+      assign start_at_least[j][i] = start_high_above[i/64] || (start_high_equal[i/64] && start_lower[i%64]);
+      assign end_at_least[j][i]   = end_high_above[i/64] || (end_high_equal[i/64] && end_lower[i%64]);
+    end
+  end
+
+  for (genvar i = 0; i < 512; i++) begin : g_bit
+    always_comb begin
+      sparse_bits[i] = 1'b0;
+      for (int j = 0; j < SPARSE_PER_CYCLE; j++) begin
+        sparse_bits[i] = sparse_bits[i] || (index_high[j][i/64] && index_middle[j][(i/8)%8] && index_low[j][i%8]);
+      end
+      run_bits[i] = 1'b0;
+      for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
+        run_bits[i] = run_bits[i] || (run_valid[j] && start_at_least[j][i] && (run_end[j][9] || !end_at_least[j][i]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      bitmap <= '0;
+    end else begin
+      bitmap <= bitmap | sparse_bits | run_bits;
+      if (payload && encoding == ENC_RAW) begin
+        bitmap[128*payload_index +: 128] <= payload_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset_n && enable) begin
+      a_start_when_free: assert (!(start && busy))
+        else $error("engine handed a second slice");
+      a_one_outcome: assert (!((result || abort_slice) && (!busy || passed || failed)))
+        else $error("engine outcome without an open slice");
+      a_release_when_done: assert (!(release_slice && !(ready || failed)))
+        else $error("engine released before its outcome");
+      a_payload_when_busy: assert (!(payload && (!busy || flits_received >= flits_expected)))
+        else $error("payload past the slice length");
+    end
+  end
+
+endmodule
