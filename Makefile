@@ -12,4 +12,5 @@ help:
 	@echo "targets: model bench synth place early check-floorplan ci signoff"
 
 include tools/tools.mk
+-include tools/equiv.mk
 include $(sort $(wildcard mk/*.mk))

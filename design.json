@@ -239,7 +239,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/stf_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rx_port"
   ],
   "platform": "asap7",
   "flow": {
