@@ -1,0 +1,52 @@
+# ==============================================================================
+# grid.tcl  --  inversion_stf power grid with the M8 and M9 mesh
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Top cells and mesh
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 6.48 -offset 0.540
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 17.28 -offset 2.160
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 17.28 -offset 2.160
+
+# Top cells need no M6 straps: M5 reaches the M8 mesh in via stacks. The
+# default via arrays break the kit's cut spacing above M6, hence the pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# The partitions' M6 power pins run east-west and meet the M9 straps in via
+# stacks through M7 and M8.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::level(partition) \
+    -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# Banks
+# ------------------------------------------------------------------------------
+
+# The SRAM's rails are on M4 across the macro. M5 straps pick them up and
+# reach the M8 mesh above.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::level(sram) \
+    -halo [list $::level(bank_halo) $::level(bank_halo) $::level(bank_halo) $::level(bank_halo)]
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.540
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,51 @@
+# ==============================================================================
+# setup.tcl  --  layout settings of the inversion_stf top
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set ::level(utilization)      0.62
+set ::level(site)             asap7sc7p5t
+set ::level(row_pitch)        0.54
+set ::level(site_width)       0.054
+
+# Steps that keep every macro's pins on the M4 and M5 tracks
+set ::level(grid_x)           0.432
+set ::level(grid_y)           4.32
+
+set ::level(partition)        rx_port
+set ::level(partitions)       4
+set ::level(lane_strip)       3.0
+set ::level(channel)          4.32
+set ::level(edge_strip)       4.32
+set ::level(bank_gap)         1.296
+set ::level(bank_halo)        1.08
+set ::level(sram)             fakeram_256x128
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set ::level(signal_layers)    M2-M7
+set ::level(clock_layers)     M4-M7
+set ::level(pin_layer_side)   M4
+set ::level(pin_layer_edge)   M5
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set ::level(tap_cell)         TAPCELL_ASAP7_75t_R
+set ::level(tap_distance)     25
+set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set ::level(scan_enable)      scan_en
+set ::level(test_inputs)      {scan_en test_mode}
+set ::level(port_buffer)      BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set ::level(place_density)    0.90

@@ -1,0 +1,104 @@
+# ==============================================================================
+# common.tcl  --  shared procedures of the layout flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Environment
+# ------------------------------------------------------------------------------
+
+proc env_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: environment variable $name is not set"
+    }
+    return $::env($name)
+}
+
+set ::flow_level    [env_setting FLOW_LEVEL]
+set ::flow_build    [env_setting FLOW_BUILD]
+set ::flow_corner   [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set ::platform_dir  [env_setting FLOW_PLATFORM]
+
+source flow/$::flow_level/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Kit and design views
+# ------------------------------------------------------------------------------
+
+proc read_views {} {
+    foreach lef [env_setting FLOW_LEF] {
+        read_lef $lef
+    }
+    foreach lib [env_setting FLOW_LIBERTY_[string toupper $::flow_corner]] {
+        read_liberty $lib
+    }
+}
+
+proc read_netlist {netlist} {
+    read_views
+    read_verilog $netlist
+    link_design $::flow_level
+}
+
+proc read_stage {stage} {
+    read_views
+    read_db $::flow_build/$stage.odb
+}
+
+proc read_constraints {} {
+    read_sdc [env_setting FLOW_SDC]
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::level(dont_use)
+}
+
+proc save_stage {stage} {
+    write_db $::flow_build/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Snap down to a multiple of the given pitch
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc instance_area {instances} {
+    set total 0.0
+    foreach inst $instances {
+        set master [$inst getMaster]
+        set total [expr {$total + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $total
+}
+
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_to {file script} {
+    sta::redirect_file_begin $file
+    set failed [catch {uplevel 1 $script} message options]
+    sta::redirect_file_end
+    if {$failed} {
+        return -options $options $message
+    }
+}

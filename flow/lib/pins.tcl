@@ -1,0 +1,74 @@
+# ==============================================================================
+# pins.tcl  --  ordered pin rows along one die edge
+# ==============================================================================
+
+# Spreads the ports evenly over a span of one edge, first port at the
+# span's start (north or west end), each on its own track of the layer.
+proc place_pin_row {ports side layer start end} {
+    set count [llength $ports]
+    if {$count == 0} {
+        return
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set step [expr {($end - $start) / double($count)}]
+    set position [expr {$start + $step / 2.0}]
+    foreach port $ports {
+        switch $side {
+            west  { set location [list [microns [$die xMin]] $position] }
+            east  { set location [list [microns [$die xMax]] $position] }
+            north { set location [list $position [microns [$die yMax]]] }
+            south { set location [list $position [microns [$die yMin]]] }
+            default { error "place_pin_row: unknown side $side" }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+# Names of the bits of a bus, lowest first, or the port itself if scalar
+proc port_bits {name} {
+    set bits {}
+    foreach port [get_ports -quiet "$name\\\[*\\\]"] {
+        set bit [get_full_name $port]
+        regexp {\[([0-9]+)\]$} $bit -> index
+        lappend bits [list $index $bit]
+    }
+    if {[llength $bits] == 0} {
+        if {[llength [get_ports -quiet $name]] == 0} {
+            error "port_bits: no port $name"
+        }
+        return [list $name]
+    }
+    set names {}
+    foreach pair [lsort -integer -index 0 $bits] {
+        lappend names [lindex $pair 1]
+    }
+    return $names
+}
+
+proc ports_of {names} {
+    set all {}
+    foreach name $names {
+        lappend all {*}[port_bits $name]
+    }
+    return $all
+}
+
+# Every port of the level must have a placed pin
+proc check_all_pins_placed {} {
+    set missing {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set placed 0
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] ne "NONE"} {
+                set placed 1
+            }
+        }
+        if {!$placed} {
+            lappend missing [$bterm getName]
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "pins without a place: [lrange $missing 0 9] ([llength $missing] in all)"
+    }
+}

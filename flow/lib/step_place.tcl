@@ -1,0 +1,53 @@
+# ==============================================================================
+# step_place.tcl  --  timing-driven placement and electrical repair
+# ==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+
+read_stage scan
+read_constraints
+set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::level(place_density)
+
+# ------------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+
+# buffer_ports passes over inputs under case analysis, but the test inputs
+# switch in shift mode and need a buffer of their own
+foreach port $::level(test_inputs) {
+    insert_buffer -buffer_cell $::level(port_buffer) -net $port \
+        -buffer_name ${port}_port -net_name ${port}_buffered
+}
+repair_design
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage place
+write_def $::flow_build/placed.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+write_timing_summary $::flow_build/place_timing.rpt
+report_to $::flow_build/place_paths.rpt {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout slew cap}
+    report_design_area
+    report_cell_usage
+}

@@ -1,0 +1,12 @@
+# ==============================================================================
+# step_scan.tcl  --  scan flip-flops in place of plain ones
+# ==============================================================================
+
+source flow/lib/common.tcl
+
+read_stage floorplan
+read_constraints
+
+source flow/lib/scan.tcl
+
+save_stage scan

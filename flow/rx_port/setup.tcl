@@ -1,0 +1,49 @@
+# ==============================================================================
+# setup.tcl  --  layout settings of the rx_port partition
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set ::level(utilization)      0.66
+set ::level(aspect)           1.4
+set ::level(site)             asap7sc7p5t
+set ::level(row_pitch)        0.54
+set ::level(site_width)       0.054
+
+# Steps common to the sites, the rows and the M4 and M5 tracks, so that
+# every copy placed at the top keeps its pins on track
+set ::level(grid_x)           0.432
+set ::level(grid_y)           4.32
+
+# Lane fences: west edge, one quarter of the height each, lane 0 north
+set ::level(lanes)            4
+set ::level(fence_utilization) 0.62
+set ::level(fence_gap)        1.08
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set ::level(signal_layers)    M2-M6
+set ::level(clock_layers)     M4-M6
+set ::level(pin_layer)        M4
+set ::level(power_pin_layer)  M6
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set ::level(tap_cell)         TAPCELL_ASAP7_75t_R
+set ::level(tap_distance)     25
+set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set ::level(scan_enable)      scan_en
+set ::level(test_inputs)      {scan_en test_mode}
+set ::level(port_buffer)      BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set ::level(place_density)    0.72

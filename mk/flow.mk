@@ -1,0 +1,228 @@
+# ------------------------------------------------------------------------------
+# flow.mk  --  synthesis and layout of both levels through placement
+# ------------------------------------------------------------------------------
+
+FLOW_BUILD    := $(BUILD)/flow
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+KIT_LIB       := $(PLATFORM)/lib/NLDM
+SDC_HELPERS   ?= /opt/signoff
+VIEWER        ?= openroad
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+# LVT and RVT only; SLVT stays out until timing asks for it
+VT_TAGS       := L R
+corner_libs    = $(foreach vt,$(VT_TAGS), \
+                   $(wildcard $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_*.lib.gz) \
+                   $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_*.lib.gz) \
+                   $(wildcard $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_*.lib.gz) \
+                   $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_*.lib.gz) \
+                   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LIBS_SLOW     := $(call corner_libs,SS)
+LIBS_TYPICAL  := $(call corner_libs,TT)
+LIBS_FAST     := $(call corner_libs,FF)
+CORNERS       := slow typical fast
+
+TECH_LEF      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SRAM          := fakeram_256x128
+SRAM_LEF      := $(PLATFORM)/lef/$(SRAM).lef
+SRAM_LIB      := $(KIT_LIB)/$(SRAM).lib
+
+# ==============================================================================
+# Synthesis settings
+# ==============================================================================
+
+RTL_SOURCES   := rtl/stf_pkg.sv $(filter-out rtl/stf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+CLOCK_GATE    := ICGx1_ASAP7_75t_R
+SYNTH_EFFORT  ?= medium
+
+# Functional constraints once they exist, else clocks only
+level_sdc      = $(if $(wildcard constraints/$(1).func.sdc),constraints/$(1).func.sdc,$(FLOW_BUILD)/$(1)/clocks.sdc)
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stamp holds the sums of a stage's inputs and its settings. It is
+# rewritten only when they change, so a stage reruns on new content and
+# never on a new date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); printf '%s\n' '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $@ changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+FLOW_LIB      := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/timing.tcl
+
+# ==============================================================================
+# One level
+# ==============================================================================
+
+# $(1) level, $(2) black boxes, $(3) macro Liberty, $(4) macro LEFs,
+# $(5) hardened block Liberty per corner (pattern with CORNER), $(6) hardened
+# block views, $(7) hardened block LEFs
+define level_rules
+
+FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
+	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(4) $(7)" \
+	FLOW_LIBERTY_SLOW="$(LIBS_SLOW) $(3) $(subst CORNER,slow,$(5))" \
+	FLOW_LIBERTY_TYPICAL="$(LIBS_TYPICAL) $(3) $(subst CORNER,typical,$(5))" \
+	FLOW_LIBERTY_FAST="$(LIBS_FAST) $(3) $(subst CORNER,fast,$(5))" \
+	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
+
+# Synthesis
+$(FLOW_BUILD)/$(1)/synth.stamp: flow-force $$(call level_sdc,$(1))
+	$$(call update_stamp,$(RTL_SOURCES) $$(call level_sdc,$(1)) $(SYNTH_SCRIPT) $(3), \
+	    $(SYNTH_VERSION) $(2) $(DONT_USE) $(CLOCK_GATE) $(SYNTH_EFFORT) $(VT_TAGS) $(SYNTH_PARAMETERS))
+
+$(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
+	@echo "flow: $(1) synthesis"
+	@SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(FLOW_BUILD)/$(1)/synth \
+	SYNTH_SDC=$$(call level_sdc,$(1)) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_BLACKBOX="$(2)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBERTY="$(LIBS_SLOW)" SYNTH_MACRO_LIBERTY="$(3)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEFS) $(4)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(FLOW_BUILD)/$(1)/synth.log
+
+# Floorplan, pins, taps and grid
+$(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(FLOW_BUILD)/$(1)/synth.v $(6)
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/synth.v $$(call level_sdc,$(1)) $(FLOW_LIB) \
+	    flow/lib/step_floorplan.tcl $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl grid.tcl) $(6),$(PNR_VERSION))
+
+$(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp
+	@echo "flow: $(1) floorplan"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/floorplan.log flow/lib/step_floorplan.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/floorplan.log; exit 1; }
+
+# Scan flip-flops
+$(FLOW_BUILD)/$(1)/scan.stamp: flow-force $(FLOW_BUILD)/$(1)/floorplan.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/floorplan.stamp flow/lib/scan.tcl flow/lib/step_scan.tcl,)
+
+$(FLOW_BUILD)/$(1)/scan.odb: $(FLOW_BUILD)/$(1)/scan.stamp
+	@echo "flow: $(1) scan"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/scan.log flow/lib/step_scan.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/scan.log; exit 1; }
+
+# Placement
+$(FLOW_BUILD)/$(1)/place.stamp: flow-force $(FLOW_BUILD)/$(1)/scan.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/scan.stamp flow/lib/step_place.tcl,)
+
+$(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/placed.def &: $(FLOW_BUILD)/$(1)/place.stamp
+	@echo "flow: $(1) place"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/place.log flow/lib/step_place.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/place.log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/place_timing.rpt | head -12
+
+# Clock trees, ahead of the next phase: not part of the flow target yet
+$(FLOW_BUILD)/$(1)/clock.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/place.stamp flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl,)
+
+$(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
+	@echo "flow: $(1) clock"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/clock.log flow/lib/step_clock.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/clock.log; exit 1; }
+	@head -8 $(FLOW_BUILD)/$(1)/clock_timing.rpt
+
+.PHONY: synth-$(1) place-$(1) clock-$(1) run-$(1)
+clock-$(1): $(FLOW_BUILD)/$(1)/clock.odb
+synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
+place-$(1): $(FLOW_BUILD)/$(1)/placed.def
+
+# Any script of the flow on this level, such as a report: make run-LEVEL SCRIPT=file
+run-$(1):
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) $(SCRIPT)
+
+endef
+
+# ==============================================================================
+# Levels
+# ==============================================================================
+
+PARTITION_ABSTRACT := $(FLOW_BUILD)/rx_port/rx_port.lef \
+                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib)
+
+$(eval $(call level_rules,rx_port,,,,,,))
+$(eval $(call level_rules,inversion_stf,rx_port,$(SRAM_LIB),$(SRAM_LEF), \
+    $(FLOW_BUILD)/rx_port/rx_port_CORNER.lib,$(PARTITION_ABSTRACT),$(FLOW_BUILD)/rx_port/rx_port.lef))
+
+# Clocks-only constraints until the real ones exist
+$(FLOW_BUILD)/rx_port/clocks.sdc:
+	@mkdir -p $(@D)
+	@{ echo "create_clock -name core_clk -period 740.7 [get_ports core_clk]"; \
+	   for n in 0 1 2 3; do echo "create_clock -name rx_clk_$$n -period 999.7 [get_ports rx_clk_$$n]"; done; \
+	   echo "set_case_analysis 0 [get_ports test_mode]"; } > $@
+
+$(FLOW_BUILD)/inversion_stf/clocks.sdc:
+	@mkdir -p $(@D)
+	@{ echo "create_clock -name core_clk -period 740.7 [get_ports core_clk]"; \
+	   echo "create_clock -name cfg_clk -period 1481.4 [get_ports cfg_clk]"; \
+	   for n in $$(seq 0 15); do echo "create_clock -name rx_clk_$$n -period 999.7 [get_ports rx_clk_$$n]"; done; \
+	   echo "set_case_analysis 0 [get_ports test_mode]"; } > $@
+
+# ==============================================================================
+# Partition abstract
+# ==============================================================================
+
+# Each corner's timing view comes from a session of its own. The
+# constraints leave out set_driving_cell under timing_views, whose cell
+# delay the view would otherwise carry into every arc.
+$(FLOW_BUILD)/rx_port/abstract.stamp: flow-force $(FLOW_BUILD)/rx_port/place.odb
+	$(call update_stamp,$(FLOW_BUILD)/rx_port/place.stamp $(call level_sdc,rx_port) flow/lib/step_abstract.tcl,$(CORNERS))
+
+$(PARTITION_ABSTRACT) &: $(FLOW_BUILD)/rx_port/abstract.stamp
+	@for corner in $(CORNERS); do \
+	    echo "flow: rx_port abstract $$corner"; \
+	    $(FLOW_ENV_rx_port) FLOW_CORNER=$$corner \
+	    $(PNR_RUN) -log $(FLOW_BUILD)/rx_port/abstract_$$corner.log flow/lib/step_abstract.tcl > /dev/null \
+	        || { tail -20 $(FLOW_BUILD)/rx_port/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ==============================================================================
+# Entry points
+# ==============================================================================
+
+.PHONY: synth place flow check-floorplan pictures early
+
+synth: synth-rx_port synth-inversion_stf
+place: place-rx_port place-inversion_stf
+flow: place
+
+check-floorplan: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
+	@for level in $(LEVELS); do \
+	    FLOW_LEVEL=$$level FLOW_BUILD=$(FLOW_BUILD)/$$level FLOW_PLATFORM=$(PLATFORM) \
+	    FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/$$level/check_floorplan.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(check_floorplan|  pass|  FAIL)' $(FLOW_BUILD)/$$level/check_floorplan.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+PICTURES      := doc/img/rx_port_placed.png doc/img/inversion_stf_placed.png
+
+pictures: $(PICTURES)
+
+doc/img/%_placed.png: $(FLOW_BUILD)/%/placed.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@echo "flow: picture $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_$*.log; exit 1; }
+
+# Every level is judged, and the target fails if any level fails
+early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(FLOW_BUILD)/$$level/placed.def \
+	        --out $(BUILD)/signoff/$$level.early || status=1; \
+	done; \
+	exit $$status
