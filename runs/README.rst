@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+Each run below went through synthesis and placement of one level at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the constraints' uncertainty.
+Placed timing uses ideal clocks, so its hold column is only indicative. No
+run has been routed yet, so no DRC count exists. Area is the placed design
+area, which at the top includes the partitions and banks. Runs marked with a
+record decided something, and the record gives the cause, the fix and the
+figures before and after.
+
+1. Table of runs
+================
+
+The table lists the runs in the order in which they were made.
+
+====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
+Run   Level          Stage reached                          WNS (ps)   TNS (ps)      Hold (ps)  Overflow  DRC    Area (um2)    Record
+====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
+1     rx_port        synthesis, hierarchy kept (engines 2)  -286       --            --         --        --     8,776 cells   ``synthesis_flat.rst``
+2     rx_port        synthesis, flat (engines 2)            0          --            --         --        --     8,710 cells   ``synthesis_flat.rst``
+3     rx_port        placed, SI on D net (engines 3)        -456.8     -67,107       --         0.098     --     --            ``rx_port_scan_input.rst``
+4     rx_port        placed, SI on own QN (engines 3)       -57.5      -91.4         --         0.098     --     --            ``rx_port_scan_input.rst``
+5     rx_port        placed (engines 2)                     -33.6      -99.8         +11.3      0.0996    --     9,952         ``rx_port_placed.rst``
+6     rx_port        clock trees and repair                 +29.4      0             +9.3       --        --     --            ``rx_port_placed.rst``
+7     inversion_stf  placed, density 0.70                   -642.2     -207,071      --         0.0994    --     --            ``inversion_stf_placed.rst``
+8     inversion_stf  placed, density 0.90                   -364.4     -169,418      --         0.098     --     --            ``inversion_stf_placed.rst``
+9     inversion_stf  placed, channel rows removed           -355.4     -155,164      +29.5      0.0980    --     71,407        ``inversion_stf_placed.rst``
+10    inversion_stf  placed, test inputs buffered           -333.5     -156,685      +29.5      0.0985    --     71,406        ``inversion_stf_placed.rst``
+11    inversion_stf  clock trees and repair                 -197.1     -95,973       +8.0       --        --     --            ``inversion_stf_placed.rst``
+====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
+
+Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
+and 2 give cell area in place of placed area. Runs 6 and 11 are the clock
+step that the next phase takes over; they are not part of ``make flow``.
+
+2. Cell counts
+==============
+
+The counts below come from the synthesized netlists of the current RTL, at
+the slow corner with registers kept, before scan and repair. The choice of
+``ENGINE_COUNT`` is recorded in ``engine_count.rst``.
+
+============  ==============  ============  ============  ================
+ENGINE_COUNT  Partition       Flip-flops    Top (own)     Four plus top
+============  ==============  ============  ============  ================
+1             48,507          12,156        26,026        220,054
+2             58,740          13,431        26,026        260,986
+3             70,975          14,706        26,026        309,926
+4             82,740          15,981        26,026        356,986
+============  ==============  ============  ============  ================
+
+No cell is SLVT. The partition holds 4,477 LVT and 54,263 RVT cells and the
+top 2,791 LVT and 23,227 RVT cells.
+
+3. Run times
+============
+
+The table gives wall times on 8 threads for the current netlists.
+
+==========================  ===========  ===============
+Step                        rx_port      inversion_stf
+==========================  ===========  ===============
+Synthesis                   15 s         8 s
+Floorplan, pins, grid       5 s          10 s
+Scan swap                   5 s          3 s
+Placement and repair        45 s         20 s
+Abstract, three corners     27 s         --
+Clock trees and repair      77 s         30 s
+Early sign-off              6.5 min      5.7 min
+==========================  ===========  ===============
+
+4. Early sign-off
+=================
+
+``signoff run --early`` was run on each level's placed DEF. The partition
+passed lock, placement (taps), exceptions and sdc, and failed constrained
+only on a pending row that no longer matches a failure. The top passed lock,
+placement and exceptions. It failed constrained because ``scan_in`` has no
+input delay in the functional mode and the ``rx_clk`` ports have none in the
+shift mode, and it failed sdc because the banks, which have a typical view
+only, are derated 5% where 10% is required. Slack, routing and the rest are
+not judged by an early run.
