@@ -63,10 +63,12 @@ module bank_controller
   // word of margin. Ten entries let the staging drain for nine cycles after
   // a readout, which covers the nine cycles until the first word sent on the
   // restored ready reaches the head, so no write cycle is lost.
-  localparam int DEPTH       = 10;
-  localparam int READY_LIMIT = DEPTH - 5;
+  localparam int DEPTH         = 10;
+  localparam int READY_LIMIT   = DEPTH - 5;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
-  localparam logic [3:0] LAST_ENTRY = 4'(DEPTH - 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
 
   // ===========================================================================
   // Input register
@@ -131,15 +133,15 @@ module bank_controller
   logic slice_accept;
   logic slice_open;
   logic slice_epoch;
-  logic push;
-  logic push_epoch;
+  logic in_keep;
+  logic in_epoch;
 
   assign first_word       = in_valid && (in_word == 2'd0);
   assign window_reject    = first_word && !in_window && !flush;
   assign duplicate_reject = first_word && in_window && duplicate && !flush;
   assign slice_accept     = first_word && in_window && !duplicate && !flush;
-  assign push             = slice_accept || (in_valid && (in_word != 2'd0) && slice_open && !flush);
-  assign push_epoch       = first_word ? slot_epoch[in_slot] : slice_epoch;
+  assign in_keep          = (in_word == 2'd0) ? slice_accept : slice_open;
+  assign in_epoch         = (in_word == 2'd0) ? slot_epoch[in_slot] : slice_epoch;
 
   // The epoch of the slot at word 0 goes with every word of the slice
   always_ff @(posedge clk) begin
@@ -157,18 +159,30 @@ module bank_controller
   // ===========================================================================
   // Write staging
   // ===========================================================================
+  // Every word taken is staged, with a keep flag from the check, so that the
+  // staging count and wr_ready never wait for the window compare. A word
+  // finds an empty staging and no read goes straight to the bank inputs.
 
   logic [127:0] entry_data  [DEPTH];
   logic [15:0]  entry_round [DEPTH];
   logic [2:0]   entry_slice [DEPTH];
   logic [1:0]   entry_word  [DEPTH];
   logic         entry_epoch [DEPTH];
+  logic         entry_keep  [DEPTH];
 
-  logic [3:0]   write_pointer;
-  logic [3:0]   read_pointer;
-  logic [3:0]   count;
-  logic [3:0]   count_next;
-  logic         pop;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   count;
+  logic [COUNT_WIDTH-1:0]   count_next;
+  logic                     head_valid;
+  logic                     bypass;
+  logic                     push;
+  logic                     pop;
+
+  assign head_valid = (count != '0);
+  assign bypass     = in_valid && !head_valid && !read_issue && !flush;
+  assign push       = in_valid && !bypass && !flush;
+  assign pop        = head_valid && !read_issue;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -176,11 +190,12 @@ module bank_controller
       entry_round[write_pointer] <= in_round;
       entry_slice[write_pointer] <= in_slice;
       entry_word[write_pointer]  <= in_word;
-      entry_epoch[write_pointer] <= push_epoch;
+      entry_epoch[write_pointer] <= in_epoch;
+      entry_keep[write_pointer]  <= in_keep;
     end
   end
 
-  assign count_next = count + 4'(push) - 4'(pop);
+  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
@@ -189,10 +204,10 @@ module bank_controller
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
     end
@@ -202,64 +217,107 @@ module bank_controller
     if (!reset_n || flush) begin
       wr_ready <= 1'b0;
     end else begin
-      wr_ready <= (count_next <= 4'(READY_LIMIT));
+      wr_ready <= (count_next <= COUNT_WIDTH'(READY_LIMIT));
     end
   end
 
   // ===========================================================================
-  // Recheck and bank port
+  // Recheck and bank inputs
   // ===========================================================================
 
-  logic        head_valid;
-  logic [15:0] head_round;
-  logic [2:0]  head_slot;
-  logic [2:0]  head_slice;
-  logic [1:0]  head_word;
-  logic        head_current;
-  logic        head_write;
-  logic        head_lost;
-  logic        lost_now;
+  logic         commit;
+  logic [15:0]  commit_round;
+  logic [2:0]   commit_slot;
+  logic [2:0]   commit_slice;
+  logic [1:0]   commit_word;
+  logic         commit_epoch;
+  logic         commit_keep;
+  logic [127:0] commit_data;
+  logic         commit_current;
+  logic         commit_write;
+  logic         slice_lost;
+  logic         lost_now;
 
-  assign head_valid = (count != 4'd0);
-  assign head_round = entry_round[read_pointer];
-  assign head_slot  = head_round[2:0];
-  assign head_slice = entry_slice[read_pointer];
-  assign head_word  = entry_word[read_pointer];
+  // The word leaving for the bank comes from the staging head, or from the
+  // input register when the staging is empty
+  assign commit       = pop || bypass;
+  assign commit_round = head_valid ? entry_round[read_pointer] : in_round;
+  assign commit_slot  = commit_round[2:0];
+  assign commit_slice = head_valid ? entry_slice[read_pointer] : in_slice;
+  assign commit_word  = head_valid ? entry_word[read_pointer]  : in_word;
+  assign commit_epoch = head_valid ? entry_epoch[read_pointer] : in_epoch;
+  assign commit_keep  = head_valid ? entry_keep[read_pointer]  : in_keep;
+  assign commit_data  = head_valid ? entry_data[read_pointer]  : in_data;
 
   // The slot's epoch toggles when its round is read out, so an unchanged
   // epoch and an open slot mean that the word's round is still in the window
-  assign head_current = (entry_epoch[read_pointer] == slot_epoch[head_slot]) && !slot_closed[head_slot];
-
-  // Reads go first; the head leaves in every other cycle, written or dropped
-  assign pop        = head_valid && !read_issue;
-  assign head_write = pop && head_current;
-  assign lost_now   = !head_current || ((head_word != 2'd0) && head_lost);
+  assign commit_current = (commit_epoch == slot_epoch[commit_slot]) && !slot_closed[commit_slot];
+  assign commit_write   = commit && commit_keep && commit_current && !flush;
+  assign lost_now       = !commit_current || ((commit_word != 2'd0) && slice_lost);
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
-      head_lost <= 1'b0;
-    end else if (pop) begin
-      head_lost <= lost_now;
+      slice_lost <= 1'b0;
+    end else if (commit && commit_keep) begin
+      slice_lost <= lost_now;
     end
   end
 
-  assign sram_enable     = read_issue || (head_valid && head_current);
-  assign sram_write      = !read_issue;
-  assign sram_address    = read_issue ? {read_slot, read_beat} : {head_slot, head_slice, head_word};
-  assign sram_write_data = entry_data[read_pointer];
+  // Every macro input comes from a flop placed beside the macro
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else begin
+      sram_enable <= read_issue || commit_write;
+      sram_write  <= !read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      sram_address <= {read_slot, read_beat};
+    end else if (commit_write) begin
+      sram_address <= {commit_slot, commit_slice, commit_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_write && !read_issue) begin
+      sram_write_data <= commit_data;
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // Slice end at the head
+  // Slice end
   // ---------------------------------------------------------------------------
+  // The presence set and the claim clear leave together one cycle after the
+  // commit, so that the duplicate check always sees one of them.
 
-  logic slice_end;
-  logic stage_window;
+  logic       slice_end;
+  logic       stage_window;
+  logic [5:0] end_index;
 
-  assign slice_end      = pop && (head_word == 2'd3) && !flush;
-  assign presence_set   = slice_end && !lost_now;
-  assign presence_slot  = head_slot;
-  assign presence_slice = head_slice;
-  assign stage_window   = slice_end && lost_now;
+  assign slice_end = commit && commit_keep && (commit_word == 2'd3) && !flush;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      presence_set <= 1'b0;
+      stage_window <= 1'b0;
+    end else begin
+      presence_set <= slice_end && !lost_now;
+      stage_window <= slice_end && lost_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_end) begin
+      presence_slot  <= commit_slot;
+      presence_slice <= commit_slice;
+    end
+  end
+
+  assign end_index = {presence_slot, presence_slice};
 
   // ---------------------------------------------------------------------------
   // Claims
@@ -274,8 +332,8 @@ module bank_controller
     if (slice_accept) begin
       claim_set[in_index] = 1'b1;
     end
-    if (pop && (head_word == 2'd3)) begin
-      claim_clear[{head_slot, head_slice}] = 1'b1;
+    if (presence_set || stage_window) begin
+      claim_clear[end_index] = 1'b1;
     end
   end
 
@@ -291,21 +349,24 @@ module bank_controller
   // Events
   // ===========================================================================
 
-  // A word 0 rejected at the input and a slice lost at the head can fall in
+  // A word 0 rejected at the input and a slice lost at the commit can fall in
   // one cycle. Each takes four cycles of stream, so one owed event is enough.
+  logic       reject_q;
   logic [1:0] window_owed;
   logic [2:0] window_total;
 
-  assign window_total = 3'(window_owed) + 3'(window_reject) + 3'(stage_window);
+  assign window_total = 3'(window_owed) + 3'(reject_q) + 3'(stage_window);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      reject_q        <= 1'b0;
       window_owed     <= '0;
       window_error    <= 1'b0;
       duplicate_error <= 1'b0;
       slice_written   <= 1'b0;
       slice_left      <= '0;
     end else begin
+      reject_q        <= window_reject;
       window_owed     <= 2'(window_total - 3'(window_total != 3'd0));
       window_error    <= (window_total != 3'd0);
       duplicate_error <= duplicate_reject;
@@ -320,11 +381,11 @@ module bank_controller
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      a_staging_overflow: assert (!(push && !pop && (count == 4'(DEPTH))))
+      a_staging_overflow: assert (!(push && !pop && (count == COUNT_WIDTH'(DEPTH))))
         else $error("bank staging overflow");
-      a_write_own_round: assert (!head_write || (16'(head_round - base) < 16'd8))
+      a_write_own_round: assert (!commit_write || (16'(commit_round - base) < 16'd8))
         else $error("bank write into a slot owned by another round");
-      a_write_open_round: assert (!head_write || !((head_round == base) && (|slot_closed)))
+      a_write_open_round: assert (!commit_write || !((commit_round == base) && (|slot_closed)))
         else $error("bank write for a round whose release has started");
       a_owed_bound: assert (window_owed != 2'd3)
         else $error("window events pile up");

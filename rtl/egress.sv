@@ -3,7 +3,7 @@
 // =============================================================================
 
 module egress #(
-  parameter int READ_LATENCY = 2
+  parameter int READ_LATENCY = 3
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -31,45 +31,39 @@ module egress #(
   // ---------------------------------------------------------------------------
   // Skid depth
   // ---------------------------------------------------------------------------
-  // Only the output register and the read side of the skid see egress_ready
-  // directly. The read control sees it one cycle late through the entry
-  // flop, so when the registered ready falls, READ_LATENCY + 1 reads can be
-  // in flight: READ_LATENCY in the bank pipeline and one issued on that
-  // cycle's read_allow, which is itself a flop. The output register holds
-  // the refused beat, and the skid holds one entry more than the reads in
-  // flight, READ_LATENCY + 2 = 4. The same depth keeps one read per cycle
-  // with the decoder ready, because a beat taken at an edge returns its
-  // entry to the read control one cycle later. read_allow counts every beat
-  // issued and not yet taken, so no pattern of egress_ready can overflow
-  // the skid.
+  // The decoder's ready is used only through its entry flop, and a beat is
+  // presented in cycle n only if egress_ready was 1 in cycle n-2. A presented
+  // beat is always taken, so the output register never holds.
+  //
+  // read_allow is a flop, and the sequencer turns it into the read_issue
+  // flop one cycle later. When the registered ready falls, the reads in
+  // flight are the READ_LATENCY reads in the bank pipeline plus the one
+  // already decided on the last read_allow, READ_LATENCY + 1 = 4. The skid
+  // holds those and one more, READ_LATENCY + 2 = 5 beats per quarter.
+  // read_allow stays high while at most READ_LATENCY beats are outstanding,
+  // which is exactly the steady state at one read per cycle, so an unstalled
+  // readout runs without a gap.
   localparam int DEPTH         = READ_LATENCY + 2;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH   = $clog2(DEPTH + 2);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0]   FULL       = COUNT_WIDTH'(DEPTH);
-  localparam logic [COUNT_WIDTH-1:0]   CAPACITY   = COUNT_WIDTH'(DEPTH + 1);
+  localparam logic [COUNT_WIDTH-1:0]   ALLOW      = COUNT_WIDTH'(DEPTH - 2);
 
   // ---------------------------------------------------------------------------
   // Ready register
   // ---------------------------------------------------------------------------
 
   logic ready_q;
-  logic valid_q;
-  logic taken_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
-      valid_q <= 1'b0;
     end else begin
       ready_q <= egress_ready;
-      valid_q <= egress_valid;
     end
   end
-
-  // A beat was taken at the last edge
-  assign taken_q = ready_q && valid_q;
 
   // ---------------------------------------------------------------------------
   // Read pipeline
@@ -124,41 +118,20 @@ module egress #(
   end
 
   // ---------------------------------------------------------------------------
-  // Read control
-  // ---------------------------------------------------------------------------
-
-  logic [COUNT_WIDTH-1:0] reserved;
-  logic [COUNT_WIDTH-1:0] reserved_next;
-
-  assign reserved_next = reserved + COUNT_WIDTH'(read_issue) - COUNT_WIDTH'(taken_q);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reserved   <= '0;
-      read_allow <= 1'b0;
-    end else begin
-      reserved   <= reserved_next;
-      read_allow <= (reserved_next < CAPACITY);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Skid
   // ---------------------------------------------------------------------------
   // Every arriving beat is written at the write pointer, so that the storage
-  // enables never depend on egress_ready. A beat that goes straight to the
+  // enables never depend on the ready. A beat that goes straight to the
   // output register is popped in the same cycle.
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic                     skid_busy;
-  logic                     output_free;
   logic                     load;
 
-  assign skid_busy   = (count != '0);
-  assign output_free = !egress_valid || egress_ready;
-  assign load        = output_free && (skid_busy || arrive);
+  assign skid_busy = (count != '0);
+  assign load      = ready_q && (skid_busy || arrive);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -203,6 +176,25 @@ module egress #(
   end
 
   // ---------------------------------------------------------------------------
+  // Read control
+  // ---------------------------------------------------------------------------
+
+  logic [COUNT_WIDTH-1:0] outstanding;
+  logic [COUNT_WIDTH-1:0] outstanding_next;
+
+  assign outstanding_next = outstanding + COUNT_WIDTH'(read_issue) - COUNT_WIDTH'(load);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+      read_allow  <= 1'b0;
+    end else begin
+      outstanding <= outstanding_next;
+      read_allow  <= (outstanding_next <= ALLOW);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
 
@@ -223,9 +215,7 @@ module egress #(
       egress_last  <= 1'b0;
       egress_error <= '0;
     end else begin
-      if (output_free) begin
-        egress_valid <= skid_busy || arrive;
-      end
+      egress_valid <= load;
       if (load) begin
         egress_data  <= next_data;
         egress_round <= next_round;
@@ -244,8 +234,8 @@ module egress #(
     if (reset_n) begin
       a_skid_overflow: assert (!(arrive && !load && count == FULL))
         else $error("egress skid overflow");
-      a_read_allowed: assert (!read_issue || read_allow)
-        else $error("read issued while read_allow is low");
+      a_outstanding: assert (outstanding <= FULL)
+        else $error("more beats outstanding than the skid holds");
     end
   end
 

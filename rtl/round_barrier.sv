@@ -15,7 +15,8 @@ module round_barrier
   input  logic [15:0]      base_load_round,
   input  logic [3:0]       port_clear,
 
-  // presence sets from the bank controllers
+  // presence sets, registered in the bank controllers in the cycle after
+  // their SRAM inputs took word 3
   input  logic [3:0]       presence_set,
   input  logic [3:0][2:0]  presence_slot,
   input  logic [3:0][2:0]  presence_slice,
@@ -46,13 +47,16 @@ module round_barrier
 );
 
   localparam logic [4:0] LAST_BEAT = 5'(BEATS_PER_ROUND - 1);
-  localparam logic [4:0] GAP_START = 5'(WRITE_WINDOW - 1);
+  // The read is decided one cycle ahead of read_issue, so the gap is counted
+  // to the decision and ends one cycle before the write window closes
+  localparam logic [4:0] GAP_START = 5'(WRITE_WINDOW - 2);
 
   // ===========================================================================
   // Release decision
   // ===========================================================================
 
   logic [ROUND_SLOTS-1:0][31:0] presence;
+  logic [31:0]      base_incoming;
   logic [15:0]      timer;
   logic             active;
   logic             complete;
@@ -60,8 +64,21 @@ module round_barrier
   logic             expired;
   logic             release_now;
 
+  // A set that arrives in this cycle is already committed to the bank, so
+  // it counts toward completion here. The write reaches the macro two edges
+  // before the first read.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        base_incoming[8*port + slice] = presence_set[port]
+                                        && (presence_slot[port] == base[2:0])
+                                        && (int'(presence_slice[port]) == slice);
+      end
+    end
+  end
+
   // One cycle: the AND of the base slot's 32 bits and the timer compare
-  assign complete    = &presence[base[2:0]];
+  assign complete    = &(presence[base[2:0]] | base_incoming);
   assign any_present = |presence;
   assign expired     = timeout_enable && any_present && (timer >= timeout_cycles);
   assign release_now = !active && !base_load && (complete || expired);
@@ -84,16 +101,40 @@ module round_barrier
 
   logic [4:0]  beat;
   logic [4:0]  gap;
+  logic [4:0]  scheduled;
   logic [15:0] release_round;
   logic [2:0]  release_slot;
+  logic        reading;
   logic        overridden;
   logic        gap_done;
+  logic        schedule;
   logic        last_read;
 
+  // read_issue is a flop, because it fans out to the four bank controllers
+  // along the whole bank column. The read is decided one cycle before it.
   assign gap_done     = (gap == 5'd0);
-  assign read_issue   = active && gap_done && read_allow;
+  assign schedule     = (release_now || reading) && gap_done && read_allow;
   assign last_read    = read_issue && (beat == LAST_BEAT);
   assign base_advance = last_read && !overridden;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_issue <= 1'b0;
+      reading    <= 1'b0;
+      scheduled  <= '0;
+    end else begin
+      read_issue <= schedule;
+      if (release_now) begin
+        reading   <= 1'b1;
+        scheduled <= 5'(schedule);
+      end else if (schedule) begin
+        scheduled <= scheduled + 5'd1;
+        if (scheduled == LAST_BEAT) begin
+          reading <= 1'b0;
+        end
+      end
+    end
+  end
 
   // A BASE write during a readout leaves that readout to finish with every
   // quarter marked missing. Its end then moves neither base nor credits.
@@ -141,9 +182,15 @@ module round_barrier
   assign read_slot  = release_slot;
   assign read_beat  = beat;
 
+  // A word 3 committed in the release cycle of a timed-out round sets its
+  // bit one cycle into the readout, so the arriving set is included
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      read_missing[port] = overridden || !presence[release_slot][8*port + int'(beat[4:2])];
+      read_missing[port] = overridden
+                           || !(presence[release_slot][8*port + int'(beat[4:2])]
+                                || (presence_set[port]
+                                    && (presence_slot[port] == release_slot)
+                                    && (presence_slice[port] == beat[4:2])));
     end
   end
 
@@ -253,15 +300,21 @@ module round_barrier
     if (reset_n) begin
       a_single_readout: assert (!(release_now && active))
         else $error("release while a readout is active");
-      a_read_in_readout: assert (!read_issue || (active && read_allow))
+      a_read_in_readout: assert (!read_issue || active)
         else $error("read outside a readout");
     end
+  end
+
+  logic released_last;
+
+  always_ff @(posedge clk) begin
+    released_last <= release_now;
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_check
     always_ff @(posedge clk) begin
       if (reset_n) begin
-        a_set_open_slot: assert (!(presence_set[port] && slot_closed[presence_slot[port]]))
+        a_set_open_slot: assert (!(presence_set[port] && slot_closed[presence_slot[port]] && !released_last))
           else $error("presence set for a closed round");
         a_set_once: assert (!(presence_set[port] && presence[presence_slot[port]][8*port + int'(presence_slice[port])]))
           else $error("presence set twice for one slice");
