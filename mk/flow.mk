@@ -113,9 +113,9 @@ $(FLOW_BUILD)/$(1)/scan.odb: $(FLOW_BUILD)/$(1)/scan.stamp
 	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/scan.log flow/lib/step_scan.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/scan.log; exit 1; }
 
-# Placement
+# Placement and chain stitching
 $(FLOW_BUILD)/$(1)/place.stamp: flow-force $(FLOW_BUILD)/$(1)/scan.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/scan.stamp flow/lib/step_place.tcl,)
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/scan.stamp flow/lib/scan.tcl flow/lib/step_place.tcl,)
 
 $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/placed.def &: $(FLOW_BUILD)/$(1)/place.stamp
 	@echo "flow: $(1) place"

@@ -179,6 +179,121 @@ expect {[llength $plain] == 0} "no flip-flop without scan ([llength $plain] plai
 expect {[llength $loose] == 0} "every scan flip-flop's SE reaches $::level(scan_enable) ([llength $loose] do not)"
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Clock port that reaches a clock pin, back through the clock muxes (A1 is
+# the functional clock), clock gates and buffers
+proc clock_root {net} {
+    if {[info exists ::clock_roots($net)]} {
+        return $::clock_roots($net)
+    }
+    set root none
+    set bterms [$net getBTerms]
+    set driver [$net getFirstOutput]
+    if {[llength $bterms] > 0} {
+        set root [[lindex $bterms 0] getName]
+    } elseif {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        foreach pin {A1 CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set root [clock_root [$input getNet]]
+                break
+            }
+        }
+    }
+    set ::clock_roots($net) $root
+    return $root
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers and the
+# scan_out gates
+proc scan_successors {net {visited {}}} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB|AND2)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $visited $output] < 0} {
+                lappend visited $output
+                foreach successor [scan_successors $output $visited] {
+                    if {[lindex $successor 0] eq "port" || ![string match AND2* $master]} {
+                        lappend found $successor
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set chain_target [dict get {rx_port 8 inversion_stf 8} $level_name]
+set first_stage {_sync[0-9]*\.(u_sync\.)?stage\\?\[0\\?\]}
+set chains {}
+set chained [dict create]
+set chain_faults {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set successors [scan_successors [$bterm getNet]]
+    if {[llength $successors] == 0} {
+        continue
+    }
+    set length 0
+    set clocks {}
+    set last ""
+    set end ""
+    while {1} {
+        if {[llength $successors] != 1} {
+            lappend chain_faults "scan_in\[$bit\] branches or stops after $length flip-flops"
+            break
+        }
+        lassign [lindex $successors 0] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        if {[dict exists $chained [$item getName]]} {
+            lappend chain_faults "scan_in\[$bit\] meets [$item getName] a second time"
+            break
+        }
+        dict set chained [$item getName] $bit
+        incr length
+        set last $item
+        lappend clocks [clock_root [[$item findITerm CLK] getNet]]
+        set output [[$item findITerm QN] getNet]
+        set successors [expr {$output eq "NULL" ? {} : [scan_successors $output]}]
+    }
+    lappend chains [list $bit $length [lsort -unique $clocks] $last $end]
+}
+
+expect {[llength $chains] == $chain_target} "[llength $chains] scan chains (target $chain_target)"
+set unchained [expr {$scan_count - [dict size $chained]}]
+expect {[llength $chain_faults] == 0 && $unchained == 0} \
+    "every scan flip-flop on exactly one chain ($unchained off, faults: [lrange $chain_faults 0 1])"
+foreach chain $chains {
+    lassign $chain bit length clocks last end
+    set tail [expr {$last eq "" ? "none" : [$last getName]}]
+    expect {$end eq "scan_out\[$bit\]" && [llength $clocks] == 1 && [lindex $clocks 0] ne "none"
+            && ![regexp $first_stage $tail]} \
+        "chain scan_in\[$bit\] to [expr {$end eq "" ? "nothing" : $end}], $length flip-flops on $clocks, last $tail"
+}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
+source flow/lib/scan.tcl
 
 read_stage scan
 read_constraints
@@ -14,6 +15,12 @@ set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -density $::level(place_density)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+scan_stitch
 
 # ------------------------------------------------------------------------------
 # Port buffers and electrical repair

@@ -8,5 +8,6 @@ read_stage floorplan
 read_constraints
 
 source flow/lib/scan.tcl
+scan_swap
 
 save_stage scan
