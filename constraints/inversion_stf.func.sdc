@@ -48,6 +48,12 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The banks' model has a typical view only, so the slow and fast corners use
+# its typical delays. They carry 10% each way to cover the missing corners.
+set bank_model [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $bank_model
+set_timing_derate -late  -cell_delay 1.10 $bank_model
+
 # Every input, clocks included, is driven by a BUFx4, the size of the last
 # repeater of the decoder channel and of the chip's buffers at the other
 # edges. The flow sets ::timing_views to 1 for any view written from here.
@@ -105,6 +111,39 @@ for {set lane 0} {$lane < 16} {incr lane} {
   set_input_delay {*}$outside -max 350.0 $lane_inputs
   set_input_delay {*}$outside -min 0.0   $lane_inputs
 }
+
+# =============================================================================
+# Scan inputs
+# =============================================================================
+
+# scan_in only moves in the shift mode and is held static here. Each bit is
+# timed on the clock of the chain that it starts, with 10% of that period
+# outside, so that the first SI pin of every chain stays checked without a
+# false path. Port p's chains 0 to 3 run on its lane clocks and 4 to 7 on
+# core_clk; the top's chain 32 runs on cfg_clk and 33 to 39 on core_clk.
+set core_scan_inputs {}
+for {set port 0} {$port < 4} {incr port} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set bit  [expr {8 * $port + $chain}]
+    set lane [expr {4 * $port + $chain}]
+    set outside [at_mean_arrival rx_clk_$lane]
+    set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\\[$bit\\]"]
+    set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\\[$bit\\]"]
+  }
+  for {set chain 4} {$chain < 8} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\\[[expr {8 * $port + $chain}]\\]"]
+  }
+}
+for {set bit 33} {$bit < 40} {incr bit} {
+  lappend core_scan_inputs [get_ports "scan_in\\[$bit\\]"]
+}
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 74.1 $core_scan_inputs
+set_input_delay {*}$outside -min 0.0  $core_scan_inputs
+
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 148.1 [get_ports {scan_in[32]}]
+set_input_delay {*}$outside -min 0.0   [get_ports {scan_in[32]}]
 
 # =============================================================================
 # Resets

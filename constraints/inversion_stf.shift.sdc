@@ -25,6 +25,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan flops take their scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# The PHY clocks may keep running while shifting, but each rx_clk port feeds
+# only a partition clock mux, which selects scan_clk here. The partitions'
+# timing views are written in the functional mode and still show rx_clk as a
+# live clock pin, so the ports are held at 0 to stand for that selection.
+set_case_analysis 0 [get_ports rx_clk_*]
+
 # =============================================================================
 # Variation, drivers and loads
 # =============================================================================
@@ -33,6 +39,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
+
+# Typical-only bank model, derated as in the functional mode
+set bank_model [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $bank_model
+set_timing_derate -late  -cell_delay 1.10 $bank_model
 
 # Drivers and loads as in the functional mode
 if {![info exists ::timing_views] || !$::timing_views} {

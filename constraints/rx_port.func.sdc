@@ -79,6 +79,24 @@ set_output_delay {*}$outside -max $boundary_budget $core_outputs
 set_output_delay {*}$outside -min 0.0              $core_outputs
 
 # =============================================================================
+# Scan inputs
+# =============================================================================
+
+# scan_in only moves in the shift mode and is held static here. Each bit is
+# timed on the clock of the chain that it starts (chains 0 to 3 on their lane
+# clocks, 4 to 7 on core_clk), with 10% of that period outside, so that the
+# first SI pin of every chain stays checked without a false path.
+foreach lane {0 1 2 3} {
+  set outside [at_mean_arrival rx_clk_$lane]
+  set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\\[$lane\\]"]
+  set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\\[$lane\\]"]
+}
+set outside [at_mean_arrival core_clk]
+set core_scan_inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -max 74.1 $core_scan_inputs
+set_input_delay {*}$outside -min 0.0  $core_scan_inputs
+
+# =============================================================================
 # Resets
 # =============================================================================
 

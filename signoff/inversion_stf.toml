@@ -41,6 +41,11 @@ model = ["sim/fakeram_256x128.v"]
 # -----------------------------------------------------------------------------
 
 [[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.0741]
+
+[[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
