@@ -42,10 +42,6 @@ module crc32_flit
 
   localparam logic [32*160-1:0] MATRIX = build_matrix();
 
-  // ---------------------------------------------------------------------------
-  // XOR trees
-  // ---------------------------------------------------------------------------
-
   // The state term of a restart is a constant, so restart selects at the
   // last gate instead of ahead of the state tree.
   function automatic logic [31:0] restart_term();
@@ -58,16 +54,27 @@ module crc32_flit
 
   localparam logic [31:0] RESTART_TERM = restart_term();
 
+  // ---------------------------------------------------------------------------
+  // XOR trees
+  // ---------------------------------------------------------------------------
+
+  // The CRC field of a header counts as zero. It has trees of its own that
+  // the restart flag gates at the last gate, because a mask ahead of the
+  // data trees would put the header decode in front of them.
+  localparam logic [127:0] FIELD_BITS = {40'd0, 16'hFFFF, 8'd0, 16'hFFFF, 48'd0};
+
   logic [31:0] state_term;
-  logic [31:0] data_term;
+  logic [31:0] plain_term;
+  logic [31:0] field_term;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       state_term[i] = ^(crc_in & MATRIX[160*i +: 32]);
-      data_term[i]  = ^(data & MATRIX[160*i+32 +: 128]);
+      plain_term[i] = ^(data & ~FIELD_BITS & MATRIX[160*i+32 +: 128]);
+      field_term[i] = ^(data & FIELD_BITS & MATRIX[160*i+32 +: 128]);
     end
   end
 
-  assign crc_out = (restart ? RESTART_TERM : state_term) ^ data_term;
+  assign crc_out = (restart ? RESTART_TERM : (state_term ^ field_term)) ^ plain_term;
 
 endmodule

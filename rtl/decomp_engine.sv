@@ -78,8 +78,6 @@ module decomp_engine
   logic [8:0]                  pick_start [RUNS_PER_CYCLE];
   logic [6:0]                  pick_extra [RUNS_PER_CYCLE];
   logic [RUNS_PER_CYCLE-1:0]   run_valid;
-  logic [8:0]                  run_start [RUNS_PER_CYCLE];
-  logic [9:0]                  run_end [RUNS_PER_CYCLE];
 
   logic       drained;
   logic [2:0] needed_flit;
@@ -222,8 +220,6 @@ module decomp_engine
     for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
       pick_start[j] <= run_pick[j][8:0];
       pick_extra[j] <= run_pick[j][15:9];
-      run_start[j]  <= pick_start[j];
-      run_end[j]    <= 10'(pick_start[j]) + 10'(pick_extra[j]) + 10'd1;
     end
   end
 
@@ -247,13 +243,16 @@ module decomp_engine
     end
   end
 
-  // Run bounds as thermometers, where bit i is set when i >= bound. An end
-  // of 512 or more clips the run at bit 511. That bit enters at the last gate
-  // because its fanout tree would otherwise sit ahead of the thermometer.
+  // Run bounds as thermometers, where bit i is set when i >= bound. The
+  // bounds are predecoded into 3-to-8 lines and registered, so the bitmap
+  // flop sees only the AND-OR of the lines. An invalid run clears its start
+  // lines, and an end of 512 or more clears its end lines, which clips the
+  // run at bit 511.
   logic [RUNS_PER_CYCLE-1:0][511:0] start_at_least;
   logic [RUNS_PER_CYCLE-1:0][511:0] end_at_least;
 
   for (genvar j = 0; j < RUNS_PER_CYCLE; j++) begin : g_run
+    logic [9:0]  pick_end;
     logic [7:0]  start_high_above;
     logic [7:0]  start_high_equal;
     logic [7:0]  start_middle_above;
@@ -267,16 +266,20 @@ module decomp_engine
     logic [63:0] start_lower;
     logic [63:0] end_lower;
 
-    assign start_high_above   = above3(run_start[j][8:6]);
-    assign start_high_equal   = equal3(run_start[j][8:6]);
-    assign start_middle_above = above3(run_start[j][5:3]);
-    assign start_middle_equal = equal3(run_start[j][5:3]);
-    assign start_low          = above3(run_start[j][2:0]) | equal3(run_start[j][2:0]);
-    assign end_high_above     = above3(run_end[j][8:6]);
-    assign end_high_equal     = equal3(run_end[j][8:6]);
-    assign end_middle_above   = above3(run_end[j][5:3]);
-    assign end_middle_equal   = equal3(run_end[j][5:3]);
-    assign end_low            = above3(run_end[j][2:0]) | equal3(run_end[j][2:0]);
+    assign pick_end = 10'(pick_start[j]) + 10'(pick_extra[j]) + 10'd1;
+
+    always_ff @(posedge clk) begin
+      start_high_above   <= pick_valid[j] ? above3(pick_start[j][8:6]) : 8'd0;
+      start_high_equal   <= pick_valid[j] ? equal3(pick_start[j][8:6]) : 8'd0;
+      start_middle_above <= above3(pick_start[j][5:3]);
+      start_middle_equal <= equal3(pick_start[j][5:3]);
+      start_low          <= above3(pick_start[j][2:0]) | equal3(pick_start[j][2:0]);
+      end_high_above     <= pick_end[9] ? 8'd0 : above3(pick_end[8:6]);
+      end_high_equal     <= pick_end[9] ? 8'd0 : equal3(pick_end[8:6]);
+      end_middle_above   <= above3(pick_end[5:3]);
+      end_middle_equal   <= equal3(pick_end[5:3]);
+      end_low            <= above3(pick_end[2:0]) | equal3(pick_end[2:0]);
+    end
 
     for (genvar q = 0; q < 64; q++) begin : g_lower
       assign start_lower[q] = start_middle_above[q/8] || (start_middle_equal[q/8] && start_low[q%8]);
@@ -297,7 +300,7 @@ module decomp_engine
       end
       run_bits[i] = 1'b0;
       for (int j = 0; j < RUNS_PER_CYCLE; j++) begin
-        run_bits[i] = run_bits[i] || (run_valid[j] && start_at_least[j][i] && (run_end[j][9] || !end_at_least[j][i]));
+        run_bits[i] = run_bits[i] || (start_at_least[j][i] && !end_at_least[j][i]);
       end
     end
   end

@@ -88,7 +88,7 @@ module deskew
   logic step;
   logic load_flit;
 
-  assign flit_accept = !flit_valid || flit_ready || !enable;
+  assign flit_accept = flit_ready || !enable;
   assign misaligned  = all_valid && any_marker && !all_marker;
   assign step        = aligned && all_valid && !misaligned && all_locked && !restart && flit_accept;
   assign load_flit   = step && !any_marker && enable;
@@ -118,25 +118,17 @@ module deskew
   end
 
   // ---------------------------------------------------------------------------
-  // Flit output register
+  // Flit output
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || !enable) begin
-      flit_valid <= 1'b0;
-    end else if (load_flit) begin
-      flit_valid <= 1'b1;
-    end else if (flit_ready) begin
-      flit_valid <= 1'b0;
-    end
-  end
+  // The lane head registers serve as the flit register, and the parser's
+  // input stage is the next flop, which saves a cycle of release latency.
+  assign flit_valid = load_flit;
 
-  always_ff @(posedge clk) begin
-    if (load_flit) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        flit_data[32*lane +: 32] <= head_word[lane][31:0];
-        flit_ctrl[lane]          <= head_word[lane][32];
-      end
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      flit_data[32*lane +: 32] = head_word[lane][31:0];
+      flit_ctrl[lane]          = head_word[lane][32];
     end
   end
 

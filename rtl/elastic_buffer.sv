@@ -37,7 +37,8 @@ module elastic_buffer
     return result;
   endfunction
 
-  logic [32:0] entries [BUFFER_DEPTH];
+  // Each entry holds {marker, ctrl, data}
+  logic [33:0] entries [BUFFER_DEPTH];
   pointer_t    write_gray;
   pointer_t    read_gray;
 
@@ -56,10 +57,14 @@ module elastic_buffer
                      && (write_bin[ADDRESS_WIDTH-1:0] == read_bin_synced[ADDRESS_WIDTH-1:0]);
   assign write_enable = write_valid && !full;
 
-  // Storage
+  // Storage with the marker flag decoded on the way in
+  logic write_marker;
+
+  assign write_marker = write_word[32] && (write_word[7:0] == CODE_MARKER);
+
   always_ff @(posedge write_clk) begin
     if (write_enable) begin
-      entries[write_bin[ADDRESS_WIDTH-1:0]] <= write_word;
+      entries[write_bin[ADDRESS_WIDTH-1:0]] <= {write_marker, write_word};
     end
   end
 
@@ -105,12 +110,13 @@ module elastic_buffer
   // Read side (read_clk)
   // ===========================================================================
 
-  pointer_t    read_bin;
-  pointer_t    write_gray_synced;
-  pointer_t    write_bin_synced;
-  logic        empty;
-  logic        load;
-  logic [32:0] read_word;
+  pointer_t                read_bin;
+  logic [BUFFER_DEPTH-1:0] read_select_low;
+  logic [BUFFER_DEPTH-1:0] read_select_high;
+  pointer_t                write_gray_synced;
+  logic                    empty;
+  logic                    load;
+  logic [33:0]             read_word;
 
   // Write pointer from the lane side
   sync_cell #(
@@ -122,30 +128,36 @@ module elastic_buffer
     .q   (write_gray_synced)
   );
 
-  always_ff @(posedge read_clk) begin
-    if (!read_reset_n) begin
-      write_bin_synced <= '0;
-    end else begin
-      write_bin_synced <= gray_to_binary(write_gray_synced);
-    end
-  end
-
-  assign empty = (read_bin == write_bin_synced);
+  // Equal Gray codes mean equal pointers, so the synchronized pointer is
+  // compared without a conversion register.
+  assign empty = (read_gray == write_gray_synced);
   assign load  = !empty && (!head_valid || read_pop);
 
   // The storage is read without a clock of its own. An entry below the
   // synchronized write pointer was written at least three core cycles
   // before, so the mux output is stable when the head register takes it.
-  assign read_word = entries[read_bin[ADDRESS_WIDTH-1:0]];
+  // The one-hot select keeps the address decode out of that path. It is
+  // held twice, one copy for each half of the word, to halve its fanout.
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      read_word[16:0]  = read_word[16:0]  | ({17{read_select_low[i]}}  & entries[i][16:0]);
+      read_word[33:17] = read_word[33:17] | ({17{read_select_high[i]}} & entries[i][33:17]);
+    end
+  end
 
   // Read pointer
   always_ff @(posedge read_clk) begin
     if (!read_reset_n) begin
-      read_bin  <= '0;
-      read_gray <= '0;
+      read_bin         <= '0;
+      read_gray        <= '0;
+      read_select_low  <= BUFFER_DEPTH'(1);
+      read_select_high <= BUFFER_DEPTH'(1);
     end else if (load) begin
-      read_bin  <= read_bin + 1'b1;
-      read_gray <= binary_to_gray(read_bin + 1'b1);
+      read_bin         <= read_bin + 1'b1;
+      read_gray        <= binary_to_gray(read_bin + 1'b1);
+      read_select_low  <= {read_select_low[BUFFER_DEPTH-2:0], read_select_low[BUFFER_DEPTH-1]};
+      read_select_high <= {read_select_high[BUFFER_DEPTH-2:0], read_select_high[BUFFER_DEPTH-1]};
     end
   end
 
@@ -160,8 +172,8 @@ module elastic_buffer
 
   always_ff @(posedge read_clk) begin
     if (load) begin
-      head_word   <= read_word;
-      head_marker <= read_word[32] && (read_word[7:0] == CODE_MARKER);
+      head_word   <= read_word[32:0];
+      head_marker <= read_word[33];
     end
   end
 

@@ -94,12 +94,11 @@ module flit_parser
   // Input stage
   // ---------------------------------------------------------------------------
 
-  logic [3:0]   header_lane;
-  logic         input_header;
-  logic [1:0]   input_encoding;
-  logic [2:0]   input_length;
-  logic [5:0]   input_count;
-  logic [127:0] input_masked;
+  logic [3:0]  header_lane;
+  logic        input_header;
+  logic [1:0]  input_encoding;
+  logic [2:0]  input_length;
+  logic [5:0]  input_count;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -115,19 +114,11 @@ module flit_parser
   assign input_length   = 3'(field(flit_data, H_LENGTH, 3));
   assign input_count    = 6'(field(flit_data, H_COUNT, 6));
 
-  // The CRC field of a header flit counts as zero in its own CRC
-  always_comb begin
-    input_masked = flit_data;
-    if (input_header) begin
-      input_masked[63:48] = '0;
-      input_masked[87:72] = '0;
-    end
-  end
-
   logic         s1_valid;
   logic         s1_header;
   logic         s1_format_ok;
   logic [127:0] s1_data;
+  logic [127:0] s1_crc_data;
   logic [31:0]  s1_expected;
   logic         stall;
 
@@ -145,9 +136,12 @@ module flit_parser
     end
   end
 
+  // The CRC trees get their own copy of the flit, because the engines load
+  // s1_data heavily and the trees have no slack for its buffering.
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s1_data     <= input_masked;
+      s1_data     <= flit_data;
+      s1_crc_data <= flit_data;
       s1_expected <= field(flit_data, H_CRC, 32);
     end
   end
@@ -164,8 +158,11 @@ module flit_parser
   logic                    payload_fire;
   logic                    stray_fire;
   logic                    truncate;
+  logic                    payload_end;
+  logic                    header_only;
 
   logic                    slice_open;
+  logic                    slice_seen;
   logic [2:0]              remaining;
   logic [2:0]              payload_count;
   logic                    slice_end;
@@ -181,15 +178,24 @@ module flit_parser
   assign fire         = s1_valid && !stall;
   assign header_fire  = fire && s1_header;
   assign payload_fire = fire && !s1_header && slice_open;
-  assign stray_fire   = fire && !s1_header && !slice_open;
 
   // A header ends the open slice as soon as it is seen, even while it waits
   // for an engine, so that the truncated slice can release its own engine.
   assign truncate     = s1_valid && s1_header && slice_open;
 
+  // Flits past a slice's length belong to that slice until the next header.
+  // They are dropped without an event, since the slice has already left as
+  // a discard or a write. Only a flit ahead of the first header since the
+  // port came up is a framing event.
+  assign stray_fire   = fire && !s1_header && !slice_open && !slice_seen;
+
+  assign payload_end  = payload_fire && (remaining == 3'd1);
+  assign header_only  = header_fire && (s1_length == 3'd0);
+
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
       slice_open        <= 1'b0;
+      slice_seen        <= 1'b0;
       remaining         <= '0;
       payload_count     <= '0;
       slice_end         <= 1'b0;
@@ -197,7 +203,7 @@ module flit_parser
       current_engine    <= '0;
       dispatch_pointer  <= ENGINE_COUNT'(1);
     end else begin
-      slice_end <= 1'b0;
+      slice_end <= payload_end || header_only;
 
       if (truncate) begin
         slice_open <= 1'b0;
@@ -205,9 +211,9 @@ module flit_parser
 
       if (header_fire) begin
         slice_open        <= (s1_length != 3'd0);
+        slice_seen        <= 1'b1;
         remaining         <= s1_length;
         payload_count     <= '0;
-        slice_end         <= (s1_length == 3'd0);
         current_format_ok <= s1_format_ok;
         current_engine    <= s1_format_ok ? dispatch_pointer : '0;
         if (s1_format_ok) begin
@@ -222,7 +228,6 @@ module flit_parser
         payload_count <= payload_count + 3'd1;
         if (remaining == 3'd1) begin
           slice_open <= 1'b0;
-          slice_end  <= 1'b1;
         end
       end
     end
@@ -235,7 +240,7 @@ module flit_parser
   crc32_flit u_crc (
     .crc_in  (crc_state),
     .restart (s1_header),
-    .data    (s1_data),
+    .data    (s1_crc_data),
     .crc_out (crc_next)
   );
 
@@ -247,6 +252,12 @@ module flit_parser
       current_expected <= s1_expected;
     end
   end
+
+  // The compare runs in the cycle after a slice's last flit, while the
+  // current slice registers still describe it.
+  logic crc_match;
+
+  assign crc_match = (crc_state == current_expected);
 
   // ---------------------------------------------------------------------------
   // Engine interface
@@ -266,11 +277,6 @@ module flit_parser
   assign payload_index  = payload_count[1:0];
   assign payload_data   = s1_data;
 
-  // The compare runs in the cycle after a slice's last flit, while the
-  // current slice registers still describe it.
-  logic crc_match;
-
-  assign crc_match     = (crc_state == current_expected);
   assign engine_abort  = (truncate && current_format_ok) ? current_engine : '0;
   assign engine_result = slice_end ? current_engine : '0;
   assign result_pass   = crc_match;

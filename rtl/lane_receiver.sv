@@ -124,16 +124,9 @@ module lane_receiver
   // Buffer write request
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_word <= {in_ctrl, in_data};
-  end
+  // The buffer is written straight from the input register to save an rx
+  // cycle of latency. The path still has the whole rx period after the flop.
+  assign write_valid = write_next;
+  assign write_word  = {in_ctrl, in_data};
 
 endmodule

@@ -83,12 +83,17 @@ module write_queue #(
   // Output stream
   // ---------------------------------------------------------------------------
 
-  logic       wr_ready_q;
-  logic [1:0] word;
-  logic       send;
+  logic         wr_ready_q;
+  logic [1:0]   word;
+  logic         send;
+  logic         bypass;
   logic [511:0] read_bitmap;
 
+  // An empty queue sends word 0 of a new slice straight from its engine in
+  // the cycle in which the entry takes it, to save a cycle of latency. The
+  // rest of the slice then follows from the entry.
   assign send        = entry_valid[read_pointer] && wr_ready_q;
+  assign bypass      = take && !entry_valid[read_pointer] && wr_ready_q;
   assign pop         = send && (word == 2'd3);
   assign read_bitmap = entry_bitmap[read_pointer];
 
@@ -121,7 +126,7 @@ module write_queue #(
         write_pointer              <= !write_pointer;
       end
 
-      if (send) begin
+      if (send || bypass) begin
         word <= word + 2'd1;
       end
       if (pop) begin
@@ -129,14 +134,19 @@ module write_queue #(
         read_pointer              <= !read_pointer;
       end
 
-      wr_valid   <= send;
+      wr_valid   <= send || bypass;
       slice_sent <= pop;
     end
   end
 
   // Idle outputs are held at zero, so that nothing undefined leaves the block
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (bypass) begin
+      wr_round <= head_round;
+      wr_slice <= head_slice;
+      wr_word  <= 2'd0;
+      wr_data  <= head_bitmap[127:0];
+    end else if (send) begin
       wr_round <= entry_round[read_pointer];
       wr_slice <= entry_slice[read_pointer];
       wr_word  <= word;
