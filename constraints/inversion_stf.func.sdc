@@ -127,19 +127,19 @@ for {set port 0} {$port < 4} {incr port} {
     set bit  [expr {8 * $port + $chain}]
     set lane [expr {4 * $port + $chain}]
     set outside [at_mean_arrival rx_clk_$lane]
-    set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\\[$bit\\]"]
-    set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\\[$bit\\]"]
+    set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\[$bit\]"]
   }
   for {set chain 4} {$chain < 8} {incr chain} {
-    lappend core_scan_inputs [get_ports "scan_in\\[[expr {8 * $port + $chain}]\\]"]
+    lappend core_scan_inputs "scan_in\[[expr {8 * $port + $chain}]\]"
   }
 }
 for {set bit 33} {$bit < 40} {incr bit} {
-  lappend core_scan_inputs [get_ports "scan_in\\[$bit\\]"]
+  lappend core_scan_inputs "scan_in\[$bit\]"
 }
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 74.1 $core_scan_inputs
-set_input_delay {*}$outside -min 0.0  $core_scan_inputs
+set_input_delay {*}$outside -max 74.1 [get_ports $core_scan_inputs]
+set_input_delay {*}$outside -min 0.0  [get_ports $core_scan_inputs]
 
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 148.1 [get_ports {scan_in[32]}]

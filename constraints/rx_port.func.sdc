@@ -88,8 +88,8 @@ set_output_delay {*}$outside -min 0.0              $core_outputs
 # first SI pin of every chain stays checked without a false path.
 foreach lane {0 1 2 3} {
   set outside [at_mean_arrival rx_clk_$lane]
-  set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\\[$lane\\]"]
-  set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\\[$lane\\]"]
+  set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\[$lane\]"]
+  set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\[$lane\]"]
 }
 set outside [at_mean_arrival core_clk]
 set core_scan_inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

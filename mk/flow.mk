@@ -207,7 +207,7 @@ check-floorplan: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/pl
 	    test $$status -eq 0 || exit 1; \
 	done
 
-PICTURES      := doc/img/rx_port_placed.png doc/img/inversion_stf_placed.png
+PICTURES      := doc/img/rx_port_placed.png doc/img/inversion_stf_placed.png doc/img/inversion_stf_small.png
 
 pictures: $(PICTURES)
 
@@ -217,6 +217,14 @@ doc/img/%_placed.png: $(FLOW_BUILD)/%/placed.def flow/lib/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
 	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_$*.log; exit 1; }
+
+# Small picture for the README
+doc/img/inversion_stf_small.png: $(FLOW_BUILD)/inversion_stf/placed.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@echo "flow: picture $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=200 \
+	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_small.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_small.log; exit 1; }
 
 # Every level is judged, and the target fails if any level fails
 early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def

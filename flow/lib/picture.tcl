@@ -17,7 +17,11 @@ set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
                 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
-save_image -area $area -width 1000 $::env(FLOW_IMAGE)
+set width 1000
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+    set width $::env(FLOW_IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(FLOW_IMAGE)
 
 if {![file exists $::env(FLOW_IMAGE)]} {
     puts "picture: no image written"
