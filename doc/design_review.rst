@@ -22,17 +22,17 @@ are listed in the following table with their severity, their fix and the runs th
 No. Severity Failing case                                 Fix                                          Covered by                                     Status
 === ======== ============================================ ============================================ ============================================== =============
 1   high     Credits counted bank slots only. A raw round Two counters per port, slots owed and        ``test=ppm_plus``, ``test=ppm_minus``,         model passes,
-             is 40 flits in 54 link cycles and a 2-flit   ingress space F = 11, one taken from each    ``test=workload`` with their overflow          bench planned
+             is 40 flits in 54 link cycles and a 2-flit   ingress space F = 11, one taken from each    ``test=workload`` with their overflow          bench passes
              sparse slice costs four writes, so a board   per credit. F and the largest turnaround are assertions. ``proto/credit_messages.m``:
              with 64 credits ran up to about 48 slices    derived in the specification.                ingress overflow, credit conservation.
              ahead of its bank and overflowed the 64-word
              lane buffers within a few rounds.
 2   high     A slot credit returned as each slice was     Slot credits return, and base advances, only ``test=stalls`` (long stall inside a readout   model passes,
-             read let a board send round base+8 during a  when the readout of the round completes.     while boards hold credits).                    bench planned
+             read let a board send round base+8 during a  when the readout of the round completes.     while boards hold credits).                    bench passes
              stalled readout, into the slot still holding                                              ``proto/credit_messages.m``: slot ownership.
              round base.
 3   high     Crediting each received slice leaked credits A slot credit returns once, at readout,      ``test=errors`` (CRC and window errors under   model passes,
-             for slices lost in a lane reset, and CRC or  whether or not its slice arrived. A discard  load), ``test=reinit`` (lane reset in          bench planned
+             for slices lost in a lane reset, and CRC or  whether or not its slice arrived. A discard  load), ``test=reinit`` (lane reset in          bench passes
              window discards could loop at full link      returns ingress space only. A lock loss      mid-traffic, then re-initialization).
              rate.                                        takes the port down until it is              ``proto/credit_messages.m``: credit
                                                           re-initialized.                              conservation with discards and lane resets.
@@ -40,21 +40,22 @@ No. Severity Failing case                                 Fix                   
              partitions' clock pins, partition registers  register arrival, pin delay plus the         parasitics at both corners (flow runs, first
              arrived about 300 ps after the top's,        partition's own insertion.                   full pass).
              against 120 ps of skew.
-5   medium   With one or two engines, an engine held its  A write queue of two finished slices frees   ``test=workload`` at the chosen                planned
+5   medium   With one or two engines, an engine held its  A write queue of two finished slices frees   ``test=workload`` at the chosen                bench passes
              slice until its words were written, and a    the engine. ``ENGINE_COUNT`` is chosen among ``ENGINE_COUNT``, ``FIGURE round_cycles`` at
              56-index sparse slice takes 10 cycles, so    the values that meet the rate, as tabled in  most 64.
              the round rate was missed.                   the specification.
-6   medium   ``release_latency`` taken over every round   Contended rounds are defined, marked and     ``test=paced_plus`` and ``test=paced_minus``,  planned
+6   medium   ``release_latency`` taken over every round   Contended rounds are defined, marked and     ``test=paced_plus`` and ``test=paced_minus``,  bench passes
              included rounds that waited behind an        left out, and a paced run measures the       ``FIGURE release_latency`` at most 24.
              earlier readout, so the 24-cycle bound       figure.
              failed by definition.
-7   medium   A two-entry egress skid behind a registered  Skid depth is the reads in flight when the   ``test=stalls`` (single-cycle stalls at every  planned
-             ready lost a beat when three reads were in   registered ready falls, plus one, derived    beat and long stalls), skid overflow
-             flight.                                      from the read pipeline.                      assertion.
+7   medium   A two-entry egress skid behind a registered  The egress has a ready latency of two        ``test=stalls`` (ready low for one cycle at    bench passes
+             ready lost a beat when three reads were in   cycles. The skid holds the reads in flight   every beat, while a readout starts and for
+             flight.                                      when the registered ready falls, plus one,   500 cycles), skid overflow assertion.
+                                                          derived from the read pipeline.
 8   medium   A duplicate slice inside the window          The presence bit is checked at word 0, and a ``test=errors`` (duplicate slices, including   model passes,
-             overwrote the first copy.                    duplicate raises its error and is discarded. one directly after the first copy).            bench planned
+             overwrote the first copy.                    duplicate raises its error and is discarded. one directly after the first copy).            bench passes
                                                                                                        ``proto/bank_pipeline.m``: data.
-9   medium   A core reset alone left boards with stale    After a core reset no port sends credits     ``test=resets`` (core and cfg resets alone in  planned
+9   medium   A core reset alone left boards with stale    After a core reset no port sends credits     ``test=resets`` (core and cfg resets alone in  bench fails
              credits and round numbers, and a ``cfg_clk`` until its start round is set. Control copies mid-traffic, each followed by an access in the
              reset alone changed timed controls in        on ``core_clk`` change only on an            first cycle after it), ``test=reinit``.
              mid-cycle.                                   edge-detected write strobe, and a cfg reset
@@ -66,17 +67,17 @@ No. Severity Failing case                                 Fix                   
 11  medium   At about 2 W/mm2, point feeds at bumps 50 um The M8 and M9 mesh is fed across pad-sized   Sign-off IR-drop check at both levels with the planned
              apart dropped about 3.5%, over the whole 3%  areas. The budget is shared as 0.5% in a     planned feeds (first full pass).
              budget.                                      partition and 2.5% at the top.
-12  medium   The supplied SRAM model ORs each write into  The bank wrapper has its own model with a    ``test=workload`` (more than eight rounds) on  planned
+12  medium   The supplied SRAM model ORs each write into  The bank wrapper has its own model with a    ``test=workload`` (more than eight rounds) on  bench passes
              the old word, so the ninth round read round  plain write.                                 RTL and netlists, ``test=wrap``.
              0 OR round 8.
-13  low      Counters on ``cfg_clk`` missed one-cycle     Events are counted on ``core_clk``.          ``test=registers`` (back-to-back error events  planned
+13  low      Counters on ``cfg_clk`` missed one-cycle     Events are counted on ``core_clk``.          ``test=registers`` (back-to-back error events  bench passes
              core events.                                                                              read through the registers).
 14  low      A 185 x 445 um die gives the top 50%         Top utilization is defined in the            Utilization script at the start of placement.  planned
              utilization, not 62%.                        specification. At 62% the east strip is
                                                           about 26 um, with a logic column of about 7
                                                           um beside each bank.
 15  high     A late slice of a round released by the      A round is closed from the moment its        ``test=timeout`` (word 0 before a timeout      model passes,
-             timeout passed the 3-bit slot check and was  release starts, and every staged write       release and words 1 to 3 during the readout,   bench planned
+             timeout passed the 3-bit slot check and was  release starts, and every staged write       release and words 1 to 3 during the readout,   bench passes
              stored as data of the round eight later,     rechecks the full 16-bit round number.       with ``egress_ready`` high and with it low for
              which shares its slot. The bank pipeline                                                  several beats). ``proto/bank_pipeline.m``:
              model repeats it without the recheck: word 0                                              data, round order.
@@ -84,63 +85,63 @@ No. Severity Failing case                                 Fix                   
              to 3 wait out the readout and mark the slice
              present in round r+8. With a decoder stall
              they land in the slot under readout.
-16  high     One bit error in a header's length field     Header flits carry a control code on all     ``test=errors`` (length field and single-lane  planned
+16  high     One bit error in a header's length field     Header flits carry a control code on all     ``test=errors`` (length field and single-lane  bench passes
              broke framing for the following slices and   four lanes, a slice starts wherever at least header code errors). The models leave out the
              the count of ingress space.                  two lanes show it, and every recognized      flit level.
                                                           header yields one slice and one unit of
                                                           ingress space.
-17  medium   Deskew could pair marker k on one lane with  Markers must fall within an acceptance       ``test=ppm_plus`` and ``test=ppm_minus`` (12   planned
+17  medium   Deskew could pair marker k on one lane with  Markers must fall within an acceptance       ``test=ppm_plus`` and ``test=ppm_minus`` (12   bench passes
              marker k+1 on another.                       window of 24 core cycles, and the marker     words of skew), ``test=reinit`` (re-alignment
                                                           spacing of 256 words is far above twice the  after lock loss).
                                                           window.
 18  high     After a port re-initialization the credits   A start round ahead of base is shared with   ``test=reinit``. ``proto/credit_messages.m``:  model passes,
-             given to the board did not match the rounds  the board. Credits are withheld until base   slot ownership, credit conservation.           bench planned
+             given to the board did not match the rounds  the board. Credits are withheld until base   slot ownership, credit conservation.           bench passes
              in the window. In the message model, a port  reaches it, and a start round already passed
              brought up at PORT_INIT with S = base + 1    is rejected.
              was credited one round beyond the window.
-19  medium   An asynchronously asserted reset reached     Every reset is synchronized in assertion and ``test=resets`` (each reset alone and together planned
+19  medium   An asynchronously asserted reset reached     Every reset is synchronized in assertion and ``test=resets`` (each reset alone and together bench fails
              flops in the middle of a cycle, on paths     release, and functional flops take a         at its minimum length, from a random state, in
              that static timing does not see.             synchronous reset.                           each cycle of a crossing). Sign-off crossing
                                                                                                        check.
 20  high     Port 0 sent round R and was taken down by a  A start round equal to base counts as passed ``test=reinit`` (this case).                   model passes,
-             lane reset. Round R was released by the      once the release of base has started, and    ``proto/credit_messages.m``: slot ownership,   bench planned
+             lane reset. Round R was released by the      once the release of base has started, and    ``proto/credit_messages.m``: slot ownership,   bench passes
              timeout, and PORT_INIT for port 0 with S = R such a PORT_INIT is rejected with            credit conservation.
              was written during its stalled readout. The  ``init_reject``.
              port came up at once with 64 slot credits,
              the completion added 8, and the board held
              credits one round beyond the window.
 21  high     PORT_INIT for an UP port 0 with S = R, after An accepted PORT_INIT clears the port's      ``test=reinit`` (rounds R to R+7 must come     model passes,
-             it had written rounds R to R+7, reloaded 64  presence bits in every slot except the one   from the resent copies).                       bench planned
+             it had written rounds R to R+7, reloaded 64  presence bits in every slot except the one   from the resent copies).                       bench passes
              slot credits while its presence bits were    under readout and drops its words waiting    ``proto/credit_messages.m``: slot ownership,
              still set. Each of those readouts added 8    for the bank. The resent rounds raise no     credit conservation.
              again, and the board fell two rounds behind  duplicate error.
              base.
 22  medium   A PORT_INIT that met a readout completion    S is compared with base after a completion   ``test=reinit`` (PORT_INIT in the cycle of a   model passes,
-             compared S with the old base. Base could     in the same cycle, and the port goes UP in   completion). ``proto/credit_messages.m``:      bench planned
+             compared S with the old base. Base could     in the same cycle, and the port goes UP in   completion). ``proto/credit_messages.m``:      bench passes
              then pass S, and the port waited in PENDING  that cycle, also at the PORT_INIT itself     credit conservation, liveness.
              for a full wrap of the round number.         when S equals base. The board is restarted
                                                           with S before PORT_INIT is written.
 23  medium   A header lost on three lanes left its        A framing event takes an UP port down, and   ``test=errors`` (header code lost on three     model passes,
-             payload flits outside any slice. They were   software re-initializes it.                  lanes of a slice with payload).                bench planned
+             payload flits outside any slice. They were   software re-initializes it.                  lanes of a slice with payload).                bench passes
              dropped as framing events, the slice never                                                ``proto/credit_messages.m``: credit
              returned its ingress space, and after F such                                              conservation, with every loss tied to a
              losses the port got no credit while nothing                                               port-down event.
              showed why.
 24  low      A header-only slice whose header code is     None. The case needs a triple-lane error in  ``test=errors`` (expects one credit fewer and  open, no fix
-             lost on three or more lanes raises no event  one header flit, and each loss costs one of  no event).                                     planned
+             lost on three or more lanes raises no event  one header flit, and each loss costs one of  no event).                                     bench passes
              and leaks one unit of ingress space until    the F = 11 units of ingress space until the
              the next PORT_INIT.                          next PORT_INIT.
 25  medium   The plan counted three registers in the      Four registers in the loop. ``wr_ready`` is  ``test=stalls`` and ``test=workload`` with a   model passes,
-             ``wr_ready`` loop and left out the top's     1 only while the fill after the cycle is at  staging overflow assertion.                    bench planned
+             ``wr_ready`` loop and left out the top's     1 only while the fill after the cycle is at  staging overflow assertion.                    bench passes
              input register. The bank pipeline model      most 5, and the staging holds 10 words.      ``proto/bank_pipeline.m``: staging overflow,
              overflows its staging when ready is 1 at one                                              at model size only.
              word more of fill than the loop allows.
-26  low      A board that held its credits while its      The slot counter is 10 bits wide and         ``test=timeout`` (a board that holds its       planned
+26  low      A board that held its credits while its      The slot counter is 10 bits wide and         ``test=timeout`` (a board that holds its       bench passes
              rounds were released by the timeout drove    saturates at 1023, which counts a lag of up  credits through several timed-out rounds). Not
              its slot counter past 64, by 8 per round,    to 119 rounds exactly and beyond that        covered by the models.
              and the plan gave the counter no width.      withholds credits.
 27  medium   With no port UP, base stopped moving, and a  While no other port is UP, the start round   ``test=reinit`` (every port down, then         model passes,
-             port given a start round ahead of base       must equal base, and the port then goes UP   bring-up at base).                             bench planned
+             port given a start round ahead of base       must equal base, and the port then goes UP   bring-up at base).                             bench passes
              stayed PENDING for ever.                     at the PORT_INIT.                            ``proto/credit_messages.m``: liveness, which
                                                                                                        holds because such a PORT_INIT is always
                                                                                                        possible.
@@ -177,8 +178,9 @@ project's flat timing, clock and utilization scripts and the sign-off IR-drop ch
 first full pass of the flow.
 
 The status column gives the state of each cover. "Model passes" means that the model cover of the row
-exists and passes now. "Planned" means that the run is being written and has not yet been run, and that is
-the state of every testbench and flow run. No finding is closed until its planned runs pass, and the status
+exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
+RTL, where one failing run fails the row. "Planned" means that the run has not yet been run, which is the
+state of every flow run. No finding is closed until its planned runs pass, and the status
 column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,

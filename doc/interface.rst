@@ -37,21 +37,33 @@ Port                Dir   Width Clock      Meaning
 Decoder egress
 --------------
 
-The egress is a valid/ready interface on ``core_clk``. A beat is taken at a rising edge of ``core_clk`` where
-``egress_valid`` and ``egress_ready`` are both 1. While ``egress_valid`` is 1 and the beat is not taken, every
-egress output holds its value.
+The egress runs on ``core_clk`` with a ready latency of two cycles. The block registers ``egress_ready`` on
+entry and presents a beat, with ``egress_valid`` at 1, in cycle n only if ``egress_ready`` was 1 in cycle
+n-2. The decoder takes every beat presented, and no output is held. A decoder that lowers
+``egress_ready`` in cycle n must still take the beats of cycles n and n+1.
 
 =================== ===== ===== ========== ============================================================
 Port                Dir   Width Clock      Meaning
 =================== ===== ===== ========== ============================================================
-``egress_valid``    out   1     core_clk   A beat is presented
-``egress_ready``    in    1     core_clk   The decoder takes the beat
+``egress_valid``    out   1     core_clk   A beat is presented and taken
+``egress_ready``    in    1     core_clk   1 allows a beat two cycles later
 ``egress_data``     out   512   core_clk   Quarter p (bits 128p+127 to 128p) carries port p, see `Egress beats`_
 ``egress_round``    out   16    core_clk   Round number of the beat
 ``egress_beat``     out   5     core_clk   Beat index k, 0 to 31
 ``egress_last``     out   1     core_clk   1 when k is 31
 ``egress_error``    out   4     core_clk   Bit p is 1 when port p's slice k/4 is missing and quarter p is zero
 =================== ===== ===== ========== ============================================================
+
+The following table shows a readout in which the decoder lowers ``egress_ready`` for one cycle, in cycle 2.
+The beat that would have followed beat k+3 moves from cycle 4 to cycle 5.
+
+=================== ===== ===== ===== ===== ===== ===== ===== =====
+Cycle               0     1     2     3     4     5     6     7
+=================== ===== ===== ===== ===== ===== ===== ===== =====
+``egress_ready``    1     1     0     1     1     1     1     1
+``egress_valid``    1     1     1     1     0     1     1     1
+``egress_beat``     k     k+1   k+2   k+3         k+4   k+5   k+6
+=================== ===== ===== ===== ===== ===== ===== ===== =====
 
 Registers and interrupt
 -----------------------
@@ -214,8 +226,11 @@ Field                                  Value in beat k
 
 Word w of a slice is bits 128w+127 to 128w of its 512-bit detector bitmap. A slice is missing when it was not
 written before the round was released, which only happens in a release by the stall timeout. Rounds leave in
-increasing round order, and no round is skipped. The decoder may hold ``egress_ready`` low for any number of
-cycles, and no beat is lost or repeated.
+increasing round order, and no round is skipped.
+
+Once beat 0 of a round has been presented, a beat of that round is presented in every cycle n in which
+``egress_ready`` was 1 in cycle n-2, until beat 31. The decoder may hold ``egress_ready`` low for any number
+of cycles, and no beat is lost, repeated or reordered.
 
 Registers
 =========
@@ -347,8 +362,10 @@ Credit pulse due and port leaving UP     Order free. The pulse may or may not be
                                          its credits at the next re-initialization.
 Bank write and a readout read            The read goes first. The write waits in the staging and
                                          ``wr_ready`` falls, so no word is lost.
-Decoder stall inside a readout           Staged writes go ahead in the stalled cycles, and the readout
-                                         resumes where it stopped.
+``egress_ready`` low inside a readout    Reads stop once the skid holds the reads in flight. Staged
+                                         writes go ahead in every cycle without a read, and the beats
+                                         resume where they stopped, two cycles after ``egress_ready``
+                                         returns to 1.
 Window check and release of one round    The round is closed from the cycle in which its release starts, so
                                          the slice raises the window error.
 Duplicate right after the first copy     The second copy raises the duplicate error even when its word 0

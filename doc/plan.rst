@@ -332,14 +332,31 @@ Egress
 ======
 
 Beat k of a readout carries word k mod 4 of slice k/4 of every port, port p in ``egress_data[128p+127:128p]``.
-All egress outputs come from flops, and ``egress_ready`` is registered on entry.
+All egress outputs come from flops. A hold of the outputs steered by the raw ``egress_ready`` would load about
+540 flops within the 238 ps left inside the block, which placement showed cannot be met. The egress therefore
+has a ready latency of two cycles. ``egress_ready`` is registered on entry, a beat is presented in cycle n only
+if ``egress_ready`` was 1 in cycle n-2, and the decoder takes every beat presented. Only the registered ready
+steers the output register, the skid and the read control.
 
-Each quarter has a skid buffer sized from the read pipeline. A read issued in cycle t reaches the egress
-register three cycles later, and the read control sees the decoder's ready one cycle late through its input
-flop. When the decoder refuses a beat, the reads issued in the three cycles before the control sees the
-refusal are still in flight. The egress register has already taken the next beat by then, and the refused
-beat must also be kept. The skid therefore holds the three reads in flight plus one, four beats per quarter. A
-skid of two loses a beat when three reads are in flight.
+Each quarter has a skid that holds the reads in flight when the registered ready falls, plus one entry. The
+read pipeline has the stages in the following table, counted from the cycle t in which a read is issued.
+
+=============================== ============ ====================================================
+Stage                           Cycle        Content
+=============================== ============ ====================================================
+read issue                      t            address and enable to the SRAM
+SRAM                            t+1          read data at the macro output
+read data register              t+2          beat offered to the output register and the skid
+egress output register          t+3          beat presented
+=============================== ============ ====================================================
+
+Bank read data thus reaches the egress two cycles after the read is issued (``READ_LATENCY`` = 2). The read
+is decided two cycles ahead of its issue, because both ``read_allow`` and ``read_issue`` are flops. When the
+registered ready falls in cycle t, the output register stops loading. The beat offered in that cycle must be
+kept, and four reads are still in flight behind it: two in the SRAM and the read data register and two already
+decided in the flops of the read control. The skid therefore holds five beats per quarter
+(``READ_LATENCY`` + 3), which is the depth that the RTL uses. On resume the read control lowers its count early
+enough that the first new read arrives as the skid drains, so a readout continues without a gap.
 
 Credits
 =======
@@ -467,10 +484,28 @@ counts behind it are recorded in the run records.
 Release latency
 ===============
 
-The release latency of a round runs from the core-side read (the deskew pop) of its last flit to its first
-egress beat. It is taken over uncontended rounds only, and must not exceed 24 core cycles. A round is
-contended when its last write met a bank read, an older round still pending or being read out, or the
-32-cycle write window after the previous readout.
+The release latency of a round is the number of core cycles from the cycle in which deskew pops the round's
+last flit to the cycle in which beat 0 of the round is presented. It is taken over uncontended rounds only,
+and must not exceed 24 core cycles. A round is contended when its last write met a bank read, an older round
+still pending or being read out, or the 32-cycle write window after the previous readout.
+
+The pop is placed from the lane pins by the ingress registers in the following table. The lane stages are
+counted in cycles of the lane's own ``rx_clk``, at its offset in ppm. The first synchronizer stage takes the
+write pointer at the first ``core_clk`` edge after the buffer write, and this phase is taken for each word.
+
+=============================== ============ =======================================================
+Register                        Clock        Cycles
+=============================== ============ =======================================================
+lane input flop                 ``rx_clk``   1, from the edge that takes the word at the pins
+buffer write and write pointer  ``rx_clk``   1
+write pointer synchronizer      ``core_clk`` 3, from the first core edge after the buffer write
+Gray-to-binary register         ``core_clk`` 1
+head register                   ``core_clk`` 1, the pop falls in the cycle that begins at its load
+=============================== ============ =======================================================
+
+The pop therefore begins 2 lane cycles and then 4 to 5 core cycles after the word is taken at the pins,
+6.7 to 7.7 core cycles in all at 1.0 GHz. Note that this is one core cycle more than the 3 to 4 cycles after
+the buffer write that Buffer sizing allows.
 
 The pipeline stages are budgeted as in the following table. The budget is replaced by the figure measured
 in the paced runs of the testbench.

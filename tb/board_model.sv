@@ -115,7 +115,7 @@ module board_model
     flits_sent++;
     flit_index++;
     if (flit_index == current.flits.size()) begin
-      model.slice_sent(current, take_time(n));
+      model.slice_sent(current, take_time(n), period);
       current = null;
     end
   endfunction

@@ -114,7 +114,8 @@ package stf_tb_pkg;
     FATE_DISCARD,       // discarded in the partition (CRC or format)
     FATE_WINDOW,        // window error at the top
     FATE_DUPLICATE,     // duplicate error at the top
-    FATE_EITHER         // written or lost, decided by a reset in flight
+    FATE_EITHER,        // written or lost, decided by a reset in flight
+    FATE_LATE           // written, or a window error when its round times out first
   } fate_t;
 
   class slice_item;
@@ -305,7 +306,8 @@ package stf_tb_pkg;
     int           rounds_timed_out;
     logic [17:0]  irq_expected;
     logic [17:0]  irq_maybe;
-    real          round_take[int];
+    real          round_taken[int];               // last word of the round at the lane pins
+    real          round_lane_period[int];
 
     function new();
       base = 0;
@@ -332,7 +334,8 @@ package stf_tb_pkg;
       base = 0;
       egress_round = 0;
       expect_map.delete();
-      round_take.delete();
+      round_taken.delete();
+      round_lane_period.delete();
       rounds_released = 0;
       rounds_timed_out = 0;
       irq_expected = '0;
@@ -355,8 +358,8 @@ package stf_tb_pkg;
     endfunction
 
     // PORT_INIT as software issues it; returns 0 when it must be rejected
-    function bit port_init(int port, int round);
-      if ((((round - base) & 'hFFFF)) >= 32768) begin
+    function bit port_init(int port, int round, bit release_started = 1'b0);
+      if ((((round - base) & 'hFFFF)) >= 32768 || ((round & 'hFFFF) == base && release_started)) begin
         irq_expected[IRQ_INIT_REJECT] = 1'b1;
         return 0;
       end
@@ -404,7 +407,7 @@ package stf_tb_pkg;
     function void plan_slice(slice_item item, fate_t fate);
       item.fate = fate;
       plan[item.port].push_back(item);
-      if (fate == FATE_WRITE || fate == FATE_EITHER) begin
+      if (fate == FATE_WRITE || fate == FATE_EITHER || fate == FATE_LATE) begin
         item.expected = 1'b1;
         expect_map[key(item.round, item.port, item.slice)] = item;
       end
@@ -428,8 +431,24 @@ package stf_tb_pkg;
           count_hi[item.port][2]++;
           irq_expected[12 + item.port] = 1'b1;
         end
+        FATE_LATE: begin
+          count_hi[item.port][1]++;
+          count_hi[item.port][3]++;
+          irq_maybe[8 + item.port] = 1'b1;
+        end
         default: count_hi[item.port][3]++;
       endcase
+    endfunction
+
+    // outcome of a late slice once its round has left
+    function void late_outcome(slice_item item, bit timed_out);
+      if (timed_out) begin
+        count_lo[item.port][1]++;
+        count_hi[item.port][3]--;
+      end else begin
+        count_lo[item.port][3]++;
+        count_hi[item.port][1]--;
+      end
     endfunction
 
     // a port that goes down: every slice not yet read out may or may not be there
@@ -467,6 +486,7 @@ package stf_tb_pkg;
           case (item.fate)
             FATE_WRITE:     begin count_lo[port][3]--; count_hi[port][3]--; end
             FATE_EITHER:    count_hi[port][3]--;
+            FATE_LATE:      begin count_hi[port][1]--; count_hi[port][3]--; end
             FATE_DISCARD:   count_hi[port][0]--;
             FATE_WINDOW:    count_hi[port][1]--;
             FATE_DUPLICATE: count_hi[port][2]--;
@@ -476,12 +496,14 @@ package stf_tb_pkg;
       end
     endfunction
 
-    function void slice_sent(slice_item item, real take_time);
+    function void slice_sent(slice_item item, real take_time, real lane_period);
       item.sent = 1'b1;
       item.take_time = take_time;
       if (item.expected) begin
-        if (!round_take.exists(item.round) || round_take[item.round] < take_time)
-          round_take[item.round] = take_time;
+        if (!round_taken.exists(item.round) || round_taken[item.round] < take_time) begin
+          round_taken[item.round] = take_time;
+          round_lane_period[item.round] = lane_period;
+        end
       end
     endfunction
 
@@ -496,7 +518,7 @@ package stf_tb_pkg;
         return "";
       end
       item = expect_map[k];
-      if (item.fate == FATE_EITHER) begin
+      if (item.fate == FATE_EITHER || item.fate == FATE_LATE) begin
         if (error === 1'b1 && data === '0)
           return "";
         if (error === 1'b0 && data === item.word(beat % 4))

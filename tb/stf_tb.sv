@@ -11,7 +11,8 @@ module stf_tb;
   // Run settings
   // ---------------------------------------------------------------------------
 
-  localparam int    INGRESS_CYCLES = 7;         // lane pin to deskew pop: buffer write 3, pointer sync 4
+  localparam int    LANE_STAGES    = 2;         // lane input flop, buffer write
+  localparam int    CORE_STAGES    = 5;         // pointer synchronizer 3, Gray-to-binary, head
   localparam int    LATENCY_LIMIT  = 24;
   localparam int    ROUND_LIMIT    = 64;
   localparam real   WATCHDOG_NS    = 40000.0;
@@ -297,10 +298,13 @@ module stf_tb;
   // ---------------------------------------------------------------------------
 
   int   ready_percent;       // 100: always ready
-  int   stall_round;         // one-cycle stall at this round and beat, -1 none
+  int   stall_round;         // ready low for one cycle at this round and beat, -1 none
   int   stall_beat;
   bit   hold_ready_low;
+  bit   ready_pattern[$];    // one value per cycle, ahead of every other setting
 
+  // The decoder takes every beat presented, so a stall acts two cycles after
+  // ready falls, through the block's ready register and output register.
   initial begin
     egress_ready = 1'b0;
     ready_percent = 100;
@@ -309,7 +313,9 @@ module stf_tb;
     hold_ready_low = 1'b0;
     forever begin
       @(negedge core_clk);
-      if (hold_ready_low)
+      if (ready_pattern.size() > 0)
+        egress_ready = ready_pattern.pop_front();
+      else if (hold_ready_low)
         egress_ready = 1'b0;
       else if (stall_round >= 0 && egress_valid === 1'b1 && int'(egress_round) == stall_round
                && int'(egress_beat) == stall_beat) begin
@@ -328,13 +334,7 @@ module stf_tb;
   int          reset_cycles;
   int          expect_beat;
   bit          round_error;
-  logic        last_valid;
-  logic        last_ready;
-  logic [511:0] last_data;
-  logic [15:0] last_round;
-  logic [4:0]  last_beat;
-  logic [3:0]  last_error;
-  int          ready_run;
+  logic [1:0]  ready_before;         // egress_ready one and two cycles back
   int          ticks;
   int          rounds_out;
   real         first_beat_time[int];
@@ -344,14 +344,15 @@ module stf_tb;
   int          latency_rounds;
   bit          measure_latency;
   int          round_ends;
+  longint      tick_cycle;
+  longint      credit_cycle[4];
 
   initial begin
     checking = 1'b0;
     reset_cycles = 0;
     expect_beat = 0;
     round_error = 1'b0;
-    last_valid = 1'b0;
-    ready_run = 0;
+    ready_before = 2'b00;
     ticks = 0;
     rounds_out = 0;
     worst_latency = -1000;
@@ -361,9 +362,9 @@ module stf_tb;
   end
 
   always @(posedge core_clk) begin
+    ready_before <= {ready_before[0], egress_ready === 1'b1};
     if (core_rst_n === 1'b0) begin
       reset_cycles <= reset_cycles + 1;
-      last_valid <= 1'b0;
       if (reset_cycles >= 4) begin
         checking <= 1'b1;
         if (egress_valid !== 1'b0 || credit_return !== 4'b0 || round_tick !== 1'b0)
@@ -379,13 +380,6 @@ module stf_tb;
         fail("egress_valid, credit_return or round_tick unknown after reset");
       monitor_egress();
       monitor_credits();
-      last_valid <= egress_valid;
-      last_ready <= egress_ready;
-      last_data  <= egress_data;
-      last_round <= egress_round;
-      last_beat  <= egress_beat;
-      last_error <= egress_error;
-      ready_run  <= egress_ready ? ready_run + 1 : 0;
     end
   end
 
@@ -393,18 +387,18 @@ module stf_tb;
     string message;
     logic  any_error;
 
-    if (last_valid === 1'b1 && last_ready === 1'b0) begin
-      if (egress_valid !== 1'b1 || egress_data !== last_data || egress_round !== last_round
-          || egress_beat !== last_beat || egress_error !== last_error)
-        fail("egress outputs changed while a beat was refused");
-    end
+    if (egress_valid === 1'b1 && ready_before[1] !== 1'b1)
+      fail($sformatf("egress_valid with egress_ready low two cycles earlier (round %04h beat %0d, ready %b then %b)",
+                     egress_round, egress_beat, ready_before[1], ready_before[0]));
 
-    if (expect_beat != 0 && egress_valid !== 1'b1 && ready_run >= 6)
-      fail($sformatf("gap in readout of round %04h before beat %0d with the decoder ready",
+    if (expect_beat != 0 && egress_valid !== 1'b1 && ready_before[1] === 1'b1)
+      fail($sformatf("gap in readout of round %04h before beat %0d with egress_ready 1 two cycles earlier",
                      model.egress_round, expect_beat));
 
-    if (egress_valid !== 1'b1 || egress_ready !== 1'b1)
+    if (egress_valid !== 1'b1)
       return;
+    if ($isunknown({egress_round, egress_beat, egress_last, egress_error}))
+      fail("egress beat fields unknown while egress_valid is 1");
 
     if (int'(egress_round) != model.egress_round)
       fail($sformatf("egress round %04h, expected %04h", egress_round, model.egress_round));
@@ -438,19 +432,36 @@ module stf_tb;
       expect_beat++;
   endtask
 
-  // latency from the last word at the lane pins, less the ingress stages
+  // Latency from the deskew pop of the round's last flit. The buffer write
+  // follows the lane pins by LANE_STAGES lane cycles at the port's own rate,
+  // the first core edge after it takes the write pointer, and the pop falls
+  // in the cycle that begins at the last of CORE_STAGES core edges.
+  int ingress_low;
+  int ingress_high;
+
   function automatic void note_latency(int round, real launch);
-    int cycles;
-    if (!model.round_take.exists(round))
+    real written;
+    int  launch_edge;
+    int  pop_edge;
+    int  take_edge;
+    if (!model.round_taken.exists(round))
       return;
-    cycles = int'($ceil((launch - model.round_take[round]) / period_ns)) - INGRESS_CYCLES;
+    written     = model.round_taken[round] + LANE_STAGES * model.round_lane_period[round];
+    launch_edge = int'($floor((launch - core_start) / period_ns + 0.5));
+    pop_edge    = int'($floor((written - core_start) / period_ns)) + CORE_STAGES;
+    take_edge   = int'($ceil((model.round_taken[round] - core_start) / period_ns));
+    if (latency_rounds == 0 || pop_edge - take_edge < ingress_low)
+      ingress_low = pop_edge - take_edge;
+    if (latency_rounds == 0 || pop_edge - take_edge > ingress_high)
+      ingress_high = pop_edge - take_edge;
     latency_rounds++;
-    if (cycles > worst_latency)
-      worst_latency = cycles;
+    if (launch_edge - pop_edge > worst_latency)
+      worst_latency = launch_edge - pop_edge;
   endfunction
 
   task automatic monitor_credits();
     if (round_tick === 1'b1) begin
+      tick_cycle = cycle;
       model.round_tick();
       ticks++;
       round_ends++;
@@ -460,6 +471,7 @@ module stf_tb;
 
     for (int p = 0; p < 4; p++) begin
       if (credit_return[p] === 1'b1) begin
+        credit_cycle[p] = cycle;
         if (model.state[p] == PORT_IDLE || model.state[p] == PORT_PENDING)
           fail($sformatf("credit to port %0d while %s", p, model.state[p].name()));
         model.credits[p]++;
@@ -660,14 +672,14 @@ module stf_tb;
   endtask
 
   // the board drops its credits before the command, as the interface asks
-  task automatic init_port(int port, int round);
+  task automatic init_port(int port, int round, bit release_started = 1'b0);
     bit accepted;
     model.drop_request[port] = 1'b1;
     for (int i = 0; i < 400 && model.drop_request[port]; i++)
       @(posedge core_clk);
     if (model.drop_request[port])
       fail($sformatf("board %0d did not drop its credits", port));
-    accepted = model.port_init(port, round);
+    accepted = model.port_init(port, round, release_started);
     axi_write(REG_PORT_INIT, {14'h0, port[1:0], round[15:0]});
   endtask
 
@@ -939,6 +951,8 @@ module stf_tb;
       core_cycles(32 + 8);
     end
     measure_latency = 1'b0;
+    $display("ingress allowance %0d to %0d core cycles from the lane pins to the deskew pop", ingress_low,
+             ingress_high);
     $display("FIGURE release_latency %0d", worst_latency);
     if (latency_rounds != ROUNDS)
       fail($sformatf("latency taken over %0d rounds, expected %0d", latency_rounds, ROUNDS));
@@ -957,7 +971,7 @@ module stf_tb;
     for (int p = 0; p < 4; p++)
       plan_rounds(p, 0, ROUNDS, 1);
 
-    // one refused cycle at each beat position
+    // ready low for one cycle at each beat position
     for (int r = 0; r < 32; r++) begin
       stall_beat = r;
       stall_round = r;
@@ -967,8 +981,19 @@ module stf_tb;
     end
 
     ready_percent = 60;
-    wait_released(36, 3000);
+    wait_released(35, 3000);
     ready_percent = 100;
+
+    // ready low while a readout starts, then short gaps at its first beats
+    wait_released(36, 3000);
+    hold_ready_low = 1'b1;
+    core_cycles(150);
+    ready_pattern = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    hold_ready_low = 1'b0;
+    for (int i = 0; i < 400 && model.egress_round == 36 && expect_beat == 0; i++)
+      @(posedge core_clk);
+    if (model.egress_round == 36 && expect_beat == 0)
+      fail("round 36 did not start after the decoder became ready");
 
     // long stall in mid-readout: boards must stop at the slot limit
     for (int i = 0; i < 3000; i++) begin
@@ -1175,9 +1200,90 @@ module stf_tb;
 
     plan_skipping(0, 15, ROUNDS - 15, -1, 0);
     wait_released(ROUNDS, 8000);
-    settle_and_check();
+    settle_and_check(200);
     if (model.rounds_timed_out != 5)
       fail($sformatf("%0d rounds timed out, expected 5", model.rounds_timed_out));
+    late_slice_sweep(ROUNDS);
+  endtask
+
+  // Slice 7 of port 0 is sent at an offset from the expected expiry of the
+  // stall timer. A search finds the first offset at which the round times
+  // out, and the offsets just after it split the slice across the release.
+  localparam int LATE_TIMEOUT = 150;
+
+  task automatic late_slice_trial(int round, int offset, bit stall, output bit timed_out);
+    slice_item late;
+    longint    expiry;
+    int        timed_out_before;
+
+    for (int i = 0; i < 3000 && model.base != round; i++)
+      @(posedge core_clk);
+    if (model.base != round)
+      fail($sformatf("round %04h never became base", round));
+    expiry = tick_cycle + LATE_TIMEOUT;
+    while (cycle < expiry + offset)
+      @(posedge core_clk);
+    late = planned(0, round, 7, 1);
+    model.plan_slice(late, FATE_LATE);
+    for (int s = 0; s < 7; s++)
+      model.plan_slice(planned(0, round + 1, s, 1), FATE_WRITE);
+
+    if (stall) begin
+      for (int i = 0; i < 600; i++) begin
+        @(negedge core_clk);
+        if (egress_valid === 1'b1 && int'(egress_round) == round && egress_beat == 5'd2)
+          break;
+      end
+      hold_ready_low = 1'b1;
+      core_cycles(40);
+      hold_ready_low = 1'b0;
+    end
+
+    timed_out_before = model.rounds_timed_out;
+    wait_released(model.rounds_released + 1, 3000);
+    timed_out = model.rounds_timed_out != timed_out_before;
+    model.late_outcome(late, timed_out);
+    expect_register(REG_TIMEOUTS, model.rounds_timed_out);
+    $display("late slice of round %04h at offset %0d, stall %0d: %0s", round, offset, stall,
+             timed_out ? "round timed out" : "round complete");
+  endtask
+
+  task automatic late_slice_sweep(int first);
+    localparam int TRIALS = 14;
+    int round;
+    int early;
+    int late;
+    int middle;
+    bit timed_out;
+
+    axi_write(REG_TIMEOUT, LATE_TIMEOUT);
+    for (int p = 1; p < 4; p++)
+      plan_rounds(p, first, TRIALS + 10, 1);
+    for (int s = 0; s < 7; s++)
+      model.plan_slice(planned(0, first, s, 1), FATE_WRITE);
+
+    round = first;
+    early = -100;
+    late = 20;
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      late_slice_trial(round, middle, 1'b0, timed_out);
+      round++;
+      if (timed_out)
+        late = middle;
+      else
+        early = middle;
+    end
+    middle = TRIALS - (round - first);
+    for (int step = 0; step < middle; step++) begin
+      late_slice_trial(round, late + step % 4, step >= 4, timed_out);
+      round++;
+    end
+
+    model.plan_slice(planned(0, round, 7, 1), FATE_WRITE);
+    plan_rounds(0, round + 1, first + TRIALS + 9 - round, 1);
+    wait_released(model.rounds_released + (first + TRIALS + 10 - round), 8000);
+    settle_and_check(200);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1241,18 +1347,115 @@ module stf_tb;
     fail($sformatf("port %0d never went DOWN", port));
   endtask
 
+  // PORT_INIT for port 0 at the base it already filled: old presence cleared
+  task automatic reinit_filled_port();
+    logic [31:0] value;
+
+    plan_rounds(0, 0, 8, 1);
+    wait_plans_sent(2000);
+    for (int i = 0; i < 40; i++) begin
+      axi_read(REG_SLICES, value);
+      if (value == 32'd64)
+        break;
+      core_cycles(20);
+    end
+    if (value != 32'd64)
+      fail($sformatf("port 0 wrote %0d slices of rounds 0 to 7, expected 64", value));
+
+    init_port(0, 0);
+    plan_rounds(0, 0, 8, 1);
+    for (int p = 1; p < 4; p++)
+      plan_rounds(p, 0, 8, 1);
+    wait_released(8, 6000);
+    settle_and_check(200);
+  endtask
+
+  // a start round equal to base, written while base is being read out
+  task automatic reinit_during_readout(int port);
+    logic [31:0] state;
+
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge core_clk);
+      if (egress_valid === 1'b1 && int'(egress_round) == model.base && egress_beat == 5'd4)
+        break;
+    end
+    if (!(egress_valid === 1'b1 && int'(egress_round) == model.base))
+      fail("no readout of base to meet the PORT_INIT");
+    hold_ready_low = 1'b1;
+    core_cycles(4);
+    init_port(port, model.base, 1'b1);
+    axi_read(REG_PORT_STATE, state);
+    if (state[8 + port] !== 1'b1 || state[4 + port] !== 1'b0 || state[port] !== 1'b0)
+      fail($sformatf("PORT_INIT at base during its readout changed port %0d: %04h", port, state[15:0]));
+    axi_read(REG_IRQ_STATUS, state);
+    if (state[IRQ_INIT_REJECT] !== 1'b1)
+      fail("init_reject not set by a start round equal to base during its readout");
+    hold_ready_low = 1'b0;
+
+    // start round behind base
+    axi_write(REG_IRQ_STATUS, 32'h0002_0000);
+    init_port(port, (model.base - 1) & 'hFFFF);
+    axi_read(REG_PORT_STATE, state);
+    if (state[8 + port] !== 1'b1 || state[4 + port] !== 1'b0)
+      fail($sformatf("PORT_INIT behind base changed the state of port %0d: %04h", port, state[15:0]));
+    axi_read(REG_IRQ_STATUS, state);
+    if (state[IRQ_INIT_REJECT] !== 1'b1)
+      fail("init_reject not set by a start round behind base");
+  endtask
+
+  // PORT_INIT with S = base + 1 swept across the completion of base
+  task automatic reinit_meets_completion(int port);
+    int     start;
+    longint written;
+
+    axi_write(REG_TIMEOUT, 100);
+    for (int delay = 0; delay < 24; delay++) begin
+      init_port(port, (model.base + 40) & 'hFFFF);
+      for (int i = 0; i < 3000; i++) begin
+        @(negedge core_clk);
+        if (egress_valid === 1'b1 && egress_beat == 5'd8)
+          break;
+      end
+      if (int'(egress_round) != model.base)
+        fail($sformatf("readout of round %04h while the model's base is %04h", egress_round, model.base));
+      start = (model.base + 1) & 'hFFFF;
+      core_cycles(delay);
+      credit_cycle[port] = -1;
+      void'(model.port_init(port, start));
+      axi_write(REG_PORT_INIT, {14'h0, port[1:0], start[15:0]});
+      written = write_done_cycle;
+      for (int i = 0; i < 400 && credit_cycle[port] < 0; i++)
+        @(posedge core_clk);
+      if (credit_cycle[port] < 0)
+        fail($sformatf("port %0d not UP after PORT_INIT with S = %04h, %0d cycles into the readout",
+                       port, start, delay));
+      $display("PORT_INIT delay %0d: written at %0d, round_tick at %0d, first credit at %0d", delay, written,
+               tick_cycle, credit_cycle[port]);
+
+      // the ingress credits of the port come in a burst, let it end
+      while (cycle - credit_cycle[port] < 24)
+        @(posedge core_clk);
+    end
+    axi_write(REG_TIMEOUT, 300);
+  endtask
+
   task automatic run_reinit();
-    start_ports(0, 300);
-    feed_round = 0;
+    start_ports(0);
+    reinit_filled_port();
+
+    axi_write(REG_TIMEOUT, 300);
+    feed_round = 8;
     for (int p = 0; p < 4; p++)
       feeding[p] = 1'b1;
-    wait_released(3, 4000);
+    wait_released(11, 4000);
 
     // lock loss on lane 0 of port 1, whose lane 3 lags by 12 words
     model.kill_marker[1] = 0;
     lose_port(1);
     wait_port_down(1);
-    restart_port(1, 1'b1);
+    reinit_during_readout(1);
+    reinit_meets_completion(1);
+    restart_port(1, 1'b0);
     wait_released(model.rounds_released + 8, 8000);
     wait_feed_released(8000);
     settle_and_check();
