@@ -28,7 +28,7 @@ module bank_controller
   input  logic [7:0]   slot_closed,
   input  logic [63:0]  presence,
 
-  // presence set, in the cycle of the word 3 write
+  // presence set, in the cycle after the word 3 commit
   output logic         presence_set,
   output logic [2:0]   presence_slot,
   output logic [2:0]   presence_slice,
@@ -107,6 +107,25 @@ module bank_controller
   // Window and duplicate check at word 0
   // ===========================================================================
 
+  // Local window view
+  // The barrier's base, slot and presence state is copied into flops beside
+  // each bank, so the word 0 check starts from local flops and not from the
+  // far end of the bank column. The view is one cycle late. A word 0 that it
+  // passes wrongly is dropped by the recheck at the write, and a legal round
+  // cannot arrive one cycle after base moves, because its credit is returned
+  // only after the completion.
+  logic [15:0] view_base;
+  logic [12:0] view_block_next;
+  logic [7:0]  view_closed;
+  logic [63:0] view_presence;
+
+  always_ff @(posedge clk) begin
+    view_base       <= base;
+    view_block_next <= base_block_next;
+    view_closed     <= slot_closed;
+    view_presence   <= presence;
+  end
+
   logic [2:0]  in_slot;
   logic [5:0]  in_index;
   logic        same_block;
@@ -119,13 +138,14 @@ module bank_controller
   // bits are those of base, or one more where i lies below base's slot.
   assign in_slot     = in_round[2:0];
   assign in_index    = {in_slot, in_slice};
-  assign same_block  = (in_slot >= base[2:0]);
-  assign block_match = same_block ? (in_round[15:3] == base[15:3]) : (in_round[15:3] == base_block_next);
-  assign in_window   = block_match && !slot_closed[in_slot];
+  assign same_block  = (in_slot >= view_base[2:0]);
+  assign block_match = same_block ? (in_round[15:3] == view_base[15:3]) : (in_round[15:3] == view_block_next);
+  assign in_window   = block_match && !view_closed[in_slot];
 
   // A slice counts as present from its word 0 check until its presence bit
-  // is set, so that a second copy is caught while the first is in staging
-  assign duplicate   = presence[in_index] || claimed[in_index];
+  // reaches the local view, so that a second copy is caught while the first
+  // is in staging
+  assign duplicate   = view_presence[in_index] || claimed[in_index];
 
   logic first_word;
   logic window_reject;
@@ -179,9 +199,11 @@ module bank_controller
   logic                     push;
   logic                     pop;
 
+  // A flush resets the pointers, the count and wr_ready in the next cycle,
+  // so push leaves it out to keep the command logic off the ready path
   assign head_valid = (count != '0);
   assign bypass     = in_valid && !head_valid && !read_issue && !flush;
-  assign push       = in_valid && !bypass && !flush;
+  assign push       = in_valid && (head_valid || read_issue);
   assign pop        = head_valid && !read_issue;
 
   always_ff @(posedge clk) begin
@@ -274,16 +296,18 @@ module bank_controller
     end
   end
 
+  // Address and data load on every commit, kept or not, so that their
+  // enables stay off the window check. Only sram_enable waits for it.
   always_ff @(posedge clk) begin
     if (read_issue) begin
       sram_address <= {read_slot, read_beat};
-    end else if (commit_write) begin
+    end else if (commit) begin
       sram_address <= {commit_slot, commit_slice, commit_word};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_write && !read_issue) begin
+    if (commit && !read_issue) begin
       sram_write_data <= commit_data;
     end
   end
@@ -291,8 +315,7 @@ module bank_controller
   // ---------------------------------------------------------------------------
   // Slice end
   // ---------------------------------------------------------------------------
-  // The presence set and the claim clear leave together one cycle after the
-  // commit, so that the duplicate check always sees one of them.
+  // The presence set leaves one cycle after the commit
 
   logic       slice_end;
   logic       stage_window;
@@ -322,6 +345,23 @@ module bank_controller
   // ---------------------------------------------------------------------------
   // Claims
   // ---------------------------------------------------------------------------
+  // A claim clears one cycle after the presence set, when the bit has reached
+  // the local view.
+
+  logic       release_claim;
+  logic [5:0] release_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      release_claim <= 1'b0;
+    end else begin
+      release_claim <= presence_set || stage_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_index <= end_index;
+  end
 
   logic [63:0] claim_set;
   logic [63:0] claim_clear;
@@ -332,8 +372,8 @@ module bank_controller
     if (slice_accept) begin
       claim_set[in_index] = 1'b1;
     end
-    if (presence_set || stage_window) begin
-      claim_clear[end_index] = 1'b1;
+    if (release_claim) begin
+      claim_clear[release_index] = 1'b1;
     end
   end
 
@@ -381,7 +421,7 @@ module bank_controller
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      a_staging_overflow: assert (!(push && !pop && (count == COUNT_WIDTH'(DEPTH))))
+      a_staging_overflow: assert (!(push && !pop && !flush && (count == COUNT_WIDTH'(DEPTH))))
         else $error("bank staging overflow");
       a_write_own_round: assert (!commit_write || (16'(commit_round - base) < 16'd8))
         else $error("bank write into a slot owned by another round");

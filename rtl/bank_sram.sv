@@ -1,5 +1,5 @@
 // =============================================================================
-// bank_sram.sv  --  reorder bank SRAM with registered read data
+// bank_sram.sv  --  reorder bank SRAM wrapper
 // =============================================================================
 
 module bank_sram (
@@ -11,23 +11,16 @@ module bank_sram (
   output logic [127:0] read_data
 );
 
-  logic [127:0] ram_read;
-
+  // The read data goes straight from the macro pins to the egress skid,
+  // which is placed beside the banks. The egress takes it two cycles after
+  // the read is issued.
   fakeram_256x128 u_ram (
     .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),
-    .rd_out  (ram_read)
+    .rd_out  (read_data)
   );
-
-  // The macro's clock-to-output takes about a third of the cycle, so its
-  // read data gets a register beside the pins before it travels to the
-  // egress. The register loads every cycle; its value is only meaningful two
-  // cycles after a read.
-  always_ff @(posedge clk) begin
-    read_data <= ram_read;
-  end
 
 endmodule

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module egress #(
-  parameter int READ_LATENCY = 3
+  parameter int READ_LATENCY = 2
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -36,20 +36,21 @@ module egress #(
   // beat is always taken, so the output register never holds.
   //
   // read_allow is a flop, and the sequencer turns it into the read_issue
-  // flop one cycle later. When the registered ready falls, the reads in
-  // flight are the READ_LATENCY reads in the bank pipeline plus the one
-  // already decided on the last read_allow, READ_LATENCY + 1 = 4. The skid
-  // holds those and one more, READ_LATENCY + 2 = 5 beats per quarter.
-  // read_allow stays high while at most READ_LATENCY beats are outstanding,
-  // which is exactly the steady state at one read per cycle, so an unstalled
-  // readout runs without a gap.
-  localparam int DEPTH         = READ_LATENCY + 2;
+  // flop one cycle later, so a read issued in cycle c arrives in cycle
+  // c + READ_LATENCY. read_allow stays high while at most READ_LATENCY + 1
+  // beats are outstanding. When the registered ready falls in cycle t, the
+  // reads issued from t - READ_LATENCY to t + 2 still arrive, because the
+  // flops behind them were set before the count saw the stall, so the skid
+  // holds READ_LATENCY + 3 beats per quarter. On resume the count drops
+  // below the limit early enough that the first new beat arrives in the
+  // cycle after the skid drains, so the readout continues without a gap.
+  localparam int DEPTH         = READ_LATENCY + 3;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0]   FULL       = COUNT_WIDTH'(DEPTH);
-  localparam logic [COUNT_WIDTH-1:0]   ALLOW      = COUNT_WIDTH'(DEPTH - 2);
+  localparam logic [COUNT_WIDTH-1:0]   ALLOW      = COUNT_WIDTH'(READ_LATENCY + 1);
 
   // ---------------------------------------------------------------------------
   // Ready register

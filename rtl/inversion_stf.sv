@@ -633,7 +633,9 @@ module inversion_stf (
     .timeout_release (timeout_release)
   );
 
-  egress u_egress (
+  egress #(
+    .READ_LATENCY (2)
+  ) u_egress (
     .clk          (core_clock),
     .reset_n      (core_reset_n),
     .read_issue   (read_issue),

@@ -64,6 +64,18 @@ module round_barrier
   logic             expired;
   logic             release_now;
 
+  logic [7:0]  base_slot;
+  logic [31:0] base_presence;
+
+  // The base slot is kept one-hot beside base, so that the slot select
+  // starts from flops and not from a decoder of base
+  always_comb begin
+    base_presence = '0;
+    for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
+      base_presence = base_presence | (presence[slot] & {32{base_slot[slot]}});
+    end
+  end
+
   // A set that arrives in this cycle is already committed to the bank, so
   // it counts toward completion here. The write reaches the macro two edges
   // before the first read.
@@ -78,7 +90,7 @@ module round_barrier
   end
 
   // One cycle: the AND of the base slot's 32 bits and the timer compare
-  assign complete    = &(presence[base[2:0]] | base_incoming);
+  assign complete    = &(base_presence | base_incoming);
   assign any_present = |presence;
   assign expired     = timeout_enable && any_present && (timer >= timeout_cycles);
   assign release_now = !active && !base_load && (complete || expired);
@@ -87,10 +99,14 @@ module round_barrier
   // Stall timer
   // ---------------------------------------------------------------------------
 
+  // The timer clears in the cycle after a release, when the readout is
+  // active and the timer is not looked at. Completion needs no term here,
+  // because a complete base round is released at once while no readout is
+  // active. Both keep the release decision off the timer flops.
   always_ff @(posedge clk) begin
-    if (!reset_n || base_load || release_now) begin
+    if (!reset_n || base_load || round_released) begin
       timer <= '0;
-    end else if (timeout_enable && !active && !complete && any_present && (timer != 16'hFFFF)) begin
+    end else if (timeout_enable && !active && any_present && (timer != 16'hFFFF)) begin
       timer <= timer + 16'd1;
     end
   end
@@ -204,13 +220,16 @@ module round_barrier
       base            <= '0;
       base_plus_one   <= 16'd1;
       base_block_next <= 13'd1;
+      base_slot       <= 8'd1;
     end else if (base_load) begin
       base            <= base_load_round;
       base_plus_one   <= base_load_round + 16'd1;
       base_block_next <= base_load_round[15:3] + 13'd1;
+      base_slot       <= 8'(1) << base_load_round[2:0];
     end else if (base_advance) begin
       base            <= base_plus_one;
       base_plus_one   <= base_plus_one + 16'd1;
+      base_slot       <= {base_slot[6:0], base_slot[7]};
       if (base[2:0] == 3'd7) begin
         base_block_next <= base_block_next + 13'd1;
       end
@@ -222,7 +241,7 @@ module round_barrier
     if (!reset_n || base_load) begin
       slot_closed <= '0;
     end else if (release_now) begin
-      slot_closed <= 8'(1) << base[2:0];
+      slot_closed <= base_slot;
     end else if (last_read) begin
       slot_closed <= '0;
     end
@@ -277,18 +296,24 @@ module round_barrier
   // Events
   // ===========================================================================
 
-  // An expiry in the cycle of completion counts as a completion
+  // A timed-out round is counted one cycle into its readout, when the last
+  // presence set that the readout can show has arrived. A round whose
+  // missing slices all land by then counts as complete.
+  logic expired_release;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       readout_done    <= 1'b0;
       round_tick      <= 1'b0;
       round_released  <= 1'b0;
+      expired_release <= 1'b0;
       timeout_release <= 1'b0;
     end else begin
       readout_done    <= base_advance;
       round_tick      <= last_read;
       round_released  <= release_now;
-      timeout_release <= release_now && !complete;
+      expired_release <= release_now && !complete;
+      timeout_release <= expired_release && !complete;
     end
   end
 
