@@ -408,6 +408,7 @@ module inversion_stf (
   logic [3:0]       read_missing;
   logic             read_allow;
   logic [3:0]       port_flush;
+  logic [3:0]       port_clear;
   logic             base_load;
   logic [15:0]      base_load_round;
   logic [3:0]       bank_flush;
@@ -421,8 +422,19 @@ module inversion_stf (
   logic [3:0]       slice_written;
   logic [3:0][1:0]  slice_left;
 
+  // The PORT_INIT flush reaches the banks and the presence bits one cycle
+  // late, together, so that the start-round compare stays off the long nets to
+  // the bank controllers. A presence set in that cycle is still cleared.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      port_clear <= '0;
+    end else begin
+      port_clear <= port_flush;
+    end
+  end
+
   // A BASE write empties every staging, because no port is then up
-  assign bank_flush = port_flush | {4{base_load}};
+  assign bank_flush = port_clear | {4{base_load}};
 
   bank_controller u_bankctl0 (
     .clk             (core_clock),
@@ -609,7 +621,7 @@ module inversion_stf (
     .timeout_cycles  (timeout_cycles),
     .base_load       (base_load),
     .base_load_round (base_load_round),
-    .port_clear      (port_flush),
+    .port_clear      (port_clear),
     .presence_set    (presence_set),
     .presence_slot   (presence_slot),
     .presence_slice  (presence_slice),

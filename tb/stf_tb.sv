@@ -1553,10 +1553,13 @@ module stf_tb;
     new_base = rnd(65536);
     set_base(new_base);
     feed_round = new_base;
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 4; p++)
       init_port(p, new_base);
+
+    // The feeder plans rounds for every fed port at once, so all ports join
+    // it together; one at a time, the later ports would plan from base + 2.
+    for (int p = 0; p < 4; p++)
       feeding[p] = 1'b1;
-    end
   endtask
 
   task automatic lane_reset(int port, int lane);
