@@ -12,5 +12,6 @@ ci:
 # sign-off of sources and bench (mutants join once the bench passes)
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 
-signoff-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$*
+signoff-function-rx_port signoff-function-inversion_stf:
+	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+	    --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)

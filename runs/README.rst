@@ -29,6 +29,10 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 9     inversion_stf  placed, channel rows removed           -355.4     -155,164      +29.5      0.0980    --     71,407        ``inversion_stf_placed.rst``
 10    inversion_stf  placed, test inputs buffered           -333.5     -156,685      +29.5      0.0985    --     71,406        ``inversion_stf_placed.rst``
 11    inversion_stf  clock trees and repair                 -197.1     -95,973       +8.0       --        --     --            ``inversion_stf_placed.rst``
+12    inversion_stf  placed, egress ready latency 2         -315.7     --            --         --        --     --            ``inversion_stf_timing.rst``
+13    inversion_stf  placed, local window view              -104.8     -10,074.4     +29.5      --        --     --            ``inversion_stf_timing.rst``
+14    inversion_stf  placed, PORT_INIT flush registered     -88.6      -7,092.6      +29.5      0.0997    --     --            ``inversion_stf_timing.rst``
+15    rx_port        placed, partition fixes, chains        0.0        0             +11.3      0.0964    --     --            ``scan_stitching.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -74,11 +78,12 @@ Early sign-off              6.5 min      5.7 min
 4. Early sign-off
 =================
 
-``signoff run --early`` was run on each level's placed DEF. The partition
-passed lock, placement (taps), exceptions and sdc, and failed constrained
-only on a pending row that no longer matches a failure. The top passed lock,
-placement and exceptions. It failed constrained because ``scan_in`` has no
-input delay in the functional mode and the ``rx_clk`` ports have none in the
-shift mode, and it failed sdc because the banks, which have a typical view
-only, are derated 5% where 10% is required. Slack, routing and the rest are
-not judged by an early run.
+``signoff run --early`` was first run on each level's placed DEF of runs 5 and
+10. The partition then failed constrained on a pending row that no longer
+matched a failure, and the top failed constrained and sdc: ``scan_in`` had no
+input delay in the functional mode, the ``rx_clk`` ports had none in the shift
+mode, and the banks, which have a typical view only, were derated 5% where 10%
+is required. After the constraint fixes, the runs on the placed DEFs of runs 14
+and 15 gave SIGNOFF PARTIAL at both levels with lock, placement, exceptions,
+constrained (19 of 19 items) and sdc (26 of 26 in the partition, 39 of 39 at
+the top) passing. Slack, routing and the rest are not judged by an early run.
