@@ -26,6 +26,11 @@ sdc  = ["constraints/rx_port.shift.sdc"]
 # Port budgets beyond the locked limits
 # -----------------------------------------------------------------------------
 
+# The bench stands at the top, so the top's banks need their model here
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[timing.port]]
 name      = "wr_*"
 modes     = ["func"]
