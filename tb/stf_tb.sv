@@ -1528,15 +1528,17 @@ module stf_tb;
     @(negedge core_clk);
 
     // the model and the boards start again with the block
+    // Plans are dropped ahead of the model reset, because dropping takes the
+    // unsent slices off the counters and would leave them below zero.
+    for (int p = 0; p < 4; p++) begin
+      model.drop_request[p] = 1'b1;
+      model.drop_plan(p);
+    end
     model.core_reset();
     expect_beat = 0;
     round_error = 1'b0;
     ticks = 0;
     rounds_out = 0;
-    for (int p = 0; p < 4; p++) begin
-      model.drop_request[p] = 1'b1;
-      model.drop_plan(p);
-    end
     core_rst_n = 1'b1;
     axi_read(REG_PORT_STATE, state);
     if (state[11:0] !== 12'h000)
