@@ -55,7 +55,7 @@ No. Severity Failing case                                 Fix                   
 8   medium   A duplicate slice inside the window          The presence bit is checked at word 0, and a ``test=errors`` (duplicate slices, including   model passes,
              overwrote the first copy.                    duplicate raises its error and is discarded. one directly after the first copy).            bench passes
                                                                                                        ``proto/bank_pipeline.m``: data.
-9   medium   A core reset alone left boards with stale    After a core reset no port sends credits     ``test=resets`` (core and cfg resets alone in  bench fails
+9   medium   A core reset alone left boards with stale    After a core reset no port sends credits     ``test=resets`` (core and cfg resets alone in  bench passes
              credits and round numbers, and a ``cfg_clk`` until its start round is set. Control copies mid-traffic, each followed by an access in the
              reset alone changed timed controls in        on ``core_clk`` change only on an            first cycle after it), ``test=reinit``.
              mid-cycle.                                   edge-detected write strobe, and a cfg reset
@@ -99,7 +99,7 @@ No. Severity Failing case                                 Fix                   
              in the window. In the message model, a port  reaches it, and a start round already passed
              brought up at PORT_INIT with S = base + 1    is rejected.
              was credited one round beyond the window.
-19  medium   An asynchronously asserted reset reached     Every reset is synchronized in assertion and ``test=resets`` (each reset alone and together bench fails
+19  medium   An asynchronously asserted reset reached     Every reset is synchronized in assertion and ``test=resets`` (each reset alone and together bench passes
              flops in the middle of a cycle, on paths     release, and functional flops take a         at its minimum length, from a random state, in
              that static timing does not see.             synchronous reset.                           each cycle of a crossing). Sign-off crossing
                                                                                                        check.

@@ -16,7 +16,7 @@ of its partition with its pins facing east, and the top's logic in the east colu
 
 ## Status
 
-The figures below come from the RTL, constraints and flow of commit `d29a34f` and the runs named in each row (records in [runs/](runs/README.rst)).
+The figures below come from the RTL, constraints and flow of commit `d29a34f` (the bench figures from `91a5aa3`) and the runs named in each row (records in [runs/](runs/README.rst)).
 The design is not signed off: the layout stops at placement, and no whole `signoff run` has been made yet.
 
 | Target | Specification | Measured | Run |
@@ -24,7 +24,7 @@ The design is not signed off: the layout stops at placement, and no whole `signo
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` |
 | Release latency, uncontended | at most 24 core cycles | 20 (+300 ppm), 21 (-300 ppm) | bench `test=paced_plus`, `test=paced_minus` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
-| Bench runs | 12 of 12 pass | 11 of 12 (`test=resets` fails) | `signoff run --only lock,design,bench` |
+| Bench runs | 12 of 12 pass | 12 of 12, 11 s together | `signoff run --only lock,design,bench` |
 | Partition placed slack, `core_clk`, SS | within 5% of 740.7 ps (-37 ps) | 0.0 ps, hold +11.3 ps | run 15 |
 | Top placed slack, `core_clk`, SS | within 5% of 740.7 ps (-37 ps) | -88.6 ps (125 endpoints) | run 14 |
 | Cells, four partitions and top | about 285,000 | 279,281 (62,654 per partition, 28,665 top) | synthesis, `ENGINE_COUNT` = 2 |
@@ -42,12 +42,12 @@ The design is not signed off: the layout stops at placement, and no whole `signo
   are the stall-timer compare, the write recheck's epoch bit to the southmost bank controller and the raw core
   reset into the partitions' lane reset synchronizers. The causes and next fixes are in
   [runs/inversion_stf_timing.rst](runs/inversion_stf_timing.rst).
-- The bench run `test=resets` fails after all resets are asserted together: SLICE_COUNT of port 0 reads 48 where
-  the reference model expects 32. The cause is not yet placed in the bench or the RTL. It is listed in
-  `signoff/pending`.
-- Mutants are not yet in CI. They need every bench run to pass, and a trial run also showed `test=workload`
-  failing on the RTL as the mutation tool reads it (port 1 data zero at round 0 beat 1), which is not yet
-  explained and may also concern gate-level simulation.
+- Mutants are not yet in CI. The mutants check first runs the bench on the RTL as Yosys reads it, and there
+  `test=workload` fails (port 1 data zero at round 0 beat 1) while the same bench passes on the RTL in Verilator
+  and the synthesized netlists are proved equal to the RTL. The zero words were traced to the partition's write
+  queue: words 1 to 3 of the first slice leave it as zero in that reading. Rewriting its two-entry array as two
+  registers did not change the result, so the cause is still open. It may also concern gate-level simulation,
+  which has not been run.
 - The locked planned sizes (130,000 cells for the partition, 50,000 for the top) are twice the requirements'
   65,000 and 25,000. Both are listed in `signoff/pending`.
 - A header lost in three or more lanes leaks one ingress credit without an event (review row 24).
