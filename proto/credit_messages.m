@@ -10,7 +10,7 @@ const
   INGRESS      : 2;
   BUDGET       : 4;
 
-  -- Contract rules, kept switchable to show what each one protects.
+  -- Specification rules, kept switchable to show what each one protects.
   PENDING_WAIT : true;
   SILENT_LOSS  : false;
 
