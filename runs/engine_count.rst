@@ -28,3 +28,8 @@ same choice (268,996 against 324,592).
 The partition is near its planned 65,000 cells with three engines and below it with two. The requirements
 accept 1 to 4 engines and ask for the value nearest the total, so the partition is sized by that rule and not
 by its own estimate.
+
+After the timing and framing fixes of the trial netlist, the partition synthesizes to 62,654 cells (14,519
+flip-flops) and the top to 28,665, a total of 279,281 cells with two engines. With three engines the total
+would be about 328,200, taking the difference of 12,235 cells per partition between two and three engines
+from the first synthesis (this count was not synthesized again). Two engines remain nearest.
