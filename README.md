@@ -18,6 +18,7 @@ of its partition with its pins facing east, and the top's logic in the east colu
 
 The figures below come from the RTL, constraints and flow of commit `d29a34f` (the bench figures from `91a5aa3`) and the runs named in each row (records in [runs/](runs/README.rst)).
 The design is not signed off: the layout stops at placement, and no whole `signoff run` has been made yet.
+Excerpts of the sign-off reports are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
