@@ -1,0 +1,23 @@
+# ==============================================================================
+# pnr_hooks.tcl  --  laypnr's own commands at the flow's hook points
+# ==============================================================================
+
+# Timing, repair and reports aim at the sign-off timer's reading. The port
+# delays are fixed numbers, so they do not grow with a missed period.
+proc hook_timing {} {
+    set_signoff_aim -ports 0
+}
+
+# Markers that detailed routing leaves are mended on the routed design
+proc hook_routed {} {
+    set left [finish_route]
+    puts "hooks: finish_route leaves $left markers"
+}
+
+# Setup, hold and limits repaired on extracted wires, with rerouting
+proc hook_routed_repair {} {
+    repair_routed_timing \
+        -setup_margin $::level(setup_margin) \
+        -hold_margin  $::level(hold_margin) \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
