@@ -12,5 +12,5 @@ help:
 	@echo "targets: model bench synth place early check-floorplan ci signoff"
 
 include tools/tools.mk
--include tools/equiv.mk
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 include $(sort $(wildcard mk/*.mk))

@@ -8,6 +8,7 @@ PLATFORM      := $(FLOW_HOME)/platforms/asap7
 KIT_LIB       := $(PLATFORM)/lib/NLDM
 SDC_HELPERS   ?= /opt/signoff
 VIEWER        ?= openroad
+GDS_RUN       ?= klayout -zz -r
 
 # ==============================================================================
 # Kit views
@@ -19,7 +20,7 @@ corner_libs    = $(foreach vt,$(VT_TAGS), \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_*.lib.gz) \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_*.lib.gz) \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_*.lib.gz) \
-                   $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_*.lib.gz) \
+                   $(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_*.lib.gz))) \
                    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 LIBS_SLOW     := $(call corner_libs,SS)
 LIBS_TYPICAL  := $(call corner_libs,TT)
@@ -28,6 +29,7 @@ CORNERS       := slow typical fast
 
 TECH_LEF      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS      := $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 SRAM          := fakeram_256x128
 SRAM_LEF      := $(PLATFORM)/lef/$(SRAM).lef
@@ -69,10 +71,10 @@ FLOW_LIB      := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/timing.tcl
 
 # $(1) level, $(2) black boxes, $(3) macro Liberty, $(4) macro LEFs,
 # $(5) hardened block Liberty per corner (pattern with CORNER), $(6) hardened
-# block views, $(7) hardened block LEFs
+# block views, $(7) hardened block LEFs, $(8) hardened block layouts
 define level_rules
 
-FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
+FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(4) $(7)" \
 	FLOW_LIBERTY_SLOW="$(LIBS_SLOW) $(3) $(subst CORNER,slow,$(5))" \
 	FLOW_LIBERTY_TYPICAL="$(LIBS_TYPICAL) $(3) $(subst CORNER,typical,$(5))" \
@@ -123,9 +125,9 @@ $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/placed.def &: $(FLOW_BUILD)/$(1)
 	    || { tail -20 $(FLOW_BUILD)/$(1)/place.log; exit 1; }
 	@cat $(FLOW_BUILD)/$(1)/place_timing.rpt | head -12
 
-# Clock trees, ahead of the next phase: not part of the flow target yet
+# Clock trees and timing repair behind them
 $(FLOW_BUILD)/$(1)/clock.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/place.stamp flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl,)
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/place.stamp flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(PNR_HOOKS),)
 
 $(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
 	@echo "flow: $(1) clock"
@@ -133,8 +135,43 @@ $(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
 	    || { tail -20 $(FLOW_BUILD)/$(1)/clock.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/$(1)/clock_timing.rpt
 
-.PHONY: synth-$(1) place-$(1) clock-$(1) run-$(1)
+# Global routing, repair and detailed routing
+$(FLOW_BUILD)/$(1)/route.stamp: flow-force $(FLOW_BUILD)/$(1)/clock.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/clock.stamp flow/lib/step_route.tcl $(PNR_HOOKS),)
+
+$(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
+	@echo "flow: $(1) route"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/route.log flow/lib/step_route.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/route.log; exit 1; }
+	@head -4 $(FLOW_BUILD)/$(1)/groute_repaired_timing.rpt
+
+# Routed repair, fill, extraction, netlist and the fast corner's timing
+$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/route.stamp flow/lib/step_final.tcl flow/lib/step_report.tcl $(PNR_HOOKS),)
+
+$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.stamp
+	@echo "flow: $(1) final"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/final.log flow/lib/step_final.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/final.log; exit 1; }
+	@for corner in slow fast; do \
+	    $$(FLOW_ENV_$(1)) FLOW_CORNER=$$$$corner $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/report_$$$$corner.log flow/lib/step_report.tcl > /dev/null \
+	        || { tail -20 $(FLOW_BUILD)/$(1)/report_$$$$corner.log; exit 1; }; \
+	done
+	@head -8 $(FLOW_BUILD)/$(1)/final_timing_slow.rpt
+	@grep -h "^hold" $(FLOW_BUILD)/$(1)/final_timing_fast.rpt
+
+# Layout stream: the kit's cells and the hardened blocks merged into the DEF
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/lib/gds.py $(8)
+	@echo "flow: $(1) gds"
+	@GDS_DEF=$$< GDS_OUT=$$@ GDS_TECH=$(PLATFORM)/KLayout/asap7.lyt \
+	GDS_LEF="$(TECH_LEF) $(CELL_LEFS) $(4) $(7)" GDS_CELLS="$(CELL_GDS) $(8)" GDS_EMPTY="$(if $(4),$(SRAM))" \
+	$(GDS_RUN) flow/lib/gds.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+
+.PHONY: synth-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) run-$(1)
 clock-$(1): $(FLOW_BUILD)/$(1)/clock.odb
+route-$(1): $(FLOW_BUILD)/$(1)/route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/final.def
+gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
 place-$(1): $(FLOW_BUILD)/$(1)/placed.def
 
@@ -151,9 +188,10 @@ endef
 PARTITION_ABSTRACT := $(FLOW_BUILD)/rx_port/rx_port.lef \
                       $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib)
 
-$(eval $(call level_rules,rx_port,,,,,,))
+$(eval $(call level_rules,rx_port,,,,,,,))
 $(eval $(call level_rules,inversion_stf,rx_port,$(SRAM_LIB),$(SRAM_LEF), \
-    $(FLOW_BUILD)/rx_port/rx_port_CORNER.lib,$(PARTITION_ABSTRACT),$(FLOW_BUILD)/rx_port/rx_port.lef))
+    $(FLOW_BUILD)/rx_port/rx_port_CORNER.lib,$(PARTITION_ABSTRACT),$(FLOW_BUILD)/rx_port/rx_port.lef, \
+    $(FLOW_BUILD)/rx_port/final.gds))
 
 # Clocks-only constraints until the real ones exist
 $(FLOW_BUILD)/rx_port/clocks.sdc:
@@ -176,8 +214,8 @@ $(FLOW_BUILD)/inversion_stf/clocks.sdc:
 # Each corner's timing view comes from a session of its own. The
 # constraints leave out set_driving_cell under timing_views, whose cell
 # delay the view would otherwise carry into every arc.
-$(FLOW_BUILD)/rx_port/abstract.stamp: flow-force $(FLOW_BUILD)/rx_port/place.odb
-	$(call update_stamp,$(FLOW_BUILD)/rx_port/place.stamp $(call level_sdc,rx_port) flow/lib/step_abstract.tcl,$(CORNERS))
+$(FLOW_BUILD)/rx_port/abstract.stamp: flow-force $(FLOW_BUILD)/rx_port/final.odb
+	$(call update_stamp,$(FLOW_BUILD)/rx_port/final.stamp $(call level_sdc,rx_port) flow/lib/step_abstract.tcl,$(CORNERS))
 
 $(PARTITION_ABSTRACT) &: $(FLOW_BUILD)/rx_port/abstract.stamp
 	@for corner in $(CORNERS); do \
@@ -195,7 +233,9 @@ $(PARTITION_ABSTRACT) &: $(FLOW_BUILD)/rx_port/abstract.stamp
 
 synth: synth-rx_port synth-inversion_stf
 place: place-rx_port place-inversion_stf
-flow: place
+route: route-rx_port route-inversion_stf
+gds: gds-rx_port gds-inversion_stf
+flow: gds
 
 check-floorplan: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
 	@for level in $(LEVELS); do \

@@ -49,3 +49,21 @@ set ::level(port_buffer)      BUFx4_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 
 set ::level(place_density)    0.90
+
+# The egress keeps 238 ps inside the block, so its registers stand at their
+# pins inside the edge strip
+set ::level(port_registers)   {egress_*}
+set ::level(port_register_inset) 1.0
+
+# ------------------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------------------
+
+# Hold inside a partition reads 4 to 6 ps worse in flat timing of the
+# hierarchy than alone, so the hold margin keeps that much in hand
+set ::level(setup_margin)     5
+set ::level(hold_margin)      8
+set ::level(route_adjustment) 0.25
+
+set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -24,12 +24,23 @@ source flow/$::flow_level/setup.tcl
 # Kit and design views
 # ------------------------------------------------------------------------------
 
-proc read_views {} {
+# One corner, or several for the repair steps, where hold must be met at
+# the fast corner while setup is met at the slow one
+proc read_views {{corners ""}} {
     foreach lef [env_setting FLOW_LEF] {
         read_lef $lef
     }
-    foreach lib [env_setting FLOW_LIBERTY_[string toupper $::flow_corner]] {
-        read_liberty $lib
+    if {[llength $corners] == 0} {
+        foreach lib [env_setting FLOW_LIBERTY_[string toupper $::flow_corner]] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [env_setting FLOW_LIBERTY_[string toupper $corner]] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -39,10 +50,12 @@ proc read_netlist {netlist} {
     link_design $::flow_level
 }
 
-proc read_stage {stage} {
-    read_views
+proc read_stage {stage {corners ""}} {
+    read_views $corners
     read_db $::flow_build/$stage.odb
 }
+
+set ::repair_corners {slow fast}
 
 proc read_constraints {} {
     read_sdc [env_setting FLOW_SDC]
@@ -101,4 +114,25 @@ proc report_to {file script} {
     if {$failed} {
         return -options $options $message
     }
+}
+
+# ------------------------------------------------------------------------------
+# Tool hooks
+# ------------------------------------------------------------------------------
+
+# A step calls flow_hook at fixed points. FLOW_HOOKS may name a file of
+# procedures hook_NAME that add the tool's own commands there; without one,
+# or without that procedure, the step goes on with the commands it has.
+proc flow_hook {name} {
+    if {![info exists ::flow_hooks_read]} {
+        set ::flow_hooks_read 1
+        if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+            uplevel #0 [list source $::env(FLOW_HOOKS)]
+        }
+    }
+    if {[info procs ::hook_$name] eq ""} {
+        return 0
+    }
+    uplevel #0 ::hook_$name
+    return 1
 }

@@ -72,3 +72,48 @@ proc check_all_pins_placed {} {
         error "pins without a place: [lrange $missing 0 9] ([llength $missing] in all)"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Moves the one register behind each matching port next to its pin, inset
+# by the given distance, ahead of legalization. A port that reaches more than
+# one register, or none, is left where the placer put it and counted.
+proc place_port_registers {patterns inset} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set moved 0
+    set skipped 0
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+        }
+        if {[llength $cells] != 1} {
+            incr skipped
+            continue
+        }
+        set inst [$block findInst [get_full_name [lindex $cells 0]]]
+        set bterm [$block findBTerm [get_full_name $port]]
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set inset_dbu [dbu $inset]
+        if {$x >= [$die xMax]} {
+            set x [expr {[$die xMax] - $inset_dbu - [[$inst getMaster] getWidth]}]
+        } elseif {$x <= [$die xMin]} {
+            set x [expr {[$die xMin] + $inset_dbu}]
+        }
+        if {$y >= [$die yMax]} {
+            set y [expr {[$die yMax] - $inset_dbu - [[$inst getMaster] getHeight]}]
+        } elseif {$y <= [$die yMin]} {
+            set y [expr {[$die yMin] + $inset_dbu}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "pins: $moved port registers moved beside their pins, $skipped ports left"
+}

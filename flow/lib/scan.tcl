@@ -76,6 +76,30 @@ proc scan_swap {} {
         error "scan: [llength $refused] flip-flops have no scan twin, such as [lindex $refused 0]"
     }
     puts "scan: $swapped flip-flops swapped for their scan twins"
+
+    # Synthesis ties the test enable of every clock gate low. Each gate
+    # takes scan_en there instead, so that its registers shift.
+    set gates 0
+    foreach inst [$block getInsts] {
+        set test_enable [$inst findITerm SE]
+        if {![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+            continue
+        }
+        set old_net [$test_enable getNet]
+        if {$old_net ne "NULL"} {
+            $test_enable disconnect
+            if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+                set tie [[lindex [$old_net getITerms] 0] getInst]
+                if {[llength [$tie getITerms]] <= 4 && [string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+                odb::dbNet_destroy $old_net
+            }
+        }
+        $test_enable connect $enable_net
+        incr gates
+    }
+    puts "scan: $gates clock gates take $::level(scan_enable) on their test enable"
 }
 
 # ------------------------------------------------------------------------------

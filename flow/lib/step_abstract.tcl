@@ -4,10 +4,11 @@
 
 source flow/lib/common.tcl
 
-read_stage place
+read_stage final
 set ::timing_views 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+read_spef $::flow_build/final.spef
 
 write_timing_model -library_name $::flow_level\_$::flow_corner -cell_name $::flow_level \
     $::flow_build/$::flow_level\_$::flow_corner.lib

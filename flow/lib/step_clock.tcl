@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
-read_stage place
+read_stage place $::repair_corners
 read_constraints
 set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
 
@@ -15,6 +15,7 @@ source flow/$::flow_level/clock.tcl
 # take from the tree once it stands
 set ::clock_tree_built 1
 read_sdc [env_setting FLOW_SDC]
+flow_hook timing
 estimate_parasitics -placement
 
 source flow/$::flow_level/eco.tcl

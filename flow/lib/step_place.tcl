@@ -16,6 +16,12 @@ set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
 
 global_placement -timing_driven -density $::level(place_density)
 
+# Registers of ports with little time outside stand at their pins
+if {[info exists ::level(port_registers)]} {
+    source flow/lib/pins.tcl
+    place_port_registers $::level(port_registers) $::level(port_register_inset)
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

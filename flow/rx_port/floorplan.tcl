@@ -107,11 +107,49 @@ proc input_cone {registers} {
     return $cone
 }
 
+# Logic cells that the given registers feed, up to the nearest registers,
+# clock gates or ports
+proc output_cone {registers} {
+    set cone {}
+    set seen [dict create]
+    set pending $registers
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach inst $pending {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal]} {
+                        continue
+                    }
+                    set load [$sink getInst]
+                    if {[dict exists $seen $load] || [is_register $load]} {
+                        continue
+                    }
+                    dict set seen $load 1
+                    lappend cone $load
+                    lappend next $load
+                }
+            }
+        }
+        set pending $next
+    }
+    return $cone
+}
+
 # A lane fence holds the lane receiver and the write side of its elastic
 # buffer (storage, write pointer, read-pointer synchronizer and the rx_clk
-# reset synchronizer) with the logic in front of them. The buffer's
-# core-side registers and its read multiplexer stay outside, so that the
-# placer draws them just east of the fence beside the deskew logic.
+# reset synchronizer) with the logic in front of them, and the buffer's
+# read multiplexer. The storage's 2,112 outputs then end inside the fence,
+# and only the 34-bit read word and the pointers cross its east edge. The
+# core-side registers stay outside, just east of the fence beside the
+# deskew logic.
 proc lane_members {lane} {
     set lane_clock {}
     foreach inst [instances_matching "u_lane$lane.*"] {
@@ -131,7 +169,26 @@ proc lane_members {lane} {
             }
         }
     }
-    return [concat $registers [input_cone $registers]]
+    set storage {}
+    foreach inst $registers {
+        if {[string match "u_ebuf$lane.entries*" [$inst getName]]} {
+            lappend storage $inst
+        }
+    }
+    if {[llength $storage] == 0} {
+        error "floorplan: no storage register found in u_ebuf$lane"
+    }
+    set members [concat $registers [input_cone $registers]]
+    set known [dict create]
+    foreach inst $members {
+        dict set known $inst 1
+    }
+    foreach inst [output_cone $storage] {
+        if {![dict exists $known $inst]} {
+            lappend members $inst
+        }
+    }
+    return $members
 }
 
 set band_height [expr {($core_y1 - $core_y0) / $::level(lanes)}]
