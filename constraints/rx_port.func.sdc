@@ -101,13 +101,21 @@ set_input_delay {*}$outside -min 0.0  $core_scan_inputs
 # =============================================================================
 
 # core_rst_n and rx_rst_n_N may change at any time and reach only the first
-# stages of the reset synchronizers (core_rst_n through the AND into every
-# rx_clk synchronizer), so each is bounded like a crossing and has no hold.
+# stages of the reset synchronizers, so each is bounded like a crossing and
+# has no hold.
 set reset_inputs [get_ports {core_rst_n rx_rst_n_*}]
 set reset_first_stages [get_pins {u_core_reset_sync.u_sync.stage[0]*/D u_rx_reset_sync*.u_sync.stage[0]*/D u_lane_reset_sync*.u_sync.stage[0]*/D}]
 set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
 # Asynchronous reset inputs carry no hold requirement
 set_false_path -hold -from $reset_inputs -to $reset_first_stages
+
+# The synchronized core reset clears each lane's write side through that
+# lane's rx_clk synchronizer, an asynchronous crossing bounded as above
+set core_reset_flop [get_pins {u_core_reset_sync.u_sync.stage[2]*/CLK}]
+set rx_reset_first_stages [get_pins {u_rx_reset_sync*.u_sync.stage[0]*/D}]
+set_max_delay 600.0 -ignore_clock_latency -from $core_reset_flop -to $rx_reset_first_stages
+# Synchronized core reset into the lane clocks, no hold requirement
+set_false_path -hold -from $core_reset_flop -to $rx_reset_first_stages
 
 # =============================================================================
 # Lane crossings (rx_clk_N and core_clk)

@@ -323,8 +323,8 @@ Stall timeout
 
 The stall timer counts core cycles while ``timeout_enable`` is 1, no readout is running, the base round is
 incomplete and at least one presence bit of any slot is set. It holds while ``timeout_enable`` is 0 and clears
-at each release. It expires when its count reaches TIMEOUT (2048 at reset, about 1.5 us and 32 round
-periods), and the base round is then released with its missing slices read as zero and marked in
+at each release. It expires in the cycle after its count reaches TIMEOUT (2048 at reset, about 1.5 us and 32
+round periods), and the base round is then released with its missing slices read as zero and marked in
 ``egress_error``. A port that is down therefore never stops the other ports. When expiry and completion fall
 in the same cycle, the release counts as a completion.
 
@@ -562,9 +562,10 @@ table.
 =============== ===========================================================================================
 Reset           Effect of the reset alone
 =============== ===========================================================================================
-core_rst_n      Resets every ``core_clk`` register of both levels and, through each lane's reset
-                synchronizer, the write side of all 16 lanes, so the Gray pointers restart together. Base
-                is 0, every port is IDLE and no credit is sent until software sets the start rounds.
+core_rst_n      Resets every ``core_clk`` register of both levels and, from each partition's synchronized
+                core reset through each lane's reset synchronizer, the write side of all 16 lanes, so the
+                Gray pointers restart together. Base is 0, every port is IDLE and no credit is sent until
+                software sets the start rounds.
 cfg_rst_n       Resets the register block only. The core-side copies of the controls, the status bits and
                 the counters are kept.
 rx_rst_n_N      Resets lane N and, through a ``core_clk`` synchronizer, the core side of its buffer.
@@ -579,8 +580,9 @@ turned into time and at its fastest where time is turned into its cycles.
 ============ ==================================================================== ========= =========
 Reset        Longest chain                                                        Needed    Minimum
 ============ ==================================================================== ========= =========
-core_rst_n   lane write side, 1 + 2 + 1 rx cycles (5.4 core cycles), then the     10 core   16 core
-             write pointer synchronizer, 3 + 1 core cycles
+core_rst_n   core synchronizer, 1 + 3 core cycles, lane write side, 1 + 2 + 1 rx  14 core   16 core
+             cycles (5.4 core cycles), then the write pointer synchronizer, 3 + 1
+             core cycles
 cfg_rst_n    sampling 1, two stages, one reset edge                               4 cfg     4 cfg
 rx_rst_n_N   lane write side, 1 + 2 + 1 rx cycles, then the write pointer         7 rx      8 rx
              synchronizer, 3 + 1 core cycles (3.0 rx cycles)

@@ -24,6 +24,7 @@ module bank_controller
   // window state from the barrier
   input  logic [15:0]  base,
   input  logic [12:0]  base_block_next,
+  input  logic         base_advance,
   input  logic [7:0]   slot_epoch,
   input  logic [7:0]   slot_closed,
   input  logic [63:0]  presence,
@@ -126,6 +127,21 @@ module bank_controller
     view_presence   <= presence;
   end
 
+  // Slot epochs
+  // Each bank keeps its own copy of the barrier's slot epochs, toggled by
+  // the same completion, because the recheck cannot wait for the barrier's
+  // flops at the far end of the bank column. slot_epoch itself is read only
+  // by the check that the two copies agree.
+  logic [7:0] epoch;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      epoch <= '0;
+    end else if (base_advance) begin
+      epoch[read_slot] <= !epoch[read_slot];
+    end
+  end
+
   logic [2:0]  in_slot;
   logic [5:0]  in_index;
   logic        same_block;
@@ -161,7 +177,7 @@ module bank_controller
   assign duplicate_reject = first_word && in_window && duplicate && !flush;
   assign slice_accept     = first_word && in_window && !duplicate && !flush;
   assign in_keep          = (in_word == 2'd0) ? slice_accept : slice_open;
-  assign in_epoch         = (in_word == 2'd0) ? slot_epoch[in_slot] : slice_epoch;
+  assign in_epoch         = (in_word == 2'd0) ? epoch[in_slot] : slice_epoch;
 
   // The epoch of the slot at word 0 goes with every word of the slice
   always_ff @(posedge clk) begin
@@ -170,7 +186,7 @@ module bank_controller
       slice_epoch <= 1'b0;
     end else if (first_word) begin
       slice_open  <= slice_accept;
-      slice_epoch <= slot_epoch[in_slot];
+      slice_epoch <= epoch[in_slot];
     end else if (in_valid && (in_word == 2'd3)) begin
       slice_open  <= 1'b0;
     end
@@ -194,14 +210,18 @@ module bank_controller
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   count_next;
+  logic [DEPTH-1:0]         read_select;
   logic                     head_valid;
   logic                     bypass;
   logic                     push;
   logic                     pop;
 
   // A flush resets the pointers, the count and wr_ready in the next cycle,
-  // so push leaves it out to keep the command logic off the ready path
-  assign head_valid = (count != '0);
+  // so push leaves it out to keep the command logic off the ready path.
+  // head_valid is kept as a flop beside the count, because it selects every
+  // field of the word that leaves for the bank.
+  // The head is also selected by a one-hot copy of the read pointer, which
+  // drives the wide data select without a decoder.
   assign bypass     = in_valid && !head_valid && !read_issue && !flush;
   assign push       = in_valid && (head_valid || read_issue);
   assign pop        = head_valid && !read_issue;
@@ -223,15 +243,19 @@ module bank_controller
     if (!reset_n || flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       count         <= '0;
+      head_valid    <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+        read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count_next;
+      count      <= count_next;
+      head_valid <= (count_next != '0);
     end
   end
 
@@ -262,18 +286,42 @@ module bank_controller
 
   // The word leaving for the bank comes from the staging head, or from the
   // input register when the staging is empty
+  logic [15:0]  head_round;
+  logic [2:0]   head_slice;
+  logic [1:0]   head_word;
+  logic         head_epoch;
+  logic         head_keep;
+  logic [127:0] head_data;
+
+  always_comb begin
+    head_round = '0;
+    head_slice = '0;
+    head_word  = '0;
+    head_epoch = 1'b0;
+    head_keep  = 1'b0;
+    head_data  = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_round = head_round | (entry_round[entry] & {16{read_select[entry]}});
+      head_slice = head_slice | (entry_slice[entry] & {3{read_select[entry]}});
+      head_word  = head_word  | (entry_word[entry]  & {2{read_select[entry]}});
+      head_epoch = head_epoch | (entry_epoch[entry] & read_select[entry]);
+      head_keep  = head_keep  | (entry_keep[entry]  & read_select[entry]);
+      head_data  = head_data  | (entry_data[entry]  & {128{read_select[entry]}});
+    end
+  end
+
   assign commit       = pop || bypass;
-  assign commit_round = head_valid ? entry_round[read_pointer] : in_round;
+  assign commit_round = head_valid ? head_round : in_round;
   assign commit_slot  = commit_round[2:0];
-  assign commit_slice = head_valid ? entry_slice[read_pointer] : in_slice;
-  assign commit_word  = head_valid ? entry_word[read_pointer]  : in_word;
-  assign commit_epoch = head_valid ? entry_epoch[read_pointer] : in_epoch;
-  assign commit_keep  = head_valid ? entry_keep[read_pointer]  : in_keep;
-  assign commit_data  = head_valid ? entry_data[read_pointer]  : in_data;
+  assign commit_slice = head_valid ? head_slice : in_slice;
+  assign commit_word  = head_valid ? head_word  : in_word;
+  assign commit_epoch = head_valid ? head_epoch : in_epoch;
+  assign commit_keep  = head_valid ? head_keep  : in_keep;
+  assign commit_data  = head_valid ? head_data  : in_data;
 
   // The slot's epoch toggles when its round is read out, so an unchanged
   // epoch and an open slot mean that the word's round is still in the window
-  assign commit_current = (commit_epoch == slot_epoch[commit_slot]) && !slot_closed[commit_slot];
+  assign commit_current = (commit_epoch == epoch[commit_slot]) && !slot_closed[commit_slot];
   assign commit_write   = commit && commit_keep && commit_current && !flush;
   assign lost_now       = !commit_current || ((commit_word != 2'd0) && slice_lost);
 
@@ -429,6 +477,12 @@ module bank_controller
         else $error("bank write for a round whose release has started");
       a_owed_bound: assert (window_owed != 2'd3)
         else $error("window events pile up");
+      a_read_select: assert (read_select == (DEPTH'(1) << read_pointer))
+        else $error("one-hot read pointer differs from the binary one");
+      a_head_valid: assert (head_valid == (count != '0))
+        else $error("staging head flag differs from the count");
+      a_epoch_copy: assert (epoch == slot_epoch)
+        else $error("slot epoch copy differs from the barrier's");
     end
   end
 

@@ -56,8 +56,8 @@ module round_barrier
   // ===========================================================================
 
   logic [ROUND_SLOTS-1:0][31:0] presence;
-  logic [31:0]      base_incoming;
   logic [15:0]      timer;
+  logic             timer_reached;
   logic             active;
   logic             complete;
   logic             any_present;
@@ -66,15 +66,7 @@ module round_barrier
 
   logic [7:0]  base_slot;
   logic [31:0] base_presence;
-
-  // The base slot is kept one-hot beside base, so that the slot select
-  // starts from flops and not from a decoder of base
-  always_comb begin
-    base_presence = '0;
-    for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
-      base_presence = base_presence | (presence[slot] & {32{base_slot[slot]}});
-    end
-  end
+  logic [31:0] base_incoming;
 
   // A set that arrives in this cycle is already committed to the bank, so
   // it counts toward completion here. The write reaches the macro two edges
@@ -89,10 +81,11 @@ module round_barrier
     end
   end
 
-  // One cycle: the AND of the base slot's 32 bits and the timer compare
+  // One cycle: the AND of the base slot's 32 bits and the registered timer
+  // compare. The base slot's bits are kept in a register of their own.
   assign complete    = &(base_presence | base_incoming);
   assign any_present = |presence;
-  assign expired     = timeout_enable && any_present && (timer >= timeout_cycles);
+  assign expired     = timeout_enable && any_present && timer_reached;
   assign release_now = !active && !base_load && (complete || expired);
 
   // ---------------------------------------------------------------------------
@@ -108,6 +101,17 @@ module round_barrier
       timer <= '0;
     end else if (timeout_enable && !active && any_present && (timer != 16'hFFFF)) begin
       timer <= timer + 16'd1;
+    end
+  end
+
+  // The compare is registered to keep it off the release decision, so a
+  // round expires one cycle after the count reaches TIMEOUT. It clears with
+  // the timer, so that a cleared count never releases on an old compare.
+  always_ff @(posedge clk) begin
+    if (!reset_n || base_load || round_released) begin
+      timer_reached <= 1'b0;
+    end else begin
+      timer_reached <= (timer >= timeout_cycles);
     end
   end
 
@@ -264,21 +268,46 @@ module round_barrier
   // the port's bits except in the slot under readout, and a clear wins over a
   // set in the same cycle.
 
+  logic [ROUND_SLOTS-1:0][31:0] presence_next;
+  logic [7:0]                   base_slot_next;
+
+  always_comb begin
+    presence_next = presence;
+    for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
+      for (int port = 0; port < 4; port++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          if (base_advance && (int'(release_slot) == slot)) begin
+            presence_next[slot][8*port + slice] = 1'b0;
+          end else if (port_clear[port] && !slot_closed[slot]) begin
+            presence_next[slot][8*port + slice] = 1'b0;
+          end else if (presence_set[port] && (int'(presence_slot[port]) == slot) && (int'(presence_slice[port]) == slice)) begin
+            presence_next[slot][8*port + slice] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n || base_load) begin
       presence <= '0;
     end else begin
+      presence <= presence_next;
+    end
+  end
+
+  // Presence of the base slot, one register beside the slots, so that the
+  // release decision needs no slot select
+  assign base_slot_next = base_advance ? {base_slot[6:0], base_slot[7]} : base_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || base_load) begin
+      base_presence <= '0;
+    end else begin
+      base_presence <= '0;
       for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
-        for (int port = 0; port < 4; port++) begin
-          for (int slice = 0; slice < 8; slice++) begin
-            if (base_advance && (int'(release_slot) == slot)) begin
-              presence[slot][8*port + slice] <= 1'b0;
-            end else if (port_clear[port] && !slot_closed[slot]) begin
-              presence[slot][8*port + slice] <= 1'b0;
-            end else if (presence_set[port] && (int'(presence_slot[port]) == slot) && (int'(presence_slice[port]) == slice)) begin
-              presence[slot][8*port + slice] <= 1'b1;
-            end
-          end
+        if (base_slot_next[slot]) begin
+          base_presence <= presence_next[slot];
         end
       end
     end
@@ -296,24 +325,24 @@ module round_barrier
   // Events
   // ===========================================================================
 
-  // A timed-out round is counted one cycle into its readout, when the last
-  // presence set that the readout can show has arrived. A round whose
-  // missing slices all land by then counts as complete.
-  logic expired_release;
+  // A timed-out round is counted two cycles into its readout, when every
+  // presence set that the readout can show is in the presence bits. A round
+  // whose missing slices all land by then counts as complete.
+  logic [1:0] expired_release;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       readout_done    <= 1'b0;
       round_tick      <= 1'b0;
       round_released  <= 1'b0;
-      expired_release <= 1'b0;
+      expired_release <= '0;
       timeout_release <= 1'b0;
     end else begin
       readout_done    <= base_advance;
       round_tick      <= last_read;
       round_released  <= release_now;
-      expired_release <= release_now && !complete;
-      timeout_release <= expired_release && !complete;
+      expired_release <= {expired_release[0], release_now && !complete};
+      timeout_release <= expired_release[1] && !(&base_presence);
     end
   end
 
@@ -321,12 +350,23 @@ module round_barrier
   // Checks
   // ===========================================================================
 
+  logic [31:0] slot_presence_of_base;
+
+  always_comb begin
+    slot_presence_of_base = '0;
+    for (int slot = 0; slot < ROUND_SLOTS; slot++) begin
+      slot_presence_of_base = slot_presence_of_base | (presence[slot] & {32{base_slot[slot]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
       a_single_readout: assert (!(release_now && active))
         else $error("release while a readout is active");
       a_read_in_readout: assert (!read_issue || active)
         else $error("read outside a readout");
+      a_base_presence: assert (base_presence == slot_presence_of_base)
+        else $error("base slot presence register differs from its slot");
     end
   end
 

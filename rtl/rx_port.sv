@@ -128,10 +128,13 @@ module rx_port #(
   );
 
   // A core reset also clears every write side and a lane reset also clears
-  // its core side, so both Gray pointers of a buffer restart together. Each
-  // synchronized reset follows the raw one by 1 to 3 rx cycles or 2 to 4
-  // core cycles, so the two sides of a buffer share the raw length less
-  // 2 ns of reset: 6 ns for a lane reset of 8 rx cycles and 9.8 ns for a
+  // its core side, so both Gray pointers of a buffer restart together. The
+  // write sides take the synchronized core reset, so that the raw pin drives
+  // only synchronizers at the east edge and the crossing to each lane is a
+  // bounded flop-to-flop path. A lane reset reaches its two sides 1 to 3 rx
+  // cycles and 2 to 4 core cycles after the pin, and a core reset reaches
+  // the write sides 1 to 3 rx cycles after its own synchronizer, so the two
+  // sides share at least 6 ns of a lane reset of 8 rx cycles and 8.8 ns of a
   // core reset of 16 core cycles. Each synchronizer flushes the other side's
   // zero pointer within 3 ns, so neither side leaves reset seeing a stale
   // pointer.
@@ -140,7 +143,7 @@ module rx_port #(
     .STAGES (2)
   ) u_rx_reset_sync0 (
     .clk         (rx_clock[0]),
-    .reset_n_in  (rx_rst_n_0 && core_rst_n),
+    .reset_n_in  (rx_rst_n_0 && core_reset_n),
     .reset_n_out (rx_reset_n[0])
   );
 
@@ -156,7 +159,7 @@ module rx_port #(
     .STAGES (2)
   ) u_rx_reset_sync1 (
     .clk         (rx_clock[1]),
-    .reset_n_in  (rx_rst_n_1 && core_rst_n),
+    .reset_n_in  (rx_rst_n_1 && core_reset_n),
     .reset_n_out (rx_reset_n[1])
   );
 
@@ -172,7 +175,7 @@ module rx_port #(
     .STAGES (2)
   ) u_rx_reset_sync2 (
     .clk         (rx_clock[2]),
-    .reset_n_in  (rx_rst_n_2 && core_rst_n),
+    .reset_n_in  (rx_rst_n_2 && core_reset_n),
     .reset_n_out (rx_reset_n[2])
   );
 
@@ -188,7 +191,7 @@ module rx_port #(
     .STAGES (2)
   ) u_rx_reset_sync3 (
     .clk         (rx_clock[3]),
-    .reset_n_in  (rx_rst_n_3 && core_rst_n),
+    .reset_n_in  (rx_rst_n_3 && core_reset_n),
     .reset_n_out (rx_reset_n[3])
   );
 

@@ -80,6 +80,13 @@ modes  = ["shift"]
 reason = "the tester holds every reset inactive while shifting, and the synchronizer flops then take their scan input"
 
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core_reset_sync.u_sync.stage[2]"]
+to       = ["u_rx_reset_sync*"]
+stages   = 2
+reason   = "synchronized core reset into each lane's rx_clk reset synchronizer, gated there by the lane's own reset pin"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ebuf*.write_gray"]
 stages = 3
