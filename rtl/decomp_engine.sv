@@ -310,8 +310,14 @@ module decomp_engine
       bitmap <= '0;
     end else begin
       bitmap <= bitmap | sparse_bits | run_bits;
-      if (payload && encoding == ENC_RAW) begin
-        bitmap[128*payload_index +: 128] <= payload_data;
+
+      // Raw words are written with one constant part-select each. An indexed
+      // part-select here comes out of Yosys as a select with a negative base,
+      // which Verilator reads as zero for every word but the first.
+      for (int w = 0; w < MAX_PAYLOAD; w++) begin
+        if (payload && encoding == ENC_RAW && payload_index == 2'(w)) begin
+          bitmap[128*w +: 128] <= payload_data;
+        end
       end
     end
   end
@@ -320,8 +326,17 @@ module decomp_engine
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && enable) begin
+    if (checks_armed && reset_n && enable) begin
       a_start_when_free: assert (!(start && busy))
         else $error("engine handed a second slice");
       a_one_outcome: assert (!((result || abort_slice) && (!busy || passed || failed)))
