@@ -66,12 +66,6 @@ from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
 modes  = ["func"]
 reason = "outside reset pins, each synchronized in assertion and release into every domain that it resets"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
-modes  = ["shift"]
-reason = "the tester holds every reset inactive while shifting, and the synchronizer flops then take their scan input"
-
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -81,3 +75,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lane_receiver"
+text   = ["default: begin"]
+reason = "the lock state is reset to SEARCH and moves only among the three encoded states, so code 3 never occurs"
+
+[[coverage.exclude]]
+module = "credit_return"
+text   = ["space <= space_sum[SPACE_WIDTH] ? SPACE_MAX"]
+reason = "ingress space loads 11 and gains one for each slice that a credit let in, so it never passes 15. Only a board that sends without credits could raise it, and the space assertion of the block then stops the run at 12"

@@ -74,12 +74,6 @@ modes  = ["func"]
 reason = "outside reset pins, each synchronized in assertion and release into every domain that it resets"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "rx_rst_n_*"]
-modes  = ["shift"]
-reason = "the tester holds every reset inactive while shifting, and the synchronizer flops then take their scan input"
-
-[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_core_reset_sync.u_sync.stage[2]"]
 to       = ["u_rx_reset_sync*"]
@@ -124,3 +118,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lane_receiver"
+text   = ["default: begin"]
+reason = "the lock state is reset to SEARCH and moves only among the three encoded states, so code 3 never occurs"

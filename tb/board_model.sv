@@ -26,7 +26,7 @@ module board_model
 
   logic [127:0] stream_data [DEPTH];
   logic         stream_ctrl [DEPTH];
-  logic [3:0]   stream_kill [DEPTH];
+  logic [3:0][7:0] stream_patch [DEPTH];   // code that replaces the word on a lane, 0 none
 
   real          period;
   real          start_time;
@@ -66,15 +66,25 @@ module board_model
   function automatic void put(longint n, logic [127:0] data, logic ctrl);
     stream_data[n % DEPTH] = data;
     stream_ctrl[n % DEPTH] = ctrl;
-    stream_kill[n % DEPTH] = '0;
+    stream_patch[n % DEPTH] = '0;
   endfunction
 
   function automatic logic [127:0] repeat_code(logic [7:0] code);
     return {4{24'h0, code}};
   endfunction
 
-  // one stream word: marker, slice flit or idle
+  // one stream word with the patches that the run asks for on single lanes
   function automatic void generate_word(longint n);
+    stream_word(n);
+    for (int lane = 0; lane < 4; lane++)
+      if (model.patch_word[PORT][lane] == n) begin
+        stream_patch[n % DEPTH][lane] = model.patch_code[PORT][lane];
+        model.patch_word[PORT][lane] = -1;
+      end
+  endfunction
+
+  // marker, slice flit or idle
+  function automatic void stream_word(longint n);
     real now = start_time + real'(n) * period;
 
     while (credit_ready.size() > 0 && credit_ready[0] <= now) begin
@@ -91,10 +101,17 @@ module board_model
     if (n % MARKER_SPACING == 0) begin
       put(n, repeat_code(CODE_MARKER), 1'b1);
       if (model.kill_marker[PORT] >= 0) begin
-        stream_kill[n % DEPTH][model.kill_marker[PORT]] = 1'b1;
+        stream_patch[n % DEPTH][model.kill_marker[PORT]] = CODE_IDLE;
         model.kill_marker[PORT] = -1;
       end
       return;
+    end
+
+    // a faulty board that sends raw slices without credits
+    if (current == null && model.flood[PORT]) begin
+      current = new(PORT, 0, 0);
+      current.make_raw();
+      flit_index = 0;
     end
 
     if (current == null && credits > 0 && model.plan[PORT].size() > 0) begin
@@ -137,6 +154,7 @@ module board_model
       #(start_time + real'(position) * period - $realtime);
       generate_word(position);
       position++;
+      model.board_position[PORT] = position;
     end
   end
 
@@ -162,10 +180,15 @@ module board_model
     always @(posedge rx_clk[lane]) begin
       index = cycle - longint'(model.skew[PORT][lane]);
       cycle <= cycle + 1;
-      lane_valid[lane] <= 1'b1;
-      if (index < 0 || index >= position || stream_kill[index % DEPTH][lane]) begin
+      lane_valid[lane] <= (model.pause_words[PORT][lane] == 0);
+      if (model.pause_words[PORT][lane] > 0)
+        model.pause_words[PORT][lane]--;
+      if (index < 0 || index >= position) begin
         lane_ctrl[lane] <= 1'b1;
         lane_data[lane] <= {24'h0, CODE_IDLE};
+      end else if (stream_patch[index % DEPTH][lane] != 8'h00) begin
+        lane_ctrl[lane] <= 1'b1;
+        lane_data[lane] <= {24'h0, stream_patch[index % DEPTH][lane]};
       end else begin
         lane_ctrl[lane] <= stream_ctrl[index % DEPTH];
         lane_data[lane] <= stream_data[index % DEPTH][32*lane +: 32];

@@ -14,6 +14,7 @@ package stf_tb_pkg;
   localparam int SLICES           = 8;
   localparam int BEATS            = 32;
   localparam int SLOT_CREDITS     = 64;
+  localparam int SLOT_MAX         = 1023;   // saturating 10-bit slot counter
   localparam int INGRESS_CREDITS  = 11;
   localparam int MARKER_SPACING   = 256;
   localparam int TURNAROUND       = 20;     // board turnaround, core cycles
@@ -260,6 +261,11 @@ package stf_tb_pkg;
       flits[flit_index][bit_index] = ~flits[flit_index][bit_index];
     endfunction
 
+    // last payload flit lost on the link, so the next header truncates it
+    function void lose_last_flit();
+      void'(flits.pop_back());
+    endfunction
+
     function void flip_length_bit(int bit_index);
       flits[0][29 + bit_index] ^= 1'b1;       // H[23:21] sit in lane 0 data[31:29]
     endfunction
@@ -284,6 +290,11 @@ package stf_tb_pkg;
     slice_item    plan[PORTS][$];
     bit           drop_request[PORTS];
     int           kill_marker[PORTS];             // lane whose next marker is replaced, -1 none
+    longint       patch_word[PORTS][4];           // stream word replaced on one lane, -1 none
+    logic [7:0]   patch_code[PORTS][4];
+    longint       board_position[PORTS];          // next stream word of each board
+    bit           flood[PORTS];                   // board sends without credits
+    int           pause_words[PORTS][4];          // lane words lost with lane_valid low
     int           sent_slices[PORTS];             // header flits since the port came up
     int           last_round_started[PORTS];
     bit           any_started[PORTS];
@@ -296,7 +307,8 @@ package stf_tb_pkg;
     port_state_t  state[PORTS];
     int           start_round[PORTS];
     int           credits[PORTS];
-    int           ticks_since_up[PORTS];
+    int           slots_left[PORTS];
+    bit           base_overridden;                // BASE written during the readout under way
 
     // expectations
     slice_item    expect_map[int];
@@ -319,8 +331,13 @@ package stf_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         ppm[p] = 0.0;
         kill_marker[p] = -1;
-        for (int l = 0; l < 4; l++)
+        board_position[p] = 0;
+        flood[p] = 1'b0;
+        for (int l = 0; l < 4; l++) begin
           skew[p][l] = 0;
+          patch_word[p][l] = -1;
+          pause_words[p][l] = 0;
+        end
       end
       core_reset();
     endfunction
@@ -340,10 +357,11 @@ package stf_tb_pkg;
       rounds_timed_out = 0;
       irq_expected = '0;
       irq_maybe = '0;
+      base_overridden = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         state[p] = PORT_IDLE;
         credits[p] = 0;
-        ticks_since_up[p] = 0;
+        slots_left[p] = SLOT_CREDITS;
         sent_slices[p] = 0;
         for (int c = 0; c < 4; c++) begin
           count_lo[p][c] = 0;
@@ -357,6 +375,13 @@ package stf_tb_pkg;
       egress_round = base;
     endfunction
 
+    // BASE written while a readout is under way: the readout keeps its round
+    // number, and its end moves neither base nor any count of timeouts
+    function void set_base_in_readout(int value);
+      base = value & 'hFFFF;
+      base_overridden = 1'b1;
+    endfunction
+
     // PORT_INIT as software issues it; returns 0 when it must be rejected
     function bit port_init(int port, int round, bit release_started = 1'b0);
       if ((((round - base) & 'hFFFF)) >= 32768 || ((round & 'hFFFF) == base && release_started)) begin
@@ -367,7 +392,7 @@ package stf_tb_pkg;
       state[port] = PORT_PENDING;
       credits[port] = 0;
       sent_slices[port] = 0;
-      ticks_since_up[port] = 0;
+      slots_left[port] = SLOT_CREDITS;
       if (start_round[port] == base)
         state[port] = PORT_UP;
       return 1;
@@ -375,21 +400,34 @@ package stf_tb_pkg;
 
     // readout completion seen as round_tick
     function void round_tick();
+      if (base_overridden)
+        return;
       base = (base + 1) & 'hFFFF;
       for (int p = 0; p < PORTS; p++) begin
         if (state[p] == PORT_UP)
-          ticks_since_up[p]++;
+          slots_left[p] = (slots_left[p] + 8 > SLOT_MAX) ? SLOT_MAX : slots_left[p] + 8;
         else if (state[p] == PORT_PENDING && start_round[p] == base) begin
           state[p] = PORT_UP;
           credits[p] = 0;
-          ticks_since_up[p] = 0;
+          slots_left[p] = SLOT_CREDITS;
           sent_slices[p] = 0;
         end
       end
     endfunction
 
+    // credits given plus the slots still owed, which saturate at SLOT_MAX
     function int slot_limit(int port);
-      return SLOT_CREDITS + 8 * ticks_since_up[port];
+      return credits[port] + slots_left[port];
+    endfunction
+
+    function void credit_given(int port);
+      credits[port]++;
+      slots_left[port]--;
+    endfunction
+
+    function void patch(int port, int lane, longint word, logic [7:0] code);
+      patch_word[port][lane] = word;
+      patch_code[port][lane] = code;
     endfunction
 
     function int ingress_limit(int port);
@@ -537,6 +575,14 @@ package stf_tb_pkg;
 
     function void round_done(int round, bit had_error);
       rounds_released++;
+      if (base_overridden) begin
+        for (int p = 0; p < PORTS; p++)
+          for (int s = 0; s < SLICES; s++)
+            expect_map.delete(key(round, p, s));
+        egress_round = base;
+        base_overridden = 1'b0;
+        return;
+      end
       if (had_error) begin
         rounds_timed_out++;
         irq_expected[IRQ_TIMEOUT] = 1'b1;

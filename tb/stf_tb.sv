@@ -424,6 +424,9 @@ module stf_tb;
     round_error = round_error | any_error;
 
     if (expect_beat == 31) begin
+      // a readout overridden by a BASE write may end without a tick
+      if (model.base_overridden && ticks == rounds_out)
+        ticks++;
       model.round_done(int'(egress_round), round_error | any_error);
       rounds_out++;
       round_error = 1'b0;
@@ -474,7 +477,7 @@ module stf_tb;
         credit_cycle[p] = cycle;
         if (model.state[p] == PORT_IDLE || model.state[p] == PORT_PENDING)
           fail($sformatf("credit to port %0d while %s", p, model.state[p].name()));
-        model.credits[p]++;
+        model.credit_given(p);
         if (model.credits[p] > model.slot_limit(p))
           fail($sformatf("port %0d credit %0d over the slot limit %0d", p, model.credits[p],
                          model.slot_limit(p)));
@@ -493,6 +496,9 @@ module stf_tb;
   // from the ready value that the next rising edge will sample.
   int write_done_cycle;
   int read_done_cycle;
+  int response_hold;         // cfg cycles that bready and rready stay low after valid, 0 none
+
+  initial response_hold = 0;
 
   initial begin
     s_axi_awvalid = 1'b0;
@@ -518,6 +524,7 @@ module stf_tb;
     @(negedge cfg_clk);
     address_done = 1'b0;
     data_done = 1'b0;
+    s_axi_bready = (response_hold == 0);
     if (order != 2) begin
       s_axi_awvalid = 1'b1;
       s_axi_awaddr  = address;
@@ -535,6 +542,7 @@ module stf_tb;
       if (cfg_rst_n !== 1'b1) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b1;
         return;
       end
       if (address_seen) begin
@@ -563,12 +571,27 @@ module stf_tb;
       response_seen = s_axi_bvalid === 1'b1;
       if (response_seen && s_axi_bresp !== 2'b00)
         fail($sformatf("AXI write to %03h answered %b", address, s_axi_bresp));
+      if (response_seen && !s_axi_bready)
+        break;
       @(negedge cfg_clk);
       if (cfg_rst_n !== 1'b1)
         return;
       if (++wait_count > 200)
         fail($sformatf("AXI write to %03h has no response", address));
     end while (!response_seen);
+
+    // response held off by the master: it must stay until taken
+    if (!s_axi_bready) begin
+      repeat (response_hold) begin
+        @(negedge cfg_clk);
+        if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'b00)
+          fail($sformatf("write response of %03h changed while bready was low", address));
+      end
+      s_axi_bready = 1'b1;
+      @(negedge cfg_clk);
+      if (s_axi_bvalid !== 1'b0)
+        fail($sformatf("write response of %03h still valid after it was taken", address));
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
@@ -579,12 +602,14 @@ module stf_tb;
     @(negedge cfg_clk);
     s_axi_arvalid = 1'b1;
     s_axi_araddr  = address;
+    s_axi_rready  = (response_hold == 0);
     wait_count = 0;
     do begin
       address_seen = s_axi_arready === 1'b1;
       @(negedge cfg_clk);
       if (cfg_rst_n !== 1'b1) begin
         s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
         data = 'x;
         return;
       end
@@ -599,10 +624,25 @@ module stf_tb;
       data = s_axi_rdata;
       if (data_seen && s_axi_rresp !== 2'b00)
         fail($sformatf("AXI read of %03h answered %b", address, s_axi_rresp));
+      if (data_seen && !s_axi_rready)
+        break;
       @(negedge cfg_clk);
       if (++wait_count > 200)
         fail($sformatf("AXI read of %03h has no data", address));
     end while (!data_seen);
+
+    // read data held off by the master: it must stay until taken
+    if (!s_axi_rready) begin
+      repeat (response_hold) begin
+        @(negedge cfg_clk);
+        if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== data || s_axi_rresp !== 2'b00)
+          fail($sformatf("read data of %03h changed while rready was low", address));
+      end
+      s_axi_rready = 1'b1;
+      @(negedge cfg_clk);
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("read data of %03h still valid after it was taken", address));
+    end
     if ($isunknown(data))
       fail($sformatf("AXI read of %03h returned %h", address, data));
   endtask
@@ -1033,7 +1073,19 @@ module stf_tb;
         item.count = 40;
         item.seal();
       end
-      default: item.make_mixed(1);
+      3: item.make_mixed(1);
+      4: begin
+        item.make_raw();
+        item.lose_last_flit();
+      end
+      5: begin
+        item.make_sparse(15 + rnd(14));
+        item.lose_last_flit();
+      end
+      default: begin
+        item.make_runs(9 + rnd(24));
+        item.lose_last_flit();
+      end
     endcase
     model.plan_slice(item, fate);
   endfunction
@@ -1049,6 +1101,12 @@ module stf_tb;
         for (int s = 0; s < 8; s++) begin
           if (p == 0 && r == 2 && s == 3)
             extra(0, r, s, FATE_DISCARD, 0);
+          if (p == 0 && r == 6 && s == 2)
+            extra(0, r, s, FATE_DISCARD, 4);
+          if (p == 0 && r == 8 && (s == 0 || s == 6)) begin
+            extra(0, r, s, FATE_DISCARD, 5);
+            extra(0, r, s, FATE_DISCARD, 6);
+          end
           if (p == 1 && r == 2 && s == 0) begin
             extra(1, r, s, FATE_DISCARD, 0);
             extra(1, r, s, FATE_DISCARD, 0);
@@ -1204,6 +1262,49 @@ module stf_tb;
     if (model.rounds_timed_out != 5)
       fail($sformatf("%0d rounds timed out, expected 5", model.rounds_timed_out));
     late_slice_sweep(ROUNDS);
+    held_credits();
+  endtask
+
+  // Board 0 holds its credits while its rounds leave by the timeout, until
+  // its slot counter has saturated. Its stale slices then fail the window
+  // check, and PORT_INIT brings it back.
+  task automatic held_credits();
+    int first;
+    int rounds;
+    int released;
+    slice_item item;
+
+    first = model.base;
+    feed_round = first;
+    for (int p = 1; p < 4; p++)
+      feeding[p] = 1'b1;
+
+    // The other ports run ahead before the timeout is shortened. Their
+    // banks then have 48 write cycles for the 32 words of each round.
+    wait_released(model.rounds_released + 2, 3000);
+    axi_write(REG_TIMEOUT, 48);
+    rounds = (SLOT_MAX - model.slots_left[0]) / 8 + 2;
+    released = model.rounds_released;
+    wait_released(released + rounds, 150 * rounds);
+    $display("port 0 held its credits through %0d rounds from %04h, %0d slots owed", rounds, first,
+             model.slots_left[0]);
+
+    for (int s = 0; s < 8; s++) begin
+      item = planned(0, first, s, 1);
+      model.plan_slice(item, FATE_WINDOW);
+    end
+    for (int i = 0; i < 2000 && !item.sent; i++)
+      @(posedge core_clk);
+    if (!item.sent)
+      fail("stale slices of port 0 not sent");
+    core_cycles(200);
+
+    axi_write(REG_TIMEOUT, 300);
+    $display("port 0 restarted at %0.1f ns: base %04h, feed round %04h", $realtime, model.base, feed_round);
+    restart_port(0, 1'b0);
+    wait_released(model.rounds_released + 8, 8000);
+    wait_feed_released(8000);
+    settle_and_check(200);
   endtask
 
   // Slice 7 of port 0 is sent at an offset from the expected expiry of the
@@ -1439,6 +1540,27 @@ module stf_tb;
     axi_write(REG_TIMEOUT, 300);
   endtask
 
+  // Board 0 sends raw slices without credits while lane 0 drops 120 words,
+  // so the buffers of lanes 1 to 3 overflow and the port goes down.
+  bit overflow_trial;
+
+  task automatic overflow_port(int port);
+    logic [31:0] value;
+
+    lose_port(port);
+    model.flood[port] = 1'b1;
+    model.pause_words[port][0] = 120;
+    wait_port_down(port);
+    for (int i = 0; i < 1000 && model.pause_words[port][0] > 0; i++)
+      @(posedge core_clk);
+    model.flood[port] = 1'b0;
+    core_cycles(100);
+    axi_read(REG_PORT_STATE, value);
+    if (value[port] !== 1'b0 || value[8 + port] !== 1'b1)
+      fail($sformatf("port %0d not DOWN after its buffers overflowed: %04h", port, value[15:0]));
+    restart_port(port, 1'b0);
+  endtask
+
   task automatic run_reinit();
     start_ports(0);
     reinit_filled_port();
@@ -1456,6 +1578,8 @@ module stf_tb;
     reinit_during_readout(1);
     reinit_meets_completion(1);
     restart_port(1, 1'b0);
+    if (overflow_trial)
+      overflow_port(0);
     wait_released(model.rounds_released + 8, 8000);
     wait_feed_released(8000);
     settle_and_check();
@@ -1614,6 +1738,49 @@ module stf_tb;
   // Run: registers
   // ---------------------------------------------------------------------------
 
+  task automatic wait_board_word(int port, longint word);
+    for (int i = 0; i < 4000 && model.board_position[port] < word; i++)
+      @(posedge core_clk);
+    if (model.board_position[port] < word)
+      fail($sformatf("board %0d did not reach word %0d", port, word));
+  endtask
+
+  task automatic expect_lanes(int port, longint word, logic [3:0] lock, bit aligned);
+    logic [31:0] value;
+    wait_board_word(port, word);
+    axi_read(REG_LANE_LOCK, value);
+    if (value[4*port +: 4] !== lock)
+      fail($sformatf("lanes of port %0d locked %b at word %0d, expected %b", port, value[4*port +: 4],
+                     word, lock));
+    axi_read(REG_PORT_STATE, value);
+    if (value[12 + port] !== aligned)
+      fail($sformatf("port %0d aligned %b at word %0d, expected %b", port, value[12 + port], word, aligned));
+  endtask
+
+  // Lanes 0 and 1 of port 0 are reset between two markers. Lane 0 then
+  // misses the second marker after the reset and lane 1 sees a stray marker
+  // 100 words after the first, so they lock two and one marker intervals late.
+  task automatic lock_search();
+    localparam int MARGIN = 60;
+    longint first;
+
+    wait_aligned(4'b0001);
+    while (model.board_position[0] % MARKER_SPACING < 24 || model.board_position[0] % MARKER_SPACING > 64)
+      @(posedge core_clk);
+    first = (model.board_position[0] / MARKER_SPACING + 1) * MARKER_SPACING;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_reset_cycles[lane] = 8;
+      rx_rst_n[lane] = 1'b0;
+    end
+    model.patch(0, 0, first + MARKER_SPACING, CODE_IDLE);
+    model.patch(0, 1, first + 100, CODE_MARKER);
+
+    expect_lanes(0, first + MARKER_SPACING + MARGIN, 4'b1100, 1'b0);
+    expect_lanes(0, first + 2 * MARKER_SPACING + MARGIN, 4'b1110, 1'b0);
+    expect_lanes(0, first + 3 * MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
+    expect_register(REG_PORT_STATE, 0, 32'h0000_0FFF);
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1702,11 +1869,20 @@ module stf_tb;
     expect_register(REG_TIMEOUT, 32'h0000_0123);
     axi_write(REG_TIMEOUT, 32'h0000_0800);
 
+    // write response and read data held off by the master
+    response_hold = 3;
+    axi_write(REG_TIMEOUT, 32'h0000_0456);
+    expect_register(REG_TIMEOUT, 32'h0000_0456);
+    response_hold = 0;
+    axi_write(REG_TIMEOUT, 32'h0000_0800);
+
     // BASE is writable while every port is IDLE
     axi_write(REG_BASE, 32'h0000_1234);
     expect_register(REG_BASE, 32'h0000_1234);
     axi_write(REG_BASE, 32'h0000_4321, 4'b0000);
     expect_register(REG_BASE, 32'h0000_1234);
+
+    lock_search();
 
     // traffic, two PORT_INIT writes back to back
     wait_aligned(4'hF);
@@ -1786,6 +1962,76 @@ module stf_tb;
     wait_released(ROUNDS, 8000);
     settle_and_check();
     expect_register(REG_BASE, 32'h0000_0008);
+    base_write_in_readout();
+  endtask
+
+  // Every port goes down while the decoder holds the readout of round 8,
+  // and BASE is written before that readout ends. The readout finishes
+  // under its own round number, base keeps the written value, and the
+  // ports then come up at it.
+  task automatic base_write_in_readout();
+    localparam int NEW_BASE = 'h0123;
+    int          round;
+    int          released;
+    longint      last_tick;
+    logic [31:0] value;
+
+    round = model.base;
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, round, 2, 1);
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge core_clk);
+      if (egress_valid === 1'b1 && int'(egress_round) == round && egress_beat == 5'd4)
+        break;
+    end
+    if (!(egress_valid === 1'b1 && int'(egress_round) == round))
+      fail($sformatf("no readout of round %04h to meet the BASE write", round));
+    hold_ready_low = 1'b1;
+
+    for (int p = 0; p < 4; p++) begin
+      lose_port(p);
+      lane_reset_cycles[4 * p] = 8;
+      rx_rst_n[4 * p] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++)
+      wait_port_down(p);
+    if (model.egress_round != round || expect_beat == 0)
+      fail($sformatf("readout of round %04h ended before the BASE write", round));
+
+    // no release by the timer until the ports are back
+    axi_write(REG_CONTROL, 0);
+    released = model.rounds_released;
+    last_tick = tick_cycle;
+    model.set_base_in_readout(NEW_BASE);
+    axi_write(REG_BASE, NEW_BASE);
+    expect_register(REG_BASE, NEW_BASE);
+    hold_ready_low = 1'b0;
+    for (int i = 0; i < 400 && model.egress_round == round; i++)
+      @(posedge core_clk);
+    if (model.egress_round == round)
+      fail($sformatf("readout of round %04h did not end after the BASE write", round));
+    expect_register(REG_BASE, NEW_BASE);
+    expect_register(REG_TIMEOUTS, model.rounds_timed_out);
+
+    // whether the overridden readout counts as a released round is left open
+    axi_read(REG_ROUNDS, value);
+    if (int'(value) == released)
+      model.rounds_released = released;
+    else if (int'(value) != released + 1)
+      fail($sformatf("ROUND_COUNT %0d after a readout overridden by BASE, expected %0d or %0d", value,
+                     released, released + 1));
+    $display("readout of round %04h overridden by BASE %04h: ROUND_COUNT +%0d, round_tick %0s", round, NEW_BASE,
+             int'(value) - released, (tick_cycle != last_tick) ? "seen" : "not seen");
+
+    wait_aligned(4'hF);
+    for (int p = 0; p < 4; p++)
+      init_port(p, NEW_BASE);
+    axi_write(REG_CONTROL, 1);
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, NEW_BASE, 4, 1);
+    wait_released(model.rounds_released + 4, 4000);
+    settle_and_check();
+    expect_register(REG_BASE, NEW_BASE + 4);
   endtask
 
   task automatic run_test();
@@ -1820,6 +2066,8 @@ module stf_tb;
       seed = 1;
     if (!$value$plusargs("turnaround=%d", turnaround))
       turnaround = TURNAROUND;
+    if (!$value$plusargs("overflow=%d", overflow_trial))
+      overflow_trial = 1'b0;
     rng_seed(seed);
     model = new();
     model.core_period = period_ns;
