@@ -2,12 +2,6 @@
 # pnr_hooks.tcl  --  laypnr's own commands at the flow's hook points
 # ==============================================================================
 
-# Timing, repair and reports aim at the sign-off timer's reading. The port
-# delays are fixed numbers, so they do not grow with a missed period.
-proc hook_timing {} {
-    set_signoff_aim -ports 0
-}
-
 # Markers that detailed routing leaves are mended on the routed design
 proc hook_routed {} {
     set left [finish_route]
