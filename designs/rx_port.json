@@ -102,7 +102,7 @@
       "+test=stalls",
       "+test=errors",
       "+test=timeout",
-      "+test=reinit",
+      "+test=reinit +overflow=1",
       "+test=registers",
       "+test=wrap"
     ]

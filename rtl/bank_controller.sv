@@ -467,8 +467,17 @@ module bank_controller
   // Checks
   // ===========================================================================
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       a_staging_overflow: assert (!(push && !pop && !flush && (count == COUNT_WIDTH'(DEPTH))))
         else $error("bank staging overflow");
       a_write_own_round: assert (!commit_write || (16'(commit_round - base) < 16'd8))

@@ -79,8 +79,17 @@ module credit_return
       end
     end
 
+    // Checks begin at the first reset, so that no power-up state is judged
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (!reset_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (reset_n && port_up[port] && !load) begin
+      if (checks_armed && reset_n && port_up[port] && !load) begin
         a_space_bound: assert (space <= SPACE_START)
           else $error("ingress credits of port %0d above their start value", port);
         a_slot_bound: assert ((slots <= SLOT_START) || timeout_seen)

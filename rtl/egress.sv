@@ -231,8 +231,17 @@ module egress #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       a_skid_overflow: assert (!(arrive && !load && count == FULL))
         else $error("egress skid overflow");
       a_outstanding: assert (outstanding <= FULL)

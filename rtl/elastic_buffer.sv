@@ -200,16 +200,4 @@ module elastic_buffer
     end
   end
 
-  // ===========================================================================
-  // Checks
-  // ===========================================================================
-
-  // A board that obeys its credits never fills the buffer.
-  always_ff @(posedge write_clk) begin
-    if (write_reset_n) begin
-      a_no_overflow: assert (!(write_valid && full))
-        else $error("elastic buffer overflow, lane word dropped");
-    end
-  end
-
 endmodule

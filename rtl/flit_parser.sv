@@ -305,8 +305,17 @@ module flit_parser
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && enable) begin
+    if (checks_armed && reset_n && enable) begin
       a_one_exit_per_cycle: assert (!(truncate && slice_end))
         else $error("truncation and slice end in one cycle");
       a_dispatch_free: assert ((engine_start & engine_busy) == '0)

@@ -359,8 +359,17 @@ module round_barrier
     end
   end
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       a_single_readout: assert (!(release_now && active))
         else $error("release while a readout is active");
       a_read_in_readout: assert (!read_issue || active)
@@ -378,7 +387,7 @@ module round_barrier
 
   for (genvar port = 0; port < 4; port++) begin : g_check
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (checks_armed && reset_n) begin
         a_set_open_slot: assert (!(presence_set[port] && slot_closed[presence_slot[port]] && !released_last))
           else $error("presence set for a closed round");
         a_set_once: assert (!(presence_set[port] && presence[presence_slot[port]][8*port + int'(presence_slice[port])]))

@@ -167,8 +167,17 @@ module status_counters
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       a_one_discard: assert ((crc_error & format_error) == '0)
         else $error("CRC and format discard of one port in one cycle");
       a_one_strobe: assert ((strobe & (strobe - 6'd1)) == '0)

@@ -168,8 +168,17 @@ module write_queue #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks begin at the first reset, so that no power-up state is judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && enable) begin
+    if (checks_armed && reset_n && enable) begin
       a_no_overflow: assert (!(take && entry_valid[write_pointer]))
         else $error("write queue overflow");
       a_one_release: assert (!(head_ready && head_failed))
