@@ -78,3 +78,13 @@ set reset_inputs [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
 set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs
 # Asynchronous reset inputs carry no hold requirement
 set_false_path -hold -from $reset_inputs
+
+# =============================================================================
+# Functional inputs of the scan flip-flops
+# =============================================================================
+
+# scan_en is held at 1 in this mode, so every flip-flop takes SI and none
+# takes D. The functional mode times the D pins; here they carry no hold
+# requirement. Every flip-flop of the layout is a scan flip-flop whose SE
+# is scan_en, which the floorplan check holds.
+set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]

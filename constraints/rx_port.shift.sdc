@@ -68,3 +68,13 @@ set reset_first_stages [get_pins {u_core_reset_sync.u_sync.stage[0]*/D u_rx_rese
 set_max_delay 600.0 -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
 # Asynchronous reset inputs carry no hold requirement
 set_false_path -hold -from $reset_inputs -to $reset_first_stages
+
+# =============================================================================
+# Functional inputs of the scan flip-flops
+# =============================================================================
+
+# scan_en is held at 1 in this mode, so every flip-flop takes SI and none
+# takes D. The functional mode times the D pins; here they carry no hold
+# requirement. Every flip-flop of the layout is a scan flip-flop whose SE
+# is scan_en, which the floorplan check holds.
+set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]

@@ -629,7 +629,11 @@ Gray pointer buses                       80 ps bit-to-bit arrival skew, 600 ps l
 
 The top balances its sinks and banks to the partitions' mean register arrival, which is the clock pin
 delay plus the partition's own insertion. The egress quarters and the ready flop hang on one balanced branch
-at the east edge.
+at the east edge. Clock tree buffers are SLVT at both levels: with LVT and RVT buffers the insertion across
+the hierarchy came to about 700 ps at the slow corner. The ``cfg_clk`` tree, about 100 registers, is far
+shorter than the core tree, so buffers ahead of its root delay it to within 10 ps of the core registers'
+mean arrival, because the crossings between the two are timed. Each ``clock_mux`` cell is kept single, so
+that in the shift mode ``scan_clk`` reaches a whole tree through the same cell as the functional clock.
 
 The two modes are set by static pins, as listed in the following table. Each level muxes its clock roots to
 ``scan_clk`` under ``test_mode`` in its ``clock_mux`` wrapper.
@@ -711,7 +715,10 @@ channels between them against a limit of 12 um. No signal crosses a channel, bec
 other than the lanes leaves at the east edge. The 4 um hold the power rings and halos. A 3 um strip
 along the west edge holds the top's lane port buffers. Each partition's four lane receivers and elastic
 buffers stand in four fenced regions along its west edge, one per lane, beside their pins and their small
-``rx_clk`` trees. The core-side synchronizers and deskew lie just east of them to keep each Gray bus short.
+``rx_clk`` trees. Each fence also holds its buffer's 64-to-1 read multiplexer, so that only the 34-bit read
+word and the pointers cross its east edge. With the multiplexer outside, all 2,112 storage outputs crossed
+that edge, about 84 wires per micron of fence height against about 48 horizontal tracks, and global
+routing overflowed on a third of the partition. The core-side synchronizers and deskew lie just east of them to keep each Gray bus short.
 The engines fill the middle, and the write queue and its pins lie at the east edge.
 
 Each bank lies east of its own partition, mirrored (MY) so that its pins face east. The write stream crosses
@@ -748,5 +755,6 @@ Each partition has 8 scan chains: one for each lane's ``rx_clk`` domain and four
 has 8 chains on ``core_clk`` and ``cfg_clk``, for 40 in all (``scan_in[8p+7:8p]`` to port p, bits 39 to 32 to
 the top). A lockup latch is placed wherever a chain changes clock tree. No chain ends on a synchronizer's
 first stage, because the scan-out route would load that stage and shorten its resolution time. Clock gates
-take ``scan_en`` on their test enable. The lane chains are the longest, about 2,200 flops each, because each
+take ``scan_en`` on their test enable. In the shift mode every flip-flop captures SI, so the shift
+constraints put no hold requirement on D pins, which the functional mode times. The lane chains are the longest, about 2,200 flops each, because each
 holds its lane's 64 x 33 buffer, and shift in about 22 us at 100 MHz.

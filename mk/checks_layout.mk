@@ -44,7 +44,7 @@ $(CLOCK_CHECKS): check-clocks-%:
 # ------------------------------------------------------------------------------
 
 # The kit's cells and the banks only: the partition is read from its netlist
-FLAT_LIBERTY = FLOW_LIBERTY_SLOW="$(LIBS_SLOW) $(SRAM_LIB)" FLOW_LIBERTY_FAST="$(LIBS_FAST) $(SRAM_LIB)"
+FLAT_LIBERTY = FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(SRAM_LIB)" FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(SRAM_LIB)"
 
 $(FLAT_CHECKS): flat-timing-%: $(if $(filter clock,$(CHECK_STAGE)),clock-stage-views)
 	@mkdir -p $(CHECK_LOGS)

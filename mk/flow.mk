@@ -14,22 +14,25 @@ GDS_RUN       ?= klayout -zz -r
 # Kit views
 # ==============================================================================
 
-# LVT and RVT only; SLVT stays out until timing asks for it
+# Synthesis maps to LVT and RVT. The layout steps may also use SLVT, which
+# the clock trees take for their buffers and repair where a path needs it.
 VT_TAGS       := L R
-corner_libs    = $(foreach vt,$(VT_TAGS), \
+LAYOUT_VT_TAGS := L R SL
+corner_libs    = $(foreach vt,$(2), \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_*.lib.gz) \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_*.lib.gz) \
                    $(wildcard $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_*.lib.gz) \
-                   $(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_*.lib.gz))) \
+                   $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_*.lib.gz))) \
                    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
-LIBS_SLOW     := $(call corner_libs,SS)
-LIBS_TYPICAL  := $(call corner_libs,TT)
-LIBS_FAST     := $(call corner_libs,FF)
+LIBS_SLOW     := $(call corner_libs,SS,$(VT_TAGS))
+LAYOUT_LIBS_SLOW    := $(call corner_libs,SS,$(LAYOUT_VT_TAGS))
+LAYOUT_LIBS_TYPICAL := $(call corner_libs,TT,$(LAYOUT_VT_TAGS))
+LAYOUT_LIBS_FAST    := $(call corner_libs,FF,$(LAYOUT_VT_TAGS))
 CORNERS       := slow typical fast
 
 TECH_LEF      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CELL_GDS      := $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS     := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS      := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 SRAM          := fakeram_256x128
 SRAM_LEF      := $(PLATFORM)/lef/$(SRAM).lef
@@ -76,10 +79,10 @@ define level_rules
 
 FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(4) $(7)" \
-	FLOW_LIBERTY_SLOW="$(LIBS_SLOW) $(3) $(subst CORNER,slow,$(5))" \
-	FLOW_LIBERTY_TYPICAL="$(LIBS_TYPICAL) $(3) $(subst CORNER,typical,$(5))" \
-	FLOW_LIBERTY_FAST="$(LIBS_FAST) $(3) $(subst CORNER,fast,$(5))" \
-	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
+	FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(3) $(subst CORNER,slow,$(5))" \
+	FLOW_LIBERTY_TYPICAL="$(LAYOUT_LIBS_TYPICAL) $(3) $(subst CORNER,typical,$(5))" \
+	FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(3) $(subst CORNER,fast,$(5))" \
+	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_SDC_SHIFT=constraints/$(1).shift.sdc FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
 
 # Synthesis
 $(FLOW_BUILD)/$(1)/synth.stamp: flow-force $$(call level_sdc,$(1))
@@ -99,7 +102,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
 # Floorplan, pins, taps and grid
 $(FLOW_BUILD)/$(1)/floorplan.stamp: flow-force $(FLOW_BUILD)/$(1)/synth.v $(6)
 	$$(call update_stamp,$(FLOW_BUILD)/$(1)/synth.v $$(call level_sdc,$(1)) $(FLOW_LIB) \
-	    flow/lib/step_floorplan.tcl $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl grid.tcl) $(6),$(PNR_VERSION))
+	    flow/lib/step_floorplan.tcl $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl grid.tcl) $(6),$(PNR_VERSION) $(notdir $(LAYOUT_LIBS_SLOW) $(LAYOUT_LIBS_FAST)))
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.stamp
 	@echo "flow: $(1) floorplan"
@@ -127,7 +130,7 @@ $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/placed.def &: $(FLOW_BUILD)/$(1)
 
 # Clock trees and timing repair behind them
 $(FLOW_BUILD)/$(1)/clock.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/place.stamp flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(PNR_HOOKS),)
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/place.stamp flow/lib/step_clock.tcl flow/lib/clock_balance.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(PNR_HOOKS),)
 
 $(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
 	@echo "flow: $(1) clock"
@@ -145,9 +148,18 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	    || { tail -20 $(FLOW_BUILD)/$(1)/route.log; exit 1; }
 	@head -4 $(FLOW_BUILD)/$(1)/groute_repaired_timing.rpt
 
-# Routed repair, fill, extraction, netlist and the fast corner's timing
-$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/route.stamp flow/lib/step_final.tcl flow/lib/step_report.tcl $(PNR_HOOKS),)
+# Functional repair on the routed design
+$(FLOW_BUILD)/$(1)/repair.stamp: flow-force $(FLOW_BUILD)/$(1)/route.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/route.stamp flow/lib/step_repair.tcl $(PNR_HOOKS),)
+
+$(FLOW_BUILD)/$(1)/repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
+	@echo "flow: $(1) repair"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/repair.log flow/lib/step_repair.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/repair.log; exit 1; }
+
+# Fill, extraction, netlist and each corner's timing
+$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/repair.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/repair.stamp flow/lib/step_final.tcl flow/lib/step_report.tcl,)
 
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.stamp
 	@echo "flow: $(1) final"
@@ -274,3 +286,8 @@ early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
 	        --out $(BUILD)/signoff/$$level.early || status=1; \
 	done; \
 	exit $$status
+
+# Routed slack and the router's rule markers, against the pending list
+.PHONY: check-flow
+check-flow: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.def)
+	@tclsh scripts/check_flow.tcl $(FLOW_BUILD) signoff/pending $(LEVELS)

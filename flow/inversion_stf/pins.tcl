@@ -70,8 +70,11 @@ foreach bterm [$block getBTerms] {
 set north_ports [concat \
     [ports_of {core_clk core_rst_n cfg_clk cfg_rst_n credit_return round_tick irq}] \
     [lsort -dictionary $register_ports]]
-set partition_middle [expr {$partition_x + $partition_width / 2.0}]
-place_pin_row $north_ports north $::level(pin_layer_edge) $partition_middle $die_x1
+# Over the east strip only: the top partition leaves about 5 um above it,
+# and pins over it sent their wires along that strip, where the first
+# global route of the top overflowed
+set east_strip_x [expr {$partition_x + $partition_width + 1.0}]
+place_pin_row $north_ports north $::level(pin_layer_edge) $east_strip_x $die_x1
 
 # ------------------------------------------------------------------------------
 # South edge: test

@@ -42,6 +42,7 @@ set ::level(tap_distance)     25
 set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set ::level(scan_enable)      scan_en
 set ::level(test_inputs)      {scan_en test_mode}
+set ::level(test_outputs)     {scan_out*}
 set ::level(port_buffer)      BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
@@ -62,8 +63,13 @@ set ::level(port_register_inset) 1.0
 # Hold inside a partition reads 4 to 6 ps worse in flat timing of the
 # hierarchy than alone, so the hold margin keeps that much in hand
 set ::level(setup_margin)     5
+
+# Repair sessions hold one corner: with the slow and fast views of the
+# partition loaded together, its fast arcs read hundreds of picoseconds
+# early and hold repair padded hundreds of boundary paths that met
+set ::level(repair_corners)   {slow}
 set ::level(hold_margin)      8
 set ::level(route_adjustment) 0.25
 
-set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -57,8 +57,12 @@ proc read_stage {stage {corners ""}} {
 
 set ::repair_corners {slow fast}
 
-proc read_constraints {} {
-    read_sdc [env_setting FLOW_SDC]
+proc read_constraints {{mode func}} {
+    if {$mode eq "shift"} {
+        read_sdc [env_setting FLOW_SDC_SHIFT]
+    } else {
+        read_sdc [env_setting FLOW_SDC]
+    }
     source $::platform_dir/setRC.tcl
     set_dont_use $::level(dont_use)
 }
@@ -135,4 +139,20 @@ proc flow_hook {name} {
     }
     uplevel #0 ::hook_$name
     return 1
+}
+
+# Repair on a routed design: the tool's own routed repair where a hook
+# gives one, else timing repair with incremental global and detailed routing
+proc routed_repair {} {
+    if {[flow_hook routed_repair]} {
+        return
+    }
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::level(setup_margin)
+    repair_timing -hold  -hold_margin  $::level(hold_margin)
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::flow_build/repair_drc.rpt
 }

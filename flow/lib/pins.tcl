@@ -84,6 +84,7 @@ proc place_port_registers {patterns inset} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set moved 0
+    set selects 0
     set skipped 0
     foreach port [get_ports $patterns] {
         if {[get_property $port direction] eq "input"} {
@@ -111,9 +112,47 @@ proc place_port_registers {patterns inset} {
         } elseif {$y <= [$die yMin]} {
             set y [expr {[$die yMin] + $inset_dbu}]
         }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        # The register goes with the cells between it and the pin, such as
+        # the inverter that turns QN into the port's value
+        set group [list $inst]
+        if {[get_property $port direction] ne "input"} {
+            set cone [get_fanin -to $port -only_cells -flat]
+            if {[llength $cone] <= 4} {
+                foreach cell $cone {
+                    set other [$block findInst [get_full_name $cell]]
+                    if {$other ne "NULL" && $other ne $inst} {
+                        lappend group $other
+                    }
+                }
+            }
+        }
+        set group_nets {}
+        foreach member $group {
+            $member setLocation $x $y
+            $member setPlacementStatus PLACED
+            foreach iterm [$member getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend group_nets [$iterm getNet]
+                }
+            }
+        }
         incr moved
+
+        # A register with an enable keeps its value through a select in
+        # front of D that reads its own output. That select goes along,
+        # or the output would also run back to wherever the select stands.
+        set d_net [[$inst findITerm D] getNet]
+        if {$d_net ne "NULL" && [$d_net getFirstOutput] ne "NULL"} {
+            set select [[$d_net getFirstOutput] getInst]
+            foreach iterm [$select getITerms] {
+                if {[$iterm isInputSignal] && [lsearch -exact $group_nets [$iterm getNet]] >= 0} {
+                    $select setLocation $x $y
+                    $select setPlacementStatus PLACED
+                    incr selects
+                    break
+                }
+            }
+        }
     }
-    puts "pins: $moved port registers moved beside their pins, $skipped ports left"
+    puts "pins: $moved port registers and $selects of their hold selects moved beside their pins, $skipped ports left"
 }

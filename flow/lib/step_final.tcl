@@ -1,21 +1,14 @@
 # ==============================================================================
-# step_final.tcl  --  routed repair, fill, extraction and results
+# step_final.tcl  --  fill, rule check, extraction and results
 # ==============================================================================
 
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
-read_stage route $::repair_corners
+read_stage repair [expr {[info exists ::level(repair_corners)] ? $::level(repair_corners) : $::repair_corners}]
 set ::clock_tree_built 1
 read_constraints
-flow_hook timing
 set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
-
-# ------------------------------------------------------------------------------
-# Repair on extracted wires
-# ------------------------------------------------------------------------------
-
-flow_hook routed_repair
 
 # ------------------------------------------------------------------------------
 # Fill

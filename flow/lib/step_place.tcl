@@ -41,6 +41,14 @@ foreach port $::level(test_inputs) {
     insert_buffer -buffer_cell $::level(port_buffer) -net $port \
         -buffer_name ${port}_port -net_name ${port}_buffered
 }
+# The scan outputs are driven by the chains' output gates, which
+# buffer_ports leaves alone, so each gets a buffer at its pin
+foreach port [get_ports $::level(test_outputs)] {
+    set name [get_full_name $port]
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    insert_buffer -buffer_cell $::level(port_buffer) -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name ${base}_port -net_name ${base}_buffered
+}
 repair_design
 
 # ------------------------------------------------------------------------------

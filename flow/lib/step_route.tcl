@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
-read_stage clock $::repair_corners
+read_stage clock [expr {[info exists ::level(repair_corners)] ? $::level(repair_corners) : $::repair_corners}]
 set ::clock_tree_built 1
 read_constraints
 flow_hook timing

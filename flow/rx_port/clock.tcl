@@ -6,10 +6,16 @@
 # default clock wire estimate
 set_wire_rc -clock -layer M5
 
+# The clock muxes stay single, so that in the shift mode scan_clk reaches
+# every tree through the same cell as the functional clock does
+set_dont_touch [get_cells {u_clock_mux_*.u_select}]
+
 # core_clk within 60 ps across the partition, each rx_clk tree within 60 ps
 # and 380 ps of insertion; the bound leaves room for routing
+# SLVT buffers: with LVT and RVT ones the insertion across the hierarchy
+# came to about 700 ps at the slow corner, over the 640 ps allowed
 clock_tree_synthesis \
-    -root_buf  BUFx24_ASAP7_75t_R \
-    -buf_list  {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
+    -root_buf  BUFx24_ASAP7_75t_SL \
+    -buf_list  {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -max_skew  45 \
     -apply_ndr half

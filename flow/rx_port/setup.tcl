@@ -40,6 +40,7 @@ set ::level(tap_distance)     25
 set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set ::level(scan_enable)      scan_en
 set ::level(test_inputs)      {scan_en test_mode}
+set ::level(test_outputs)     {scan_out*}
 set ::level(port_buffer)      BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
@@ -58,5 +59,5 @@ set ::level(setup_margin)     5
 set ::level(hold_margin)      8
 set ::level(route_adjustment) 0.25
 
-set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
