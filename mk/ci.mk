@@ -2,16 +2,19 @@
 # ci.mk  --  steps of continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS ?= signoff-function-rx_port signoff-function-inversion_stf flow early equiv check-floorplan
+# The sign-off of sources and bench at both levels runs beside the flow;
+# the checks of the layout follow it.
+CI_STEPS ?= signoff-function-rx_port+signoff-function-inversion_stf+flow early+equiv check-floorplan+check-flow
 
 .PHONY: ci signoff-function-rx_port signoff-function-inversion_stf
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci_steps.sh $(CI_STEPS)
 
-# sign-off of sources and bench (mutants join once the bench passes)
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off of sources, bench, coverage and mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION_JOBS   ?= 4
 
 signoff-function-rx_port signoff-function-inversion_stf:
 	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_FUNCTION_CHECKS) \
-	    --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)
+	    -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)

@@ -2,6 +2,8 @@
 # ------------------------------------------------------------------------------
 # ci_steps.sh  --  run the CI steps and count the results
 # ------------------------------------------------------------------------------
+# Each argument is a step, or several steps joined by '+', which then run side
+# by side. Groups run one after another.
 set -uo pipefail
 
 log_dir="${BUILD:-build}/ci"
@@ -11,19 +13,28 @@ passed=0
 failed=0
 failed_steps=()
 
-for step in "$@"; do
+for group in "$@"; do
   start=$(date +%s)
-  echo "== $step"
-  if make --no-print-directory "$step" >"$log_dir/$step.log" 2>&1; then
-    passed=$((passed + 1))
-    result=pass
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$step")
-    result=FAIL
-    tail -n 40 "$log_dir/$step.log"
-  fi
-  echo "   $result after $(( $(date +%s) - start )) s (log $log_dir/$step.log)"
+  IFS='+' read -r -a steps <<< "$group"
+  pids=()
+  for step in "${steps[@]}"; do
+    echo "== $step"
+    make --no-print-directory "$step" >"$log_dir/$step.log" 2>&1 &
+    pids+=($!)
+  done
+  for index in "${!steps[@]}"; do
+    step=${steps[$index]}
+    if wait "${pids[$index]}"; then
+      passed=$((passed + 1))
+      result=pass
+    else
+      failed=$((failed + 1))
+      failed_steps+=("$step")
+      result=FAIL
+      tail -n 40 "$log_dir/$step.log"
+    fi
+    echo "   $step: $result after $(( $(date +%s) - start )) s (log $log_dir/$step.log)"
+  done
 done
 
 if [ ${#failed_steps[@]} -gt 0 ]; then
