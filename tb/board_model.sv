@@ -25,7 +25,7 @@ module board_model
   localparam int DEPTH = 256;
 
   logic [127:0] stream_data [DEPTH];
-  logic         stream_ctrl [DEPTH];
+  logic [3:0]   stream_ctrl [DEPTH];      // control flag of each lane
   logic [3:0][7:0] stream_patch [DEPTH];   // code that replaces the word on a lane, 0 none
 
   real          period;
@@ -63,7 +63,7 @@ module board_model
     return latest;
   endfunction
 
-  function automatic void put(longint n, logic [127:0] data, logic ctrl);
+  function automatic void put(longint n, logic [127:0] data, logic [3:0] ctrl);
     stream_data[n % DEPTH] = data;
     stream_ctrl[n % DEPTH] = ctrl;
     stream_patch[n % DEPTH] = '0;
@@ -99,7 +99,7 @@ module board_model
     end
 
     if (n % MARKER_SPACING == 0) begin
-      put(n, repeat_code(CODE_MARKER), 1'b1);
+      put(n, repeat_code(CODE_MARKER), 4'hF);
       if (model.kill_marker[PORT] >= 0) begin
         stream_patch[n % DEPTH][model.kill_marker[PORT]] = CODE_IDLE;
         model.kill_marker[PORT] = -1;
@@ -124,11 +124,11 @@ module board_model
     end
 
     if (current == null) begin
-      put(n, repeat_code(CODE_IDLE), 1'b1);
+      put(n, repeat_code(CODE_IDLE), 4'hF);
       return;
     end
 
-    put(n, current.flits[flit_index], flit_index == 0);
+    put(n, current.flits[flit_index], current.lane_flags(flit_index));
     flits_sent++;
     flit_index++;
     if (flit_index == current.flits.size()) begin
@@ -190,7 +190,7 @@ module board_model
         lane_ctrl[lane] <= 1'b1;
         lane_data[lane] <= {24'h0, stream_patch[index % DEPTH][lane]};
       end else begin
-        lane_ctrl[lane] <= stream_ctrl[index % DEPTH];
+        lane_ctrl[lane] <= stream_ctrl[index % DEPTH][lane];
         lane_data[lane] <= stream_data[index % DEPTH][32*lane +: 32];
       end
     end

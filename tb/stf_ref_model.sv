@@ -128,6 +128,7 @@ package stf_tb_pkg;
     int          count;
     logic [511:0] bitmap;
     logic [127:0] flits[$];
+    logic [3:0]  flag_flip[int];   // lanes whose control flag is inverted, by flit
     fate_t       fate;
     bit          expected;      // carries the expectation of (round, port, slice)
     bit          sent;
@@ -268,6 +269,28 @@ package stf_tb_pkg;
 
     function void flip_length_bit(int bit_index);
       flits[0][29 + bit_index] ^= 1'b1;       // H[23:21] sit in lane 0 data[31:29]
+    endfunction
+
+    // Control flags are not covered by the CRC, so a header that keeps its
+    // flag on two lanes must still pass
+    function void lose_header_flags(logic [3:0] lanes);
+      flag_flip[0] = lanes;
+    endfunction
+
+    // raw payload word with the HEADER code and its flag set on one lane
+    function void stray_header_flag(int lane);
+      int k = rnd(4);
+      bitmap[128*k + 32*lane +: 8] = CODE_HEADER;
+      flits[k + 1][32*lane +: 8] = CODE_HEADER;
+      seal();
+      flag_flip[k + 1] = 4'b0001 << lane;
+    endfunction
+
+    function logic [3:0] lane_flags(int index);
+      logic [3:0] flags = (index == 0) ? 4'hF : 4'h0;
+      if (flag_flip.exists(index))
+        flags ^= flag_flip[index];
+      return flags;
     endfunction
 
     function logic [127:0] word(int w);
@@ -491,6 +514,15 @@ package stf_tb_pkg;
 
     // a port that goes down: every slice not yet read out may or may not be there
     function void port_lost(int port);
+      port_flushed(port);
+      if (state[port] == PORT_UP) begin
+        state[port] = PORT_DOWN;
+        irq_expected[port] = 1'b1;
+      end
+    endfunction
+
+    // ingress flushed and presence cleared, by a fault or by PORT_INIT
+    function void port_flushed(int port);
       foreach (expect_map[k]) begin
         slice_item item = expect_map[k];
         if (item.port == port && item.fate == FATE_WRITE) begin
@@ -507,10 +539,6 @@ package stf_tb_pkg;
         end else if (item.fate == FATE_DUPLICATE) begin
           count_lo[port][2]--;
         end
-      end
-      if (state[port] == PORT_UP) begin
-        state[port] = PORT_DOWN;
-        irq_expected[port] = 1'b1;
       end
     endfunction
 

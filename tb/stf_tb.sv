@@ -1050,7 +1050,54 @@ module stf_tb;
     hold_ready_low = 1'b0;
     wait_released(ROUNDS, 6000);
     settle_and_check();
+    backlog();
   endtask
+
+  // Four complete rounds wait behind the decoder. As it resumes, each board
+  // is given one round per readout completion, always base + 4, so that the
+  // bank is busy and every completion meets staged words of the round four
+  // ahead. Duplicates with other data and slices of round + 8 arrive there
+  // too, while earlier words wait in the staging.
+  task automatic backlog();
+    localparam int AHEAD = 16;
+    int first;
+    int next;
+
+    first = model.base;
+    hold_ready_low = 1'b1;
+    for (int p = 0; p < 4; p++)
+      plan_rounds(p, first, 4, 1);
+    wait_plans_sent(3000);
+    core_cycles(200);
+    if (model.egress_round != first)
+      fail($sformatf("round %04h left during the decoder stall", first));
+
+    next = first + 4;
+    hold_ready_low = 1'b0;
+    while (next < first + 4 + AHEAD) begin
+      for (int i = 0; i < 1000 && ((model.base + 4 - next) & 'hFFFF) >= 32768; i++)
+        @(posedge core_clk);
+      if (((model.base + 4 - next) & 'hFFFF) >= 32768)
+        fail($sformatf("base %04h did not reach round %04h - 4", model.base, next));
+      for (int p = 0; p < 4; p++)
+        plan_backlog_round(p, next);
+      next++;
+    end
+    wait_released(model.rounds_released + ((first + 4 + AHEAD - model.base) & 'hFFFF), 4000);
+    settle_and_check();
+  endtask
+
+  function automatic void plan_backlog_round(int port, int round);
+    slice_item item;
+    for (int s = 0; s < 8; s++) begin
+      item = planned(port, round, s, 1);
+      model.plan_slice(item, FATE_WRITE);
+      if (s == 5 && round % 2 == 0)
+        model.plan_slice(planned(port, round, s, 1), FATE_DUPLICATE);
+      if (s == 6 && round % 2 == 1)
+        model.plan_slice(planned(port, round + 8, s, 1), FATE_WINDOW);
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Run: errors
@@ -1090,6 +1137,9 @@ module stf_tb;
     model.plan_slice(item, fate);
   endfunction
 
+  // header flags lost on every pair of lanes
+  localparam logic [3:0] LOST_FLAGS [6] = '{4'b1100, 4'b1010, 4'b0110, 4'b1001, 4'b0101, 4'b0011};
+
   task automatic run_errors();
     localparam int ROUNDS = 14;
     slice_item item;
@@ -1128,6 +1178,14 @@ module stf_tb;
             item.make_mixed(1);
             item.break_crc();
             model.plan_slice(item, FATE_DISCARD);
+          end else if (r == 4 && s < 6) begin
+            item.make_mixed(1);
+            item.lose_header_flags(LOST_FLAGS[s]);
+            model.plan_slice(item, FATE_WRITE);
+          end else if (r == 4) begin
+            item.make_raw();
+            item.stray_header_flag((p + 2 * (s - 6)) % 4);
+            model.plan_slice(item, FATE_WRITE);
           end else begin
             item.make_mixed(1);
             model.plan_slice(item, FATE_WRITE);
@@ -1139,6 +1197,10 @@ module stf_tb;
           end
           if (p == 3 && r == 3 && s == 2)
             extra(3, r, s, FATE_DUPLICATE, 3);
+          if (p < 2 && r == 3 && s == 5) begin
+            extra(p, r, s, FATE_DUPLICATE, 3);
+            extra(p, r + 8, s, FATE_WINDOW, 3);
+          end
           if (p == 3 && r == 7 && s == 4) begin
             extra(3, r + 9, s, FATE_WINDOW, 3);
             extra(3, 'hFFF0, s, FATE_WINDOW, 3);
@@ -1174,6 +1236,40 @@ module stf_tb;
     axi_read(REG_IRQ_ENABLE, value);
     if (value !== 32'h0000_0800)
       fail($sformatf("IRQ_ENABLE reads %08h", value));
+    many_duplicates();
+  endtask
+
+  // Every port is re-initialized at base three times. Each time its board
+  // sends slice 0 of base and then copies with other data until its slot
+  // credits run out, so that every duplicate counter passes 128.
+  task automatic many_duplicates();
+    localparam int BATCHES = 3;
+    int round;
+    int copies;
+
+    round = model.base;
+    axi_write(REG_CONTROL, 0);
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      copies = (batch < BATCHES - 1) ? SLOT_CREDITS - 1 : 8;
+      for (int p = 0; p < 4; p++) begin
+        init_port(p, round);
+        model.plan_slice(planned(p, round, 0, 1), FATE_WRITE);
+        for (int i = 0; i < copies; i++)
+          model.plan_slice(planned(p, round, 0, 1), FATE_DUPLICATE);
+      end
+      wait_plans_sent(4000);
+
+      // the last copies reach the top before the next PORT_INIT flushes the port
+      core_cycles(200);
+    end
+    axi_write(REG_CONTROL, 1);
+    wait_released(model.rounds_released + 1, 2000);
+    settle_and_check(200);
+    for (int p = 0; p < 4; p++)
+      if (model.count_lo[p][2] < 128)
+        fail($sformatf("port %0d has %0d duplicates, expected at least 128", p, model.count_lo[p][2]));
+    $display("duplicate counters %0d %0d %0d %0d", model.count_lo[0][2], model.count_lo[1][2],
+             model.count_lo[2][2], model.count_lo[3][2]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1392,7 +1488,7 @@ module stf_tb;
   // ---------------------------------------------------------------------------
 
   // software restart of one port after it went down
-  task automatic restart_port(int port, bit try_reject);
+  task automatic restart_port(int port, bit try_reject, int after = -1);
     logic [31:0] state;
     int          start;
     int          behind;
@@ -1412,6 +1508,8 @@ module stf_tb;
     start = (model.base + 3) & 'hFFFF;
     if (model.any_started[port] && ((model.last_round_started[port] + 1 - start) & 'hFFFF) < 32768)
       start = (model.last_round_started[port] + 1) & 'hFFFF;
+    if (after >= 0 && ((start - after - 1) & 'hFFFF) >= 32768)
+      start = (after + 1) & 'hFFFF;
     while (((feed_round - start) & 'hFFFF) >= 32768) begin
       for (int p = 0; p < 4; p++)
         if (feeding[p])
@@ -1540,25 +1638,96 @@ module stf_tb;
     axi_write(REG_TIMEOUT, 300);
   endtask
 
-  // Board 0 sends raw slices without credits while lane 0 drops 120 words,
-  // so the buffers of lanes 1 to 3 overflow and the port goes down.
+  // Board 0 sends raw slices without credits while three lanes drop 240
+  // words, so that the buffer of the fourth lane fills alone. Its overflow
+  // must take the port down while the other lanes are still silent, before
+  // a misalignment could. Each lane of the port takes a turn.
+  localparam int PAUSE_WORDS = 240;
+
   bit overflow_trial;
 
-  task automatic overflow_port(int port);
+  task automatic overflow_lane(int port, int lane);
     logic [31:0] value;
 
+    for (int i = 0; i < 8000 && !ports_up(4'b0001 << port); i++)
+      @(posedge core_clk);
+    if (!ports_up(4'b0001 << port))
+      fail($sformatf("port %0d not UP before the overflow of lane %0d", port, lane));
     lose_port(port);
     model.flood[port] = 1'b1;
-    model.pause_words[port][0] = 120;
+    for (int l = 0; l < 4; l++)
+      if (l != lane)
+        model.pause_words[port][l] = PAUSE_WORDS;
     wait_port_down(port);
-    for (int i = 0; i < 1000 && model.pause_words[port][0] > 0; i++)
+    if (model.pause_words[port][(lane + 1) % 4] == 0)
+      fail($sformatf("port %0d went DOWN only after its paused lanes resumed, not at the overflow of lane %0d",
+                     port, lane));
+    for (int i = 0; i < 2000 && model.pause_words[port][(lane + 1) % 4] > 0; i++)
       @(posedge core_clk);
     model.flood[port] = 1'b0;
     core_cycles(100);
     axi_read(REG_PORT_STATE, value);
     if (value[port] !== 1'b0 || value[8 + port] !== 1'b1)
-      fail($sformatf("port %0d not DOWN after its buffers overflowed: %04h", port, value[15:0]));
+      fail($sformatf("port %0d not DOWN after lane %0d overflowed: %04h", port, lane, value[15:0]));
     restart_port(port, 1'b0);
+  endtask
+
+  // PORT_INIT for another port, rejected because its start round is behind base
+  task automatic reject_behind(int port);
+    int behind;
+    behind = (model.base - 1) & 'hFFFF;
+    void'(model.port_init(port, behind));
+    axi_write(REG_PORT_INIT, {14'h0, port[1:0], behind[15:0]});
+  endtask
+
+  function automatic bit ports_up(logic [3:0] ports);
+    for (int p = 0; p < 4; p++)
+      if (ports[p] && model.state[p] != PORT_UP)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one lane reset in each port, a different lane in each
+  task automatic lanes_down(logic [3:0] ports);
+    for (int p = 0; p < 4; p++)
+      if (ports[p]) begin
+        lane_reset_cycles[4 * p + (p + 2) % 4] = 8;
+        rx_rst_n[4 * p + (p + 2) % 4] = 1'b0;
+        lose_port(p);
+      end
+    wait (rx_rst_n === 16'hFFFF);
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        wait_port_down(p);
+  endtask
+
+  // Ports 0 to 2 go down by a lane reset each and are brought back at three
+  // different start rounds, and a rejected PORT_INIT follows while they are
+  // PENDING. Port 3 then does the same alone. Each port must come up at its
+  // own start round.
+  task automatic pending_starts();
+    int after;
+
+    for (int i = 0; i < 6000 && !ports_up(4'hF); i++)
+      @(posedge core_clk);
+    if (!ports_up(4'hF))
+      fail("ports not UP before the pending start trial");
+    lanes_down(4'b0111);
+    after = -1;
+    for (int p = 0; p < 3; p++) begin
+      restart_port(p, 1'b0, after);
+      after = model.start_round[p];
+    end
+    reject_behind(3);
+    for (int i = 0; i < 6000 && !ports_up(4'b0111); i++)
+      @(posedge core_clk);
+    if (!ports_up(4'b0111))
+      fail("ports 0 to 2 did not reach their start rounds");
+    wait_released(model.rounds_released + 2, 4000);
+
+    lanes_down(4'b1000);
+    restart_port(3, 1'b0);
+    reject_behind(0);
   endtask
 
   task automatic run_reinit();
@@ -1579,7 +1748,9 @@ module stf_tb;
     reinit_meets_completion(1);
     restart_port(1, 1'b0);
     if (overflow_trial)
-      overflow_port(0);
+      for (int lane = 0; lane < 4; lane++)
+        overflow_lane(0, lane);
+    pending_starts();
     wait_released(model.rounds_released + 8, 8000);
     wait_feed_released(8000);
     settle_and_check();
@@ -1775,6 +1946,8 @@ module stf_tb;
     model.patch(0, 0, first + MARKER_SPACING, CODE_IDLE);
     model.patch(0, 1, first + 100, CODE_MARKER);
 
+    // unlocked by the reset, before the first marker after it
+    expect_lanes(0, first - MARKER_SPACING / 2, 4'b1100, 1'b0);
     expect_lanes(0, first + MARKER_SPACING + MARGIN, 4'b1100, 1'b0);
     expect_lanes(0, first + 2 * MARKER_SPACING + MARGIN, 4'b1110, 1'b0);
     expect_lanes(0, first + 3 * MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
@@ -1791,6 +1964,10 @@ module stf_tb;
     real         last_clear;
 
     reset_all();
+
+    // no lane can have seen two markers yet
+    expect_register(REG_LANE_LOCK, 0);
+    expect_register(REG_PORT_STATE, 0);
 
     // reset values
     expect_register(REG_ID, BLOCK_ID);
