@@ -24,8 +24,8 @@ SIM_CHECK_NETLIST_inversion_stf ?= $(call sim_check_netlist,inversion_stf)
 # Cell models
 # ==============================================================================
 
-# The kit has models of its RVT cells only. The LVT cells of the netlists
-# share their function, so each file is copied once more with the LVT suffix.
+# The kit has models of its RVT cells only. The LVT and SLVT cells of the
+# netlists share their function, so each file is copied once more for each.
 # dff.v is left out because it repeats three flip-flops of the SEQ file.
 sim-models:
 	@test -d $(SIM_CELL_MODELS) || { echo "checks: no cell models in $(SIM_CELL_MODELS)"; exit 1; }
@@ -34,6 +34,7 @@ sim-models:
 	    name=$$(basename $$file .v); \
 	    cp $$file $(SIM_CHECK_BUILD)/cells/$$name.v; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(SIM_CHECK_BUILD)/cells/$${name}_lvt.v; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(SIM_CHECK_BUILD)/cells/$${name}_slvt.v; \
 	done
 	@ls $(SIM_CHECK_BUILD)/cells/*.v > $(SIM_CHECK_BUILD)/cells/models.f
 

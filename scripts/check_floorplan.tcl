@@ -156,15 +156,23 @@ foreach inst [$block getInsts] {
         incr scan_count
         set net [[$inst findITerm SE] getNet]
         if {$net eq "NULL" || [$net getName] ne $::level(scan_enable)} {
-            # repair may buffer the enable, so follow buffers back to the port
+            # repair may buffer the enable with buffers and inverter pairs,
+            # so follow both back to the port and count the inversions
             set reaches 0
+            set inversions 0
             while {$net ne "NULL"} {
                 if {[$net getName] eq $::level(scan_enable)} {
-                    set reaches 1
+                    set reaches [expr {$inversions % 2 == 0}]
                     break
                 }
                 set driver [$net getFirstOutput]
-                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set driver_master [[[$driver getInst] getMaster] getName]
+                if {[string match INV* $driver_master]} {
+                    incr inversions
+                } elseif {![string match BUF* $driver_master]} {
                     break
                 }
                 set net [[[$driver getInst] findITerm A] getNet]

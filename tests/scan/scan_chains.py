@@ -11,10 +11,10 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
-SCAN_CELL = re.compile(r"^SDF[HL]x\d_ASAP7_75t_[LRS]$")
-BUFFER_CELL = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_[LRS]$")
-INVERTER_CELL = re.compile(r"^INVx\w+_ASAP7_75t_[LRS]$")
-GATE_CELL = re.compile(r"^AND2x\d_ASAP7_75t_[LRS]$")
+SCAN_CELL = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(L|R|SL)$")
+BUFFER_CELL = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(L|R|SL)$")
+INVERTER_CELL = re.compile(r"^INVx\w+_ASAP7_75t_(L|R|SL)$")
+GATE_CELL = re.compile(r"^AND2x\d_ASAP7_75t_(L|R|SL)$")
 
 
 class NetlistError(Exception):
