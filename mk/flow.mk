@@ -157,9 +157,18 @@ $(FLOW_BUILD)/$(1)/repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
 	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/repair.log flow/lib/step_repair.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/repair.log; exit 1; }
 
+# Hold repair at the fast corner
+$(FLOW_BUILD)/$(1)/hold.stamp: flow-force $(FLOW_BUILD)/$(1)/repair.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/repair.stamp flow/lib/step_hold.tcl $(PNR_HOOKS),)
+
+$(FLOW_BUILD)/$(1)/hold.odb: $(FLOW_BUILD)/$(1)/hold.stamp
+	@echo "flow: $(1) hold"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/hold.log flow/lib/step_hold.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/hold.log; exit 1; }
+
 # Fill, extraction, netlist and each corner's timing
-$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/repair.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/repair.stamp flow/lib/step_final.tcl flow/lib/step_report.tcl,)
+$(FLOW_BUILD)/$(1)/final.stamp: flow-force $(FLOW_BUILD)/$(1)/hold.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/hold.stamp flow/lib/step_final.tcl flow/lib/step_report.tcl,)
 
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.stamp
 	@echo "flow: $(1) final"

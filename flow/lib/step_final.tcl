@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
-read_stage repair [expr {[info exists ::level(repair_corners)] ? $::level(repair_corners) : $::repair_corners}]
+read_stage hold
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
