@@ -9,7 +9,7 @@ EQUIV_THREADS  ?= 4
 EQUIV_WALL_S   ?= 900
 
 # Layout databases of the flow; the newest that exists gives the netlist
-EQUIV_STAGES   ?= route clock place scan floorplan
+EQUIV_STAGES   ?= final hold repair route clock place scan floorplan
 
 # Scan outputs are left unconnected in the RTL and stitched in the layout
 EQUIV_SCAN_OUT := scan_out
@@ -17,12 +17,12 @@ EQUIV_SCAN_OUT := scan_out
 EQUIV_SOURCES_rx_port       = $(shell tclsh tools/equiv/design_info.tcl designs/rx_port.json files)
 EQUIV_CLOCKS_rx_port        = $(shell tclsh tools/equiv/design_info.tcl designs/rx_port.json clocks) scan_clk
 EQUIV_BOXES_rx_port        :=
-EQUIV_LIBERTY_rx_port       = $(LIBS_SLOW)
+EQUIV_LIBERTY_rx_port       = $(LAYOUT_LIBS_SLOW)
 
 EQUIV_SOURCES_inversion_stf = $(shell tclsh tools/equiv/design_info.tcl design.json files)
 EQUIV_CLOCKS_inversion_stf  = $(shell tclsh tools/equiv/design_info.tcl design.json clocks) scan_clk
 EQUIV_BOXES_inversion_stf  := rx_port
-EQUIV_LIBERTY_inversion_stf = $(LIBS_SLOW) $(SRAM_LIB)
+EQUIV_LIBERTY_inversion_stf = $(LAYOUT_LIBS_SLOW) $(SRAM_LIB)
 
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
