@@ -268,11 +268,11 @@ check-floorplan: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/pl
 	    test $$status -eq 0 || exit 1; \
 	done
 
-PICTURES      := doc/img/rx_port_placed.png doc/img/inversion_stf_placed.png doc/img/inversion_stf_small.png
+PICTURES      := doc/img/rx_port_routed.png doc/img/inversion_stf_routed.png doc/img/inversion_stf_small.png
 
 pictures: $(PICTURES)
 
-doc/img/%_placed.png: $(FLOW_BUILD)/%/placed.def flow/lib/picture.tcl
+doc/img/%_routed.png: $(FLOW_BUILD)/%/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@echo "flow: picture $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
@@ -280,7 +280,7 @@ doc/img/%_placed.png: $(FLOW_BUILD)/%/placed.def flow/lib/picture.tcl
 	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_$*.log; exit 1; }
 
 # Small picture for the README
-doc/img/inversion_stf_small.png: $(FLOW_BUILD)/inversion_stf/placed.def flow/lib/picture.tcl
+doc/img/inversion_stf_small.png: $(FLOW_BUILD)/inversion_stf/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@echo "flow: picture $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=200 \
