@@ -2,13 +2,15 @@
 Runs
 ====
 
-Each run below went through synthesis and placement of one level at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and the constraints' uncertainty.
-Placed timing uses ideal clocks, so its hold column is only indicative. No
-run has been routed yet, so no DRC count exists. Area is the placed design
-area, which at the top includes the partitions and banks. Runs marked with a
-record decided something, and the record gives the cause, the fix and the
-figures before and after.
+Runs 1 to 15 went through synthesis and placement of one level, and runs 16
+on through routing as well. Timing is at the slow corner (SS, 0.63 V, 100 C)
+for setup and at the fast corner (FF) for hold, with 5% OCV and the
+constraints' uncertainty. Placed timing uses ideal clocks, so its hold
+column is only indicative; routed figures are the flow's own reports on
+extracted parasitics. Area is the placed design area, which at the top
+includes the partitions and banks. Runs marked with a record decided
+something, and the record gives the cause, the fix and the figures before
+and after.
 
 1. Table of runs
 ================
@@ -33,11 +35,23 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 13    inversion_stf  placed, local window view              -104.8     -10,074.4     +29.5      --        --     --            ``inversion_stf_timing.rst``
 14    inversion_stf  placed, PORT_INIT flush registered     -88.6      -7,092.6      +29.5      0.0997    --     --            ``inversion_stf_timing.rst``
 15    rx_port        placed, partition fixes, chains        0.0        0             +11.3      0.0964    --     --            ``scan_stitching.rst``
+16    rx_port        global route, mux outside fences       --         --            --         32% die   --     --            ``rx_port_routed.rst``
+17    rx_port        routed, timing aim on, sign-off run 1  0.0        0             -0.1       0         0      --            ``rx_port_routed.rst``
+18    inversion_stf  clock trees, timing aim on             -343.1     -85,091.8     --         --        --     --            ``inversion_stf_routed.rst``
+19    rx_port        routed, aim off, sign-off run 2        0.0        0             +8.2       0         0      10,791        ``rx_port_routed.rst``
+20    inversion_stf  clock trees, LVT/RVT buffers           -175.8     -2,034.5      --         --        --     --            ``inversion_stf_routed.rst``
+21    inversion_stf  clock trees, SLVT buffers, north pins  0.0        0             --         overflow  --     --            ``inversion_stf_routed.rst``
+22    rx_port        routed, SLVT trees, sign-off run 3     0.0        0             +8.1       0         0      --            ``rx_port_routed.rst``
+23    inversion_stf  routed, sign-off run 1                 -193.8     -857.8        -33.9      0         0      --            ``inversion_stf_routed.rst``
+24    inversion_stf  routed, fast-corner hold step          -193.8     -857.8        -17.2      0         0      --            ``inversion_stf_routed.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
-and 2 give cell area in place of placed area. Runs 6 and 11 are the clock
-step that the next phase takes over; they are not part of ``make flow``.
+and 2 give cell area in place of placed area. Run 21 overflowed global
+routing along the north edge and was stopped there. The routed top's setup
+figures in runs 23 and 24 are the flow's own report; the sign-off timer
+passes setup at every corner on the layout of run 23 (see
+``inversion_stf_routed.rst``).
 
 2. Cell counts
 ==============

@@ -1,0 +1,112 @@
+======================================
+inversion_stf: clock trees and routing
+======================================
+
+The top was taken through clock trees, routing, routed repair and GDS for the
+first time. Its timing depends on the partition's views, which now come from
+the routed partition with extracted parasitics, so the partition's own
+insertion (about 280 to 360 ps) appears at each ``core_clk`` pin of the four
+copies. Figures are at the slow corner for setup and the fast corner for hold.
+
+1. Placed timing after three more RTL fixes
+===========================================
+
+The trial netlist ended at -88.6 ps placed. The remaining paths were fixed in
+the RTL (registered timer compare, bank copies of the slot epochs, staging
+head flag and one-hot head select, a register for the base slot's presence,
+the lane write sides on the partition's synchronized core reset). The top's
+own paths then stood within 26 ps at placement. Paths into and out of the
+partitions cannot be judged there, because the partitions' views carry their
+clock insertion while the top's clocks are still ideal.
+
+2. Clock trees
+==============
+
+The first trees gave the failures in the following table, each with its cause
+and fix.
+
+============================================  ============================================  ==========================================
+Seen after the tree                           Cause                                         Fix
+============================================  ============================================  ==========================================
+``core_clk`` -343 ps, 1,770 ends              the tool's timing aim, 200 ps pessimistic     aim no longer used
+``cfg_clk`` -306 ps (reads of core state)     ``cfg_clk`` registers at 250 ps, core         buffers ahead of the ``cfg_clk`` root,
+                                              registers at 520 to 590 ps after balancing    to within 10 ps of the core mean
+                                              to the partitions
+shift-mode hold, copies of clock muxes        the tree builder copied the clock muxes,      clock muxes kept single (dont_touch)
+                                              and ``scan_clk`` reached the copies
+                                              unbalanced
+``core_clk`` insertion about 700 ps           LVT and RVT tree buffers at both levels       SLVT tree buffers: top registers at
+flat (limit 640)                                                                            about 490 ps
+egress outputs -318 ps at placement           the inverter between each egress register     the register, the cells up to its pin
+                                              and its pin stood by its hold select          and its hold select placed at the pin
+============================================  ============================================  ==========================================
+
+With all of these the top met timing after its clock trees (0.0 ps setup,
+``cfg_clk`` and ``core_clk``), in a trial build of its own.
+
+3. Global routing
+=================
+
+That build's global route overflowed along the north edge between x = 120 and
+160 um, 274 horizontal gcell edges. The north pins (registers, clocks,
+resets, credit return) were spread from the middle of the partitions to the
+east edge, and the top partition leaves only about 5 um above it, so their
+wires ran along that strip. The north pins now stand over the east strip only.
+
+4. Routed top and its first sign-off run
+========================================
+
+The routed top has no rule marker left by the router and none in its final
+rule check. The flow's own report at the slow corner reads -193.8 ps on
+``core_clk`` (17 ends) and -403.0 ps on ``lane_data_3[18]``, with up to 18
+cells of hold padding on lane inputs. At the top no register is on an
+``rx_clk``, so the lane budgets count from an ideal clock, while the
+partitions' lane registers see their clock some 200 to 340 ps later; hold
+repair then pads each lane input by about that much.
+
+The sign-off timer reads the same layout differently: every setup item
+passes at every corner in both modes. Its failures are hold and slew:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 36 items passed
+     fail hold/func/TT: -0.008188 ns, lane_valid_0 to u_port0/lane_valid_0; 13 of 27240 endpoints miss
+     fail hold/func/FF: -0.045181 ns, u_regs.write_data[0]/QN to u_status.timeout_cycles[0]/D; 716 of 27240 endpoints miss
+     fail output_hold/shift/SS: -0.20621 ns, u_regs.irq/QN to irq; 38 of 590 endpoints miss
+     fail hold/shift/SS: -0.032072 ns, scan_in[33] to u_bankctl3.entry_data[1][78]/SI; 2 of 14404 endpoints miss
+   FAIL  electrical   11 of 13 items passed
+     fail slew/func/SS: 185 pins over; worst load_slew12477/A 0.3403 ns (at most 0.32)
+   FAIL  structure    4 of 6 items passed
+     fail constant_output: s_axi_bresp[0], s_axi_bresp[1], s_axi_rresp[0], s_axi_rresp[1]
+     fail unread_input: 18 unread inputs (address byte offsets, write data bits 18 to 31)
+
+The structure items are by design (every access answers OKAY, the registers
+are word-addressed and at most 18 bits wide) and are now listed under
+``[[allow]]`` with those reasons. The fast-corner hold misses run from the
+register block into the core side: the ``cfg_clk`` root delay was matched to
+the core tree at the slow corner, and the RVT delay buffers and SLVT tree
+buffers scale differently at the fast one. A hold repair step at the fast
+corner alone, added after this run, took the flow's own fast-corner hold
+from -33.9 to -17.2 ps; it has not had a sign-off run.
+
+5. Clock figures
+================
+
+The project's clock script and flat timing read the routed levels as in the
+following table (slow corner unless marked).
+
+=====================================  ==================  ==========
+Item                                   Measured            Limit
+=====================================  ==================  ==========
+``core_clk`` insertion, flat           573.9 ps            640 ps
+``core_clk`` skew, flat                104.5 ps            120 ps
+``core_clk`` skew, partitions by view  133.1 ps (FF 93.5)  120 ps
+``rx_clk`` trees at the top            343 ps, 51 ps       380, 60 ps
+SLVT share of the top's cells          7.9%                35%
+=====================================  ==================  ==========
+
+Flat timing of the whole hierarchy fails setup by up to 80.4 ps on lane
+buffer reads inside the partitions (storage to ``head_word``), which the
+partition's own sign-off meets under its ``max_delay`` exception, and hold
+by 30.8 ps on ``core_clk``. Whether the flat script applies the partition's
+exceptions in every copy is not yet confirmed; the item is open.

@@ -1,0 +1,81 @@
+===================================
+rx_port: first routing and sign-off
+===================================
+
+The partition was taken from placement through clock trees, global and
+detailed routing, routed repair, fill, extraction and GDS for the first
+time, and the sign-off command was run whole on it twice. Timing figures of
+the flow are at the slow corner for setup and at the fast corner for hold,
+with 5% OCV and the constraints' uncertainty, on extracted parasitics.
+
+1. Global routing overflow in the lane fences
+=============================================
+
+The first global route stopped with congestion:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 32% of the die asks for more than detailed routing can fill,
+   up to 184% near (63.8, 52.4) um.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 10,156 congested gcell edges lay in the east halves of the four lane
+fences (x from 30 to 66 um), horizontal in every case. The fences held the
+lane receivers and the write side of the elastic buffers, while the buffer's
+64-to-1 read multiplexer stood outside them beside the deskew logic. Each
+fence therefore sent all 2,112 storage outputs across its east edge, about
+84 wires per micron of fence height against roughly 48 horizontal tracks.
+The read multiplexer now lies inside each fence (the storage registers'
+output cone), so that only the 34-bit read word and the pointers cross the
+edge. The fences grew from 67.4 to 75.4 um, and the partition routes with
+no violation left by the router and none in its final rule check.
+
+2. Timing aim of the place-and-route tool
+=========================================
+
+The first routed runs used the tool's own aim at sign-off timing. Under it
+the partition was repaired to 0.0 ps of setup slack, and the sign-off timer
+read the same layout at +63 ps. At the top the aim made the worst path read
+-278 ps where the same database read -91 ps without it. The aim is no longer
+used, and repair and reports follow the constraints alone.
+
+3. Sign-off runs
+================
+
+The table lists the checks that failed in each whole run. Run 1 used the
+layout of the first clean route; run 2 the layout after the fixes in the
+third column.
+
+===============  ===================================================  ======================================================
+Check            Run 1                                                Fix before run 2
+===============  ===================================================  ======================================================
+crossings        shift-mode reset entry matched nothing               entry removed (the shift mode is not searched)
+electrical       scan_out ports with no buffer                        a buffer on each scan output
+slack            hold/shift -94 ps (SS), 135 ends                     clock muxes kept single (the tree had copied them, so
+                                                                      scan_clk reached the copies unbalanced)
+ir               VDD 0.84%, VSS 0.75% (share 0.5%)                    M5 straps every 2.16 um, M6 every 3.24 um
+gatesim          a_outstanding fired before reset in every run        assertions wait for the first reset
+mutants          25 of 30 (26 needed)                                 bench tests for the survivors (in progress)
+record           no row in runs/signoff.csv                           run 2 made with ``--record``
+===============  ===================================================  ======================================================
+
+Run 1's passing checks included placement, size (62,903 of 130,000 planned
+cells), structure, design, grid, LVS, equiv and rtl, parasitics, corners,
+power (27.7 mW), exceptions, constrained, clocks and sdc. Setup slack was
++63.4 ps and functional hold +8.4 ps at FF.
+
+In run 2 the lane roots were also delayed to the core tree's mean, to cut
+the shift-mode skew between the lane and core trees. The hold misses then
+moved to paths from core registers into lane registers and to the outputs:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.17198 ns, u_core_reset_sync.u_sync.stage[2]/QN to
+        u_rx_reset_sync1.u_sync.stage[0]/D; 55 of 29423 endpoints miss
+   fail output_hold/shift/SS: -0.040197 ns, u_slice_path.u_write_queue.wr_valid/QN
+        to wr_valid; 153 of 169 endpoints miss
+
+Every failing end in run 2 is a D pin or an output. While scan_en is 1 no
+scan flip-flop captures D, so the shift constraints now carry no hold
+requirement to D pins, and the lane roots are no longer delayed. Both
+changes were made after run 2 and are judged by the next run.

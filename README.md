@@ -9,51 +9,59 @@ return and an AXI4-Lite register block. The specification is [doc/plan.rst](doc/
 registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after placement](doc/img/inversion_stf_small.png)
+![Top level after routing](doc/img/inversion_stf_small.png)
 
-The picture shows the top after placement: the four partitions in a column against the west edge, each bank east
-of its partition with its pins facing east, and the top's logic in the east column.
+The picture shows the routed top: the four partitions in a column against the west edge, each bank east of its
+partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-The figures below come from the RTL, constraints and flow of commit `d29a34f` (the bench figures from `91a5aa3`) and the runs named in each row (records in [runs/](runs/README.rst)).
-The design is not signed off: the layout stops at placement, and no whole `signoff run` has been made yet.
-Excerpts of the sign-off reports are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
+The design is **not signed off**. Both levels have been taken through clock trees, routing, routed repair and
+GDS, and `signoff run` has been run whole on each level. The figures below come from the layouts built by the
+flow of commit `4726cf7` (the fast-corner hold step of `a8a67d8` came after the sign-off runs and has only the
+flow's own report), the bench figures from commit `dab15e2`; records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` |
 | Release latency, uncontended | at most 24 core cycles | 20 (+300 ppm), 21 (-300 ppm) | bench `test=paced_plus`, `test=paced_minus` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
-| Bench runs | 12 of 12 pass | 12 of 12, 11 s together | `signoff run --only lock,design,bench` |
-| Partition placed slack, `core_clk`, SS | within 5% of 740.7 ps (-37 ps) | 0.0 ps, hold +11.3 ps | run 15 |
-| Top placed slack, `core_clk`, SS | within 5% of 740.7 ps (-37 ps) | -88.6 ps (125 endpoints) | run 14 |
-| Cells, four partitions and top | about 285,000 | 279,281 (62,654 per partition, 28,665 top) | synthesis, `ENGINE_COUNT` = 2 |
-| SLVT share | at most 35% | 0% | synthesis |
-| Starting utilization | 66% partition, 62% top | 66%, 62% (67.4% and 64.1% after placement) | runs 15 and 14, `make check-floorplan` |
-| Channels between partitions | at most 12 um | 4.32 um | run 14, `make check-floorplan` |
-| Early sign-off (constraints, taps) | PARTIAL, nothing failing | PARTIAL at both levels | runs 14 and 15 |
-| Equivalence, placed netlist against RTL | proved | proved in two steps (placed against synthesized, synthesized against RTL) | `make equiv` |
-| Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states | `make model` |
-| Gray bus skew, clock trees, IR drop, DRC, LVS | as specified | not run (no clock trees or routing yet) | |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 in 20.7 s; 100% lines and branches; top 27/30 and 20/20, partition 26/30 and 18/20 | `signoff run --only design,bench,coverage,mutants` |
+| Partition setup and hold, routed | met at SS and FF | sign-off setup +13.7 ps, functional hold +8.4 ps at FF (run 2) | `rx_port_routed.rst` |
+| Top setup, routed | met at SS and FF | sign-off passes setup at every corner | top sign-off run 1 |
+| Top hold, routed | met | -45.2 ps at FF (716 ends, `cfg_clk` into `core_clk`); shift outputs -206 ps | top sign-off run 1 |
+| Partition IR drop | 0.5% share | passes (denser straps) | partition sign-off run 2 |
+| Cells, four partitions and top | about 285,000 | 62,903 per partition, 29,714 top (synthesis) | sign-off size |
+| SLVT share | at most 35% | 2.6% partition, 7.9% top | `make check-clocks` |
+| `core_clk` insertion | at most 640 ps | 574 ps at SS (flat) | `make check-clocks`, `make flat-timing` |
+| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 104.5 ps flat at SS (133.1 ps counting partitions by their views), 25.3 ps in the partition | `make flat-timing`, `make check-clocks` |
+| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 343 ps and 51 ps at the top, 223 ps and 41 ps in the partition | `make check-clocks` |
+| Gray buses | 80 ps skew, 600 ps launch to first flop, both corners | worst 41.7 ps and 200.6 ps | `make check-clocks` |
+| Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
+| Control outputs after reset | never unknown | none unknown in 600 cycles, RTL and netlists | `make xprop-sim` |
+| Router rule markers | none | 0 at both levels | `make check-flow` |
+| Starting utilization, channels | 66% and 62%, at most 12 um | 66%, 62%, 4.32 um | `make check-floorplan` |
+| Protocol models | no error, no deadlock | pass | `make model` |
 
 ## What is open
 
-- The top misses `core_clk` at placement by 88.6 ps after three RTL fixes (from -333.5 ps). The remaining paths
-  are the stall-timer compare, the write recheck's epoch bit to the southmost bank controller and the raw core
-  reset into the partitions' lane reset synchronizers. The causes and next fixes are in
-  [runs/inversion_stf_timing.rst](runs/inversion_stf_timing.rst).
-- Mutants are not yet in CI. The mutants check first runs the bench on the RTL as Yosys reads it, and there
-  `test=workload` fails (port 1 data zero at round 0 beat 1) while the same bench passes on the RTL in Verilator
-  and the synthesized netlists are proved equal to the RTL. The zero words were traced to the partition's write
-  queue: words 1 to 3 of the first slice leave it as zero in that reading. Rewriting its two-entry array as two
-  registers did not change the result, so the cause is still open. It may also concern gate-level simulation,
-  which has not been run.
+The open items stand in [signoff/pending](signoff/pending) with their figures:
+
+- Top hold: -45.2 ps at FF on `cfg_clk` paths into `core_clk` (the `cfg_clk` root delay is matched at the slow
+  corner), -8.2 ps at TT on `lane_valid_0`, and shift-mode output hold of -206 ps on `irq` and 37 more outputs.
+  The fast-corner hold step added after the run moved the flow's own fast hold from -33.9 to -17.2 ps.
+- Top slew: 185 pins over 0.32 ns at SS, on the `scan_en` tree to the bank controllers' staging.
+- The flow's own slow-corner report of the routed top reads -403 ps on lane inputs and -193.8 ps on `core_clk`,
+  where the sign-off timer passes setup: at the top the lane inputs count from an ideal clock, because no top
+  register is on `rx_clk`, so hold repair pads them by the partitions' insertion.
+- `core_clk` skew across the hierarchy is 133.1 ps by the clock script and 104.5 ps in flat timing; flat timing
+  itself fails (setup -80.4 ps on lane buffer reads inside the partitions, hold -30.8 ps), and whether the flat
+  script applies each partition copy's exceptions is not yet confirmed.
 - The locked planned sizes (130,000 cells for the partition, 50,000 for the top) are twice the requirements'
-  65,000 and 25,000. Both are listed in `signoff/pending`.
+  65,000 and 25,000.
 - A header lost in three or more lanes leaks one ingress credit without an event (review row 24).
-- Clock trees, routing, GDS, the clock and Gray bus scripts, IR drop, hand-off views and a whole sign-off run
-  are the next phase.
+- Not done yet: RTL freeze with the outline, hand-off views (LEF, Liberty, SDC per mode) as make targets, and
+  the top's integration notes.
 
 ## Building and testing
 
@@ -63,13 +71,17 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | sign-off of sources and bench at both levels, the flow through placement, early sign-off, equivalence and the floorplan check |
-| `make flow` | synthesis, floorplan, scan, placement and partition views at both levels, into `build/flow/` |
+| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the floorplan check and the routed-results check |
+| `make flow` | both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
+| `make signoff` | the flow, `signoff run` on each level and the project's own checks |
+| `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
+| `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
+| `make check-flow` | routed slack and router markers against `signoff/pending` |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make equiv` | equivalence of both levels' placed netlists with the RTL |
+| `make equiv` | equivalence of both levels' routed netlists with the RTL |
 | `make early` | early sign-off on both placed DEFs |
 | `make check-floorplan` | utilization, pin sides, macro orientation, channels, layers and scan chains |
-| `make pictures` | the layout pictures in `doc/img/` |
+| `make pictures` | the routed layout pictures in `doc/img/` |
 
 `build/` holds every output and is not committed; it may be a link to a cache folder.
 
@@ -84,7 +96,8 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow library and per-level setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `scripts/` | CI steps and the floorplan check |
+| `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks |
+| `tests/` | scan shift and reset benches of the netlists |
 | `doc/` | specification, interface, review table and pictures |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
