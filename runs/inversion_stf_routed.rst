@@ -15,9 +15,13 @@ The trial netlist ended at -88.6 ps placed. The remaining paths were fixed in
 the RTL (registered timer compare, bank copies of the slot epochs, staging
 head flag and one-hot head select, a register for the base slot's presence,
 the lane write sides on the partition's synchronized core reset). The top's
-own paths then stood within 26 ps at placement. Paths into and out of the
-partitions cannot be judged there, because the partitions' views carry their
-clock insertion while the top's clocks are still ideal.
+own paths then stood within 26 ps at placement. Moving the egress registers
+to their pins later lengthened their read-select paths, and the placed build
+behind the sign-off run reads -171.4 ps (egress_data[256] at its pin), -117.0
+ps (scan_in[4] into u_port0) and -113.2 ps (egress read select), with every
+path met after the clock trees and repair. Paths into and out of the
+partitions cannot be judged at placement, because the partitions' views
+carry their clock insertion while the top's clocks are still ideal.
 
 2. Clock trees
 ==============
