@@ -74,7 +74,9 @@ set_false_path -hold -from $reset_inputs -to $reset_first_stages
 # =============================================================================
 
 # scan_en is held at 1 in this mode, so every flip-flop takes SI and none
-# takes D. The functional mode times the D pins; here they carry no hold
-# requirement. Every flip-flop of the layout is a scan flip-flop whose SE
-# is scan_en, which the floorplan check holds.
-set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+# takes D. The functional mode times the paths between registers into D;
+# here they carry no hold requirement. Ports keep theirs. Every flip-flop
+# of the layout is a scan flip-flop whose SE is scan_en, which the
+# floorplan check holds.
+set_false_path -hold -from [all_registers -edge_triggered -clock_pins] \
+    -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
