@@ -79,3 +79,26 @@ Every failing end in run 2 is a D pin or an output. While scan_en is 1 no
 scan flip-flop captures D, so the shift constraints now carry no hold
 requirement to D pins, and the lane roots are no longer delayed. Both
 changes were made after run 2 and are judged by the next run.
+
+4. Run 3
+========
+
+Run 3 used the layout with SLVT tree buffers and single clock muxes, with the
+shift-mode D-pin exception and without the lane root delays. LVS and DRC
+pass on the fresh GDS (run 2 had read a GDS older than its DEF), IR drop is
+0.29%, setup +67.9 ps, coverage 100% of lines and branches, mutants 26 of 30
+and 18 of 20. The verdict was FAIL on three checks:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.006451 ns, lane_data_2[25] to u_lane2.in_data[25]/D; 20 of 29355 endpoints miss
+   fail output_hold/shift/SS: -0.064217 ns, u_slice_path.u_write_queue.wr_round[4]/QN to wr_round[4]; 164 of 169 endpoints miss
+   fail hold/shift/SS: -0.052339 ns, scan_in[2] to u_ebuf2.u_read_gray_sync.stage[0][2]/SI; 2 of 14957 endpoints miss
+   fail slew/func/SS: 10 pins over; worst rebuffer71/A 0.3208 ns (at most 0.32)
+   fail port_hold: 138 ports are timed against a clock for setup, with hold cut
+
+The last item came from the D-pin exception, which also cut the hold of the
+input ports. The exception now starts at register clock pins, and an early
+sign-off on the same layout passes constrained. The shift-mode output hold
+counts from the mean ``scan_clk`` arrival over all five trees, which the core
+tree's registers precede; it stays open with the slew and the two hold items.

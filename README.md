@@ -18,8 +18,9 @@ partition with its pins facing east, and the top's logic in the east column.
 
 The design is **not signed off**. Both levels have been taken through clock trees, routing, routed repair and
 GDS, and `signoff run` has been run whole on each level. The figures below come from the layouts built by the
-flow of commit `4726cf7` (the fast-corner hold step of `a8a67d8` came after the sign-off runs and has only the
-flow's own report), the bench figures from commit `dab15e2`; records are in [runs/](runs/README.rst).
+flow of commit `4726cf7` (the fast-corner hold step of `a8a67d8` and the shift-constraint change of `611ca17`
+came after the whole runs; the latter was checked by an early sign-off), the bench figures from commit `dab15e2`;
+records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,10 +28,13 @@ flow's own report), the bench figures from commit `dab15e2`; records are in [run
 | Release latency, uncontended | at most 24 core cycles | 20 (+300 ppm), 21 (-300 ppm) | bench `test=paced_plus`, `test=paced_minus` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
 | Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 in 20.7 s; 100% lines and branches; top 27/30 and 20/20, partition 26/30 and 18/20 | `signoff run --only design,bench,coverage,mutants` |
-| Partition setup and hold, routed | met at SS and FF | sign-off setup +13.7 ps, functional hold +8.4 ps at FF (run 2) | `rx_port_routed.rst` |
+| Partition setup, routed | met at SS | sign-off +67.9 ps | partition sign-off run 3 |
+| Partition hold, routed | met at SS and FF | functional -6.5 ps at FF on one lane input (20 ends); shift outputs -64.2 ps | partition sign-off run 3 |
 | Top setup, routed | met at SS and FF | sign-off passes setup at every corner | top sign-off run 1 |
+| Top placed slack, `core_clk` | within 37 ps (5%) | -171.4 ps on one egress output at its pin; met after the clock trees | `inversion_stf_routed.rst` |
 | Top hold, routed | met | -45.2 ps at FF (716 ends, `cfg_clk` into `core_clk`); shift outputs -206 ps | top sign-off run 1 |
-| Partition IR drop | 0.5% share | passes (denser straps) | partition sign-off run 2 |
+| IR drop | 0.5% partition, 2.5% top | 0.29% partition; top VDD passes, VSS 2.67% | partition run 3, top run 1 |
+| Power (workload activity) | reported | 27.4 mW per partition | partition sign-off run 3 |
 | Cells, four partitions and top | about 285,000 | 62,903 per partition, 29,714 top (synthesis) | sign-off size |
 | SLVT share | at most 35% | 2.6% partition, 7.9% top | `make check-clocks` |
 | `core_clk` insertion | at most 640 ps | 574 ps at SS (flat) | `make check-clocks`, `make flat-timing` |
@@ -50,7 +54,11 @@ The open items stand in [signoff/pending](signoff/pending) with their figures:
 - Top hold: -45.2 ps at FF on `cfg_clk` paths into `core_clk` (the `cfg_clk` root delay is matched at the slow
   corner), -8.2 ps at TT on `lane_valid_0`, and shift-mode output hold of -206 ps on `irq` and 37 more outputs.
   The fast-corner hold step added after the run moved the flow's own fast hold from -33.9 to -17.2 ps.
-- Top slew: 185 pins over 0.32 ns at SS, on the `scan_en` tree to the bank controllers' staging.
+- Top slew: 185 pins over 0.32 ns at SS, on the `scan_en` tree to the bank controllers' staging; ten partition pins
+  are 0.8 ps over the same limit.
+- Top IR drop on VSS: 2.67% against the top's 2.5% share, at the south end of the east strip.
+- Partition hold: shift-mode output hold -64.2 ps (the outputs count from `scan_clk`'s mean arrival over all trees),
+  -52.3 ps from `scan_in[2]` to its first flip-flop, and -6.5 ps at FF on one lane input.
 - The flow's own slow-corner report of the routed top reads -403 ps on lane inputs and -193.8 ps on `core_clk`,
   where the sign-off timer passes setup: at the top the lane inputs count from an ideal clock, because no top
   register is on `rx_clk`, so hold repair pads them by the partitions' insertion.
