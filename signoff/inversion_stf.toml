@@ -80,6 +80,12 @@ reason = "every access is answered OKAY: reserved addresses read zero and ignore
 # -----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n_*"]
+to     = ["u_port*"]
+reason = "each partition synchronizes these resets inside, where its own sign-off judges the chains"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
 modes  = ["func"]
