@@ -84,6 +84,14 @@ passes at every corner in both modes. Its failures are hold and slew:
      fail constant_output: s_axi_bresp[0], s_axi_bresp[1], s_axi_rresp[0], s_axi_rresp[1]
      fail unread_input: 18 unread inputs (address byte offsets, write data bits 18 to 31)
 
+The crossings check also failed its reset scheme, because the raw resets
+reach the partitions' pins, which are no flip-flops; each partition
+synchronizes them inside. An entry now lists those paths with that reason,
+and has not yet been judged by a whole run. The run was still going (gate
+simulation, mutants and DRC) when this record was written; equiv, LVS,
+rtl, grid, power, routing, coverage, bench, placement, size, design,
+parasitics and corners had passed.
+
 The structure items are by design (every access answers OKAY, the registers
 are word-addressed and at most 18 bits wide) and are now listed under
 ``[[allow]]`` with those reasons. The fast-corner hold misses run from the

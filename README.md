@@ -57,6 +57,9 @@ The open items stand in [signoff/pending](signoff/pending) with their figures:
 - Top slew: 185 pins over 0.32 ns at SS, on the `scan_en` tree to the bank controllers' staging; ten partition pins
   are 0.8 ps over the same limit.
 - Top IR drop on VSS: 2.67% against the top's 2.5% share, at the south end of the east strip.
+- Top crossings: the raw resets reach the partitions' pins; they are now listed as synchronized inside the
+  partitions, which no whole run has judged yet. The top's first whole run had not finished gate simulation,
+  mutants and DRC when this state landed.
 - Partition hold: shift-mode output hold -64.2 ps (the outputs count from `scan_clk`'s mean arrival over all trees),
   -52.3 ps from `scan_in[2]` to its first flip-flop, and -6.5 ps at FF on one lane input.
 - The flow's own slow-corner report of the routed top reads -403 ps on lane inputs and -193.8 ps on `core_clk`,
