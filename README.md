@@ -40,7 +40,7 @@ records are in [runs/](runs/README.rst).
 | `core_clk` insertion | at most 640 ps | 574 ps at SS (flat) | `make check-clocks`, `make flat-timing` |
 | `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 104.5 ps flat at SS (133.1 ps counting partitions by their views), 25.3 ps in the partition | `make flat-timing`, `make check-clocks` |
 | `rx_clk` trees | at most 380 ps, 60 ps skew | at most 343 ps and 51 ps at the top, 223 ps and 41 ps in the partition | `make check-clocks` |
-| Gray buses | 80 ps skew, 600 ps launch to first flop, both corners | worst 41.7 ps and 200.6 ps | `make check-clocks` |
+| Gray buses | 80 ps skew, 600 ps launch to first flop, both corners | worst 50.0 ps and 195.4 ps (SS), 22.6 ps and 89.5 ps (FF) | `make check-clocks` |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
 | Control outputs after reset | never unknown | none unknown in 600 cycles, RTL and netlists | `make xprop-sim` |
 | Router rule markers | none | 0 at both levels | `make check-flow` |
