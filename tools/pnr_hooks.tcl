@@ -13,5 +13,12 @@ proc hook_routed_repair {} {
     repair_routed_timing \
         -setup_margin $::level(setup_margin) \
         -hold_margin  $::level(hold_margin) \
+        -design_args  [list -slew_margin $::level(slew_margin) -case_ports] \
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
+
+# Slew and load repair that also buffers the nets of ports under case
+# analysis, such as scan_en
+proc hook_design_repair {} {
+    repair_design -slew_margin $::level(slew_margin) -case_ports
 }
