@@ -28,6 +28,9 @@ top           ``inversion_stf`` one                            25,000 own      f
 
 One partition is hardened and placed four times, all in R0. The total is about 285,000 cells and four SRAMs.
 
+The RTL is frozen, and the outline with it (section Floorplan). A later RTL change names in its commit the
+report, review item or failing test that calls for it.
+
 Data flow
 =========
 
@@ -692,27 +695,41 @@ Floorplan
 =========
 
 The floorplan follows the data flow from the PHYs at the west edge to the decoder at the east edge. The
-sizes in the following table are estimates, replaced by measured areas at RTL freeze, when the outline is
-fixed.
+outline was fixed at RTL freeze from the areas measured on the frozen RTL after synthesis and scan
+flip-flop swap, which the floorplan step of the flow reports. The derivation is given in the following
+table. Both levels use steps of 0.432 um in x and 4.32 um in y, common to the sites, the rows and the M4
+and M5 tracks, so that every partition copy keeps its pins on track, and a core margin of 0.432 um in x
+and 0.54 um in y.
 
 =============================== ======================== ======================================================
 Item                            Value                    Derivation
 =============================== ======================== ======================================================
-partition cell area             10,500 um2               15,000 scan flops x 0.36 um2 + 50,000 cells x 0.1 um2
-partition area                  15,900 um2               at 66% starting utilization
-partition outline               150 x 107 um             1.4:1, sqrt(15,900 x 1.4) = 149.2 um, 65.4% as rounded
-column height                   440 um                   4 x 107 um + 3 channels x 4 um
-SRAM                            16.72 x 84.0 um          1,404 um2 each, 5,618 um2 for four
-top content                     9,118 um2                3,500 um2 of cells + 5,618 um2 of SRAM
-area outside the partitions     14,706 um2               9,118 um2 / 0.62
-east strip                      26.3 um                  (14,706 - 3 x 440 - 3 x 4 x 150) / 440
-core (block outline)            179.3 x 440 um           3 + 150 + 26.3, about 180 x 440 um
+partition cells                 62,948, 9,067.3 um2      synthesis of the frozen RTL, 14,519 of them registers
+scan flip-flop growth           1,058.4 um2              every flip-flop swapped for its scan twin
+partition cell area             10,125.7 um2             9,067.3 + 1,058.4
+partition core at 66%           15,342 um2               10,125.7 / 0.66
+core at 1.4:1                   146.6 x 104.7 um         sqrt(15,342 x 1.4) = 146.6, 15,342 / 146.6 = 104.7
+partition outline               147.744 x 108.000 um     core plus margins, width to the next 0.432 um step,
+                                                         height to the next 4.32 um step (25 steps)
+partition as fixed              1.37:1, 64.5%            10,125.7 / (146.880 x 106.920); the height step
+                                                         costs 1.5 points of utilization
+channels                        4.32 um                  one step in y, against the limit of 12 um
+column height                   444.96 um                4 x 108.0 + 3 x 4.32
+top die height                  453.600 um               column plus a 4.32 um strip at each end
+top cell area                   6,476.8 um2              5,581.7 um2 synthesized + 895.1 um2 scan growth
+SRAM                            16.72 x 84.0 um          1,404.5 um2 each, 5,617.9 um2 for four
+top content                     12,094.7 um2             6,476.8 + 5,617.9
+area outside the partitions     19,508 um2               12,094.7 / 0.62
+top core width                  184.2 um                 (19,508 + 4 x 147.744 x 108.0) / 452.52
+top outline                     185.328 x 453.600 um     core width plus margins, to the next 0.432 um step
+top as fixed                    61.6%, 0.0841 mm2        starting utilization; die area 84,065 um2
+east strip                      34.56 um                 185.328 - 3.024 - 147.744
 =============================== ======================== ======================================================
 
 Top utilization is the top's standard-cell and SRAM area over the core area outside the partitions, 62% at
-the start of placement. The four partitions stand in a column against the west edge, all in R0, with 4 um
+the start of placement. The four partitions stand in a column against the west edge, all in R0, with 4.32 um
 channels between them against a limit of 12 um. No signal crosses a channel, because every partition port
-other than the lanes leaves at the east edge. The 4 um hold the power rings and halos. A 3 um strip
+other than the lanes leaves at the east edge. The channels hold the power rings and halos. A 3.024 um strip
 along the west edge holds the top's lane port buffers. Each partition's four lane receivers and elastic
 buffers stand in four fenced regions along its west edge, one per lane, beside their pins and their small
 ``rx_clk`` trees. Each fence also holds its buffer's 64-to-1 read multiplexer, so that only the 34-bit read
@@ -722,10 +739,10 @@ routing overflowed on a third of the partition. The core-side synchronizers and 
 The engines fill the middle, and the write queue and its pins lie at the east edge.
 
 Each bank lies east of its own partition, mirrored (MY) so that its pins face east. The write stream crosses
-over the macro on M5 to M7. The east strip leaves 26.3 - 16.72 = 9.6 um beside each bank, and after a halo
-of about 1 um on each side a logic column of about 7 um holds the bank controller, the SRAM input flops and
-the bank's egress quarter at the east edge. The banks are 23 um shorter than the partitions, and the 27 um
-gaps between them hold the barrier at mid-height and the register block, credit and round-tick flops at the
+over the macro on M5 to M7. Each bank stands 1.296 um east of its partition, and the 16.1 um column between
+the bank and the core's east edge holds the bank controller, the SRAM input flops and the bank's egress
+quarter at the east edge. The banks are 24 um shorter than the partitions, and the 28.32 um gaps between
+them hold the barrier at mid-height and the register block, credit and round-tick flops at the
 north end. The test port buffers sit at the south end. A partition has 144 pins on its west edge and 184 on
 its east edge, about 0.6 um of edge per pin on one layer.
 

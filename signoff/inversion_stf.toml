@@ -114,3 +114,17 @@ reason = "the lock state is reset to SEARCH and moves only among the three encod
 module = "credit_return"
 text   = ["space <= space_sum[SPACE_WIDTH] ? SPACE_MAX"]
 reason = "ingress space loads 11 and gains one for each slice that a credit let in, so it never passes 15. Only a board that sends without credits could raise it, and the space assertion of the block then stops the run at 12"
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (specification, section Floorplan)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 185.327
+max    = 185.329
+
+[[goal]]
+figure = "die_height_um"
+min    = 453.599
+max    = 453.601

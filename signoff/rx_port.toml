@@ -127,3 +127,17 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 module = "lane_receiver"
 text   = ["default: begin"]
 reason = "the lock state is reset to SEARCH and moves only among the three encoded states, so code 3 never occurs"
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (specification, section Floorplan)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 147.743
+max    = 147.745
+
+[[goal]]
+figure = "die_height_um"
+min    = 107.999
+max    = 108.001

@@ -77,6 +77,14 @@ set partition_footprint [expr {$count * $partition_width * $partition_height}]
 set core_width [expr {(($cell_area + $scan_area + $sram_area) / $::level(utilization) \
     + $partition_footprint) / $core_height}]
 set die_width  [ceil_to [expr {$core_width + 2 * $margin_x}] $::level(grid_x)]
+puts [format "floorplan: the netlist's own outline would be %.3f x %.3f um" $die_width $die_height]
+
+# The outline is fixed from RTL freeze on, and the sizing above only
+# checks that the netlist still fits it
+if {[info exists ::level(die_width)]} {
+    set die_width  $::level(die_width)
+    set die_height $::level(die_height)
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -86,9 +94,13 @@ source $::platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
 set core_free [expr {[microns [$core dx]] * [microns [$core dy]] - $partition_footprint}]
+set start_utilization [expr {($cell_area + $scan_area + $sram_area) / $core_free}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, banks %.1f um2, die %.3f x %.3f um, utilization %.3f" \
-    $cell_area $scan_area $sram_area $die_width $die_height \
-    [expr {($cell_area + $scan_area + $sram_area) / $core_free}]]
+    $cell_area $scan_area $sram_area $die_width $die_height $start_utilization]
+if {abs($start_utilization - $::level(utilization)) > $::level(utilization_tolerance)} {
+    error [format "floorplan: utilization %.3f in the fixed outline, target %.2f" \
+        $start_utilization $::level(utilization)]
+}
 
 # ------------------------------------------------------------------------------
 # Partitions and banks

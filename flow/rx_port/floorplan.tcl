@@ -31,6 +31,14 @@ set core_width  [expr {sqrt($core_target * $::level(aspect))}]
 set core_height [expr {$core_target / $core_width}]
 set die_width   [expr {ceil(($core_width + 2 * $margin_x) / $grid_x) * $grid_x}]
 set die_height  [expr {ceil(($core_height + 2 * $margin_y) / $grid_y) * $grid_y}]
+puts [format "floorplan: the netlist's own outline would be %.3f x %.3f um" $die_width $die_height]
+
+# The outline is fixed from RTL freeze on, and the sizing above only
+# checks that the netlist still fits it
+if {[info exists ::level(die_width)]} {
+    set die_width  $::level(die_width)
+    set die_height $::level(die_height)
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -44,8 +52,13 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set start_utilization [expr {($cell_area + $scan_area) / $core_area}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, die %.3f x %.3f um, utilization %.3f" \
-    $cell_area $scan_area $die_width $die_height [expr {($cell_area + $scan_area) / $core_area}]]
+    $cell_area $scan_area $die_width $die_height $start_utilization]
+if {abs($start_utilization - $::level(utilization)) > $::level(utilization_tolerance)} {
+    error [format "floorplan: utilization %.3f in the fixed outline, target %.2f" \
+        $start_utilization $::level(utilization)]
+}
 
 # ------------------------------------------------------------------------------
 # Lane fences

@@ -8,6 +8,13 @@
 
 set ::level(utilization)      0.66
 set ::level(aspect)           1.4
+set ::level(utilization_tolerance) 0.02
+
+# Outline fixed at RTL freeze from the measured areas (specification,
+# section Floorplan)
+set ::level(die_width)        147.744
+set ::level(die_height)       108.000
+
 set ::level(site)             asap7sc7p5t
 set ::level(row_pitch)        0.54
 set ::level(site_width)       0.054
