@@ -105,9 +105,25 @@ set_output_delay {*}$outside -min 0.0   $register_outputs
 # Lanes (rx_clk_0 to rx_clk_15, west edge)
 # =============================================================================
 
+# No top register is on an rx_clk, and the sign-off helper counts no
+# register inside a hardened block, so at_mean_arrival would leave these
+# budgets on the ideal clock at the port, some 150 ps ahead of the
+# partition's pin and its tree. With the partitions as hardened blocks they
+# count instead from the clock at the partition's rx_clk pin, and the
+# partition's own constraints hold the budget from its registers' mean
+# arrival. In flat timing of the hierarchy the partition's registers are
+# seen, and the budgets count from their mean arrival.
+proc lane_reference {lane} {
+  set pin [get_pins "u_port[expr {$lane / 4}]/rx_clk_[expr {$lane % 4}]"]
+  if {[get_property $pin is_hierarchical]} {
+    return [at_mean_arrival rx_clk_$lane]
+  }
+  return [list -clock rx_clk_$lane -reference_pin $pin]
+}
+
 for {set lane 0} {$lane < 16} {incr lane} {
   set lane_inputs [get_ports "lane_data_${lane}\[*\] lane_ctrl_$lane lane_valid_$lane"]
-  set outside [at_mean_arrival rx_clk_$lane]
+  set outside [lane_reference $lane]
   set_input_delay {*}$outside -max 350.0 $lane_inputs
   set_input_delay {*}$outside -min 0.0   $lane_inputs
 }
@@ -126,7 +142,7 @@ for {set port 0} {$port < 4} {incr port} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit  [expr {8 * $port + $chain}]
     set lane [expr {4 * $port + $chain}]
-    set outside [at_mean_arrival rx_clk_$lane]
+    set outside [lane_reference $lane]
     set_input_delay {*}$outside -max 100.0 [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -min 0.0   [get_ports "scan_in\[$bit\]"]
   }

@@ -58,13 +58,16 @@ set_load 4.0 [all_outputs]
 
 # The tester pads and the route across the chip take 30% of the shift period
 # on each side. The functional data ports get the same budget, because the
-# chains toggle them while shifting.
+# chains toggle them while shifting. The tester drives every input 10% of
+# the period after the shift edge at the earliest, as test programs set
+# their drive edges, and strobes the outputs with no hold time.
 set scan_budget 3000.0
+set drive_edge  1000.0
 
 set shift_inputs [get_ports {scan_in* scan_en lane_data_* lane_ctrl_* lane_valid_* egress_ready s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max $scan_budget $shift_inputs
-set_input_delay  {*}$outside -min 0.0          $shift_inputs
+set_input_delay  {*}$outside -min $drive_edge   $shift_inputs
 set_output_delay {*}$outside -max $scan_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0          [all_outputs]
 

@@ -668,7 +668,10 @@ The egress takes 65% outside, because the decoder array sits across the die behi
 channel. The 238 ps left inside allow only a flop at each pin. The egress flops therefore stand at the east edge with
 the banks right behind them. The scan ports take 30% of the 10 ns shift period on each side for the test pads
 and the route across the chip, and the 6.7 ns left covers a buffered path from pin to the first or last flop
-of a chain many times over. ``scan_en`` and ``test_mode`` are static in each mode.
+of a chain many times over. At the top the tester drives every input no earlier than 1 ns after the shift
+edge (10% of the period), as test programs place their drive edges, and strobes the outputs with no hold
+time. A partition's shift inputs come from the top and count from 0 ps. ``scan_en`` and ``test_mode`` are
+static in each mode.
 
 Every ``wr_*``, ``ctrl_*`` and ``stat_*`` port of a partition is registered on both sides of the boundary. Its
 budget is listed in the following table as a share of the core period.

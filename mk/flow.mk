@@ -84,6 +84,9 @@ FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PL
 	FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(3) $(subst CORNER,fast,$(5))" \
 	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_SDC_SHIFT=constraints/$(1).shift.sdc FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
 
+# The tree builder reads the hardened block's views that carry scan_clk too
+CLOCK_VIEWS_$(1) = $(if $(5),FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(3) $(subst CORNER,slow_clocks,$(5))")
+
 # Synthesis
 $(FLOW_BUILD)/$(1)/synth.stamp: flow-force $$(call level_sdc,$(1))
 	$$(call update_stamp,$(RTL_SOURCES) $$(call level_sdc,$(1)) $(SYNTH_SCRIPT) $(3), \
@@ -134,7 +137,7 @@ $(FLOW_BUILD)/$(1)/clock.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
 
 $(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
 	@echo "flow: $(1) clock"
-	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/clock.log flow/lib/step_clock.tcl > /dev/null \
+	@$$(FLOW_ENV_$(1)) $$(CLOCK_VIEWS_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/clock.log flow/lib/step_clock.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/clock.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/$(1)/clock_timing.rpt
 
@@ -157,9 +160,18 @@ $(FLOW_BUILD)/$(1)/repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
 	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/repair.log flow/lib/step_repair.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/repair.log; exit 1; }
 
+# Shift-mode repair
+$(FLOW_BUILD)/$(1)/shift.stamp: flow-force $(FLOW_BUILD)/$(1)/repair.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/repair.stamp flow/lib/step_shift.tcl constraints/$(1).shift.sdc $(PNR_HOOKS),)
+
+$(FLOW_BUILD)/$(1)/shift.odb: $(FLOW_BUILD)/$(1)/shift.stamp
+	@echo "flow: $(1) shift"
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/shift.log flow/lib/step_shift.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/shift.log; exit 1; }
+
 # Hold repair at the fast corner
-$(FLOW_BUILD)/$(1)/hold.stamp: flow-force $(FLOW_BUILD)/$(1)/repair.odb
-	$$(call update_stamp,$(FLOW_BUILD)/$(1)/repair.stamp flow/lib/step_hold.tcl $(PNR_HOOKS),)
+$(FLOW_BUILD)/$(1)/hold.stamp: flow-force $(FLOW_BUILD)/$(1)/shift.odb
+	$$(call update_stamp,$(FLOW_BUILD)/$(1)/shift.stamp flow/lib/step_hold.tcl $(PNR_HOOKS),)
 
 $(FLOW_BUILD)/$(1)/hold.odb: $(FLOW_BUILD)/$(1)/hold.stamp
 	@echo "flow: $(1) hold"
@@ -207,7 +219,8 @@ endef
 # ==============================================================================
 
 PARTITION_ABSTRACT := $(FLOW_BUILD)/rx_port/rx_port.lef \
-                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib)
+                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib) \
+                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner)_clocks.lib)
 
 $(eval $(call level_rules,rx_port,,,,,,,))
 $(eval $(call level_rules,inversion_stf,rx_port,$(SRAM_LIB),$(SRAM_LEF), \

@@ -50,10 +50,12 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The tester's drive edge lies 1 ns after the shift edge (specification,
+# section Port budgets)
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [1.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # -----------------------------------------------------------------------------

@@ -8,16 +8,35 @@ set_wire_rc -clock -layer M5
 # every tree through the same cell as the functional clock does
 set_dont_touch [get_cells {u_clock_mux_*.u_select}]
 
+# In the tree builder's session scan_clk is a clock too, with test_mode
+# left free, so that the shift mode's branches through the two muxes and
+# into the partitions' scan_clk pins are balanced. The partitions' views
+# carry the insertion behind that pin. Without it scan_clk reached the
+# muxes through about 600 ps of data buffers, and the register block
+# shifted about 370 ps before the core registers.
+source flow/lib/clock_balance.tcl
+set clock_groups [list {core_clk cfg_clk}]
+foreach clock [get_clocks rx_clk_*] {
+    lappend clock_groups [get_full_name $clock]
+}
+add_shift_clock $clock_groups
+
 # The tree is balanced to the partitions' mean register arrival, which their
 # timing views carry as insertion delay at the core_clk pin. The banks'
 # clock pins stay on the register tree, whose skew bound also holds them.
 # SLVT buffers: with LVT and RVT ones the insertion across the hierarchy
-# came to about 700 ps at the slow corner, over the 640 ps allowed
+# came to about 700 ps at the slow corner, over the 640 ps allowed.
+# 40 ps of skew: with 100 ps the top's registers came about 80 ps after the
+# partitions' and 578 ps into the tree, whose 5% derates then took some
+# 55 ps from each port budget inside the block.
 clock_tree_synthesis \
     -root_buf  BUFx24_ASAP7_75t_SL \
     -buf_list  {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-    -max_skew  100 \
+    -max_skew  40 \
     -apply_ndr half
+
+keep_clock_legs scan_clk
+remove_shift_clock
 
 # ------------------------------------------------------------------------------
 # cfg_clk against core_clk
@@ -26,7 +45,6 @@ clock_tree_synthesis \
 # cfg_clk is timed with core_clk as one family, but its tree of about 100
 # registers is far shorter than the core tree, which waits for the
 # partitions' own insertion, so its root is delayed to the core mean
-source flow/lib/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 delay_clock_to cfg_clk core_clk

@@ -157,8 +157,8 @@ tapcell \
     -distance       $::level(tap_distance) \
     -tapcell_master $::level(tap_cell) \
     -endcap_master  $::level(tap_cell) \
-    -halo_width_x   $::level(bank_halo) \
-    -halo_width_y   $::level(bank_halo)
+    -halo_width_x   $::level(bank_halo_x) \
+    -halo_width_y   $::level(bank_halo_y)
 
 # Rows inside a channel go, with their taps: nothing is placed there, and
 # an untapped row would break the tap rule.

@@ -44,7 +44,7 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
 # The SRAM's rails are on M4 across the macro. M5 straps pick them up and
 # reach the M8 mesh above.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::level(sram) \
-    -halo [list $::level(bank_halo) $::level(bank_halo) $::level(bank_halo) $::level(bank_halo)]
+    -halo [list $::level(bank_halo_x) $::level(bank_halo_y) $::level(bank_halo_x) $::level(bank_halo_y)]
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.540
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}

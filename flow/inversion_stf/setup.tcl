@@ -28,7 +28,14 @@ set ::level(lane_strip)       3.0
 set ::level(channel)          4.32
 set ::level(edge_strip)       4.32
 set ::level(bank_gap)         1.296
-set ::level(bank_halo)        1.08
+# The keep-out below and above each bank ends between two rails. With 1.08 um
+# (two rows) it ended on the rail of the row below the bank, where the core
+# straps stop short of it, so that rail took VSS from its far end alone and
+# dropped 42 mV (6%). With 1.215 um the last rail below a bank lies 0.405 um
+# outside the keep-out and the first rail above it 0.105 um outside, since
+# the bank's height is no multiple of a row.
+set ::level(bank_halo_x)      1.08
+set ::level(bank_halo_y)      1.215
 set ::level(sram)             fakeram_256x128
 
 # ------------------------------------------------------------------------------
@@ -67,8 +74,10 @@ set ::level(port_register_inset) 1.0
 # Repair and routing
 # ------------------------------------------------------------------------------
 
-# Hold inside a partition reads 4 to 6 ps worse in flat timing of the
-# hierarchy than alone, so the hold margin keeps that much in hand
+# Sign-off read slews up to 9 ps (3%) above the router's own extraction
+# on the scan_en tree, so repair keeps 10% of each slew limit in hand
+set ::level(slew_margin)      10
+
 set ::level(setup_margin)     5
 
 # Repair sessions hold one corner: with the slow and fast views of the
@@ -76,6 +85,11 @@ set ::level(setup_margin)     5
 # early and hold repair padded hundreds of boundary paths that met
 set ::level(repair_corners)   {slow}
 set ::level(hold_margin)      8
+
+# Sign-off read the core tree about 18 ps later than the router's own
+# extraction at the fast corner, against a cfg_clk tree that matched, so the
+# fast-corner hold step keeps that much more in hand
+set ::level(fast_hold_margin) 26
 set ::level(route_adjustment) 0.25
 
 set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -58,6 +58,7 @@ proc read_stage {stage {corners ""}} {
 set ::repair_corners {slow fast}
 
 proc read_constraints {{mode func}} {
+    set ::flow_mode $mode
     if {$mode eq "shift"} {
         read_sdc [env_setting FLOW_SDC_SHIFT]
     } else {
@@ -143,13 +144,30 @@ proc flow_hook {name} {
 
 # Repair on a routed design: the tool's own routed repair where a hook
 # gives one, else timing repair with incremental global and detailed routing
+# Slew and load repair. Both modes hold the test inputs constant, and
+# repair passes over the nets of a constant, while sign-off holds the
+# scan_en tree to the slew limit too. Their case analysis is therefore
+# lifted while the repair runs.
+proc design_repair {} {
+    foreach port $::level(test_inputs) {
+        unset_case_analysis [get_ports $port]
+    }
+    if {![flow_hook design_repair]} {
+        repair_design -slew_margin $::level(slew_margin)
+    }
+    set value [expr {$::flow_mode eq "shift" ? 1 : 0}]
+    foreach port $::level(test_inputs) {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc routed_repair {} {
     if {[flow_hook routed_repair]} {
         return
     }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     global_route -start_incremental
-    repair_design
+    design_repair
     repair_timing -setup -setup_margin $::level(setup_margin)
     repair_timing -hold  -hold_margin  $::level(hold_margin)
     detailed_placement

@@ -1,5 +1,5 @@
 # ==============================================================================
-# step_abstract.tcl  --  partition LEF and timing view of one corner
+# step_abstract.tcl  --  partition LEF and timing views of one corner
 # ==============================================================================
 
 source flow/lib/common.tcl
@@ -16,3 +16,12 @@ write_timing_model -library_name $::flow_level\_$::flow_corner -cell_name $::flo
 if {$::flow_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::flow_build/$::flow_level.lef
 }
+
+# A second view carries scan_clk as a clock too, for the top's tree builder
+# alone, which then balances the scan_clk pins by the insertion behind them
+# for the shift mode. Sign-off and the other steps read the functional view,
+# because in the functional mode no clock reaches that pin at the top.
+source flow/lib/clock_balance.tcl
+add_shift_clock $::level(clock_groups)
+write_timing_model -library_name $::flow_level\_$::flow_corner\_clocks -cell_name $::flow_level \
+    $::flow_build/$::flow_level\_$::flow_corner\_clocks.lib

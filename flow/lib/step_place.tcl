@@ -49,7 +49,7 @@ foreach port [get_ports $::level(test_outputs)] {
     insert_buffer -buffer_cell $::level(port_buffer) -net [get_full_name [get_nets -of_objects $port]] \
         -buffer_name ${base}_port -net_name ${base}_buffered
 }
-repair_design
+design_repair
 
 # ------------------------------------------------------------------------------
 # Legalization

@@ -26,7 +26,7 @@ write_timing_summary $::flow_build/groute_timing.rpt
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+design_repair
 repair_timing -setup -setup_margin $::level(setup_margin)
 repair_timing -hold  -hold_margin  $::level(hold_margin)
 detailed_placement

@@ -29,6 +29,9 @@ set ::level(lanes)            4
 set ::level(fence_utilization) 0.62
 set ::level(fence_gap)        1.08
 
+# Clocks asynchronous to each other, for the sessions that add scan_clk
+set ::level(clock_groups)     {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3}
+
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
@@ -60,10 +63,20 @@ set ::level(place_density)    0.72
 # Repair and routing
 # ------------------------------------------------------------------------------
 
+# Sign-off read slews up to 9 ps (3%) above the router's own extraction
+# on the scan_en tree, so repair keeps 10% of each slew limit in hand
+set ::level(slew_margin)      10
+
 # Hold inside a partition reads 4 to 6 ps worse in flat timing of the
 # hierarchy than alone, so the hold margin keeps that much in hand
 set ::level(setup_margin)     5
 set ::level(hold_margin)      8
+
+# Every repair session loads all three corners, so that each port budget
+# counts from the same register as in sign-off
+set ::level(repair_corners)   {slow typical fast}
+set ::level(hold_corners)     {slow typical fast}
+set ::level(shift_corners)    {slow typical fast}
 set ::level(route_adjustment) 0.25
 
 set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
