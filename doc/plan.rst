@@ -768,6 +768,28 @@ top            2.5%       15.75 mV
 Each SRAM is counted at 6 mW. At about 2 W/mm2 the logic draws about 160 mW and the four SRAMs 24 mW, about
 290 mA at 0.63 V. SLVT cells are at most 35% of each level's cells.
 
+The grid layers of the top are listed in the following table.
+
+======= =========== ============================================================================
+Layer   Direction   Shapes
+======= =========== ============================================================================
+M1, M2  rows        rails along every cell row
+M5      vertical    0.12 um straps, one pair every 3.24 um over the top's rows; every 2.16 um over
+                    the banks, which take their M4 rails up to M8
+M6      horizontal  the partitions' own power pins, joined to M9 by via stacks
+M8      horizontal  1.6 um straps, one pair every 17.28 um, outside the partitions
+M9      vertical    0.8 um straps, one pair every 8.64 um over the whole block, which are its pins
+======= =========== ============================================================================
+
+M8 cannot cross the partitions, whose via stacks from M6 to M9 pass through it, so the 2.6 um strip of
+lane buffers west of the partitions is fed only by the M9 straps above it. The M9 pitch puts one strap of
+each rail over that strip. The bump sites assumed for the analysis lie on a 50 um grid for each rail,
+with columns at x = 0, 50, 100 and 150 um from the block's west edge, VDD rows from y = 25 um and VSS rows
+from y = 50 um. Each site is a 16 um pad that feeds every M9 strap of its rail under it. The feed points
+are generated from the routed layout into the sign-off configuration of the top. The keep-out around each
+bank ends between two rails, because the core straps stop at its edge and a rail on the edge was fed from
+its far end alone.
+
 Scan
 ====
 

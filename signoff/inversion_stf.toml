@@ -2,7 +2,7 @@
 # inversion_stf.toml  --  sign-off of the top level
 # =============================================================================
 
-include = "signoff/inversion_stf.limits.toml"
+include = ["signoff/inversion_stf.limits.toml", "signoff/inversion_stf.bumps.toml"]
 design  = "design.json"
 
 [files]

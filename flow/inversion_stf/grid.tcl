@@ -16,9 +16,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 6.48 -offset 0.540
+# A strap pair every 3.24 um: at 6.48 um the cells beside the bank keep-outs,
+# where straps are cut, dropped 21 mV on rails fed from one side
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 3.24 -offset 0.540
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 17.28 -offset 2.160
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 17.28 -offset 2.160
+add_pdn_stripe -grid core -layer M9 -width 0.800 -spacing 0.600 -pitch 8.64  -offset 0.500
+
+# The west strip is 2.6 um wide, and only M9 straps over it can feed its
+# cells, since M8 cannot cross into the partitions. A pair of 0.8 um straps
+# every 8.64 um puts one of each rail over the strip; with 1.6 um straps
+# every 17.28 um only VSS had one, and the lane buffers' VDD dropped 77 mV.
+# A 16 um bump pad also covers two straps of its rail at this pitch.
 
 # Top cells need no M6 straps: M5 reaches the M8 mesh in via stacks. The
 # default via arrays break the kit's cut spacing above M6, hence the pitches.
