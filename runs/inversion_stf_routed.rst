@@ -122,3 +122,59 @@ buffer reads inside the partitions (storage to ``head_word``), which the
 partition's own sign-off meets under its ``max_delay`` exception, and hold
 by 30.8 ps on ``core_clk``. Whether the flat script applies the partition's
 exceptions in every copy is not yet confirmed; the item is open.
+
+6. Trial builds of the second pass
+==================================
+
+Four trial builds of the top, each on a partition from the flow of its
+partition's fourth run, were judged with ``signoff run --only`` on slack,
+electrical, constrained, clocks and ir. The table gives what each changed
+and what the command then read.
+
+=====  ==============================================  ==============================================
+Build  Change                                          Sign-off reading
+=====  ==============================================  ==============================================
+A      scan_clk in the tree builder's session, lane    slack: egress_ready setup -52.8 ps, shift hold
+       budgets from the partition's rx_clk pin,        at FF -2.5 ps; constrained: 4 register clock
+       shift-mode repair stage                         pins with no clock (the partition view carried
+                                                       scan_clk)
+B      one flow of all items above, 10% slew margin    setup -57.6 ps (egress_ready), FF hold -10.4 ps
+                                                       (58 ends, cfg_clk into core_clk); ir: VSS 6.0%
+C      40 ps tree skew (was 100), second partition     slack 36 of 36, electrical 13 of 13 pass; ir:
+       view for the tree builder alone, SLVT cfg_clk   VDD 10.95% at the west strip, VSS 2.71%
+       delay, 26 ps fast hold margin, keep-outs off
+       the rails, tester drive edge at 1 ns
+D      M9 straps 0.8 um every 8.64 um (were 1.6 um     slack 36 of 36, electrical, grid pass; ir: VDD
+       every 17.28 um), feed points at bump sites      2.96%, VSS 3.10%, both beside a bank keep-out
+=====  ==============================================  ==============================================
+
+The causes, in the order they were found:
+
+- Lane inputs. No top register is on an ``rx_clk``, and the sign-off helper
+  counts no register inside a hardened block, so the lane budgets counted from
+  the ideal clock at the port, 150 ps ahead of the partition's pin. Hold repair
+  padded each lane input with up to 18 buffers at the fast corner, which broke
+  setup at the slow one by 419 ps. The budgets now count from the clock at the
+  partition's ``rx_clk`` pin; in flat timing, from the partition registers' mean.
+- Shift mode. scan_clk reached the top's two muxes through some 600 ps of data
+  buffers, and the register block shifted 370 ps before the core registers
+  (output hold -206 ps). The tree builder now balances scan_clk, and sees the
+  insertion behind each partition's scan_clk pin in a second view that carries
+  scan_clk. Sign-off reads the functional view, in which no clock reaches that
+  pin. The tester's drive edge lies 1 ns after the shift edge, so hold repair
+  in the shift mode no longer pads ``egress_ready``, whose functional budget
+  leaves 238 ps inside.
+- Tree depth. With 100 ps of skew allowed the top's registers sat 578 ps into
+  the tree, 80 ps after the partitions', and the 5% derates on the tree took
+  about 55 ps from every port budget inside the block. At 40 ps they sit at
+  467 ps.
+- cfg_clk at the fast corner. Sign-off read the core tree 18 ps later than the
+  flow's own extraction at FF, against a matched cfg_clk tree; the fast-corner
+  hold step now keeps 26 ps in hand.
+- IR drop. Below each bank the keep-out ended on a VSS rail, whose straps stop
+  at that edge, so the rail was fed from its far end (48 mV). The lane-buffer
+  strip west of the partitions had one M9 strap, of VSS, over it, and its VDD
+  came through a 0.2 um strap at the die edge (77 mV). Feeding the mesh at the
+  bump sites instead of over whole straps, as the specification has it, showed
+  both. The remaining 21 mV lie beside the banks' east keep-out edges, where the
+  M5 straps every 6.48 um are cut; the next build takes them every 3.24 um.

@@ -102,3 +102,67 @@ input ports. The exception now starts at register clock pins, and an early
 sign-off on the same layout passes constrained. The shift-mode output hold
 counts from the mean ``scan_clk`` arrival over all five trees, which the core
 tree's registers precede; it stays open with the slew and the two hold items.
+
+5. Run 4: shift-mode trees and repair at every corner
+=====================================================
+
+Run 3's shift-mode misses had one cause. scan_clk reaches the five clock muxes
+from its pin at the east edge, and the legs to the four lane muxes at the west
+edge were buffered as data by repair, with slow inverters. In the shift mode
+the lane registers then switched about 200 ps after the core registers:
+
+.. code-block:: text
+
+   tree   registers  shift-mode mean arrival (SS, routed)
+   core   4,679      287.0 ps
+   rx0    2,460      471.5 ps
+   rx3    2,460      498.7 ps
+   mean of all       391.5 ps, so core outputs held -140 ps against it
+
+The tree builder now sees scan_clk as a clock too, with ``test_mode`` left
+free, so that it builds and balances the scan legs of the muxes, and those
+legs are kept from later repair. A shift-mode repair stage follows the
+functional one on the routed design. The functional hold miss at FF on
+``lane_data_2[25]`` came from the register that the port budget counts from:
+sign-off picks the register nearest the mean at all corners together, and the
+flow's fast-corner session picked another, 15 ps later. Every repair session
+of the partition now loads all three corners. The ten pins 0.8 ps over the
+slew limit, and 13 later ones 9 ps over, lay on the ``scan_en`` tree, which
+repair passed over because both modes hold ``scan_en`` constant; repair now
+lifts the case analysis of the test inputs and keeps 10% of the limit in hand.
+
+.. code-block:: text
+
+   tree   shift-mode mean arrival (SS, routed, trial build of the new flow)
+   core   350.9 ps
+   rx0    338.0 ps
+   rx3    369.4 ps
+
+The whole run on the layout of this flow gave SIGNOFF PASS with 27 checks
+passed (frozen, macros, antenna, rebuilt, levels, faults and record not
+applicable):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   figures: setup_slack_ns=0.039667 hold_slack_ns=0.010617 power_mw=27.397
+   SIGNOFF PASS rx_port: 27 passed
+
+================  ================================  ================================
+Figure            Run 3                             Run 4
+================  ================================  ================================
+setup (worst)     +67.9 ps                          +39.7 ps
+hold (worst)      -64.2 ps (shift outputs, SS)      +10.6 ps
+slew              10 pins 0.8 ps over               none over
+verdict           FAIL (slack, electrical)          PASS
+================  ================================  ================================
+
+Setup came down by 28 ps because the repair sessions now also meet hold at
+the typical and fast corners in the same pass. The run was made with
+``--record``, which wrote ``runs/signoff.csv``.
