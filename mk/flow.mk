@@ -85,7 +85,9 @@ FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PL
 	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_SDC_SHIFT=constraints/$(1).shift.sdc FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
 
 # The tree builder reads the hardened block's views that carry scan_clk too
-CLOCK_VIEWS_$(1) = $(if $(5),FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(3) $(subst CORNER,slow_clocks,$(5))")
+CLOCK_VIEWS_$(1) = $(if $(5),FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(3) $(subst CORNER,slow_clocks,$(5))" \
+	FLOW_LIBERTY_TYPICAL="$(LAYOUT_LIBS_TYPICAL) $(3) $(subst CORNER,typical_clocks,$(5))" \
+	FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(3) $(subst CORNER,fast_clocks,$(5))")
 
 # Synthesis
 $(FLOW_BUILD)/$(1)/synth.stamp: flow-force $$(call level_sdc,$(1))

@@ -89,9 +89,9 @@ reason = "each partition synchronizes these resets inside, where its own sign-of
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
+from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "outside reset pins, each synchronized in assertion and release into every domain that it resets"
+reason = "outside reset pins, each synchronized in assertion and release into the top's own domains that it resets; the lane resets reach only the partitions"
 
 # -----------------------------------------------------------------------------
 # Scan

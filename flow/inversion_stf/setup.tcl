@@ -80,16 +80,22 @@ set ::level(slew_margin)      10
 
 set ::level(setup_margin)     5
 
-# Repair sessions hold one corner: with the slow and fast views of the
-# partition loaded together, its fast arcs read hundreds of picoseconds
-# early and hold repair padded hundreds of boundary paths that met
-set ::level(repair_corners)   {slow}
+# Every repair session loads all three corners, so that hold repair sees
+# setup, and the port budgets count from the register that sign-off picks.
+# With repair at one corner a session, the egress ready input took four hold
+# buffers and missed setup by 20 to 53 ps. Earlier partition views, read
+# with several corners, gave fast arcs hundreds of picoseconds early; the
+# views written one corner a session without driving cells read the same in
+# a session of all corners as alone.
+set ::level(repair_corners)   {slow typical fast}
+set ::level(hold_corners)     {slow typical fast}
+set ::level(shift_corners)    {slow typical fast}
 set ::level(hold_margin)      8
 
 # Sign-off read the core tree about 18 ps later than the router's own
 # extraction at the fast corner, against a cfg_clk tree that matched, so the
-# fast-corner hold step keeps that much more in hand
-set ::level(fast_hold_margin) 26
+# hold step keeps that much in hand
+set ::level(fast_hold_margin) 18
 set ::level(route_adjustment) 0.25
 
 set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

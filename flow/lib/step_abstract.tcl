@@ -21,7 +21,10 @@ if {$::flow_corner eq "slow"} {
 # alone, which then balances the scan_clk pins by the insertion behind them
 # for the shift mode. Sign-off and the other steps read the functional view,
 # because in the functional mode no clock reaches that pin at the top.
+# scan_clk must be propagated, or the view carries no insertion behind its
+# pin and the top's tree builder balances the pin itself.
 source flow/lib/clock_balance.tcl
 add_shift_clock $::level(clock_groups)
+set_propagated_clock [get_clocks scan_clk]
 write_timing_model -library_name $::flow_level\_$::flow_corner\_clocks -cell_name $::flow_level \
     $::flow_build/$::flow_level\_$::flow_corner\_clocks.lib
