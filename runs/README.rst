@@ -44,6 +44,14 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 22    rx_port        routed, SLVT trees, sign-off run 3     0.0        0             +8.1       0         0      --            ``rx_port_routed.rst``
 23    inversion_stf  routed, sign-off run 1                 -193.8     -857.8        -33.9      0         0      --            ``inversion_stf_routed.rst``
 24    inversion_stf  routed, fast-corner hold step          -193.8     -857.8        -17.2      0         0      --            ``inversion_stf_routed.rst``
+25    rx_port        routed, shift trees, shift stage       0.0        0             +10.8      0         0      --            ``rx_port_routed.rst``
+26    inversion_stf  routed on run 25, build A               -65.5      -65.5         +8.1       0         0      --            ``inversion_stf_routed.rst``
+27    rx_port        routed, all corners, sign-off run 4    0.0        0             +10.9      0         0      10,685        ``rx_port_routed.rst``
+28    inversion_stf  routed on run 27, build B               -60.8      -192.0        +8.0       0         0      --            ``inversion_stf_routed.rst``
+29    inversion_stf  routed, build C                        -3.9       -8.0          +8.2       0         0      --            ``inversion_stf_routed.rst``
+30    inversion_stf  routed, build D (M9 every 8.64 um)     0.0        0             +8.1       0         0      --            ``inversion_stf_routed.rst``
+31    inversion_stf  routed, M5 every 3.24 um               -60.6      -147.2        +18.5      0         0      --            ``inversion_stf_routed.rst``
+32    inversion_stf  routed, repair at all corners          0.0        0             +8.2       0         0      --            ``inversion_stf_routed.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -51,7 +59,10 @@ and 2 give cell area in place of placed area. Run 21 overflowed global
 routing along the north edge and was stopped there. The routed top's setup
 figures in runs 23 and 24 are the flow's own report; the sign-off timer
 passes setup at every corner on the layout of run 23 (see
-``inversion_stf_routed.rst``).
+``inversion_stf_routed.rst``). Runs 25 to 32 are the second pass; runs 26
+and 28 to 30 and 32 were trial builds of the top, made in folders of their
+own and judged by ``signoff run --only``. Run 32's flow is the one of the
+current layouts.
 
 2. Cell counts
 ==============
