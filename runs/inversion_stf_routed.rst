@@ -178,3 +178,78 @@ The causes, in the order they were found:
   bump sites instead of over whole straps, as the specification has it, showed
   both. The remaining 21 mV lie beside the banks' east keep-out edges, where the
   M5 straps every 6.48 um are cut; the next build takes them every 3.24 um.
+
+7. Repair at every corner, and the second whole run
+===================================================
+
+Build D's layout with M5 straps every 3.24 um (run 31) read -53.0 ps of setup
+at SS on ``egress_ready``, whose path now carried five hold buffers: two from
+the clock step, one from global routing and two from the fast-corner step,
+each added in a session that saw one corner and so no setup. A session with
+all three corners loaded reads the partition views' fast arcs exactly as a
+fast-only session does (the same endpoints and slacks, to 0.01 ps, on the
+boundary paths of ``u_port1``), which had not held for the earlier views. The
+top now repairs at all three corners in every session, like the partition,
+and the fast-corner step keeps 18 ps of hold in hand rather than 26.
+
+The flat shift check of build D showed the partitions shifting 430 ps after
+the top's registers. The second partition view, which the top's tree builder
+reads, gave its ``scan_clk`` pin no insertion, because ``scan_clk`` was an
+ideal clock in the session that wrote it; with it propagated the view carries
+327 to 349 ps at SS, and the tree builder balances the pin by it.
+
+===========================================  ==================  ==================
+Figure (run 31, then run 32)                 Run 31              Run 32
+===========================================  ==================  ==================
+sign-off setup, worst (SS)                   -53.0 ps            +8.5 ps
+sign-off hold, worst                         +17.8 ps            +6.0 ps
+flat timing, func SS setup                   -57.4 ps            +0.4 ps
+flat timing, shift SS hold                   -330.2 ps           +25.4 ps
+flat timing, shift FF hold                   --                  -21.1 ps
+flat ``core_clk`` insertion and skew (SS)    477.3, 33.8 ps      491.1, 51.0 ps
+===========================================  ==================  ==================
+
+A whole run on the layout of run 31 was stopped after its first checks, once
+that layout was to change; its crossings check had failed on the reset entry,
+whose lane resets the entry before it already took. The entry now names the
+core and register resets alone.
+
+The second whole run of the top, on run 32's layout, gave SIGNOFF FAIL with 26
+checks passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      2 of 2 items passed      (27 of 30, 20 of 20)
+   FAIL  constrained  16 of 19 items passed
+         fail endpoints/func: 32 endpoints are unconstrained: scan_out[0], ...
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.8617 % (at most 2.5), 20 mV at u_port2 (76.896, 170.16)
+         fail drop/VSS: 3.1213 % (at most 2.5), 21.8 mV at u_port3 (76.896, 57.456)
+   FAIL  drc          3 of 6 items passed
+         fail rule/M6.W.2: 430 of 'Max. vertical width of M6 : 640nm'
+         fail rule/M7.W.2: 334 of 'Max. horizontal width of M7 : 640nm'
+         fail rule/M8.S.5: 1 of 'Min. spacing between two M8' ... : 80nm' at (75.59, 0.76)
+   figures: setup_slack_ns=0.008526 hold_slack_ns=0.005954 power_mw=166.45
+   SIGNOFF FAIL inversion_stf (not signed off): 26 passed; failed: drc, constrained; open: ir
+
+The rule markers are the grid's. The via stacks from M5 to the 1.6 um M8
+straps left 1.57 um pads on M6, and those from the partitions' M6 pins to the
+0.8 um M9 straps 0.71 um pads on M7, both over the kit's 0.64 um maximum
+width; the first came with the M5 straps every 3.24 um, which placed more of
+them in the sampled windows. The arrays now keep six rows and two columns
+(pads of 0.45 and 0.63 um). The partitions' grid also left two 0.1 um M8
+slivers along the core's south edge, 0.06 um apart, which join only the vias
+on them and are now removed.
+
+The constrained items come from the partition's functional view, which holds
+its scan outputs constant because ``scan_en`` is 0 there, so the top's 32 scan
+outputs that the partitions drive have no timed path at the top. They stay open.
+The IR drop now peaks at the partitions' power pins mid-way between bump
+columns, where M8 cannot cross the partitions and only their own M6 pins carry
+current sideways; it stays open after three grid changes.
+

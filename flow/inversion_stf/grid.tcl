@@ -30,9 +30,12 @@ add_pdn_stripe -grid core -layer M9 -width 0.800 -spacing 0.600 -pitch 8.64  -of
 
 # Top cells need no M6 straps: M5 reaches the M8 mesh in via stacks. The
 # default via arrays break the kit's cut spacing above M6, hence the pitches.
+# The stacks' pads on M6 and M7 must stay within the kit's 0.64 um maximum
+# width, so the arrays under a 1.6 um M8 strap keep six rows and those under
+# a 0.8 um M9 strap two columns.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
@@ -43,7 +46,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # stacks through M7 and M8.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::level(partition) \
     -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 # ------------------------------------------------------------------------------
 # Banks
@@ -55,6 +58,44 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::level(sram) \
     -halo [list $::level(bank_halo_x) $::level(bank_halo_y) $::level(bank_halo_x) $::level(bank_halo_y)]
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.540
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 pdngen
+
+# pdngen leaves two 0.1 um M8 slivers of the partitions' grid along the core's
+# south edge, 0.06 um apart, against the kit's 0.08 um spacing for such edges.
+# They join only the via stacks on them, so both go, with those vias.
+set sliver_limit [dbu 0.2]
+foreach net_name {VDD VSS} {
+    set slivers {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDY] < $sliver_limit} {
+                lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M8" && [[$via getTopLayer] getName] ne "M8"} {
+                continue
+            }
+            foreach sliver $slivers {
+                lassign $sliver x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+    puts "grid: [llength $slivers] M8 slivers of $net_name removed"
+}
