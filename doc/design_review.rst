@@ -36,8 +36,8 @@ No. Severity Failing case                                 Fix                   
              window discards could loop at full link      returns ingress space only. A lock loss      mid-traffic, then re-initialization).
              rate.                                        takes the port down until it is              ``proto/credit_messages.m``: credit
                                                           re-initialized.                              conservation with discards and lane resets.
-4   high     With the top tree balanced to the            The top balances to the partitions' mean     Flat timing script and clock script on routed  planned
-             partitions' clock pins, partition registers  register arrival, pin delay plus the         parasitics at both corners (flow runs, first
+4   high     With the top tree balanced to the            The top balances to the partitions' mean     Flat timing script and clock script on routed  flow run
+             partitions' clock pins, partition registers  register arrival, pin delay plus the         parasitics at both corners (flow runs, first   passes
              arrived about 300 ps after the top's,        partition's own insertion.                   full pass).
              against 120 ps of skew.
 5   medium   With one or two engines, an engine held its  A write queue of two finished slices frees   ``test=workload`` at the chosen                bench passes
@@ -60,20 +60,20 @@ No. Severity Failing case                                 Fix                   
              reset alone changed timed controls in        on ``core_clk`` change only on an            first cycle after it), ``test=reinit``.
              mid-cycle.                                   edge-detected write strobe, and a cfg reset
                                                           leaves them.
-10  medium   At sign-off, registers on port paths may lie Port registers within 30 ps of their clock's Sign-off clock check and the clock script      planned
-             only 37 ps (5% of the period) from their     mean at both levels. The egress quarters and (flow runs, first full pass).
+10  medium   At sign-off, registers on port paths may lie Port registers within 30 ps of their clock's Sign-off clock check and the clock script      flow run
+             only 37 ps (5% of the period) from their     mean at both levels. The egress quarters and (flow runs, first full pass).               passes
              clock's mean, while the plan allowed 120 ps  ready flop hang on one branch.
              and 60 ps.
-11  medium   At about 2 W/mm2, point feeds at bumps 50 um The M8 and M9 mesh is fed across pad-sized   Sign-off IR-drop check at both levels with the planned
-             apart dropped about 3.5%, over the whole 3%  areas. The budget is shared as 0.5% in a     planned feeds (first full pass).
-             budget.                                      partition and 2.5% at the top.
+11  medium   At about 2 W/mm2, point feeds at bumps 50 um The M8 and M9 mesh is fed across pad-sized   Sign-off IR-drop check at both levels with the flow run
+             apart dropped about 3.5%, over the whole 3%  areas. The budget is shared as 0.5% in a     planned feeds (first full pass).               fails at the
+             budget.                                      partition and 2.5% at the top.                                                              top
 12  medium   The supplied SRAM model ORs each write into  The bank wrapper has its own model with a    ``test=workload`` (more than eight rounds) on  bench passes
              the old word, so the ninth round read round  plain write.                                 RTL and netlists, ``test=wrap``.
              0 OR round 8.
 13  low      Counters on ``cfg_clk`` missed one-cycle     Events are counted on ``core_clk``.          ``test=registers`` (back-to-back error events  bench passes
              core events.                                                                              read through the registers).
-14  low      A 185 x 445 um die gives the top 50%         Top utilization is defined in the            Utilization script at the start of placement.  planned
-             utilization, not 62%.                        specification. At 62% the east strip is
+14  low      A 185 x 445 um die gives the top 50%         Top utilization is defined in the            Utilization script at the start of placement.  flow run
+             utilization, not 62%.                        specification. At 62% the east strip is                                                     passes
                                                           about 26 um, with a logic column of about 7
                                                           um beside each bank.
 15  high     A late slice of a round released by the      A round is closed from the moment its        ``test=timeout`` (word 0 before a timeout      model passes,
@@ -179,9 +179,9 @@ first full pass of the flow.
 
 The status column gives the state of each cover. "Model passes" means that the model cover of the row
 exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
-RTL, where one failing run fails the row. "Planned" means that the run has not yet been run, which is the
-state of every flow run. No finding is closed until its planned runs pass, and the status
-column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix.
+RTL, where one failing run fails the row. "Flow run passes" and "fails" give the result of the named flow
+runs on the current layouts (the top's second whole sign-off run and the project's scripts on the same
+layout). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,
 767 and 418 ps), the clock uncertainties, the bank addressing and egress beat mapping, the modular window

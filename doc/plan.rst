@@ -635,8 +635,16 @@ delay plus the partition's own insertion. The egress quarters and the ready flop
 at the east edge. Clock tree buffers are SLVT at both levels: with LVT and RVT buffers the insertion across
 the hierarchy came to about 700 ps at the slow corner. The ``cfg_clk`` tree, about 100 registers, is far
 shorter than the core tree, so buffers ahead of its root delay it to within 10 ps of the core registers'
-mean arrival, because the crossings between the two are timed. Each ``clock_mux`` cell is kept single, so
-that in the shift mode ``scan_clk`` reaches a whole tree through the same cell as the functional clock.
+mean arrival, because the crossings between the two are timed. Its delay buffers are SLVT too, so that the
+match made at the slow corner holds at the fast one. Each ``clock_mux`` cell is kept single, so that in the
+shift mode ``scan_clk`` reaches a whole tree through the same cell as the functional clock.
+
+In the shift mode ``scan_clk`` clocks every register, and its legs to the clock muxes are balanced as one
+tree, so that the registers of every tree shift together. In the partition the five trees' mean shift
+arrivals lie within 31 ps of each other. At the top the legs into the two muxes and into each partition's
+``scan_clk`` pin are balanced by the insertion behind that pin, which a second timing view of the partition
+gives the top's tree builder. Flat timing of the routed hierarchy shows the partitions shifting within a few
+picoseconds of the top's registers at SS, and about 80 ps after them at FF.
 
 The two modes are set by static pins, as listed in the following table. Each level muxes its clock roots to
 ``scan_clk`` under ``test_mode`` in its ``clock_mux`` wrapper.
@@ -663,6 +671,10 @@ AXI4-Lite and ``irq``                cfg_clk      in and out 670 ps  766.9 ps   
 ``credit_return``, ``round_tick``    core_clk     output 300 ps      418.4 ps    north
 scan                                 scan_clk     in and out 3.0 ns  6.7 ns      south
 ==================================== ============ ================== =========== ======================
+
+The lanes reach only the partitions, and no top register is on an ``rx_clk``. With the partitions timed by
+their views, the lane budget therefore counts from the clock at each partition's ``rx_clk`` pin, and in flat
+timing of the hierarchy from the partition registers' mean arrival, as inside the partition.
 
 The egress takes 65% outside, because the decoder array sits across the die behind an unretimed repeater
 channel. The 238 ps left inside allow only a flop at each pin. The egress flops therefore stand at the east edge with

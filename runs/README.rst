@@ -52,6 +52,7 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 30    inversion_stf  routed, build D (M9 every 8.64 um)     0.0        0             +8.1       0         0      --            ``inversion_stf_routed.rst``
 31    inversion_stf  routed, M5 every 3.24 um               -60.6      -147.2        +18.5      0         0      --            ``inversion_stf_routed.rst``
 32    inversion_stf  routed, repair at all corners          0.0        0             +8.2       0         0      --            ``inversion_stf_routed.rst``
+33    inversion_stf  routed, grid vias in width limits      0.0        0             +7.0       0         0      --            ``inversion_stf_routed.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -61,8 +62,8 @@ figures in runs 23 and 24 are the flow's own report; the sign-off timer
 passes setup at every corner on the layout of run 23 (see
 ``inversion_stf_routed.rst``). Runs 25 to 32 are the second pass; runs 26
 and 28 to 30 and 32 were trial builds of the top, made in folders of their
-own and judged by ``signoff run --only``. Run 32's flow is the one of the
-current layouts.
+own and judged by ``signoff run --only``. Run 33's flow is the one of the
+current top layout, and run 27's of the partition.
 
 2. Cell counts
 ==============

@@ -253,3 +253,25 @@ The IR drop now peaks at the partitions' power pins mid-way between bump
 columns, where M8 cannot cross the partitions and only their own M6 pins carry
 current sideways; it stays open after three grid changes.
 
+
+8. Third whole run
+==================
+
+On the layout with the grid's via arrays limited (run 33) the top's third whole
+run gave SIGNOFF OPEN, with 27 checks passed and the two open items on the
+pending list:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  constrained  16 of 19 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.8991 % (at most 2.5), 20.3 mV at u_port2 (76.896, 170.16)
+         fail drop/VSS: 3.164 % (at most 2.5), 22.1 mV at u_port3 (76.896, 57.456)
+   figures: setup_slack_ns=0.011654 hold_slack_ns=0.004135 power_mw=166.58
+   SIGNOFF OPEN inversion_stf (not signed off): 27 passed; open: ir, constrained
+
+The smaller via arrays raised the drop by 0.04 points. The run was made with
+``--record``. Flat timing on the same layout fails shift-mode hold at FF by
+24.3 ps on 472 top outputs and passes elsewhere.

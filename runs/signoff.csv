@@ -1,4 +1,19 @@
 name,figure,value
+inversion_stf,bench_release_latency,20
+inversion_stf,bench_round_cycles,64
+inversion_stf,cell_area_um2,7940.02
+inversion_stf,core_area_um2,83473.6
+inversion_stf,die_area_um2,84064.8
+inversion_stf,excepted_endpoints,12364
+inversion_stf,exceptions,10
+inversion_stf,hold_slack_ns,0.004135
+inversion_stf,max_delays_ns,0.6
+inversion_stf,period_ns,0.7407
+inversion_stf,power_mw,166.583
+inversion_stf,setup_slack_ns,0.011654
+inversion_stf,synth_cells,29706
+inversion_stf,timed_endpoints,55136
+inversion_stf,wire_length_um,335935
 rx_port,bench_release_latency,20
 rx_port,bench_round_cycles,64
 rx_port,cell_area_um2,10684.8
