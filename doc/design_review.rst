@@ -61,7 +61,7 @@ No. Severity Failing case                                 Fix                   
              mid-cycle.                                   edge-detected write strobe, and a cfg reset
                                                           leaves them.
 10  medium   At sign-off, registers on port paths may lie Port registers within 30 ps of their clock's Sign-off clock check and the clock script      flow run
-             only 37 ps (5% of the period) from their     mean at both levels. The egress quarters and (flow runs, first full pass).               passes
+             only 37 ps (5% of the period) from their     mean at both levels. The egress quarters and (flow runs, first full pass).                  passes
              clock's mean, while the plan allowed 120 ps  ready flop hang on one branch.
              and 60 ps.
 11  medium   At about 2 W/mm2, point feeds at bumps 50 um The M8 and M9 mesh is fed across pad-sized   Sign-off IR-drop check at both levels with the flow run
