@@ -162,6 +162,38 @@ set_input_delay {*}$outside -max 148.1 [get_ports {scan_in[32]}]
 set_input_delay {*}$outside -min 0.0   [get_ports {scan_in[32]}]
 
 # =============================================================================
+# Scan outputs
+# =============================================================================
+
+# Every scan_out is held at 0 here by its scan_en gate, but the gates of the
+# partitions' chains lie inside them, and their timing views carry the arcs
+# of both modes. Each bit is timed on the clock of the chain that it ends,
+# which is that of its scan_in, with the scan inputs' budget.
+set core_scan_outputs {}
+for {set port 0} {$port < 4} {incr port} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set bit  [expr {8 * $port + $chain}]
+    set lane [expr {4 * $port + $chain}]
+    set outside [lane_reference $lane]
+    set_output_delay {*}$outside -max 100.0 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min 0.0   [get_ports "scan_out\[$bit\]"]
+  }
+  for {set chain 4} {$chain < 8} {incr chain} {
+    lappend core_scan_outputs "scan_out\[[expr {8 * $port + $chain}]\]"
+  }
+}
+for {set bit 33} {$bit < 40} {incr bit} {
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 74.1 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -min 0.0  [get_ports $core_scan_outputs]
+
+set outside [at_mean_arrival cfg_clk]
+set_output_delay {*}$outside -max 148.1 [get_ports {scan_out[32]}]
+set_output_delay {*}$outside -min 0.0   [get_ports {scan_out[32]}]
+
+# =============================================================================
 # Resets
 # =============================================================================
 

@@ -27,8 +27,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # The PHY clocks may keep running while shifting, but each rx_clk port feeds
 # only a partition clock mux, which selects scan_clk here. The partitions'
-# timing views are written in the functional mode and still show rx_clk as a
-# live clock pin, so the ports are held at 0 to stand for that selection.
+# timing views serve both modes and still show rx_clk as a live clock pin,
+# so the ports are held at 0 to stand for that selection.
 set_case_analysis 0 [get_ports rx_clk_*]
 
 # =============================================================================

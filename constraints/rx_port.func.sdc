@@ -97,6 +97,24 @@ set_input_delay {*}$outside -max 74.1 $core_scan_inputs
 set_input_delay {*}$outside -min 0.0  $core_scan_inputs
 
 # =============================================================================
+# Scan outputs
+# =============================================================================
+
+# scan_out is held at 0 here by its scan_en gate. The partition's timing
+# view is written with scan_en free, so that it serves the shift mode too,
+# and there each bit leaves on the clock of the chain that it ends. It gets
+# the scan inputs' budget, 10% of that period outside.
+foreach lane {0 1 2 3} {
+  set outside [at_mean_arrival rx_clk_$lane]
+  set_output_delay {*}$outside -max 100.0 [get_ports "scan_out\[$lane\]"]
+  set_output_delay {*}$outside -min 0.0   [get_ports "scan_out\[$lane\]"]
+}
+set outside [at_mean_arrival core_clk]
+set core_scan_outputs [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max 74.1 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0  $core_scan_outputs
+
+# =============================================================================
 # Resets
 # =============================================================================
 

@@ -84,11 +84,6 @@ FLOW_ENV_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_PLATFORM=$(PL
 	FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(3) $(subst CORNER,fast,$(5))" \
 	FLOW_SDC=$$(call level_sdc,$(1)) FLOW_SDC_SHIFT=constraints/$(1).shift.sdc FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth.v
 
-# The tree builder reads the hardened block's views that carry scan_clk too
-CLOCK_VIEWS_$(1) = $(if $(5),FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(3) $(subst CORNER,slow_clocks,$(5))" \
-	FLOW_LIBERTY_TYPICAL="$(LAYOUT_LIBS_TYPICAL) $(3) $(subst CORNER,typical_clocks,$(5))" \
-	FLOW_LIBERTY_FAST="$(LAYOUT_LIBS_FAST) $(3) $(subst CORNER,fast_clocks,$(5))")
-
 # Synthesis
 $(FLOW_BUILD)/$(1)/synth.stamp: flow-force $$(call level_sdc,$(1))
 	$$(call update_stamp,$(RTL_SOURCES) $$(call level_sdc,$(1)) $(SYNTH_SCRIPT) $(3), \
@@ -139,7 +134,7 @@ $(FLOW_BUILD)/$(1)/clock.stamp: flow-force $(FLOW_BUILD)/$(1)/place.odb
 
 $(FLOW_BUILD)/$(1)/clock.odb: $(FLOW_BUILD)/$(1)/clock.stamp
 	@echo "flow: $(1) clock"
-	@$$(FLOW_ENV_$(1)) $$(CLOCK_VIEWS_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/clock.log flow/lib/step_clock.tcl > /dev/null \
+	@$$(FLOW_ENV_$(1)) $(PNR_RUN) -log $(FLOW_BUILD)/$(1)/clock.log flow/lib/step_clock.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/clock.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/$(1)/clock_timing.rpt
 
@@ -221,8 +216,7 @@ endef
 # ==============================================================================
 
 PARTITION_ABSTRACT := $(FLOW_BUILD)/rx_port/rx_port.lef \
-                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib) \
-                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner)_clocks.lib)
+                      $(foreach corner,$(CORNERS),$(FLOW_BUILD)/rx_port/rx_port_$(corner).lib)
 
 $(eval $(call level_rules,rx_port,,,,,,,))
 $(eval $(call level_rules,inversion_stf,rx_port,$(SRAM_LIB),$(SRAM_LEF), \

@@ -79,3 +79,9 @@ max = 64
 [[goal]]
 figure = "bench_max_release_latency"
 max = 24
+
+# Outline fixed at RTL freeze: 185.328 x 453.600 um
+[[goal]]
+figure = "die_area_um2"
+min = 84064.0
+max = 84066.0

@@ -34,3 +34,9 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.5
+
+# Outline fixed at RTL freeze: 147.744 x 108.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 15956.0
+max = 15957.0

@@ -53,6 +53,11 @@ modes    = ["func"]
 input_ns = [0.0, 0.0741]
 
 [[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0741]
+
+[[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0

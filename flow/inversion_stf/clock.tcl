@@ -10,16 +10,12 @@ set_dont_touch [get_cells {u_clock_mux_*.u_select}]
 
 # In the tree builder's session scan_clk is a clock too, with test_mode
 # left free, so that the shift mode's branches through the two muxes and
-# into the partitions' scan_clk pins are balanced. The partitions' views
-# carry the insertion behind that pin. Without it scan_clk reached the
+# into the partitions' scan_clk pins are balanced. The partitions' timing
+# views carry the insertion behind that pin. Without it scan_clk reached the
 # muxes through about 600 ps of data buffers, and the register block
 # shifted about 370 ps before the core registers.
 source flow/lib/clock_balance.tcl
-set clock_groups [list {core_clk cfg_clk}]
-foreach clock [get_clocks rx_clk_*] {
-    lappend clock_groups [get_full_name $clock]
-}
-add_shift_clock $clock_groups
+add_shift_clock $::level(clock_groups)
 
 # The tree is balanced to the partitions' mean register arrival, which their
 # timing views carry as insertion delay at the core_clk pin. The banks'

@@ -23,6 +23,12 @@ set ::level(grid_x)           0.432
 set ::level(grid_y)           4.32
 
 set ::level(partition)        rx_port
+
+# Clocks asynchronous to each other, for the sessions that add scan_clk
+set ::level(clock_groups)     [list {core_clk cfg_clk}]
+for {set lane 0} {$lane < 16} {incr lane} {
+    lappend ::level(clock_groups) rx_clk_$lane
+}
 set ::level(partitions)       4
 set ::level(lane_strip)       3.0
 set ::level(channel)          4.32

@@ -85,6 +85,16 @@ proc add_shift_clock {groups} {
     set_clock_groups -asynchronous {*}$arguments
 }
 
+# Timing views serve both modes. Beside the functional clocks, scan_clk is a
+# propagated clock and scan_en is free, so the chains' first and last flops
+# give scan_in and scan_out arcs on the scan_clk pin for the shift mode and
+# on the functional clock pins for the functional mode.
+proc add_view_modes {} {
+    add_shift_clock $::level(clock_groups)
+    unset_case_analysis [get_ports $::level(scan_enable)]
+    set_propagated_clock [get_clocks scan_clk]
+}
+
 proc remove_shift_clock {} {
     delete_clock [get_clocks scan_clk]
     set_case_analysis 0 [get_ports test_mode]

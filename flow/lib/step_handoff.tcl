@@ -37,10 +37,13 @@ if {$handoff_mode ne ""} {
     # Timing view of one corner, and the abstract
     # --------------------------------------------------------------------------
 
-    # Without set_driving_cell, whose delay the view would carry into every arc
+    # Without set_driving_cell, whose delay the view would carry into every
+    # arc, and with the arcs of both modes, as the partition's own view
     set ::timing_views 1
     read_constraints
     read_spef $::flow_build/final.spef
+    source flow/lib/clock_balance.tcl
+    add_view_modes
 
     write_timing_model -library_name $::flow_level\_$::flow_corner -cell_name $::flow_level \
         $handoff_dir/$::flow_level\_$::flow_corner.lib
