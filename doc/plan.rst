@@ -789,18 +789,23 @@ M1, M2  rows        rails along every cell row
 M5      vertical    0.12 um straps, one pair every 3.24 um over the top's rows; every 2.16 um over
                     the banks, which take their M4 rails up to M8
 M6      horizontal  the partitions' own power pins, joined to M9 by via stacks
-M8      horizontal  1.6 um straps, one pair every 17.28 um, outside the partitions
-M9      vertical    0.8 um straps, one pair every 8.64 um over the whole block, which are its pins
+M8      horizontal  1.6 um straps, one pair every 17.28 um outside the partitions; over the
+                    partitions one strap in each gap between two pins of the other rail, the rails
+                    taking turns, 0.67 um clear of that rail's via stacks
+M9      vertical    0.8 um straps, one pair every 4.32 um over the whole block, which are its pins
 ======= =========== ============================================================================
 
-M8 cannot cross the partitions, whose via stacks from M6 to M9 pass through it, so the 2.6 um strip of
-lane buffers west of the partitions is fed only by the M9 straps above it. The M9 pitch puts one strap of
-each rail over that strip. The bump sites assumed for the analysis lie on a 50 um grid for each rail,
-with columns at x = 0, 50, 100 and 150 um from the block's west edge, VDD rows from y = 25 um and VSS rows
-from y = 50 um. Each site is a 16 um pad that feeds every M9 strap of its rail under it. The feed points
-are generated from the routed layout into the sign-off configuration of the top. The keep-out around each
-bank ends between two rails, because the core straps stop at its edge and a rail on the edge was fed from
-its far end alone.
+The M8 straps over the partitions join only the M9 straps above them. They carry current east-west, which
+otherwise only the partitions' own 0.288 um M6 pins did, so that pins mid-way between two bump columns
+dropped most. The 2.6 um strip of lane buffers west of the partitions is fed only by the M9 straps above
+it, and the M9 pitch puts one strap of each rail over that strip. M9 is also the only vertical path from a
+row of bumps to the cells between the rows. The bump sites assumed for the analysis lie on a 50 um grid for
+each rail, with columns at x = 0, 50, 100 and 150 um from the block's west edge, VDD rows from y = 25 um
+and VSS rows from y = 50 um. The south end of the block therefore lies 50 um from the first VSS row and
+25 um from the first VDD row, which makes VSS the worse rail there. Each site is a 16 um pad that feeds
+every M9 strap of its rail under it. The feed points are generated from the routed layout into the
+sign-off configuration of the top. The keep-out around each bank ends between two rails, because the core
+straps stop at its edge and a rail on the edge was fed from its far end alone.
 
 Scan
 ====
