@@ -5,7 +5,7 @@
 # The bank inputs need about 50 ps of hold at every corner, and the macro
 # halos leave room for those buffers
 repair_timing -setup -setup_margin $::level(setup_margin)
-repair_timing -hold  -hold_margin  $::level(hold_margin)
+repair_hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

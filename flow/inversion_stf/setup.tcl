@@ -102,6 +102,11 @@ set ::level(hold_margin)      8
 # extraction at the fast corner, against a cfg_clk tree that matched, so the
 # hold step keeps that much in hand
 set ::level(fast_hold_margin) 18
+
+# Hold buffers are SLVT. The egress ready input is held between setup at SS
+# and hold at FF, and the RVT buffers that hold repair took first lose more
+# than twice at SS what they add at FF: with them it missed setup by 13 ps.
+set ::level(hold_dont_use)    {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 set ::level(route_adjustment) 0.25
 
 set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

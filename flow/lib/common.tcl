@@ -161,6 +161,32 @@ proc design_repair {} {
     }
 }
 
+# Hold repair, with the buffer kinds that a level names kept out of it
+proc repair_hold {} {
+    set barred {}
+    if {[info exists ::level(hold_dont_use)]} {
+        foreach cell [get_lib_cells $::level(hold_dont_use)] {
+            set name [get_name $cell]
+            set listed 0
+            foreach pattern $::level(dont_use) {
+                if {[string match $pattern $name]} {
+                    set listed 1
+                }
+            }
+            if {!$listed} {
+                lappend barred $cell
+            }
+        }
+    }
+    if {[llength $barred] > 0} {
+        set_dont_use $barred
+    }
+    repair_timing -hold -hold_margin $::level(hold_margin)
+    if {[llength $barred] > 0} {
+        unset_dont_use $barred
+    }
+}
+
 proc routed_repair {} {
     if {[flow_hook routed_repair]} {
         return
@@ -169,7 +195,7 @@ proc routed_repair {} {
     global_route -start_incremental
     design_repair
     repair_timing -setup -setup_margin $::level(setup_margin)
-    repair_timing -hold  -hold_margin  $::level(hold_margin)
+    repair_hold
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::flow_build/repair_drc.rpt

@@ -126,33 +126,38 @@ proc place_port_registers {patterns inset} {
                 }
             }
         }
-        set group_nets {}
         foreach member $group {
             $member setLocation $x $y
             $member setPlacementStatus PLACED
-            foreach iterm [$member getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend group_nets [$iterm getNet]
-                }
-            }
         }
         incr moved
 
-        # A register with an enable keeps its value through a select in
-        # front of D that reads its own output. That select goes along,
-        # or the output would also run back to wherever the select stands.
-        set d_net [[$inst findITerm D] getNet]
-        if {$d_net ne "NULL" && [$d_net getFirstOutput] ne "NULL"} {
-            set select [[$d_net getFirstOutput] getInst]
-            foreach iterm [$select getITerms] {
-                if {[$iterm isInputSignal] && [lsearch -exact $group_nets [$iterm getNet]] >= 0} {
-                    $select setLocation $x $y
-                    $select setPlacementStatus PLACED
-                    incr selects
-                    break
-                }
+        # A register with an enable keeps its value through a select that
+        # reads its own output, up to a few gates ahead of D. Those gates go
+        # along, or the output would run back to wherever they stand: with
+        # the select alone moved, one egress output went 200 um south to a
+        # gate of its own hold path and back, and missed setup by 22 ps.
+        set name [get_full_name [lindex $cells 0]]
+        set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set loop_out [get_fanout -from $outputs -levels 4 -only_cells -flat]
+        set loop_in  [get_fanin -to [get_pins $name/D] -levels 4 -only_cells -flat]
+        set ahead {}
+        foreach cell $loop_in {
+            dict set ahead [get_full_name $cell] 1
+        }
+        foreach cell $loop_out {
+            set cell_name [get_full_name $cell]
+            if {$cell_name eq $name || ![dict exists $ahead $cell_name]} {
+                continue
             }
+            set select [$block findInst $cell_name]
+            if {$select eq "NULL" || [[$select getMaster] isSequential]} {
+                continue
+            }
+            $select setLocation $x $y
+            $select setPlacementStatus PLACED
+            incr selects
         }
     }
-    puts "pins: $moved port registers and $selects of their hold selects moved beside their pins, $skipped ports left"
+    puts "pins: $moved port registers and $selects gates of their hold paths moved beside their pins, $skipped ports left"
 }

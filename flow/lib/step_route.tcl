@@ -28,7 +28,7 @@ write_timing_summary $::flow_build/groute_timing.rpt
 global_route -start_incremental
 design_repair
 repair_timing -setup -setup_margin $::level(setup_margin)
-repair_timing -hold  -hold_margin  $::level(hold_margin)
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental \
