@@ -172,6 +172,32 @@ set status [catch {
     # Clock trees across the hierarchy
     # --------------------------------------------------------------------------
 
+    # The shift mode has no insertion or skew target, but its port budgets
+    # count from the mean of every register, so the means of the top's own
+    # registers and of each partition's are shown
+    if {$mode eq "shift"} {
+        set sinks [clock_sinks scan_clk [macro_cells] {}]
+        foreach group [concat [list top] $instances] {
+            if {$group eq "top"} {
+                set members $sinks
+                foreach instance $instances {
+                    set members [lsearch -all -inline -not -glob -index 0 $members "$instance/*"]
+                }
+            } else {
+                set members [lsearch -all -inline -glob -index 0 $sinks "$group/*"]
+            }
+            if {[llength $members] == 0} {
+                error "scan_clk reaches no register of $group"
+            }
+            set total 0.0
+            foreach sink $members {
+                set total [expr {$total + [lindex $sink 1]}]
+            }
+            note [format "scan_clk mean at %s: %.1f ps over %d registers" $group \
+                [expr {$total / [llength $members]}] [llength $members]]
+        }
+    }
+
     if {$mode eq "func"} {
         set macros [macro_cells]
         set core_sinks [clock_sinks core_clk $macros {}]

@@ -31,6 +31,16 @@ clock_tree_synthesis \
     -max_skew  40 \
     -apply_ndr half
 
+# In the shift mode the partitions' registers came 17 ps after the top's at
+# SS and 13 to 34 ps after them at FF (routed, flat timing), and the egress
+# outputs missed hold by 24 ps at FF there, since their budgets count from
+# a mean that the partitions' 58,000 registers set. The partitions' path,
+# with more wire in it, scales less from FF to SS than the top's, so no tree
+# balance holds at both corners. Four SLVT buffers, about
+# 12 ps each at FF and 19 ps at SS, put the top's registers after the
+# partitions' in the shift mode alone, where setup has some 6 ns in hand.
+delay_shift_legs {u_clock_mux_core.u_select u_clock_mux_cfg.u_select} 4
+
 keep_clock_legs scan_clk
 remove_shift_clock
 

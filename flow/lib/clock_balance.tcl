@@ -39,6 +39,22 @@ proc delay_clock_to {clock reference} {
         $clock [mean_register_arrival $clock] $reference $target $step]
 }
 
+# Buffers ahead of the scan_clk legs of the top's own clock muxes, the same
+# number on each leg, so that the shift mode alone clocks the top later
+proc delay_shift_legs {muxes count} {
+    set loads [lmap mux $muxes {get_pins $mux/B1}]
+    # The muxes are kept from repair, and a kept cell takes no buffer at its pins
+    unset_dont_touch [get_cells $muxes]
+    for {set step 0} {$step < $count} {incr step} {
+        for {set leg 0} {$leg < [llength $loads]} {incr leg} {
+            insert_buffer -load_pins [list [lindex $loads $leg]] -buffer_cell BUFx4_ASAP7_75t_SL \
+                -buffer_name shift_delay_${leg}_$step -net_name shift_delay_net_${leg}_$step
+        }
+    }
+    set_dont_touch [get_cells $muxes]
+    puts "clock: $count buffers on the scan_clk leg of each of [llength $muxes] muxes"
+}
+
 # Cells and nets from a clock port to the clock muxes, which the functional
 # mode does not time, are kept as the tree builder left them, so that later
 # repair cannot undo the balance of the shift mode
