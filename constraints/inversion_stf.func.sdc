@@ -39,6 +39,10 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan flops take their functional input
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds scan_clk, which runs in the shift mode alone. It reaches
+# the partitions' scan_clk pins without a mux at this level.
+set_case_analysis 0 [get_ports scan_clk]
+
 # =============================================================================
 # Variation, drivers and loads
 # =============================================================================
@@ -168,16 +172,21 @@ set_input_delay {*}$outside -min 0.0   [get_ports {scan_in[32]}]
 # Every scan_out is held at 0 here by its scan_en gate, but the gates of the
 # partitions' chains lie inside them, and their timing views carry the arcs
 # of both modes. Each bit is timed on the clock of the chain that it ends,
-# which is that of its scan_in, with the scan inputs' budget.
-set core_scan_outputs {}
+# which is that of its scan_in. The chip takes nothing from a held output,
+# so 5% of the period is kept outside, the least budget of any port here.
+# The partitions keep 10% at their own pins, and the route to the south
+# edge is up to 400 um long.
 for {set port 0} {$port < 4} {incr port} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit  [expr {8 * $port + $chain}]
     set lane [expr {4 * $port + $chain}]
     set outside [lane_reference $lane]
-    set_output_delay {*}$outside -max 100.0 [get_ports "scan_out\[$bit\]"]
-    set_output_delay {*}$outside -min 0.0   [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -max 50.0 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -min 0.0  [get_ports "scan_out\[$bit\]"]
   }
+}
+set core_scan_outputs {}
+for {set port 0} {$port < 4} {incr port} {
   for {set chain 4} {$chain < 8} {incr chain} {
     lappend core_scan_outputs "scan_out\[[expr {8 * $port + $chain}]\]"
   }
@@ -186,12 +195,12 @@ for {set bit 33} {$bit < 40} {incr bit} {
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
 set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 74.1 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -max 37.0 [get_ports $core_scan_outputs]
 set_output_delay {*}$outside -min 0.0  [get_ports $core_scan_outputs]
 
 set outside [at_mean_arrival cfg_clk]
-set_output_delay {*}$outside -max 148.1 [get_ports {scan_out[32]}]
-set_output_delay {*}$outside -min 0.0   [get_ports {scan_out[32]}]
+set_output_delay {*}$outside -max 74.1 [get_ports {scan_out[32]}]
+set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[32]}]
 
 # =============================================================================
 # Resets

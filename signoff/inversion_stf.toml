@@ -48,7 +48,7 @@ input_ns = [0.0, 0.0741]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0741]
+output_ns = [0.0, 0.037]
 
 [[timing.port]]
 name    = "*"
