@@ -34,6 +34,9 @@ module board_model
   bit           running;
   longint       position;
 
+  longint       gap_words[$];           // stream words that each lane follows by one empty cycle
+  longint       lane_cycle [4];          // rx_clk edges of each lane so far
+
   int           credits;
   real          credit_ready[$];
   slice_item    current;
@@ -51,12 +54,21 @@ module board_model
     flits_sent = 0;
   end
 
+  // empty cycles that the lanes insert before stream word n
+  function automatic int gaps_before(longint n);
+    int count = 0;
+    foreach (gap_words[i])
+      if (gap_words[i] <= n)
+        count++;
+    return count;
+  endfunction
+
   // take time of stream word n on the slowest lane
   function automatic real take_time(longint n);
     real latest = 0.0;
     real t;
     for (int lane = 0; lane < 4; lane++) begin
-      t = start_time + real'(n + model.skew[PORT][lane] + 1) * period + phase[lane];
+      t = start_time + real'(n + model.skew[PORT][lane] + gaps_before(n) + 1) * period + phase[lane];
       if (t > latest)
         latest = t;
     end
@@ -75,6 +87,10 @@ module board_model
 
   // one stream word with the patches that the run asks for on single lanes
   function automatic void generate_word(longint n);
+    if (model.gap_word[PORT] == n) begin
+      gap_words.push_back(n);
+      model.gap_word[PORT] = -1;
+    end
     stream_word(n);
     for (int lane = 0; lane < 4; lane++)
       if (model.patch_word[PORT][lane] == n) begin
@@ -165,9 +181,12 @@ module board_model
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     longint cycle;
     longint index;
+    int     delay;
 
     initial begin
       cycle = 0;
+      delay = 0;
+      lane_cycle[lane] = 0;
       wait (running);
       for (longint edge_count = 0; ; edge_count++) begin
         #(start_time + real'(edge_count) * period + phase[lane] - $realtime);
@@ -178,12 +197,20 @@ module board_model
     end
 
     always @(posedge rx_clk[lane]) begin
-      index = cycle - longint'(model.skew[PORT][lane]);
+      index = cycle - longint'(model.skew[PORT][lane]) - longint'(delay);
       cycle <= cycle + 1;
+      lane_cycle[lane] = cycle + 1;
       lane_valid[lane] <= (model.pause_words[PORT][lane] == 0);
       if (model.pause_words[PORT][lane] > 0)
         model.pause_words[PORT][lane]--;
-      if (index < 0 || index >= position) begin
+
+      // one empty cycle, after which the same word follows
+      if (delay < gap_words.size() && index == gap_words[delay]) begin
+        delay++;
+        lane_valid[lane] <= 1'b0;
+        lane_ctrl[lane] <= 1'b1;
+        lane_data[lane] <= {24'h0, CODE_IDLE};
+      end else if (index < 0 || index >= position) begin
         lane_ctrl[lane] <= 1'b1;
         lane_data[lane] <= {24'h0, CODE_IDLE};
       end else if (stream_patch[index % DEPTH][lane] != 8'h00) begin

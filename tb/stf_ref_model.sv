@@ -318,6 +318,7 @@ package stf_tb_pkg;
     longint       board_position[PORTS];          // next stream word of each board
     bit           flood[PORTS];                   // board sends without credits
     int           pause_words[PORTS][4];          // lane words lost with lane_valid low
+    longint       gap_word[PORTS];                // stream word delayed by one empty cycle on all lanes, -1 none
     int           sent_slices[PORTS];             // header flits since the port came up
     int           last_round_started[PORTS];
     bit           any_started[PORTS];
@@ -356,6 +357,7 @@ package stf_tb_pkg;
         kill_marker[p] = -1;
         board_position[p] = 0;
         flood[p] = 1'b0;
+        gap_word[p] = -1;
         for (int l = 0; l < 4; l++) begin
           skew[p][l] = 0;
           patch_word[p][l] = -1;

@@ -962,11 +962,25 @@ module stf_tb;
   // Runs: ppm_plus, ppm_minus
   // ---------------------------------------------------------------------------
 
+  // Every board leaves one cycle with lane_valid low on its four lanes at
+  // the same stream word, twice, in two marker intervals. The marker
+  // positions count valid words only, so no lane may lose lock.
+  task automatic lane_gaps();
+    for (int gap = 0; gap < 2; gap++) begin
+      for (int p = 0; p < 4; p++)
+        model.gap_word[p] = model.board_position[p] + 32 + rnd(MARKER_SPACING / 2);
+      core_cycles(2 * MARKER_SPACING);
+    end
+  endtask
+
   task automatic run_ppm();
     localparam int ROUNDS = 32;
     start_ports(0);
     for (int p = 0; p < 4; p++)
       plan_rounds(p, 0, ROUNDS, 0);
+    fork
+      lane_gaps();
+    join_none
     wait_released(ROUNDS, 10000);
     settle_and_check();
     expect_register(REG_LANE_LOCK, 32'h0000_FFFF);
@@ -1359,6 +1373,8 @@ module stf_tb;
       fail($sformatf("%0d rounds timed out, expected 5", model.rounds_timed_out));
     late_slice_sweep(ROUNDS);
     held_credits();
+    late_slice_epochs('h0204, late_offset);
+    late_slice_epochs('h0304, late_offset - 2);
   endtask
 
   // Board 0 holds its credits while its rounds leave by the timeout, until
@@ -1403,10 +1419,13 @@ module stf_tb;
     settle_and_check(200);
   endtask
 
-  // Slice 7 of port 0 is sent at an offset from the expected expiry of the
+  // Slice 7 of port 1 is sent at an offset from the expected expiry of the
   // stall timer. A search finds the first offset at which the round times
   // out, and the offsets just after it split the slice across the release.
   localparam int LATE_TIMEOUT = 150;
+  localparam int LATE_PORT    = 1;
+
+  int late_offset;
 
   task automatic late_slice_trial(int round, int offset, bit stall, output bit timed_out);
     slice_item late;
@@ -1420,10 +1439,10 @@ module stf_tb;
     expiry = tick_cycle + LATE_TIMEOUT;
     while (cycle < expiry + offset)
       @(posedge core_clk);
-    late = planned(0, round, 7, 1);
+    late = planned(LATE_PORT, round, 7, 1);
     model.plan_slice(late, FATE_LATE);
     for (int s = 0; s < 7; s++)
-      model.plan_slice(planned(0, round + 1, s, 1), FATE_WRITE);
+      model.plan_slice(planned(LATE_PORT, round + 1, s, 1), FATE_WRITE);
 
     if (stall) begin
       for (int i = 0; i < 600; i++) begin
@@ -1454,10 +1473,11 @@ module stf_tb;
     bit timed_out;
 
     axi_write(REG_TIMEOUT, LATE_TIMEOUT);
-    for (int p = 1; p < 4; p++)
-      plan_rounds(p, first, TRIALS + 10, 1);
+    for (int p = 0; p < 4; p++)
+      if (p != LATE_PORT)
+        plan_rounds(p, first, TRIALS + 10, 1);
     for (int s = 0; s < 7; s++)
-      model.plan_slice(planned(0, first, s, 1), FATE_WRITE);
+      model.plan_slice(planned(LATE_PORT, first, s, 1), FATE_WRITE);
 
     round = first;
     early = -100;
@@ -1471,15 +1491,46 @@ module stf_tb;
       else
         early = middle;
     end
+    late_offset = late;
     middle = TRIALS - (round - first);
     for (int step = 0; step < middle; step++) begin
       late_slice_trial(round, late + step % 4, step >= 4, timed_out);
       round++;
     end
 
-    model.plan_slice(planned(0, round, 7, 1), FATE_WRITE);
-    plan_rounds(0, round + 1, first + TRIALS + 9 - round, 1);
+    model.plan_slice(planned(LATE_PORT, round, 7, 1), FATE_WRITE);
+    plan_rounds(LATE_PORT, round + 1, first + TRIALS + 9 - round, 1);
     wait_released(model.rounds_released + (first + TRIALS + 10 - round), 8000);
+    settle_and_check(200);
+  endtask
+
+  // After a core reset every slot epoch is 0. With base at a round of slot
+  // 4, slots 4 to 7 finish their first readout ahead of slots 0 to 3. Slices
+  // split across the release of the rounds in slots 0 to 3 must not reach
+  // the rounds 8 later, which use the same slots.
+  task automatic late_slice_epochs(int first, int offset);
+    localparam int ROUNDS = 16;
+    bit timed_out;
+
+    reset_all();
+    axi_write(REG_TIMEOUT, LATE_TIMEOUT);
+    wait_aligned(4'hF);
+    set_base(first);
+    for (int p = 0; p < 4; p++)
+      init_port(p, first);
+    for (int p = 0; p < 4; p++)
+      if (p != LATE_PORT)
+        plan_rounds(p, first, ROUNDS, 1);
+    plan_rounds(LATE_PORT, first, 4, 1);
+    for (int s = 0; s < 7; s++)
+      model.plan_slice(planned(LATE_PORT, first + 4, s, 1), FATE_WRITE);
+
+    for (int step = 0; step < 4; step++)
+      late_slice_trial(first + 4 + step, offset + step, 1'b0, timed_out);
+
+    model.plan_slice(planned(LATE_PORT, first + 8, 7, 1), FATE_WRITE);
+    plan_rounds(LATE_PORT, first + 9, ROUNDS - 9, 1);
+    wait_released(ROUNDS, 8000);
     settle_and_check(200);
   endtask
 
@@ -1952,6 +2003,49 @@ module stf_tb;
     expect_lanes(0, first + 2 * MARKER_SPACING + MARGIN, 4'b1110, 1'b0);
     expect_lanes(0, first + 3 * MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
     expect_register(REG_PORT_STATE, 0, 32'h0000_0FFF);
+
+    // lane 0 misses a marker on the last word before its release
+    timed_lane_reset(0, 1'b0, first);
+    expect_lanes(0, first + MARKER_SPACING / 2, 4'b1110, 1'b0);
+    expect_lanes(0, first + MARKER_SPACING + MARGIN, 4'b1110, 1'b0);
+    expect_lanes(0, first + 2 * MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
+
+    // and sees one on the first word after it
+    timed_lane_reset(0, 1'b1, first);
+    expect_lanes(0, first + MARKER_SPACING / 2, 4'b1110, 1'b0);
+    expect_lanes(0, first + MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
+  endtask
+
+  // A lane of port 0 leaves a reset of 8 rx_clk cycles between two rising
+  // edges. Its two synchronizer stages then ignore the word taken at the
+  // second rising edge after the release and let the third one in. The
+  // next marker but one falls on the last word ignored or on the first
+  // word taken.
+  task automatic timed_lane_reset(int lane, bit first_taken, output longint marker);
+    longint release_edge;
+    marker = (model.board_position[0] / MARKER_SPACING + 2) * MARKER_SPACING;
+    release_edge = marker + model.skew[0][lane] - (first_taken ? 1 : 0);
+    @(negedge rx_clk[lane]);
+    while (g_board[0].u_board.lane_cycle[lane] < release_edge - 8)
+      @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b0;
+    while (g_board[0].u_board.lane_cycle[lane] < release_edge)
+      @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // Lane 2 of port 0 has stored nothing but markers since the start, about
+  // one per 256 words. A lane reset must clear the core side of its buffer
+  // too, or the core side would go on reading those markers through the
+  // old pointer while the relocked lane writes from entry 0.
+  task automatic lane_reset_after_markers();
+    localparam int MARGIN = 60;
+    longint marker;
+    while (model.board_position[0] < 24 * MARKER_SPACING)
+      @(posedge core_clk);
+    timed_lane_reset(2, 1'b1, marker);
+    expect_lanes(0, marker + MARKER_SPACING / 2, 4'b1011, 1'b0);
+    expect_lanes(0, marker + MARKER_SPACING + MARGIN, 4'b1111, 1'b1);
   endtask
 
   task automatic run_registers();
@@ -2060,6 +2154,7 @@ module stf_tb;
     expect_register(REG_BASE, 32'h0000_1234);
 
     lock_search();
+    lane_reset_after_markers();
 
     // traffic, two PORT_INIT writes back to back
     wait_aligned(4'hF);
