@@ -65,8 +65,8 @@ No. Severity Failing case                                 Fix                   
              clock's mean, while the plan allowed 120 ps  ready flop hang on one branch.
              and 60 ps.
 11  medium   At about 2 W/mm2, point feeds at bumps 50 um The M8 and M9 mesh is fed across pad-sized   Sign-off IR-drop check at both levels with the flow run
-             apart dropped about 3.5%, over the whole 3%  areas. The budget is shared as 0.5% in a     planned feeds (first full pass).               fails at the
-             budget.                                      partition and 2.5% at the top.                                                              top
+             apart dropped about 3.5%, over the whole 3%  areas. The budget is shared as 0.5% in a     planned feeds (first full pass).               passes at both
+             budget.                                      partition and 2.5% at the top.                                                              levels
 12  medium   The supplied SRAM model ORs each write into  The bank wrapper has its own model with a    ``test=workload`` (more than eight rounds) on  bench passes
              the old word, so the ninth round read round  plain write.                                 RTL and netlists, ``test=wrap``.
              0 OR round 8.
@@ -145,6 +145,20 @@ No. Severity Failing case                                 Fix                   
              stayed PENDING for ever.                     at the PORT_INIT.                            ``proto/credit_messages.m``: liveness, which
                                                                                                        holds because such a PORT_INIT is always
                                                                                                        possible.
+28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit None. ``test=errors`` loses the header code   open, not
+             flit outside any slice raises a framing      outside a slice only until the first header  on two lanes only, so no run covers the case.  covered
+             event only until the port's first header     since the port was enabled.
+             after it was enabled. A header lost on three
+             or more lanes later leaves its payload
+             dropped silently, the port UP and one unit
+             of ingress space lost, as in row 23.
+29  medium   Found by reading the frozen RTL: the base    None yet. The rejection of a PORT_INIT at S  None. No run issues a PORT_INIT in the cycle   open, not
+             slot is marked closed at the end of the      = base takes effect one cycle late.          in which the base round's release is decided.  covered
+             cycle in which its release is decided, so a
+             PORT_INIT with S = base judged in that cycle
+             is accepted and the port goes UP with 64
+             slot credits, and the readout completion
+             then adds 8 more (the case of row 20).
 === ======== ============================================ ============================================ ============================================== =============
 
 Cover
@@ -180,8 +194,8 @@ first full pass of the flow.
 The status column gives the state of each cover. "Model passes" means that the model cover of the row
 exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
 RTL, where one failing run fails the row. "Flow run passes" and "fails" give the result of the named flow
-runs on the current layouts (the top's second whole sign-off run and the project's scripts on the same
-layout). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix.
+runs on the current layouts (the fourth whole sign-off run of the top, the sixth of the partition, and the
+project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28 and 29 were found by reading the RTL after its freeze; neither has a test or a fix yet.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,
 767 and 418 ps), the clock uncertainties, the bank addressing and egress beat mapping, the modular window

@@ -54,6 +54,9 @@ Port                Dir   Width Clock      Meaning
 ``egress_error``    out   4     core_clk   Bit p is 1 when port p's slice k/4 is missing and quarter p is zero
 =================== ===== ===== ========== ============================================================
 
+While ``egress_valid`` is 0 the other egress outputs hold the values of the last beat presented, and they are 0
+after the core reset.
+
 The following table shows a readout in which the decoder lowers ``egress_ready`` for one cycle, in cycle 2.
 The beat that would have followed beat k+3 moves from cycle 4 to cycle 5.
 
@@ -103,7 +106,9 @@ The flow-control outputs are single-cycle pulses on ``core_clk``.
 Port                Dir   Width Clock      Meaning
 =================== ===== ===== ========== ============================================================
 ``credit_return``   out   4     core_clk   Bit p pulses once for each credit given to board p
-``round_tick``      out   1     core_clk   Pulses once when the readout of a round completes
+``round_tick``      out   1     core_clk   Pulses once per readout, in the cycle after its last read is
+                                           issued, which is two cycles ahead of beat 31 while
+                                           ``egress_ready`` stays 1
 =================== ===== ===== ========== ============================================================
 
 Clocks and resets
@@ -179,8 +184,12 @@ Slices and credits
 A slice is a header flit followed by the number of payload flits given in its length field (0 to 4). The
 block returns credits on ``credit_return[p]``, one pulse per credit, and one credit allows the board to send
 one slice of any size. A board holds no credits after a port re-initialization and receives 11 credits
-(the ingress space) in consecutive cycles as soon as the port comes up. Further credits follow as slices
-leave the ingress and as rounds are read out. A credit is never taken back.
+(the ingress space) in consecutive cycles once the port is UP, the first in the third cycle of UP. Further
+credits follow as slices leave the ingress and as rounds are read out. A credit is never taken back.
+
+Each time a port leaves UP, and each time a PORT_INIT is accepted for a port that is UP, the port's partition
+is held disabled for 128 core cycles so that the rest of the old stream drains, and no credit is sent in that
+time. A port that comes up again sooner receives its first credit once the 128 cycles have passed.
 
 A payload flit that arrives outside a slice means that a header was lost, and the port is taken down. A
 header-only slice whose header code is corrupted on three or more lanes is lost without any event, and its
@@ -245,13 +254,36 @@ is not zero and then use all 32 bits of ``s_axi_wdata``. A write with ``s_axi_ws
 nothing.
 
 One write and one read can be in progress at a time. The write address and write data can arrive in either
-order or together, and the write is performed once both have been accepted. A read issued after a write's
-response has been received returns the written value, and a command has taken effect by then.
+order or together, and the write is performed at the ``cfg_clk`` edge after both have been accepted, which is
+the edge at which ``s_axi_bvalid`` rises (edge B below). ``s_axi_rvalid`` rises one ``cfg_clk`` cycle after the
+read address has been accepted. ``s_axi_awready`` and ``s_axi_wready`` are 0 while ``s_axi_bvalid`` is 1, and
+``s_axi_arready`` is 0 while ``s_axi_rvalid`` is 1, so a second write or read is accepted only after the
+response of the first has been taken. Every ready output is 0 while the register block or the core side is in
+reset.
 
-Status bits, counters and the working copies of the controls are held on ``core_clk``. A read returns their
-value at one ``cfg_clk`` edge, all 32 bits together. The interrupt output is
-``irq = |(IRQ_STATUS & IRQ_ENABLE)`` from a ``cfg_clk`` flop. It follows a change of either register by one
-``cfg_clk`` cycle.
+Status bits, counters and the working copies of the controls are held on ``core_clk``. A read returns every
+bit as it stands at the ``cfg_clk`` edge at which ``s_axi_rvalid`` rises, all 32 bits from that one edge. A
+change that the core side makes at that same edge is not included and is returned by the next read. No
+register is cleared or changed by a read.
+
+A write reaches the core side as listed in the following table, counted from edge B. A read returns the new
+value when its address is accepted no earlier than the edge given in the last column, and the old value when
+it is accepted earlier.
+
+=================================== ================================== ======================================
+Write                               Takes effect                       Read address accepted at
+=================================== ================================== ======================================
+CONTROL, TIMEOUT, IRQ_ENABLE,       at the ``core_clk`` edge one core  edge B or later
+IRQ_STATUS (clear)                  cycle after edge B
+BASE, PORT_INIT                     at the ``cfg_clk`` edge after      one ``cfg_clk`` cycle after edge B or
+                                    edge B (BASE and PORT_STATE), one  later
+                                    core cycle later for the
+                                    ``init_reject`` bit
+=================================== ================================== ======================================
+
+A read issued after a write's response has been received therefore returns the written value, and a command
+has taken effect by then. The interrupt output is ``irq = |(IRQ_STATUS & IRQ_ENABLE)`` from a ``cfg_clk``
+flop, and it follows a change of either register at the first ``cfg_clk`` edge after that change.
 
 Register map
 ------------
@@ -277,12 +309,16 @@ Address    Name               Access Reset       Fields
 0x044+16p  WINDOW_COUNT_p     RO     0x00000000  Window errors of port p
 0x048+16p  DUPLICATE_COUNT_p  RO     0x00000000  Duplicate errors of port p
 0x04C+16p  SLICE_COUNT_p      RO     0x00000000  Slices of port p written to its bank
-0x080      ROUND_COUNT        RO     0x00000000  Rounds released
-0x084      TIMEOUT_COUNT      RO     0x00000000  Rounds released by the stall timeout
+0x080      ROUND_COUNT        RO     0x00000000  Rounds released, counted when the release starts
+0x084      TIMEOUT_COUNT      RO     0x00000000  Rounds released by the stall timeout, counted no later
+                                                 than the cycle in which beat 0 of the round is
+                                                 presented
 ========== ================== ====== =========== ====================================================
 
 Unused bits read 0. Bits 31 to 16 of BASE, TIMEOUT, PORT_STATE and LANE_LOCK and bits 31 to 1 of CONTROL are
-not stored.
+not stored. With TIMEOUT at 0 the base round is released, complete or not, as soon as any slice of any round is
+present and no readout runs. While ``timeout_enable`` is 0 the stall timer holds its count and no round
+expires, and it counts on from there when the bit is set again.
 
 The bits of IRQ_STATUS are set by the events in the following table and cleared by writing 1. Each bit is
 sticky until cleared.
@@ -295,7 +331,7 @@ Bits      Name              Set when
 [7:4]     ``discard``       A slice of port p is discarded for a CRC or format error
 [11:8]    ``window``        A slice of port p raises the window error
 [15:12]   ``duplicate``     A slice of port p raises the duplicate error
-[16]      ``timeout``       A round is released by the stall timeout
+[16]      ``timeout``       A round is released by the stall timeout, at the same time as TIMEOUT_COUNT
 [17]      ``init_reject``   A PORT_INIT is rejected (see `Port commands`_)
 ========= ================= ==========================================================================
 
@@ -306,17 +342,19 @@ window check, and whose later word finds its round already closed, counts as one
 Port commands
 -------------
 
-A PORT_INIT write with start round S for port p is accepted unless one of the following holds, in which case
-the ``init_reject`` bit is set and nothing else changes:
+A PORT_INIT write with start round S for port p is judged in the second core cycle after edge B, the command
+cycle, against the value b that base holds at the start of that cycle. It is accepted unless one of the
+following holds, in which case the ``init_reject`` bit is set and nothing else changes:
 
-* S lies behind base, that is (S - base) mod 65536 is 32768 or more.
-* S equals base and the release of the base round has started.
+* S lies behind b, that is (S - b) mod 65536 is 32768 or more.
+* S equals b and the release of round b has started.
 
-An accepted PORT_INIT moves the port to PENDING from any state. The port's ingress and its words still waiting
-for the bank are dropped, no credits are given, and the port's presence bits are cleared in every round slot
-except the one being read out, so that the board can resend those rounds without a duplicate error. The port
-goes UP in the first cycle in which base equals S, its slot and ingress counters load 64 and 11, and credits
-start. That cycle can be the cycle of the PORT_INIT itself. The board must be restarted with the same S
+An accepted PORT_INIT moves the port to PENDING from any state at the end of the command cycle. The port's
+ingress and its words still waiting for the bank are dropped, no credits are given, and the port's presence
+bits are cleared in every round slot except the one being read out, so that the board can resend those rounds
+without a duplicate error. The port goes UP in the first cycle in which base equals S, with base taken after
+any readout completion in that cycle, and its slot and ingress counters load 64 and 11. That cycle can be the
+command cycle itself, and a port that was UP then stays UP. The board must be restarted with the same S
 before PORT_INIT is written.
 
 Base advances only by readouts, and the stall timer runs only while some slice is present. While no port is
@@ -324,44 +362,70 @@ UP, base stops once the rounds already present have been read out, and a port br
 S equal to the current base. The port
 states and the credit counters are defined in the specification, Credits and Port states.
 
-A BASE write sets base only while every port is IDLE or DOWN, and is otherwise ignored.
+A BASE write sets base only while every port is IDLE or DOWN in the first core cycle after edge B, and is
+otherwise ignored. An accepted BASE write also clears every presence bit, empties every bank staging and
+clears the stall timer.
 
 Requests that meet
 ==================
 
 Where two requests can meet on one address or resource, the outcome is as given in the following table. An
-entry marked "order free" allows either outcome, and a check must accept both.
+entry marked "order free" allows either outcome, and a check must accept both. Edge B and the command cycle are
+defined in `Access rules`_ and `Port commands`_.
 
 ======================================== ====================================================================
 Requests                                 Outcome
 ======================================== ====================================================================
-W1C and a hardware set of one bit        In one ``core_clk`` cycle, the set wins and the bit stays 1.
-Read and write of one register           In one ``cfg_clk`` cycle, the read returns the value before the
-                                         write.
+W1C and a hardware set of one bit        The clear acts in one core cycle, the first after edge B. A set in
+                                         that cycle wins and the bit stays 1, and a set in any later cycle is
+                                         kept.
+Write and read of one register at once   The read returns the new value only when its address is accepted at
+                                         or after the edge given in `Access rules`_, so a read accepted in
+                                         the same cycle as the later of the write address and data returns
+                                         the old value.
+AXI write to a counter and an increment  The write is ignored and the increment is counted.
+Read of a status register or counter in  The read returns the value held at the edge at which
+the cycle of its event                   ``s_axi_rvalid`` rises. A change made at that edge is returned by
+                                         the next read. All 32 bits come from one edge.
+Read and an event near it at the pins    Order free. The latency from the lane pins to a status bit
+                                         or counter is not specified, so the read may or may not include the
+                                         event, never half of it.
 Write address and data in either order   Both are accepted and the write is performed once both have
                                          arrived. Neither is dropped.
-Back-to-back writes                      Each write is performed, in order, and the last value remains. Two
-                                         PORT_INIT writes are both executed.
-Counter increment and a read             Order free. The read returns the value before or after the
-                                         increment, never a mix of the two.
+Back-to-back writes                      Each write is performed, in order, and the last value remains. The
+                                         second is accepted only after the first response has been taken.
+                                         Two PORT_INIT writes are both executed.
 BASE write while a port is PENDING or UP The write is ignored.
 BASE write and a readout completion      The written value wins.
-PORT_INIT and a lock loss of that port   The PORT_INIT is executed as usual. The ``port_down`` bit is set if
-                                         the port was UP, and the port then waits in PENDING.
-PORT_INIT and a readout completion       S is compared with base after the completion. A port whose S equals
-                                         the new base goes UP in that cycle.
+BASE write during a readout              The readout runs to its end. Its beats from the first read issued
+                                         after base changes carry ``egress_error`` 4'hF and zero data,
+                                         which with ``egress_ready`` at 1 throughout is every beat presented
+                                         from the fourth cycle in which base holds the written value.
+                                         ``round_tick`` still pulses at its end, and base and the slot
+                                         counters do not move.
+PORT_INIT and a fault of that port in    The PORT_INIT is executed as usual, and the port goes to PENDING, or
+the command cycle                        stays UP when S equals base. The ``port_down`` bit is set if the port
+                                         was UP.
+PORT_INIT and a readout completion       For going UP, S is compared with base after the completion, and a
+                                         port whose S equals the new base goes UP in that cycle. For the
+                                         rejection rules, S is compared with base before it.
 PORT_INIT with S equal to base during    Rejected, with ``init_reject`` set, from the cycle in which the
 the release of base                      release of base starts.
 PORT_INIT and a presence bit set for     The port's bits are cleared except in the slot under readout, and
 that port                                a word of the port still waiting for the bank sets none.
 Port reaching UP and readout completion  The counters load 64 and 11. The readout that made base equal to S
                                          adds nothing.
+Port reaching UP while one of its lanes  The port leaves UP for DOWN, with the ``port_down`` bit, two cycles
+is held in reset                         after its first credit pulse, and sends at most three pulses.
 Credit pulse and a slice leaving         Both are counted. The ingress counter loses one and gains one.
+Credit pulse, a word 3 and a discard     All are counted. The ingress counter loses one and gains two.
 Credit pulse and a readout completion    Both are counted. The slot counter loses one and gains 8.
-Credit pulse due and port leaving UP     Order free. The pulse may or may not be sent, and the board drops
-                                         its credits at the next re-initialization.
-Bank write and a readout read            The read goes first. The write waits in the staging and
-                                         ``wr_ready`` falls, so no word is lost.
+Credit pulse due and port leaving UP     A pulse can still follow in the first cycle after the port leaves
+                                         UP, and none after that. The board drops its credits at the next
+                                         re-initialization.
+Bank write and a readout read            The read goes first. The write waits in the staging of ten words,
+                                         and ``wr_ready`` is 0 while more than five are held, so no word is
+                                         lost.
 ``egress_ready`` low inside a readout    Reads stop once the skid holds the reads in flight. Staged
                                          writes go ahead in every cycle without a read, and the beats
                                          resume where they stopped, two cycles after ``egress_ready``
@@ -371,9 +435,13 @@ Window check and release of one round    The round is closed from the cycle in w
 Duplicate right after the first copy     The second copy raises the duplicate error even when its word 0
                                          directly follows word 3 of the first.
 Timeout expiry and round completion      The release counts as a completion, with no ``timeout`` bit, no
-                                         TIMEOUT_COUNT increment and no ``egress_error`` bit.
+                                         TIMEOUT_COUNT increment and no ``egress_error`` bit. This also holds
+                                         when the last missing word 3 was committed to the bank in the cycle
+                                         of the release.
 TIMEOUT write while the timer runs       The new value applies from the next core cycle. A count at or above
-                                         it expires at once.
+                                         it expires one core cycle later.
+CONTROL write of ``timeout_enable`` 0    The timer holds its count and no round expires until the bit is set
+while the timer runs                     again.
 Slices of several ports for one round    No conflict, because each port has its own bank and presence bits.
 ======================================== ====================================================================
 
@@ -394,14 +462,19 @@ core_rst_n     ``egress_valid``,                Every ``core_clk`` register of b
 cfg_rst_n      AXI ready and valid outputs and  The AXI state. Register values are kept,
                ``irq`` at 0                     because they are held on ``core_clk``.
 rx_rst_n_N     None. Lane N words are ignored.  Lane N lock and buffer. Port N/4 goes DOWN if it
-                                                was UP.
+                                                was UP, and cannot stay UP while the reset is
+                                                held.
 ============== ================================ ================================================
 
 A transfer offered in the first cycle after a reset rises is held by its ready output until the reset
 synchronizers release, and is then accepted. An AXI transaction accepted before ``core_rst_n`` falls is
-answered normally, although a write whose effect reaches the core side during the reset is lost. After the
-core reset every port is IDLE and no credit is sent until software has set BASE, if needed, and written
-PORT_INIT for each port.
+answered normally, although a write whose effect reaches the core side during the reset is lost. A
+``cfg_rst_n`` drops the AXI transaction in progress without a response. A write is performed whole or not at
+all, and a write whose ``s_axi_bvalid`` has risen has been performed. A core reset during a readout ends it,
+and the rest of the round is not presented. A lane reset during a slice takes an UP port DOWN. The words of that
+port that the top has already taken are still written, and the slice that the reset cuts off sets no presence
+bit. After the core reset every port is IDLE and no credit is sent until software has set BASE, if needed, and
+written PORT_INIT for each port.
 
 Partition ports
 ===============
@@ -427,16 +500,19 @@ Port                     Dir   Width Clock      Meaning
 ``wr_data``              out   128   core_clk   Word w, bits 128w+127 to 128w of the bitmap
 ``wr_discard``           out   1     core_clk   Pulse for a slice that left without being sent
 ``wr_ready``             in    1     core_clk   The top can take words
-``ctrl_enable``          in    1     core_clk   Port up when 1, ingress flushed and idle when 0
+``ctrl_enable``          in    1     core_clk   Port up when 1, ingress flushed and idle when 0. The top
+                                                holds it at 0 for at least 128 cycles between sessions
 ``stat_lock``            out   4     core_clk   Per-lane lock, synchronized
 ``stat_aligned``         out   1     core_clk   Deskew is aligned
 ``stat_down``            out   1     core_clk   Lock loss, lane reset, overflow or lost alignment since
-                                                ``ctrl_enable`` rose. Held until ``ctrl_enable`` is 0
+                                                ``ctrl_enable`` rose. Held until ``ctrl_enable`` is 0.
+                                                Also 1 while a lane reset is asserted, whatever
+                                                ``ctrl_enable``
 ``stat_crc_error``       out   1     core_clk   Pulse per slice discarded for CRC
 ``stat_format_error``    out   1     core_clk   Pulse per slice discarded for encoding, length or count
 ``stat_framing_error``   out   1     core_clk   Pulse per flit dropped outside a slice. The top then takes
                                                 an UP port DOWN
-``stat_slice``           out   1     core_clk   Pulse per slice sent, with its word 3
+``stat_slice``           out   1     core_clk   Pulse per slice sent, with its word 3. Not used by the top
 ``scan_clk``             in    1                Scan shift clock
 ``test_mode``            in    1     static     Clock roots to ``scan_clk``
 ``scan_en``              in    1     static     Scan path select
@@ -449,4 +525,9 @@ it, and the partition presents a word only in a cycle in which its registered co
 word presented. The words of a slice are sent in order, word 0 first, and slices are never interleaved,
 although a slice can pause between words while ``wr_ready`` is low. ``wr_valid`` and ``wr_discard`` can be 1
 in the same cycle. The top counts a slice as having left the partition when it takes word 3 or a
-``wr_discard`` pulse. While ``ctrl_enable`` is 0 the partition presents no word and no discard.
+``wr_discard`` pulse. While ``wr_valid`` is 0, ``wr_round``, ``wr_slice``, ``wr_word`` and ``wr_data`` are 0.
+
+The partition registers ``ctrl_enable``. It can still present a word or a discard in the first two cycles after
+``ctrl_enable`` falls and presents none after that, and the top drops every word and discard that arrives while
+its own ``ctrl_enable`` is 0. The top looks at ``stat_down`` and ``stat_framing_error`` only once
+``ctrl_enable`` has been 1 for three cycles.
