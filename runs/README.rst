@@ -53,6 +53,13 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 31    inversion_stf  routed, M5 every 3.24 um               -60.6      -147.2        +18.5      0         0      --            ``inversion_stf_routed.rst``
 32    inversion_stf  routed, repair at all corners          0.0        0             +8.2       0         0      --            ``inversion_stf_routed.rst``
 33    inversion_stf  routed, grid vias in width limits      0.0        0             +7.0       0         0      --            ``inversion_stf_routed.rst``
+34    rx_port        routed, views of both modes, run 5     0.0        0             +9.8       0         0      10,747        ``inversion_stf_closure.rst``
+35    inversion_stf  routed, M8 across partitions           -11.0      -26.2         +9.5       0         0      --            ``inversion_stf_closure.rst``
+36    inversion_stf  routed, M9 every 4.32 um, shift legs   -21.6      -134.5        +12.4      0         0      --            ``inversion_stf_closure.rst``
+37    inversion_stf  routed, hold-path gates, SLVT hold     0.0        0             +11.8      0         0      --            ``inversion_stf_closure.rst``
+38    inversion_stf  routed, scan_out 5%, whole run 4       -1.8       -1.8          +2.2       0         0      --            ``inversion_stf_closure.rst``
+39    inversion_stf  routed, tree view at mean insertion    0.0        0             +14.7      0         0      --            ``inversion_stf_closure.rst``
+40    rx_port        rebuilt as run 34, sign-off run 6      0.0        0             +9.8       0         0      10,747        ``inversion_stf_closure.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
