@@ -49,7 +49,7 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 # Every level runs even if another fails
 .PHONY: check-views
-check-views:
+check-views: handoff
 	@status=0; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory check-views-$$level || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "VIEWS PASS"; else echo "VIEWS FAIL"; exit 1; fi
