@@ -145,8 +145,8 @@ No. Severity Failing case                                 Fix                   
              stayed PENDING for ever.                     at the PORT_INIT.                            ``proto/credit_messages.m``: liveness, which
                                                                                                        holds because such a PORT_INIT is always
                                                                                                        possible.
-28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit None. ``test=errors`` loses the header code   open, not
-             flit outside any slice raises a framing      outside a slice only until the first header  on two lanes only, so no run covers the case.  covered
+28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit None. ``test=errors`` loses the header code on open, not
+             flit outside any slice raises a framing      outside a slice only until the first header  two lanes only, so no run covers the case.     covered
              event only until the port's first header     since the port was enabled.
              after it was enabled. A header lost on three
              or more lanes later leaves its payload

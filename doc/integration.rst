@@ -458,11 +458,10 @@ and every figure that includes a bank is an estimate.
 Results and open items
 ======================
 
-The partition is signed off: its fourth whole sign-off run, on the layout of run 27, gave SIGNOFF PASS, and the
-top holds that layout. The top is not signed off: its third whole run, on the layout of run 33, gave SIGNOFF
-OPEN with the IR drop and the constrained check open. Every item still open stands with its figure in the
-pending list of the sign-off configuration. The views that ``make handoff`` builds come from the current
-checkout.
+Both levels are signed off. The partition's sixth whole sign-off run, on the layout of run 40, and the top's
+sixth, on the layout of run 38, gave SIGNOFF PASS. The pending list of the sign-off configuration holds one
+item, the router's own reading of the top's routed setup. The views that ``make handoff`` builds come from the
+current checkout, and ``make check-views`` compares them with their layouts.
 
 The figures that bear on integration are listed in the following table, with the run that gave each. Runs are
 numbered as in the run table, and flat timing and the clock check are the project's own scripts, run on the
@@ -471,20 +470,18 @@ layout of the run named.
 =============================================== ======================= ===================================== ==========
 Figure                                          Target                  Measured                              Run
 =============================================== ======================= ===================================== ==========
-``core_clk`` insertion at the registers, flat,  at most 640 ps          491.1 ps                              32
+``core_clk`` insertion at the registers, flat,  at most 640 ps          534.6 ps                              38
 SS
-``core_clk`` skew across the hierarchy, SS      at most 120 ps          51.0 ps flat, 53.5 ps with the        32, 33
+``core_clk`` skew across the hierarchy, SS      at most 120 ps          53.1 ps flat, 79.5 ps with the        38
                                                                         partitions by their views
-``core_clk`` skew within a partition            at most 60 ps           23.6 ps                               27
-``rx_clk`` insertion and skew, top              at most 380 and 60 ps   344.0 and 49.8 ps                     33
-``rx_clk`` insertion and skew, partition        at most 380 and 60 ps   224.3 and 40.2 ps                     27
-Static IR drop, partition                       0.5%                    0.37%                                 27
-Static IR drop, top, at the bump sites          2.5%                    VDD 2.90%, VSS 3.16%                  33
-Setup and hold slack, partition, sign-off       met                     +39.7 and +10.6 ps                    27
-Setup and hold slack, top, sign-off             met                     +11.7 and +4.1 ps                     33
-Flat timing, shift-mode hold at FF              met                     -24.3 ps on 472 top outputs           33
-Power, workload activity                        reported                27.4 mW per partition, 166.6 mW for   27, 33
-                                                                        the top with partitions and banks
+``core_clk`` skew within a partition            at most 60 ps           36.8 ps                               40
+``rx_clk`` insertion and skew, top              at most 380 and 60 ps   336.8 and 20.8 ps                     38
+``rx_clk`` insertion and skew, partition        at most 380 and 60 ps   252.9 and 20.8 ps                     40
+Static IR drop, partition                       0.5%                    0.34%                                 40
+Static IR drop, top, at the bump sites          2.5%                    VDD 1.94%, VSS 2.06%                  38
+Setup and hold slack, partition, sign-off       met                     +16.3 and +9.3 ps                     40
+Setup and hold slack, top, sign-off             met                     +1.5 and +11.1 ps                     38
+Flat timing, both modes, SS and FF              met                     worst setup +7.4 ps, hold +9.8 ps     38
 =============================================== ======================= ===================================== ==========
 
 The items in the following table bear on chip integration.
@@ -497,13 +494,9 @@ Bump sites                                  The top's IR drop was judged with th
 Banks                                       ``fakeram_256x128`` has no layout in the kit and a typical view only; the
                                             top's GDS holds an empty cell of that name, and figures through the
                                             banks are estimates.
-Partition scan paths                        Up to run 33 the top's sign-off timed each partition by a functional
-                                            view, which carries no scan path, and flat timing of the hierarchy
-                                            covered those paths in the shift mode. The views of both modes carry
-                                            them from the next run on.
-Top IR drop                                 Over the top's 2.5% share at the bump sites (see the figures above), so
-                                            the chip's own share above the M9 feed areas has no margin from the
-                                            block.
-Shift-mode hold at FF                       The partitions' registers shift about 80 ps after the top's own at FF,
-                                            and flat timing misses hold on the top's outputs by 24.3 ps there.
+Partition scan paths                        The partitions' views carry the scan paths on ``scan_clk`` as well as the
+                                            functional arcs, so the top's sign-off times them in both modes.
+Shift-mode clocks                           The top's registers shift after the partitions' (about 130 to 180 ps at
+                                            SS, 70 to 95 ps at FF, flat timing of run 38), so a chip that shifts
+                                            this block with others must balance to the later of the two.
 =========================================== ===========================================================================

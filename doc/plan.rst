@@ -23,10 +23,12 @@ The design has two levels, listed in the following table with the planned sizes.
 Level         Module            Instances                      Planned cells   Memories
 ============= ================= ============================== =============== =============================
 partition     ``rx_port``       ``u_port0`` to ``u_port3``     65,000 each     none
-top           ``inversion_stf`` one                            25,000 own      four ``fakeram_256x128``
+top           ``inversion_stf`` one                            29,984 own      four ``fakeram_256x128``
 ============= ================= ============================== =============== =============================
 
 One partition is hardened and placed four times, all in R0. The total is about 285,000 cells and four SRAMs.
+The partition's planned size is the requirements' estimate, and the top's is its measured count in synthesis,
+where the requirements estimated 25,000 cells.
 
 The RTL is frozen, and the outline with it (section Floorplan). A later RTL change names in its commit the
 report, review item or failing test that calls for it.

@@ -57,7 +57,7 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 35    inversion_stf  routed, M8 across partitions           -11.0      -26.2         +9.5       0         0      --            ``inversion_stf_closure.rst``
 36    inversion_stf  routed, M9 every 4.32 um, shift legs   -21.6      -134.5        +12.4      0         0      --            ``inversion_stf_closure.rst``
 37    inversion_stf  routed, hold-path gates, SLVT hold     0.0        0             +11.8      0         0      --            ``inversion_stf_closure.rst``
-38    inversion_stf  routed, scan_out 5%, whole run 4       -1.8       -1.8          +2.2       0         0      --            ``inversion_stf_closure.rst``
+38    inversion_stf  routed, scan_out 5%, sign-off run 6    -1.8       -1.8          +2.2       0         0      --            ``inversion_stf_closure.rst``
 39    inversion_stf  routed, tree view at mean insertion    0.0        0             +14.7      0         0      --            ``inversion_stf_closure.rst``
 40    rx_port        rebuilt as run 34, sign-off run 6      0.0        0             +9.8       0         0      10,747        ``inversion_stf_closure.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================

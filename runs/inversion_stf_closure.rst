@@ -5,7 +5,12 @@ inversion_stf: closure of both levels
 The third whole run of the top (run 33) left two sign-off checks open, ir and constrained, and flat timing of
 the hierarchy failed shift-mode hold at FF. Runs 34 to 40 closed them. Each change was judged with
 ``signoff run --only`` on a build folder of its own before the whole runs of both levels (partition run 6 and
-top run 4, both on commit ``458e955``).
+top run 6, on the layouts of runs 40 and 38). The top's fourth whole run was stopped after 21 minutes, because
+the pending list of its commit still held the rows of ir and constrained, which the command then failed with
+"nothing fails under the pending row". Run 5 followed on commit ``3803091``, whose list drops them, and passed
+27 checks but failed levels ("no run of its own has judged this GDS"): it had started while the partition's
+run 6 was still under way, with that run's report folder emptied. ``--only levels`` then passed on the same
+files, and run 6 of the top, started after the partition's run had ended, is the sign-off run.
 
 1. Timing views of both modes
 =============================
@@ -41,14 +46,14 @@ and M9 is the only vertical path from a bump row, so the M9 pair pitch was halve
 
 The sign-off command's ir check gave the drops in the following table.
 
-=====================  ==================================  ==================================  ==========
-Run                    VDD                                 VSS                                 Verdict
-=====================  ==================================  ==================================  ==========
-33, whole run 3        2.90%, 20.3 mV, ``u_port2`` pin      3.16%, 22.1 mV, ``u_port3`` pin      open
-35, M8 over partitions 2.35%, 16.5 mV, (170.9, 200.1)      2.68%, 18.8 mV, (164.2, 10.8)       open
-36, M9 every 4.32 um   1.98%, 13.9 mV, (170.9, 200.1)      2.10%, 14.7 mV, (164.2, 10.8)       pass
-38, final layout       1.94%, 13.6 mV, (170.5, 288.6)      2.06%, 14.4 mV, (170.5, 47.0)       pass
-=====================  ==================================  ==================================  ==========
+======================  ==================================  ==================================  ==========
+Run                     VDD                                 VSS                                 Verdict
+======================  ==================================  ==================================  ==========
+33, whole run 3         2.90%, 20.3 mV, ``u_port2`` pin     3.16%, 22.1 mV, ``u_port3`` pin     open
+35, M8 over partitions  2.35%, 16.5 mV, (170.9, 200.1)      2.68%, 18.8 mV, (164.2, 10.8)       open
+36, M9 every 4.32 um    1.98%, 13.9 mV, (170.9, 200.1)      2.10%, 14.7 mV, (164.2, 10.8)       pass
+38, final layout        1.94%, 13.6 mV, (170.5, 288.6)      2.06%, 14.4 mV, (170.5, 47.0)       pass
+======================  ==================================  ==================================  ==========
 
 VSS stays 0.12 points worse than VDD, because the bump sites of the specification put the first VSS row at
 y = 50 um and the first VDD row at y = 25 um, so the cells at the south end are twice as far from a VSS bump.
@@ -122,3 +127,17 @@ routed sign-off supersedes the placed figure, so it is kept here and no longer l
 
 The drop maps rest on the sign-off command's voltages at the cells' pins; a partition counts as a single point,
 so the maps show no drop inside the partitions.
+
+7. Whole runs
+=============
+
+The final whole runs printed these verdicts (excerpts in the sign-off report excerpts).
+
+::
+
+   SIGNOFF PASS rx_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS inversion_stf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's run gave setup +1.5 ps, hold +11.1 ps, IR drop 1.94% (VDD) and 2.06% (VSS), 167.2 mW with the
+partitions and banks, and mutants 28 of 30 and 20 of 20; the partition's gave setup +16.3 ps, hold +9.3 ps,
+IR drop 0.34%, 27.5 mW and mutants 28 of 30 and 19 of 20.

@@ -1,31 +1,31 @@
 name,figure,value
 inversion_stf,bench_release_latency,20
 inversion_stf,bench_round_cycles,64
-inversion_stf,cell_area_um2,7940.02
+inversion_stf,cell_area_um2,8009.22
 inversion_stf,core_area_um2,83473.6
 inversion_stf,die_area_um2,84064.8
 inversion_stf,excepted_endpoints,12364
-inversion_stf,exceptions,10
-inversion_stf,hold_slack_ns,0.004135
+inversion_stf,exceptions,11
+inversion_stf,hold_slack_ns,0.011078
 inversion_stf,max_delays_ns,0.6
 inversion_stf,period_ns,0.7407
-inversion_stf,power_mw,166.583
-inversion_stf,setup_slack_ns,0.011654
-inversion_stf,synth_cells,29706
-inversion_stf,timed_endpoints,55136
-inversion_stf,wire_length_um,335935
+inversion_stf,power_mw,167.226
+inversion_stf,setup_slack_ns,0.001454
+inversion_stf,synth_cells,29984
+inversion_stf,timed_endpoints,55760
+inversion_stf,wire_length_um,379385
 rx_port,bench_release_latency,20
 rx_port,bench_round_cycles,64
-rx_port,cell_area_um2,10684.8
+rx_port,cell_area_um2,10746.7
 rx_port,core_area_um2,15704.4
 rx_port,die_area_um2,15956.4
 rx_port,excepted_endpoints,14778
 rx_port,exceptions,21
-rx_port,hold_slack_ns,0.010617
+rx_port,hold_slack_ns,0.009329
 rx_port,max_delays_ns,0.6
 rx_port,period_ns,0.7407
-rx_port,power_mw,27.397
-rx_port,setup_slack_ns,0.039667
+rx_port,power_mw,27.5153
+rx_port,setup_slack_ns,0.016327
 rx_port,synth_cells,62948
 rx_port,timed_endpoints,59186
-rx_port,wire_length_um,437897
+rx_port,wire_length_um,439443

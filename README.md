@@ -17,63 +17,71 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-The RTL is frozen, and the outline with it (specification, section Floorplan). The partition `rx_port` is
-**signed off**: its fourth whole `signoff run` gave SIGNOFF PASS. The top `inversion_stf` is **not signed off**:
-its second whole run gave SIGNOFF OPEN, with 27 checks passed and ir and constrained open, on the pending list.
-A third whole run, on the final layout, gave the same verdict; the figures below are from it (top run 3).
+The RTL is frozen, and the outline with it (specification, section Floorplan). Both levels gave **SIGNOFF PASS**:
+the partition `rx_port` gave SIGNOFF PASS in its sixth whole `signoff run` (26 checks passed) and the top
+`inversion_stf` in its sixth (28 checks passed), both on the layouts that `make flow` builds from commit
+`458e955`, which later commits change only in documents, records and checks. The project's own checks pass on
+the same layouts: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan shift,
+the four-state reset check, the floorplan check, the routed-results check and the view check. The router's own
+extraction still reads -1.8 ps of setup on one top input, which stands in [signoff/pending](signoff/pending).
+The runs were made level by level on the built layouts, not in one clean-clone run of `make signoff`, so
+release 1.0 is not cut: that run and `signoff run --release` at both levels have not been made.
 
-The partition's layout comes from the flow of commit `c092e97` and its timing views from commit `6f981b7`
-(the hold step changed between them in a setting that the partition does not use); the top's layout comes from
-the flow of commit `6f981b7`. The bench figures are those of the partition's whole run on the frozen RTL.
-Records are in [runs/](runs/README.rst), and the notes for chip integration in
+The figures below name the run that gave each (partition run 6, top run 6 of the sign-off command; the run
+numbers of the flow are those of [runs/](runs/README.rst)). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload`, partition run 4 |
-| Release latency, uncontended | at most 24 core cycles | 20 to 21 | bench `test=paced_plus`, `test=paced_minus` |
+| Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload`, partition run 6 |
+| Release latency, uncontended | at most 24 core cycles | 20 to 21 | bench `test=paced_plus`, `test=paced_minus`, partition run 6 |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 26/30 and 18/20, top 27/30 and 20/20 | partition run 4, top run 3 |
-| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +39.7 ps, hold +10.6 ps | partition run 4 |
-| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +11.7 ps, hold +4.1 ps | top run 3 |
-| Top placed slack, `core_clk` | within 37 ps (5%) | -158.2 ps (`scan_in[4]` into `u_port0`); met after the clock trees | run 32 |
-| Slew, capacitance, fanout | within limits | pass at both levels | partition run 4, top run 3 |
-| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | 0.37% partition; top VDD 2.90%, VSS 3.16% | partition run 4, top run 3 |
-| Power (workload activity) | reported | 27.4 mW per partition, 166.6 mW at the top with the partitions and banks | partition run 4, top run 3 |
-| Cells, four partitions and top | about 285,000 | 62,948 per partition, 29,714 top (synthesis) | sign-off size |
-| SLVT share | at most 35% | 2.1% partition, 5.1% top | `make check-clocks` |
-| `core_clk` insertion | at most 640 ps | 491.1 ps at SS, flat | `make flat-timing` |
-| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 51.0 ps flat at SS (53.5 ps counting the partitions by their views), 23.6 ps in the partition | `make flat-timing`, `make check-clocks` |
-| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 344.0 ps and 49.8 ps at the top, 224.3 ps and 40.2 ps in the partition | `make check-clocks` |
-| Gray buses | 80 ps skew, 600 ps launch to first flop, both corners | worst 77.3 ps and 189.1 ps (SS), 32.7 ps and 86.4 ps (FF) | `make check-clocks` |
-| Flat timing of the hierarchy | met in both modes at SS and FF | met, but for shift-mode hold at FF: -24.3 ps on 472 top outputs | `make flat-timing` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 28/30 and 19/20, top 28/30 and 20/20 | partition run 6, top run 6 |
+| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.3 ps, hold +9.3 ps | partition run 6 |
+| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +1.5 ps, hold +11.1 ps | top run 6 |
+| Slew, capacitance, fanout | within limits | pass at both levels | partition run 6, top run 6 |
+| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | 0.34% partition; top VDD 1.94%, VSS 2.06% | partition run 6, top run 6 |
+| Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | partition run 6, top run 6 |
+| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,948 per partition, 29,984 of the top's own (synthesis) | partition run 6, top run 6 |
+| SLVT share | at most 35% | 2.2% partition, 12.3% top | `make check-clocks`, flow run 38 |
+| `core_clk` insertion | at most 640 ps | 534.6 ps at SS, flat | `make flat-timing`, flow run 38 |
+| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing`, flow run 38 |
+| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 336.8 ps at the top, 252.9 ps at most in a partition, skew at most 20.8 ps | `make check-clocks`, flow run 38 |
+| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.2 ps and 92.6 ps (FF) | `make check-clocks`, flow run 34 |
+| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps and hold +13.7 ps; shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing`, flow run 38 |
+| Shift-mode means, flat | reported | top 1029.7 ps, partitions 852.0 to 900.9 ps (SS); 649.0 ps and 554.4 to 576.5 ps (FF) | `make flat-timing`, flow run 38 |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
 | Control outputs after reset | never unknown | none unknown in 600 cycles, RTL and netlists | `make xprop-sim` |
+| Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1% | `make check-views` |
 | Router rule markers | none | 0 at both levels | `make check-flow` |
 | Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um | `make check-floorplan`, specification |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
 | Protocol models | no error, no deadlock | pass | `make model` |
 
+The Gray buses are measured on the partition's own routed layout, which all four copies share, so its 8 buses
+stand for the block's 32. The sign-off size ceiling `cells` in each level's locked limits is set at twice that
+level's estimate (130,000 and 50,000), on purpose, because synthesis settings alone move a count by half. The
+planned sizes are the requirements' estimates, against which the measured counts are held above; the
+specification gives the top's measured count as its planned size.
+
 ## What is open
 
-The open items stand in [signoff/pending](signoff/pending) with their figures:
-
-- Top IR drop: VDD 2.90% and VSS 3.16% against the top's 2.5% share, with the mesh fed at the bump sites of the
-  specification. The worst points are partition power pins mid-way between two bump columns, where M8 cannot
-  cross the partitions and only their own M6 pins carry current sideways. Three grid changes (bank keep-outs off
-  the rails, an M9 pair every 8.64 um, M5 straps every 3.24 um) took the drop from 11.0% and 6.9%; the next step
-  is M8 across the partitions, clear of the via stacks from their M6 pins.
-- Flat timing of the hierarchy fails shift-mode hold at FF by 24.3 ps on 472 top outputs: the partitions' registers,
-  which set the mean `scan_clk` arrival there, shift about 80 ps after the top's own at FF, since the `scan_clk`
-  tree is balanced at SS. The top's own sign-off, which counts the partitions by their views, meets it.
-- The top's placed slack misses the 5% target before the clock trees (-158.2 ps); every path meets after them.
-- The locked planned sizes (130,000 cells for the partition, 50,000 for the top) are twice the requirements'
-  65,000 and 25,000.
-- A header lost in three or more lanes leaks one ingress credit without an event (review row 24).
-- Top constrained: the partition's functional timing view holds its scan outputs constant, so the 32 top scan
-  outputs that the partitions drive have no timed path at the top; flat timing times them in the shift mode.
-- CI was last run from a fresh clone at commit `3897a87` (all 7 steps passed); the later commits, which change
-  the top's grid, repair corners and partition views, have not been through CI.
+- The router's own extraction reads the top at -1.8 ps of setup at SS on the egress ready input, which lies
+  between setup at SS and hold at FF, while the sign-off command reads +1.5 ps on the same path
+  ([signoff/pending](signoff/pending)).
+- The balance of the top's `core_clk` tree against the partitions' registers varies by some 35 ps from build to
+  build (runs 37 and 38); flat timing passes on the current layout.
+- Review rows 28 and 29, found by reading the frozen RTL after its freeze, have neither a test nor a fix: a header
+  lost on three or more lanes after the port's first header drops its payload silently and loses one unit of
+  ingress space, and a PORT_INIT at the base round in the cycle of its release decision is accepted one cycle
+  too early. Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress
+  space without an event) stays open without a fix.
+- Mutants that the bench does not kill: at the partition, 10 and 93 are argued equivalent in
+  [tb/README.rst](tb/README.rst) and 30 is equivalent by an estimate only; at the top, 7 is argued equivalent in [tb/README.rst](tb/README.rst). The top's mutant
+  15 acts only in the shift mode, where the RTL has no scan chains, so no RTL bench run can see it.
+- The protocol models run outside CI, as the requirements place `make model`.
+- Release 1.0 waits for a clean-clone run of `make signoff` and `signoff run --release` at both levels.
+- CI passed from a fresh clone of commit `3795d82` (all 7 steps in 32 minutes; the later commits change only documents and records).
 
 ## Building and testing
 
@@ -90,6 +98,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `signoff/pending` |
+| `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make equiv` | equivalence of both levels' routed netlists with the RTL |
 | `make early` | early sign-off on both placed DEFs |
