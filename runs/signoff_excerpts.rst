@@ -5,8 +5,9 @@ Sign-off report excerpts
 The lines below are copied from the sign-off command's output for the final whole runs of both levels: the
 partition's sixth run on commit ``58f2bb2`` and the top's sixth on commit ``3803091``, both on the layouts
 that ``make flow`` builds from those commits (runs 40 and 38 of the run table). Both runs were made from a
-separate checkout of the commit, in which the lock check finds no lock to compare and says so. The lock check
-run alone from the project's own checkout passed at both levels (``PASS  lock  2 of 2 items passed``).
+separate checkout of the commit, in which the lock check found no locked limits to compare, and its line is
+left out below. The lock check run alone from the project's own checkout passed at both levels
+(``PASS  lock  2 of 2 items passed``).
 
 1. Partition
 ============
@@ -15,7 +16,6 @@ The partition's run printed these lines.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -61,7 +61,6 @@ The top's run printed these lines.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
