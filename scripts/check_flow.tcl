@@ -7,7 +7,7 @@
 # Each level's final timing (slow and fast corner) must show no negative
 # setup or hold slack and its final rule check no marker, unless the
 # pending list holds the key LEVEL_routed_setup, LEVEL_routed_hold or
-# LEVEL_router_drc.
+# LEVEL_router_drc. A row under which nothing fails is an error too.
 
 proc fail_run {text} {
     puts "check_flow: $text"
@@ -94,7 +94,10 @@ foreach level $levels {
             routed_hold  $worst_hold  [expr {$worst_hold < 0}] \
             router_drc   $markers     [expr {$markers > 0}]] {
         set key ${level}_$item
-        if {!$bad} {
+        if {!$bad && $key in $pending} {
+            puts "  STALE    $key $value (the pending row must go)"
+            incr failures
+        } elseif {!$bad} {
             puts "  pass     $key $value"
         } elseif {$key in $pending} {
             puts "  pending  $key $value"

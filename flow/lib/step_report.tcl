@@ -7,8 +7,13 @@ source flow/lib/timing.tcl
 
 read_stage final
 set ::clock_tree_built 1
-read_constraints
+
+# The port budgets count from the register nearest the clock's mean arrival
+# when the constraints are read, so the parasitics go in first, as sign-off
+# reads them. Read the other way round, the egress ready input counted from
+# a register picked on unloaded clock wires and read 6.5 ps worse.
 read_spef $::flow_build/final.spef
+read_constraints
 
 write_timing_summary $::flow_build/final_timing_$::flow_corner.rpt
 report_to $::flow_build/final_paths_$::flow_corner.rpt {
