@@ -4,6 +4,9 @@
 
 SIGNOFF_JOBS ?= 6
 
+# SIGNOFF_ARGS=--release judges the release bars, with nothing left open
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-levels signoff-checks $(LEVELS:%=signoff-%)
 
 # The partition is judged first, because the top's level check reads its
@@ -18,13 +21,13 @@ signoff: flow
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	    tail -3 $(BUILD)/signoff_$$level.log; \
 	done; \
 	exit $$status
 
 $(LEVELS:%=signoff-%): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status
 
 # The project's own checks of what the sign-off command does not measure
