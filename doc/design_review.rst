@@ -15,7 +15,8 @@ Findings
 Before design work the plan was worked through, case by case, against the customer requirements, and every
 fault that could be shown with a failing case was fixed in the plan. Rows 1 to 14 come from that review, and
 rows 15 to 19 from a second review of the changed architecture. Rows 20 to 27 come from the two protocol
-models, whose counterexamples are given at full size in Protocol models, Findings and decisions. The findings
+models, whose counterexamples are given at full size in Protocol models, Findings and decisions. Rows 28 and
+29 were found by reading the RTL after its freeze, and row 30 by a testbench probe of row 28. The findings
 are listed in the following table with their severity, their fix and the runs that cover them.
 
 === ======== ============================================ ============================================ ============================================== =============
@@ -121,14 +122,14 @@ No. Severity Failing case                                 Fix                   
              then pass S, and the port waited in PENDING  that cycle, also at the PORT_INIT itself     credit conservation, liveness.
              for a full wrap of the round number.         when S equals base. The board is restarted
                                                           with S before PORT_INIT is written.
-23  medium   A header lost on three lanes left its        A framing event takes an UP port down, and   ``test=errors`` (header code lost on three     model passes,
-             payload flits outside any slice. They were   software re-initializes it.                  lanes of a slice with payload).                bench passes
-             dropped as framing events, the slice never                                                ``proto/credit_messages.m``: credit
-             returned its ingress space, and after F such                                              conservation, with every loss tied to a
-             losses the port got no credit while nothing                                               port-down event.
+23  medium   A header lost on three lanes left its        A framing event takes an UP port down, and   ``proto/credit_messages.m``: credit            model passes,
+             payload flits outside any slice. They were   software re-initializes it.                  conservation, with every loss tied to a        bench run
+             dropped as framing events, the slice never                                                port-down event. ``test=errors`` loses the     missing
+             returned its ingress space, and after F such                                              header code on pairs of lanes only, so no
+             losses the port got no credit while nothing                                               bench run loses it on three.
              showed why.
-24  low      A header-only slice whose header code is     None. The case needs a triple-lane error in  ``test=errors`` (expects one credit fewer and  open, no fix
-             lost on three or more lanes raises no event  one header flit, and each loss costs one of  no event).                                     bench passes
+24  low      A header-only slice whose header code is     None. The case needs a triple-lane error in  None. ``test=errors`` loses the header code    open, no fix,
+             lost on three or more lanes raises no event  one header flit, and each loss costs one of  on pairs of lanes only.                        not covered
              and leaks one unit of ingress space until    the F = 11 units of ingress space until the
              the next PORT_INIT.                          next PORT_INIT.
 25  medium   The plan counted three registers in the      Four registers in the loop. ``wr_ready`` is  ``test=stalls`` and ``test=workload`` with a   model passes,
@@ -159,12 +160,21 @@ No. Severity Failing case                                 Fix                   
              is accepted and the port goes UP with 64
              slot credits, and the readout completion
              then adds 8 more (the case of row 20).
+30  medium   Found by a testbench probe of row 28: the    None yet. The specification must first say   ``test=errors`` (length 4 to 0, port stays     open, not
+             specification says both that a bit error in  which rule holds, and ``test=errors``        UP) passes only because of the fault of row    decided
+             a header's length field costs at most that   follows it.                                  28.
+             slice and the next, and that every payload
+             flit outside a slice is a framing event that
+             takes the port down. A raw slice whose
+             length reads 0 leaves four such flits, so
+             the two rules disagree, and a parser that
+             fixes row 28 takes the port down.
 === ======== ============================================ ============================================ ============================================== =============
 
 Cover
 =====
 
-The ``test=`` names are runs of the top-level testbench, started with ``make bench``, and the ``proto/``
+The ``test=`` names are runs of the top-level testbench, which the sign-off command's bench check runs, and the ``proto/``
 names are the two protocol models, run by ``make model``. Each model cover in the table names a group of the
 model's properties, and the groups are listed in the following table.
 
@@ -194,8 +204,8 @@ first full pass of the flow.
 The status column gives the state of each cover. "Model passes" means that the model cover of the row
 exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
 RTL, where one failing run fails the row. "Flow run passes" and "fails" give the result of the named flow
-runs on the current layouts (the fourth whole sign-off run of the top, the sixth of the partition, and the
-project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28 and 29 were found by reading the RTL after its freeze; neither has a test or a fix yet.
+runs on the current layouts (the release run of both levels, ``make signoff SIGNOFF_ARGS=--release`` on
+commit ``e9d8554``, with the project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28, 29 and 30 have no fix, and row 23's three-lane case and rows 24, 28 and 29 have no bench run in release 1.0.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,
 767 and 418 ps), the clock uncertainties, the bank addressing and egress beat mapping, the modular window
