@@ -60,6 +60,9 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 38    inversion_stf  routed, scan_out 5%, sign-off run 6    -1.8       -1.8          +2.2       0         0      --            ``inversion_stf_closure.rst``
 39    inversion_stf  routed, tree view at mean insertion    0.0        0             +14.7      0         0      --            ``inversion_stf_closure.rst``
 40    rx_port        rebuilt as run 34, sign-off run 6      0.0        0             +9.8       0         0      10,747        ``inversion_stf_closure.rst``
+41    inversion_stf  run 38's layout, reports read SPEF     0.0        0             +13.4      0         0      --            ``inversion_stf_closure.rst``
+42    rx_port        clean clone, release run               0.0        0             +9.8       0         0      10,747        ``release.rst``
+43    inversion_stf  clean clone, release run               0.0        0             +13.4      0         0      --            ``release.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1

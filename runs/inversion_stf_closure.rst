@@ -122,13 +122,32 @@ partitions' views carry their clock insertion while the top's clocks are still i
 only move to their pins after global placement. Every such path meets after the clock trees and repair, and the
 routed sign-off supersedes the placed figure, so it is kept here and no longer listed as open.
 
-6. Not checked
+6. Order of parasitics and constraints in the final reports
+===========================================================
+
+The flow's final reports of run 38 read the top at -1.8 ps of setup at SS on ``egress_ready``, where the
+sign-off command read +1.5 ps, and the difference stood in the pending list. The port budgets count from the
+register nearest the clock's mean arrival at the moment the constraints are read. The report step read the
+constraints before the parasitics, so it picked its reference register on unloaded clock wires
+(``u_bankctl1.in_data[30]``, 517.8 ps late at SS), while the sign-off command reads the parasitics first. With
+the parasitics read first, the same layout and the router's own extraction pick ``u_bankctl1.claimed[9]``
+(511.2 ps) and read +4.7 ps (run 41). The layout is unchanged, the pending list is empty, and the routed-results
+check now also fails on a pending row under which nothing fails, which it did on the old row.
+
+=====================================  ===============  ===============
+Figure, top, router's extraction       Run 38           Run 41
+=====================================  ===============  ===============
+setup at SS, ``egress_ready``          -1.8 ps          +4.7 ps
+hold at FF, worst                      +2.2 ps          +13.4 ps
+=====================================  ===============  ===============
+
+7. Not checked
 ==============
 
 The drop maps rest on the sign-off command's voltages at the cells' pins; a partition counts as a single point,
 so the maps show no drop inside the partitions.
 
-7. Whole runs
+8. Whole runs
 =============
 
 The final whole runs printed these verdicts (excerpts in the sign-off report excerpts).

@@ -17,71 +17,75 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-The RTL is frozen, and the outline with it (specification, section Floorplan). Both levels gave **SIGNOFF PASS**:
-the partition `rx_port` gave SIGNOFF PASS in its sixth whole `signoff run` (26 checks passed) and the top
-`inversion_stf` in its sixth (28 checks passed), both on the layouts that `make flow` builds from commit
-`458e955`, which later commits change only in documents, records and checks. The project's own checks pass on
-the same layouts: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan shift,
-the four-state reset check, the floorplan check, the routed-results check and the view check. The router's own
-extraction still reads -1.8 ps of setup on one top input, which stands in [signoff/pending](signoff/pending).
-The runs were made level by level on the built layouts, not in one clean-clone run of `make signoff`, so
-release 1.0 is not cut: that run and `signoff run --release` at both levels have not been made.
+This is release 1.0. The RTL is frozen, and the outline with it (specification, section Floorplan). Both levels
+are signed off: in a clean clone of commit `e9d8554`, `make signoff SIGNOFF_ARGS=--release` built both levels
+from synthesis to GDS, ran `signoff run --release` on the partition `rx_port` (**SIGNOFF PASS**, 28 checks
+passed) and on the top `inversion_stf` (**SIGNOFF PASS**, 30 checks passed), and then ran the project's own
+checks, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan
+shift, the four-state reset check, the floorplan check, the routed-results check and the view check. The
+command took 86 minutes and exited with status 0. The release commit adds only documents and records to
+`e9d8554`. `signoff/pending` is empty.
 
-The figures below name the run that gave each (partition run 6, top run 6 of the sign-off command; the run
-numbers of the flow are those of [runs/](runs/README.rst)). The notes for chip integration are in
-[doc/integration.rst](doc/integration.rst).
+Every figure below comes from that run, the release run. The sign-off command's lines are excerpted in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
+[runs/](runs/README.rst). The notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check in the release run |
 |---|---|---|---|
-| Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload`, partition run 6 |
-| Release latency, uncontended | at most 24 core cycles | 20 to 21 | bench `test=paced_plus`, `test=paced_minus`, partition run 6 |
-| +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 28/30 and 19/20, top 28/30 and 20/20 | partition run 6, top run 6 |
-| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.3 ps, hold +9.3 ps | partition run 6 |
-| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +1.5 ps, hold +11.1 ps | top run 6 |
-| Slew, capacitance, fanout | within limits | pass at both levels | partition run 6, top run 6 |
-| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | 0.34% partition; top VDD 1.94%, VSS 2.06% | partition run 6, top run 6 |
-| Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | partition run 6, top run 6 |
-| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,948 per partition, 29,984 of the top's own (synthesis) | partition run 6, top run 6 |
-| SLVT share | at most 35% | 2.2% partition, 12.3% top | `make check-clocks`, flow run 38 |
-| `core_clk` insertion | at most 640 ps | 534.6 ps at SS, flat | `make flat-timing`, flow run 38 |
-| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing`, flow run 38 |
-| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 336.8 ps at the top, 252.9 ps at most in a partition, skew at most 20.8 ps | `make check-clocks`, flow run 38 |
-| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.2 ps and 92.6 ps (FF) | `make check-clocks`, flow run 34 |
-| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps and hold +13.7 ps; shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing`, flow run 38 |
-| Shift-mode means, flat | reported | top 1029.7 ps, partitions 852.0 to 900.9 ps (SS); 649.0 ps and 554.4 to 576.5 ps (FF) | `make flat-timing`, flow run 38 |
+| Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` (sign-off bench, both levels) |
+| Release latency, uncontended | at most 24 core cycles | 20 | bench `test=paced_plus`, `test=paced_minus` (sign-off bench) |
+| +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 28/30 and 19/20, top 28/30 and 20/20 | sign-off coverage and mutants, both levels |
+| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.3 ps, hold +9.3 ps | sign-off slack, partition |
+| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +1.5 ps, hold +11.1 ps | sign-off slack, top |
+| Slew, capacitance, fanout | within limits | pass at both levels | sign-off electrical |
+| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | 0.34% partition; top VDD 1.94%, VSS 2.06% | sign-off ir |
+| Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | sign-off power |
+| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,948 per partition, 29,984 of the top's own (synthesis) | sign-off size |
+| SLVT share | at most 35% | 2.2% partition, 12.3% top | `make check-clocks` |
+| `core_clk` insertion | at most 640 ps | 534.6 ps at SS, flat | `make flat-timing` |
+| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing` |
+| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 350.3 ps from the top's port, skew at most 39.4 ps, flat at SS; 219.3 ps and 39.4 ps in the partition alone | `make flat-timing`, `make check-clocks` |
+| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.2 ps and 92.6 ps (FF) | `make check-clocks` |
+| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps and hold +13.7 ps; shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
+| Shift-mode means, flat | reported | top 1029.7 ps, partitions 852.0 to 900.9 ps (SS); 649.0 ps and 554.4 to 576.5 ps (FF) | `make flat-timing` |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
 | Control outputs after reset | never unknown | none unknown in 600 cycles, RTL and netlists | `make xprop-sim` |
 | Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1% | `make check-views` |
-| Router rule markers | none | 0 at both levels | `make check-flow` |
+| Routed slack and router rule markers | no miss | router's own extraction: top setup +4.7 ps, hold +13.4 ps; 0 markers at both levels | `make check-flow` |
 | Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um | `make check-floorplan`, specification |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
-| Protocol models | no error, no deadlock | pass | `make model` |
+| Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states in 19 s | `make model` in the same clone, after the release run |
 
 The Gray buses are measured on the partition's own routed layout, which all four copies share, so its 8 buses
 stand for the block's 32. The sign-off size ceiling `cells` in each level's locked limits is set at twice that
 level's estimate (130,000 and 50,000), on purpose, because synthesis settings alone move a count by half. The
 planned sizes are the requirements' estimates, against which the measured counts are held above; the
-specification gives the top's measured count as its planned size.
+specification gives the top's measured count as its planned size. The SRAM banks have a typical timing view
+only, so the sign-off command marks paths through them, their power and the IR figures that include them as
+estimates.
 
 ## What is open
 
-- The router's own extraction reads the top at -1.8 ps of setup at SS on the egress ready input, which lies
-  between setup at SS and hold at FF, while the sign-off command reads +1.5 ps on the same path
-  ([signoff/pending](signoff/pending)).
-- The balance of the top's `core_clk` tree against the partitions' registers varies by some 35 ps from build to
-  build (runs 37 and 38); flat timing passes on the current layout.
-- Review rows 28 and 29, found by reading the frozen RTL after its freeze, have neither a test nor a fix: a header
-  lost on three or more lanes after the port's first header drops its payload silently and loses one unit of
-  ingress space, and a PORT_INIT at the base round in the cycle of its release decision is accepted one cycle
-  too early. Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress
-  space without an event) stays open without a fix.
+- Review rows 28, 29 and 30 have no fix, and rows 28 and 29 no bench run in this release
+  ([doc/design_review.rst](doc/design_review.rst)):
+  - a header lost on three or more lanes after the port's first header drops its payload silently and loses
+    one unit of ingress space (row 28);
+  - a PORT_INIT at the base round in the cycle of its release decision is accepted one cycle too early (row 29);
+  - the specification's framing recovery says both that a length-field error costs at most two slices and that
+    every payload flit outside a slice takes the port down, and `test=errors` passes its length case only
+    because of row 28's fault (row 30).
+- Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
+  an event) stays open without a fix. `test=errors` loses header codes on pairs of lanes only, so row 24 and the
+  three-lane case of row 23 have no bench run.
+- The balance of the top's `core_clk` tree against the partitions' registers moved by some 35 ps between two
+  builds of different flow scripts (runs 37 and 38). The flow repeats exactly with pinned thread counts, and flat
+  timing keeps +13.7 ps of hold at FF on this layout.
 - Mutants that the bench does not kill: at the partition, 10 and 93 are argued equivalent in
-  [tb/README.rst](tb/README.rst) and 30 is equivalent by an estimate only; at the top, 7 is argued equivalent in [tb/README.rst](tb/README.rst). The top's mutant
-  15 acts only in the shift mode, where the RTL has no scan chains, so no RTL bench run can see it.
+  [tb/README.rst](tb/README.rst) and 30 is equivalent by an estimate only; at the top, 7 is argued equivalent in
+  [tb/README.rst](tb/README.rst). The top's mutant 15 acts only in the shift mode, where the RTL has no scan
+  chains, so no RTL bench run can see it.
 - The protocol models run outside CI, as the requirements place `make model`.
-- Release 1.0 waits for a clean-clone run of `make signoff` and `signoff run --release` at both levels.
-- CI passed from a fresh clone of commit `3795d82` (all 7 steps in 32 minutes; the later commits change only documents and records).
 
 ## Building and testing
 
@@ -94,10 +98,10 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the floorplan check and the routed-results check |
 | `make flow` | both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | the flow, `signoff run` on each level and the project's own checks |
+| `make signoff` | the flow, `signoff run` on each level and the project's own checks; `SIGNOFF_ARGS=--release` judges the release bars |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
-| `make check-flow` | routed slack and router markers against `signoff/pending` |
+| `make check-flow` | routed slack and router markers against `signoff/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make equiv` | equivalence of both levels' routed netlists with the RTL |
