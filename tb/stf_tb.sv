@@ -2306,6 +2306,214 @@ module stf_tb;
     expect_register(REG_BASE, NEW_BASE + 4);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Run: late_framing
+  // ---------------------------------------------------------------------------
+
+  localparam logic [3:0] LOST_HEADER_FLAGS = 4'b1110;
+
+  // raw slice whose header keeps its control flag on lane 0 only
+  function automatic slice_item headless_slice(int port, int round, int slice);
+    slice_item item = new(port, round, slice);
+    item.make_raw();
+    item.lose_header_flags(LOST_HEADER_FLAGS);
+    model.plan_slice(item, FATE_EITHER);
+    return item;
+  endfunction
+
+  // Every flit of the slice arrives outside any slice, and the port must go
+  // DOWN. Credits are compared at the failure, because a slice that never
+  // leaves the partition keeps its unit of ingress space.
+  task automatic expect_framing_down(int port, slice_item item);
+    logic [31:0] state;
+    longint      sent_cycle;
+    int          headers;
+
+    for (int i = 0; i < 4000 && !item.sent; i++)
+      @(posedge core_clk);
+    if (!item.sent)
+      fail($sformatf("board %0d did not send slice %0d of round %04h", port, item.slice, item.round));
+    sent_cycle = cycle;
+    headers = 8 * item.round + item.slice;
+    lose_port(port);
+
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      axi_read(REG_PORT_STATE, state);
+      if (state[8 + port] === 1'b1) begin
+        $display("port %0d DOWN %0d cycles after slice %0d of round %04h, %0d headers into its session", port,
+                 cycle - sent_cycle, item.slice, item.round, headers);
+        return;
+      end
+      core_cycles(10);
+    end
+    fail($sformatf("port %0d still UP %0d cycles after slice %0d of round %04h lost its header flag on lanes 1 to 3, %0d headers into its session: no framing event, %0d credits where %0d are owed",
+                   port, cycle - sent_cycle, item.slice, item.round, headers, model.credits[port],
+                   model.credits_owed(port)));
+  endtask
+
+  // Port 0 loses the header flag of its first slice, and port 1 that of a
+  // raw slice of round 2 after 19 good slices.
+  task automatic run_late_framing();
+    localparam int ROUNDS = 4;
+    slice_item first;
+    slice_item later;
+
+    start_ports(0, 200);
+    for (int r = 0; r < ROUNDS; r++)
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 8; s++) begin
+          if (p == 0 && r == 0 && s == 0)
+            first = headless_slice(p, r, s);
+          else if (p == 1 && r == 2 && s == 3)
+            later = headless_slice(p, r, s);
+          else
+            model.plan_slice(planned(p, r, s, 1), FATE_WRITE);
+        end
+
+    expect_framing_down(0, first);
+    expect_framing_down(1, later);
+    wait_released(ROUNDS, 6000);
+    settle_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: init_at_release
+  // ---------------------------------------------------------------------------
+
+  localparam int RACE_PORT     = 1;
+  // The command cycle is the second core cycle after edge B, and the first
+  // is the one that begins at edge B
+  localparam int COMMAND_DELAY = 1;
+
+  // core cycle that begins at edge B of each write
+  longint response_cycle;
+  logic   response_before;
+
+  initial response_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    response_before <= (s_axi_bvalid === 1'b1);
+    if (s_axi_bvalid === 1'b1 && !response_before)
+      response_cycle <= cycle;
+  end
+
+  // The decoder holds the readout of round R-1 while TIMEOUT is 0, so that
+  // round R is released in the cycle after the last read of R-1, the cycle
+  // of its round_tick. The PORT_INIT of the race port with S = R is written
+  // `lead` cycles after the decoder resumes, and the offset of its command
+  // cycle from that release is returned. A calibration trial takes any
+  // offset ahead of the completion.
+  localparam int ANY_AHEAD = -1000;
+
+  task automatic init_race_trial(int lead, int expected_offset, output int offset);
+    int          round;
+    longint      sync_cycle;
+    longint      resume_at;
+    longint      write_at;
+    longint      last_tick;
+    longint      command;
+    longint      credit_at;
+    bit          accept;
+    string       note;
+    logic [31:0] value;
+
+    init_port(RACE_PORT, (model.base + 40) & 'hFFFF);
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge core_clk);
+      if (egress_valid === 1'b1 && int'(egress_round) == model.base && egress_beat == 5'd4)
+        break;
+    end
+    if (!(egress_valid === 1'b1 && int'(egress_round) == model.base))
+      fail("no readout to hold ahead of the PORT_INIT");
+    hold_ready_low = 1'b1;
+    round = (model.base + 1) & 'hFFFF;
+    axi_write(REG_TIMEOUT, 0);
+    core_cycles(300);
+
+    // write_at falls on a falling cfg_clk edge, as sync_cycle does
+    @(negedge cfg_clk);
+    sync_cycle = cycle;
+    resume_at = sync_cycle + 4 + ((lead % 2 != 0) ? 1 : 0);
+    write_at = resume_at + longint'(lead);
+    last_tick = tick_cycle;
+    accept = (expected_offset < 0);
+    fork
+      begin
+        while (cycle < resume_at)
+          @(posedge core_clk);
+        hold_ready_low = 1'b0;
+      end
+      begin
+        while (cycle < write_at - 2)
+          @(negedge cfg_clk);
+        if (accept)
+          void'(model.port_init(RACE_PORT, round));
+        axi_write(REG_PORT_INIT, {14'h0, 2'(RACE_PORT), round[15:0]});
+      end
+    join
+    command = response_cycle + longint'(COMMAND_DELAY);
+
+    for (int i = 0; i < 400 && tick_cycle == last_tick; i++)
+      @(posedge core_clk);
+    if (tick_cycle == last_tick)
+      fail($sformatf("readout of round %04h did not end", (round - 1) & 'hFFFF));
+    offset = int'(command - tick_cycle);
+    note = (offset == 0) ? ", the release cycle" : "";
+    $display("offset %0d (lead %0d): PORT_INIT of port %0d with S = %04h judged in cycle %0d, release of round %04h decided in cycle %0d%s",
+             offset, lead, RACE_PORT, round, command, round, tick_cycle, note);
+    if (expected_offset != ANY_AHEAD && offset != expected_offset)
+      fail($sformatf("sweep reached offset %0d instead of %0d", offset, expected_offset));
+    if (expected_offset == ANY_AHEAD && offset > -3)
+      fail($sformatf("calibration trial at offset %0d, expected ahead of the completion", offset));
+
+    // first credit pulse, seen half a cycle ahead of the credit monitor
+    credit_at = -1;
+    while (cycle < command + 8) begin
+      @(negedge core_clk);
+      if (credit_return[RACE_PORT] === 1'b1 && credit_at < 0)
+        credit_at = cycle;
+      if (!accept && credit_at >= 0)
+        fail($sformatf("PORT_INIT of port %0d with S = %04h, judged in cycle %0d with the release of round %04h decided in cycle %0d, was accepted: credit pulse in cycle %0d, init_reject expected",
+                       RACE_PORT, round, command, round, tick_cycle, credit_at));
+    end
+
+    axi_write(REG_TIMEOUT, 100);
+    if (!accept)
+      void'(model.port_init(RACE_PORT, round, 1'b1));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_INIT_REJECT] !== !accept)
+      fail($sformatf("init_reject %b after PORT_INIT at offset %0d from the release of round %04h",
+                     value[IRQ_INIT_REJECT], offset, round));
+    axi_read(REG_PORT_STATE, value);
+    if (value[RACE_PORT] !== accept || value[4 + RACE_PORT] !== !accept)
+      fail($sformatf("PORT_STATE %04h after PORT_INIT at offset %0d from the release of round %04h", value[15:0],
+                     offset, round));
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_INIT_REJECT);
+    model.irq_expected[IRQ_INIT_REJECT] = 1'b0;
+  endtask
+
+  // Port 1 sends nothing, so that every round of the sweep leaves by the
+  // timeout, and is held PENDING at S = base + 40 between the trials.
+  // Offset 0 goes last, so that both sides of it are seen to pass first.
+  task automatic run_init_at_release();
+    localparam int OFFSETS [5] = '{-2, -1, 2, 1, 0};
+    int first_offset;
+    int offset;
+
+    start_ports(0, 100);
+    feed_round = 0;
+    for (int p = 0; p < 4; p++)
+      feeding[p] = (p != RACE_PORT);
+    wait_released(2, 4000);
+
+    init_race_trial(0, ANY_AHEAD, first_offset);
+    foreach (OFFSETS[i])
+      init_race_trial(OFFSETS[i] - first_offset, OFFSETS[i], offset);
+
+    wait_feed_released(8000);
+    settle_and_check();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":                 run_workload();
@@ -2318,6 +2526,8 @@ module stf_tb;
       "resets":                   run_resets();
       "registers":                run_registers();
       "wrap":                     run_wrap();
+      "late_framing":             run_late_framing();
+      "init_at_release":          run_init_at_release();
       default:                    fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

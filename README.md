@@ -100,6 +100,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
 | `make signoff` | the flow, `signoff run` on each level and the project's own checks; `SIGNOFF_ARGS=--release` judges the release bars |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
+| `make bench` | every testbench run of the run list in the simulator; `make bench RUNS="late_framing init_at_release"` runs only the named runs, here the two listed misses |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `signoff/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
