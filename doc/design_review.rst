@@ -123,11 +123,11 @@ No. Severity Failing case                                 Fix                   
              for a full wrap of the round number.         when S equals base. The board is restarted
                                                           with S before PORT_INIT is written.
 23  medium   A header lost on three lanes left its        A framing event takes an UP port down, and   ``proto/credit_messages.m``: credit            model passes,
-             payload flits outside any slice. They were   software re-initializes it.                  conservation, with every loss tied to a        bench run
-             dropped as framing events, the slice never                                                port-down event. ``test=errors`` loses the     missing
-             returned its ingress space, and after F such                                              header code on pairs of lanes only, so no
-             losses the port got no credit while nothing                                               bench run loses it on three.
-             showed why.
+             payload flits outside any slice. They were   software re-initializes it.                  conservation, with every loss tied to a        bench fails
+             dropped as framing events, the slice never                                                port-down event. ``test=late_framing``, port   (row 28)
+             returned its ingress space, and after F such                                              0 (header code lost on three lanes of the
+             losses the port got no credit while nothing                                               port's first slice), which passes; the run
+             showed why.                                                                               fails on port 1 by the fault of row 28.
 24  low      A header-only slice whose header code is     None. The case needs a triple-lane error in  None. ``test=errors`` loses the header code    open, no fix,
              lost on three or more lanes raises no event  one header flit, and each loss costs one of  on pairs of lanes only.                        not covered
              and leaks one unit of ingress space until    the F = 11 units of ingress space until the
@@ -146,16 +146,16 @@ No. Severity Failing case                                 Fix                   
              stayed PENDING for ever.                     at the PORT_INIT.                            ``proto/credit_messages.m``: liveness, which
                                                                                                        holds because such a PORT_INIT is always
                                                                                                        possible.
-28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit None. ``test=errors`` loses the header code on open, not
-             flit outside any slice raises a framing      outside a slice only until the first header  two lanes only, so no run covers the case.     covered
-             event only until the port's first header     since the port was enabled.
+28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit ``test=late_framing`` (listed miss): port 1    open, bench
+             flit outside any slice raises a framing      outside a slice only until the first header  loses a header code on three lanes after 19    fails
+             event only until the port's first header     since the port was enabled.                  headers and must go DOWN.
              after it was enabled. A header lost on three
              or more lanes later leaves its payload
              dropped silently, the port UP and one unit
              of ingress space lost, as in row 23.
-29  medium   Found by reading the frozen RTL: the base    None yet. The rejection of a PORT_INIT at S  None. No run issues a PORT_INIT in the cycle   open, not
-             slot is marked closed at the end of the      = base takes effect one cycle late.          in which the base round's release is decided.  covered
-             cycle in which its release is decided, so a
+29  medium   Found by reading the frozen RTL: the base    None yet. The rejection of a PORT_INIT at S  ``test=init_at_release`` (listed miss):        open, bench
+             slot is marked closed at the end of the      = base takes effect one cycle late.          PORT_INIT at S = base judged -2 to 2 cycles    fails
+             cycle in which its release is decided, so a                                               from the release decision.
              PORT_INIT with S = base judged in that cycle
              is accepted and the port goes UP with 64
              slot credits, and the readout completion
@@ -205,7 +205,7 @@ The status column gives the state of each cover. "Model passes" means that the m
 exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
 RTL, where one failing run fails the row. "Flow run passes" and "fails" give the result of the named flow
 runs on the current layouts (the release run of both levels, ``make signoff SIGNOFF_ARGS=--release`` on
-commit ``e9d8554``, with the project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28, 29 and 30 have no fix, and row 23's three-lane case and rows 24, 28 and 29 have no bench run in release 1.0.
+commit ``e9d8554``, with the project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28, 29 and 30 have no fix. Release 1.0 had no bench run for row 23's three-lane case or for rows 24, 28 and 29; the runs ``late_framing`` and ``init_at_release`` came after it and fail as listed misses, and row 24 still has none.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,
 767 and 418 ps), the clock uncertainties, the bank addressing and egress beat mapping, the modular window

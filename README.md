@@ -23,8 +23,10 @@ from synthesis to GDS, ran `signoff run --release` on the partition `rx_port` (*
 passed) and on the top `inversion_stf` (**SIGNOFF PASS**, 30 checks passed), and then ran the project's own
 checks, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan
 shift, the four-state reset check, the floorplan check, the routed-results check and the view check. The
-command took 86 minutes and exited with status 0. The release commit adds only documents and records to
-`e9d8554`. `signoff/pending` is empty.
+command took 86 minutes and exited with status 0. The release commit `a89513a`, tagged `v1.0`, adds only
+documents and records to `e9d8554`. `signoff/pending` is empty. The commits after the release add `make bench`
+and two bench runs of open review rows, which fail as listed misses and stay out of the sign-off's run list;
+the RTL, the constraints and the flow are those of the release.
 
 Every figure below comes from that run, the release run. The sign-off command's lines are excerpted in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
@@ -67,8 +69,9 @@ estimates.
 
 ## What is open
 
-- Review rows 28, 29 and 30 have no fix, and rows 28 and 29 no bench run in this release
-  ([doc/design_review.rst](doc/design_review.rst)):
+- Review rows 28, 29 and 30 have no fix ([doc/design_review.rst](doc/design_review.rst)). Rows 28 and 29
+  have bench runs since the release, `late_framing` and `init_at_release`, which fail on the design as listed
+  misses (`make bench RUNS="late_framing init_at_release"`):
   - a header lost on three or more lanes after the port's first header drops its payload silently and loses
     one unit of ingress space (row 28);
   - a PORT_INIT at the base round in the cycle of its release decision is accepted one cycle too early (row 29);
@@ -76,8 +79,11 @@ estimates.
     every payload flit outside a slice takes the port down, and `test=errors` passes its length case only
     because of row 28's fault (row 30).
 - Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
-  an event) stays open without a fix. `test=errors` loses header codes on pairs of lanes only, so row 24 and the
-  three-lane case of row 23 have no bench run.
+  an event) stays open without a fix and without a bench run.
+- The testbench leaves two orders open that simulators may take differently: the order of the four calls in
+  `rnd128`'s concatenation, and a feeder that reads a flag set at the same instant by a task on the other clock.
+  Verilator and the simulator of `make bench` give every run the same verdict, but four runs take other stimulus
+  in each ([tb/README.rst](tb/README.rst)). The bench was left as signed off.
 - The balance of the top's `core_clk` tree against the partitions' registers moved by some 35 ps between two
   builds of different flow scripts (runs 37 and 38). The flow repeats exactly with pinned thread counts, and flat
   timing keeps +13.7 ps of hold at FF on this layout.
