@@ -73,8 +73,13 @@ package stf_tb_pkg;
     return int'(rnd32() % n);
   endfunction
 
+  // One call a statement, because the order in which a concatenation's
+  // calls are evaluated differs between simulators
   function automatic logic [127:0] rnd128();
-    return {rnd32(), rnd32(), rnd32(), rnd32()};
+    logic [127:0] value;
+    for (int k = 3; k >= 0; k--)
+      value[32*k +: 32] = rnd32();
+    return value;
   endfunction
 
   // ---------------------------------------------------------------------------

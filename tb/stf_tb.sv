@@ -906,8 +906,11 @@ module stf_tb;
     for (int p = 0; p < 4; p++)
       feeding[p] = 1'b0;
     feed_round = 0;
+
+    // Sampled on the falling edge, because the tasks that set feeding return
+    // on a cfg_clk edge, which coincides with a rising core_clk edge
     forever begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       if (feeding[0] || feeding[1] || feeding[2] || feeding[3]) begin
         bit full_plan;
         full_plan = 1'b0;
@@ -1936,7 +1939,13 @@ module stf_tb;
       cfg_reset_in_write(offset);
     end
 
-    lane_reset(1 + rnd(2), rnd(4));
+    // Port first, then lane, in statements of their own: simulators differ
+    // in the order in which they evaluate a call's arguments
+    begin
+      int reset_port;
+      reset_port = 1 + rnd(2);
+      lane_reset(reset_port, rnd(4));
+    end
     wait_released(model.rounds_released + 2, 6000);
     lane_reset(3, rnd(4));
     wait_released(model.rounds_released + 2, 6000);

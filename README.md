@@ -80,10 +80,10 @@ estimates.
     because of row 28's fault (row 30).
 - Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
   an event) stays open without a fix and without a bench run.
-- The testbench leaves two orders open that simulators may take differently: the order of the four calls in
-  `rnd128`'s concatenation, and a feeder that reads a flag set at the same instant by a task on the other clock.
-  Verilator and the simulator of `make bench` give every run the same verdict, but four runs take other stimulus
-  in each ([tb/README.rst](tb/README.rst)). The bench was left as signed off.
+- Release 1.0's testbench left three orders open that simulators take differently (two random draws in one
+  expression and a feeder that sampled a flag on the edge where it was set), so four runs took other stimulus
+  in Verilator than in the simulator of `make bench`. The bench after the release draws in separate statements
+  and samples on the other edge, and both simulators then print the same lines ([tb/README.rst](tb/README.rst)).
 - The balance of the top's `core_clk` tree against the partitions' registers moved by some 35 ps between two
   builds of different flow scripts (runs 37 and 38). The flow repeats exactly with pinned thread counts, and flat
   timing keeps +13.7 ps of hold at FF on this layout.
