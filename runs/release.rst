@@ -54,4 +54,5 @@ reports are in the sign-off report excerpts.
 The protocol models are not part of ``make signoff``. ``make model`` was run in the same clone after the
 release run and passed both models in 19 s. CI, which runs the flow and the sign-off of sources, bench,
 coverage and mutants, passed on a fresh clone of ``e9d8554`` (7 of 7 steps in 37 minutes) before the release
-commit, and runs again on the release commit.
+commit, and on a fresh clone of the release commit ``a89513a`` with an empty home folder (7 of 7 steps in 27
+minutes).
