@@ -9,7 +9,7 @@ LEVELS := rx_port inversion_stf
 all: help
 
 help:
-	@echo "targets: model bench synth place flow early check-floorplan ci signoff handoff"
+	@echo "targets: model bench check-latency synth place flow early check-floorplan ci signoff handoff"
 
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))

@@ -31,4 +31,4 @@ $(LEVELS:%=signoff-%): signoff-%:
 	    status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status
 
 # The project's own checks of what the sign-off command does not measure
-signoff-checks: check-layout scan-sim xprop-sim check-floorplan check-flow check-views
+signoff-checks: check-layout scan-sim xprop-sim check-latency check-floorplan check-flow check-views
