@@ -16,7 +16,8 @@ Before design work the plan was worked through, case by case, against the custom
 fault that could be shown with a failing case was fixed in the plan. Rows 1 to 14 come from that review, and
 rows 15 to 19 from a second review of the changed architecture. Rows 20 to 27 come from the two protocol
 models, whose counterexamples are given at full size in Protocol models, Findings and decisions. Rows 28 and
-29 were found by reading the RTL after its freeze, and row 30 by a testbench probe of row 28. The findings
+29 were found by reading the RTL after its freeze, row 30 by a testbench probe of row 28, and rows 31 and 32 by
+a probe of the release latency in the paced runs. The findings
 are listed in the following table with their severity, their fix and the runs that cover them.
 
 === ======== ============================================ ============================================ ============================================== =============
@@ -169,6 +170,23 @@ No. Severity Failing case                                 Fix                   
              length reads 0 leaves four such flits, so
              the two rules disagree, and a parser that
              fixes row 28 takes the port down.
+31  low      Found by a probe of the paced runs: the      None. The latency stays within 24 cycles.    ``make check-latency``, seeds 1 to 25 (1 to    open, check
+             specification lets slices enter the write    The specification's text is to follow the    100 once): at most 22 cycles.                  passes
+             queue in the order in which they finish, but RTL.
+             the RTL hands them over in dispatch order. A
+             short slice 7 then waits 4 to 5 cycles
+             behind a 56-index slice 6, which gives the
+             worst measured release latency of 22 cycles.
+32  medium   Found by a probe of the paced runs: the      ``make check-latency`` measures at the pop   ``make check-latency``. ``test=paced_plus``    open, check
+             bench places the deskew pop from the lane    with a probe bound into the RTL. The bench's and ``test=paced_minus`` at seed 2 fail on     passes
+             pins with the specification's ingress        figure, which the sign-off reads at seed 1,  the bench's estimate.
+             registers (2 lane cycles, then 4 to 5 core   stays an estimate. The specification's
+             cycles), but the RTL pops 4 to 5 core edges  ingress table is to follow the RTL.
+             after the pins, and deskew holds flits while
+             both engines are busy. The figure lies 3
+             below to 6 above the latency at the pop, and
+             reads 25 and 26 at seeds 2, 37 and 45, where
+             the pop gives 22, 20 and 20.
 === ======== ============================================ ============================================ ============================================== =============
 
 Cover

@@ -35,7 +35,7 @@ Every figure below comes from that run, the release run. The sign-off command's 
 | Target | Specification | Measured | Check in the release run |
 |---|---|---|---|
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` (sign-off bench, both levels) |
-| Release latency, uncontended | at most 24 core cycles | 20 | bench `test=paced_plus`, `test=paced_minus` (sign-off bench) |
+| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 100 (after the release) | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 28/30 and 19/20, top 28/30 and 20/20 | sign-off coverage and mutants, both levels |
 | Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.3 ps, hold +9.3 ps | sign-off slack, partition |
@@ -78,6 +78,16 @@ estimates.
   - the specification's framing recovery says both that a length-field error costs at most two slices and that
     every payload flit outside a slice takes the port down, and `test=errors` passes its length case only
     because of row 28's fault (row 30).
+- The bench's release-latency figure places the deskew pop from the lane pins, as the specification's
+  section Release latency describes, but the RTL writes its buffers one lane cycle sooner and deskew holds
+  flits while both engines are busy. The figure lies 3 cycles below to 6 above the latency at the pop, and the
+  bench's own limit fails the paced runs at seeds 2, 37 and 45 (25 and 26), which sign-off does not run. `make
+  check-latency`, added after the release, measures at the pop with a probe bound into the RTL and finds at
+  most 22 cycles over seeds 1 to 100, with no round contended (review row 32). The bench figure is unchanged.
+- The specification says that slices enter the write queue in the order in which they finish, but the RTL
+  hands them over in dispatch order, so a short slice waits behind a dense sparse one. That wait sets the
+  worst measured latency of 22 cycles (review row 31). The specification's pipeline budget also gives 4
+  cycles of expansion after a sparse slice's last flit, where up to 10 were measured after a held flit.
 - Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
   an event) stays open without a fix and without a bench run.
 - Release 1.0's testbench left three orders open that simulators take differently (two random draws in one
@@ -107,6 +117,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make signoff` | the flow, `signoff run` on each level and the project's own checks; `SIGNOFF_ARGS=--release` judges the release bars |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make bench` | every testbench run of the run list in the simulator; `make bench RUNS="late_framing init_at_release"` runs only the named runs, here the two listed misses |
+| `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `signoff/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
