@@ -24,9 +24,11 @@ passed) and on the top `inversion_stf` (**SIGNOFF PASS**, 30 checks passed), and
 checks, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan
 shift, the four-state reset check, the floorplan check, the routed-results check and the view check. The
 command took 86 minutes and exited with status 0. The release commit `a89513a`, tagged `v1.0`, adds only
-documents and records to `e9d8554`. `signoff/pending` is empty. The commits after the release add `make bench`
-and two bench runs of open review rows, which fail as listed misses and stay out of the sign-off's run list;
-the RTL, the constraints and the flow are those of the release.
+documents and records to `e9d8554`. `signoff/pending` is empty. The commits after the release add `make bench`,
+two bench runs of open review rows, which fail as listed misses and stay out of the sign-off's run list, a
+testbench fix that gives a seed the same stimulus in every simulator, and `make check-latency`, which `make
+signoff` now runs too. The RTL, the constraints and the flow are those of the release. CI passed on a fresh
+clone of the release commit and of `277ffcf`, the head after the testbench fix (7 of 7 steps each).
 
 Every figure below comes from that run, the release run. The sign-off command's lines are excerpted in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
