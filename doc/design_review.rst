@@ -170,9 +170,9 @@ No. Severity Failing case                                 Fix                   
              length reads 0 leaves four such flits, so
              the two rules disagree, and a parser that
              fixes row 28 takes the port down.
-31  low      Found by a probe of the paced runs: the      None. The latency stays within 24 cycles.    ``make check-latency``, seeds 1 to 25 (1 to    open, check
-             specification lets slices enter the write    The specification's text is to follow the    100 once): at most 22 cycles.                  passes
-             queue in the order in which they finish, but RTL.
+31  low      Found by a probe of the paced runs: the      None in the RTL, whose latency stays within  ``make check-latency``, seeds 1 to 25 (1 to    text fixed,
+             specification lets slices enter the write    24 cycles. The specification now gives the   100 once): at most 22 cycles.                  check passes
+             queue in the order in which they finish, but dispatch order.
              the RTL hands them over in dispatch order. A
              short slice 7 then waits 4 to 5 cycles
              behind a 56-index slice 6, which gives the
@@ -180,9 +180,9 @@ No. Severity Failing case                                 Fix                   
 32  medium   Found by a probe of the paced runs: the      ``make check-latency`` measures at the pop   ``make check-latency``. ``test=paced_plus``    open, check
              bench places the deskew pop from the lane    with a probe bound into the RTL. The bench's and ``test=paced_minus`` at seed 2 fail on     passes
              pins with the specification's ingress        figure, which the sign-off reads at seed 1,  the bench's estimate.
-             registers (2 lane cycles, then 4 to 5 core   stays an estimate. The specification's
-             cycles), but the RTL pops 4 to 5 core edges  ingress table is to follow the RTL.
-             after the pins, and deskew holds flits while
+             registers (2 lane cycles, then 4 to 5 core   stays an estimate. The specification now
+             cycles), but the RTL pops 4 to 5 core edges  measures at the pop and calls the bench's
+             after the pins, and deskew holds flits while figure an estimate.
              both engines are busy. The figure lies 3
              below to 6 above the latency at the pop, and
              reads 25 and 26 at seeds 2, 37 and 45, where

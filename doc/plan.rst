@@ -227,8 +227,8 @@ Write queue and write stream
 ============================
 
 The write queue holds two finished slices, so that an engine is free as soon as its slice is finished.
-Slices enter the queue in the order in which they finish. With more than one engine this can differ from
-their arrival order (a header-only slice can overtake a dense sparse slice), and the top does not rely on
+Slices enter the queue in the order in which they were dispatched, the oldest engine first, so a short
+slice that finishes early waits behind a dense sparse slice dispatched before it. The top does not rely on
 the order. Each slice is sent as four words, word w being ``B[128w+127:128w]``, word 0 first.
 
 The write stream to the top has no per-word handshake. The top drives ``wr_ready`` from a flop, the
@@ -494,23 +494,12 @@ last flit to the cycle in which beat 0 of the round is presented. It is taken ov
 and must not exceed 24 core cycles. A round is contended when its last write met a bank read, an older round
 still pending or being read out, or the 32-cycle write window after the previous readout.
 
-The pop is placed from the lane pins by the ingress registers in the following table. The lane stages are
-counted in cycles of the lane's own ``rx_clk``, at its offset in ppm. The first synchronizer stage takes the
-write pointer at the first ``core_clk`` edge after the buffer write, and this phase is taken for each word.
-
-=============================== ============ =======================================================
-Register                        Clock        Cycles
-=============================== ============ =======================================================
-lane input flop                 ``rx_clk``   1, from the edge that takes the word at the pins
-buffer write and write pointer  ``rx_clk``   1
-write pointer synchronizer      ``core_clk`` 3, from the first core edge after the buffer write
-Gray-to-binary register         ``core_clk`` 1
-head register                   ``core_clk`` 1, the pop falls in the cycle that begins at its load
-=============================== ============ =======================================================
-
-The pop therefore begins 2 lane cycles and then 4 to 5 core cycles after the word is taken at the pins,
-6.7 to 7.7 core cycles in all at 1.0 GHz. Note that this is one core cycle more than the 3 to 4 cycles after
-the buffer write that Buffer sizing allows.
+The pop lies inside the block, so the figure is measured at the pop itself by a probe bound into the RTL
+(``make check-latency``). The testbench's own figure places the pop from the lane pins, two lane cycles and
+then four to five core edges after the word is taken there. That placement is an estimate. The RTL pops four
+to five core edges after the pins, and deskew holds a flit for up to 10 cycles while both engines are busy,
+so the bench's figure lies 3 cycles below to 6 above the latency at the pop (seeds 1 to 100 of the paced
+runs).
 
 The pipeline stages are budgeted as in the following table. The budget is replaced by the figure measured
 in the paced runs of the testbench.
@@ -530,8 +519,11 @@ read and egress register                              3              3
 total                                                 19             up to 22
 ===================================================== ============== ==================
 
-A sparse slice of 56 indices that arrives at the full link rate leaves its engine about 6 cycles of work
-after its last flit, not 4, which brings that case to about 24 cycles.
+The measured stages differ from the budget. A sparse slice of 56 indices whose flits deskew has held
+leaves its engine up to 10 cycles after its last flit, while the four words take 5 cycles, the write to the
+release decision 1 and the read to beat 0 4. The worst round measured, 22 cycles, ends with a short slice
+7 that waits in its engine behind a 56-index slice 6, because the write queue takes slices in dispatch
+order.
 
 Buffer sizing
 =============

@@ -86,10 +86,10 @@ estimates.
   bench's own limit fails the paced runs at seeds 2, 37 and 45 (25 and 26), which sign-off does not run. `make
   check-latency`, added after the release, measures at the pop with a probe bound into the RTL and finds at
   most 22 cycles over seeds 1 to 100, with no round contended (review row 32). The bench figure is unchanged.
-- The specification says that slices enter the write queue in the order in which they finish, but the RTL
+- The specification said that slices enter the write queue in the order in which they finish, but the RTL
   hands them over in dispatch order, so a short slice waits behind a dense sparse one. That wait sets the
-  worst measured latency of 22 cycles (review row 31). The specification's pipeline budget also gives 4
-  cycles of expansion after a sparse slice's last flit, where up to 10 were measured after a held flit.
+  worst measured latency of 22 cycles (review row 31). The specification now gives dispatch order and the
+  measured stage times, and its section Release latency measures at the pop.
 - Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
   an event) stays open without a fix and without a bench run.
 - Release 1.0's testbench left three orders open that simulators take differently (two random draws in one
