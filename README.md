@@ -30,7 +30,7 @@ testbench fix that gives a seed the same stimulus in every simulator, and `make 
 signoff` now runs too. The RTL, the constraints and the flow are those of the release. CI passed on a fresh
 clone of the release commit and of `277ffcf`, the head after the testbench fix (7 of 7 steps each).
 
-Every figure below comes from that run, the release run. The sign-off command's lines are excerpted in
+Every figure below comes from that run, the release run, unless its row says otherwise. The sign-off command's lines are excerpted in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
 [runs/](runs/README.rst). The notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
@@ -81,7 +81,7 @@ estimates.
     every payload flit outside a slice takes the port down, and `test=errors` passes its length case only
     because of row 28's fault (row 30).
 - The bench's release-latency figure places the deskew pop from the lane pins, as the specification's
-  section Release latency describes, but the RTL writes its buffers one lane cycle sooner and deskew holds
+  section Release latency described at the release, but the RTL writes its buffers one lane cycle sooner and deskew holds
   flits while both engines are busy. The figure lies 3 cycles below to 6 above the latency at the pop, and the
   bench's own limit fails the paced runs at seeds 2, 37 and 45 (25 and 26), which sign-off does not run. `make
   check-latency`, added after the release, measures at the pop with a probe bound into the RTL and finds at
