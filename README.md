@@ -28,7 +28,8 @@ documents and records to `e9d8554`. `signoff/pending` is empty. The commits afte
 two bench runs of open review rows, which fail as listed misses and stay out of the sign-off's run list, a
 testbench fix that gives a seed the same stimulus in every simulator, and `make check-latency`, which `make
 signoff` now runs too. The RTL, the constraints and the flow are those of the release. CI passed on a fresh
-clone of the release commit and of `277ffcf`, the head after the testbench fix (7 of 7 steps each).
+clone of the release commit, of `277ffcf` after the testbench fix and of `cb0465b` with `make check-latency` (7
+of 7 steps each); the commits after `cb0465b` change documents only.
 
 Every figure below comes from that run, the release run, unless its row says otherwise. The sign-off command's lines are excerpted in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
