@@ -137,3 +137,40 @@ equiv:
 	@status=0; \
 	for level in rx_port inversion_stf; do $(MAKE) --no-print-directory equiv-$$level || status=1; done; \
 	exit $$status
+
+# ==============================================================================
+# Functional ECO: the spliced netlist against the patched RTL
+# ==============================================================================
+
+# The sources are the patched copy that the ECO makefile writes. The proof
+# stamp is written only when the checker exits with 0.
+EQUIV_ECO_SOURCES_rx_port       = $(shell tclsh tools/equiv/design_info.tcl designs/rx_port_eco.json files)
+EQUIV_ECO_SOURCES_inversion_stf = $(shell tclsh tools/equiv/design_info.tcl designs/inversion_stf_eco.json files)
+
+define equiv_eco_rules
+
+$(ECO_BUILD)/$(1)/equiv/ref/ref.v: $(ECO_BUILD)/src/.patched tools/equiv.mk
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBERTY_$(1))) \
+	    $$(addprefix --blackbox ,$$(EQUIV_BOXES_$(1))) $$(addprefix --remove-port ,$$(EQUIV_SCAN_OUT)) \
+	    --findings $$(@D)/ref.findings -o $$@ $$(EQUIV_ECO_SOURCES_$(1)) > $$(@D)/ref.log 2>&1 \
+	    || { rm -f $$@; tail -20 $$(@D)/ref.log; exit 1; }
+
+$(ECO_BUILD)/$(1)/spliced.proved: $(ECO_BUILD)/$(1)/spliced.v $(ECO_BUILD)/$(1)/equiv/ref/ref.v
+	@rm -f $$@
+	@rm -rf $(ECO_BUILD)/$(1)/equiv/splice
+	@mkdir -p $(ECO_BUILD)/$(1)/equiv/splice/in
+	@echo "equiv: $(1) spliced netlist against the patched RTL"
+	@cp $(ECO_BUILD)/$(1)/equiv/ref/ref.v $(ECO_BUILD)/$(1)/equiv/ref/ref.v.boxes $(ECO_BUILD)/$(1)/equiv/splice/in/
+	@tclsh tools/equiv/drop_ports.tcl $(1) $(ECO_BUILD)/$(1)/spliced.v $(ECO_BUILD)/$(1)/equiv/splice/in/net.v $$(EQUIV_SCAN_OUT)
+	@golden_x=free; \
+	if grep -q -E '^(x|z|undriven|full_case|parallel_case) ' $(ECO_BUILD)/$(1)/equiv/ref/ref.findings; then golden_x=dont_care; fi; \
+	echo $$$$golden_x > $(ECO_BUILD)/$(1)/equiv/splice/golden_x
+	$$(call equiv_job,$(1),tools/equiv/rtl.yaml.in,$(ECO_BUILD)/$(1)/equiv/splice/job.yaml,$$$$(cat $(ECO_BUILD)/$(1)/equiv/splice/golden_x))
+	$$(call equiv_check,$(1),splice,$(ECO_BUILD)/$(1)/equiv/splice)
+	@touch $$@
+
+endef
+
+$(foreach level,rx_port inversion_stf,$(eval $(call equiv_eco_rules,$(level))))

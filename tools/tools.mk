@@ -21,6 +21,7 @@ PNR_THREADS    ?= 8
 PNR_VERSION     = $(shell $(PNR) --version)
 PNR_RUN         = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_HOOKS      := tools/pnr_hooks.tcl
+ECO_HOOKS      := tools/eco_hooks.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
