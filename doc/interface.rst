@@ -191,9 +191,14 @@ Each time a port leaves UP, and each time a PORT_INIT is accepted for a port tha
 is held disabled for 128 core cycles so that the rest of the old stream drains, and no credit is sent in that
 time. A port that comes up again sooner receives its first credit once the 128 cycles have passed.
 
-A payload flit that arrives outside a slice means that a header was lost, and the port is taken down. A
-header-only slice whose header code is corrupted on three or more lanes is lost without any event, and its
-unit of ingress space is not returned until the next PORT_INIT.
+A header whose encoding, length and count do not match (see the specification, Encodings and engines) gives
+no length that can be trusted. Its slice is discarded, and every flit up to the next header is dropped with
+it. After a well-formed slice has ended, a flit that arrives before the next header means that a header was
+lost on three or more lanes, and the port is taken down. This also holds when the lost slice is a single
+header flit. A header lost directly after a malformed header is dropped with the malformed slice without an
+event, and its unit of ingress space is not returned until the next PORT_INIT. Release 1.0 took the port down
+only for a flit ahead of the port's first header after it was enabled, and lost every other such slice
+without an event.
 
 The board turnaround is measured from a ``credit_return`` pulse at the block's pin to the first word of the
 slice that it allows at the lane pins. Correct operation does not depend on it, but the round rate holds only
@@ -347,7 +352,10 @@ cycle, against the value b that base holds at the start of that cycle. It is acc
 following holds, in which case the ``init_reject`` bit is set and nothing else changes:
 
 * S lies behind b, that is (S - b) mod 65536 is 32768 or more.
-* S equals b and the release of round b has started.
+* S equals b and the release of round b has started, that is, the release was decided in an earlier cycle.
+  The release of b is never decided in the command cycle of a PORT_INIT whose S equals b. It waits one cycle,
+  so such a PORT_INIT is accepted and the round leaves one cycle later than it would have without it.
+  Release 1.0 could decide the release in the command cycle and still accept the PORT_INIT.
 
 An accepted PORT_INIT moves the port to PENDING from any state at the end of the command cycle. The port's
 ingress and its words still waiting for the bank are dropped, no credits are given, and the port's presence
@@ -409,8 +417,10 @@ the command cycle                        stays UP when S equals base. The ``port
 PORT_INIT and a readout completion       For going UP, S is compared with base after the completion, and a
                                          port whose S equals the new base goes UP in that cycle. For the
                                          rejection rules, S is compared with base before it.
-PORT_INIT with S equal to base during    Rejected, with ``init_reject`` set, from the cycle in which the
-the release of base                      release of base starts.
+PORT_INIT with S equal to base during    Rejected, with ``init_reject`` set, from the cycle after the one in
+the release of base                      which the release of base is decided.
+PORT_INIT with S equal to base and the   The PORT_INIT goes first and is accepted. The release of base waits
+release decision of base in one cycle    for the next cycle.
 PORT_INIT and a presence bit set for     The port's bits are cleared except in the slot under readout, and
 that port                                a word of the port still waiting for the bank sets none.
 Port reaching UP and readout completion  The counters load 64 and 11. The readout that made base equal to S

@@ -208,20 +208,33 @@ Framing recovery
 Every header flit starts exactly one slice, whatever its length field says, and every slice leaves the
 partition exactly once, written as four words or discarded. The parser takes payload flits after a header
 until the length is reached. A header that arrives earlier ends the current slice, which is discarded as a
-CRC error whatever its computed CRC, and starts the next one. A bit error in the length field therefore costs
-at most the slice itself and the one after it, and the count of slices that leave stays equal to the count of
-headers, which the ingress credit relies on. A single-lane error in a header code neither hides the header nor
-creates a false one, because two lanes must agree.
+CRC error whatever its computed CRC, and starts the next one. The count of slices that leave therefore stays
+equal to the count of headers, which the ingress credit relies on. A single-lane error in a header code
+neither hides the header nor creates a false one, because two lanes must agree.
 
-A payload flit that arrives while no slice is open is dropped and pulses ``stat_framing_error``, and the top
-then takes the port down. Such a flit means that a header was not recognized, and the slice that it started
-never returns its ingress space. The port is taken down because its ingress count can no longer be trusted,
-and software restores it with PORT_INIT.
+The length field is trusted only in a header that passes the format check of Encodings and engines. A
+well-formed header's length follows from its encoding and count, so a single bit error in the encoding,
+length or count field either leaves the length right or makes the header malformed. After a malformed
+header, every flit up to the next header belongs to its discarded slice and is dropped with it, without a
+further event. A bit error in one of these fields therefore costs only its own slice. For example, a raw slice
+whose length reads 0 ends at its header as a CRC error, and its four payload flits are dropped with it.
 
-A header-only slice (a sparse slice with a count of 0) whose header code is lost on three or more lanes
-leaves no trace, because no payload flit follows it. Its unit of ingress space is not returned until the next
-PORT_INIT. After F such losses the port receives no further credit and its rounds leave by the stall timeout
-only. This weakness is accepted, because it needs a triple-lane error in one header flit.
+After a well-formed slice has ended, a payload flit that arrives before the next header is dropped and pulses
+``stat_framing_error``, and the top takes the port down. The same holds for a flit ahead of the port's first
+header after it is enabled. Such a flit means that a header was lost on three or more lanes. It is the first
+payload flit of the lost slice, or the lost header flit itself when that slice has no payload (a sparse slice
+with a count of 0). The lost slice never returns its ingress space, so the port's ingress count can no longer
+be trusted, and software restores it with PORT_INIT.
+
+One loss still leaves no framing event. A header lost on three or more lanes directly after a malformed
+header is dropped with the malformed slice. It needs a header error that breaks the format followed by a
+triple-lane error in the next header flit. Each such loss costs one of the F = 11 units of ingress space until
+the next PORT_INIT, and it always follows a CRC or format error of the same port, which DISCARD_COUNT_p and the
+``discard`` bit of IRQ_STATUS show.
+
+Release 1.0 raised the framing event only for a flit ahead of the port's first header after it was enabled.
+Every later flit outside a slice was dropped without an event, so a header lost on three or more lanes cost a
+unit of ingress space with the port left UP, and a header-only slice lost that way left no trace at all.
 
 Write queue and write stream
 ============================
@@ -452,6 +465,10 @@ A PORT_INIT is rejected, with ``init_reject`` set and nothing else changed, in t
   passed cannot be matched.
 * S equals base and the release of base has started. The slots of that round return at its readout
   completion, and crediting them at PORT_INIT as well would also put the board a round beyond the window.
+  The release starts in the cycle in which it is decided. It is never decided in the command cycle of a
+  PORT_INIT whose S equals base, but waits one cycle, so that such a PORT_INIT is judged before the release
+  starts and is accepted, and every later one is rejected. Release 1.0 could decide the release in that cycle
+  and still accept the PORT_INIT, because the slot was marked closed only from the next cycle.
 
 The stall timer counts only while a presence bit is set. While no port is UP, base therefore stops once the
 rounds already present have been read out, and a PENDING port with S ahead of base would never come up. A
