@@ -8,10 +8,10 @@ BENCH_PERIOD  ?= 0.7407
 BENCH_TIMEOUT ?= 300
 RUNS          ?=
 
-BENCH_TOP         = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_TIMESCALE   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
-BENCH_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP         = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_TIMESCALE   = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
+BENCH_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 # Kit cells instantiated by the clock muxes
 BENCH_CELL_MODELS = $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
@@ -23,7 +23,7 @@ BENCH_SOURCES     = $(BENCH_RTL) sim/fakeram_256x128.v $(BENCH_CELL_MODELS) $(BE
 # list lacks runs as +test=NAME, which is how the listed misses are run, and the
 # testbench fails a test that it does not know.
 BENCH_LIST = python3 -c 'import json, sys; \
-    entries = json.load(open("design.json"))["bench"]["plusargs"]; \
+    entries = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
     runs = {entry.split("+test=")[-1].split()[0]: entry for entry in entries}; \
     [print(name, runs.get(name, "+test=" + name)) for name in sys.argv[1:] or runs]'
 
@@ -42,7 +42,7 @@ bench:
 	done
 	@mkdir -p $(BENCH_BUILD)
 	@for file in $(BENCH_SOURCES); do echo $$file; done > $(BENCH_BUILD)/files.f
-	@$(BENCH_LIST) $(RUNS) > $(BENCH_BUILD)/runs.txt || { echo "bench: no run list in design.json"; exit 1; }
+	@$(BENCH_LIST) $(RUNS) > $(BENCH_BUILD)/runs.txt || { echo "bench: no run list in $(DESIGN_JSON)"; exit 1; }
 
 	@count=0; failures=0; failed=; \
 	while read -r name plusargs; do \

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 SIM_CHECK_BUILD   ?= $(BUILD)/checks
-SIM_CHECK_FLOW    ?= $(BUILD)/flow
+SIM_CHECK_FLOW    ?= $(LAYOUT_BUILD)
 SIM_CHECK_TIMEOUT ?= 1800
 SIM_CHECK_SEED    ?= 1
 SIM_CHECK_LEVELS  := rx_port inversion_stf
@@ -107,7 +107,7 @@ scan-sim:
 # Four-state reset
 # ==============================================================================
 
-XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # $(1) name, $(2) design files
 define xprop_run
@@ -131,7 +131,7 @@ define xprop_run
 endef
 
 xprop-sim-rtl: sim-models
-	@test -n "$(strip $(XPROP_RTL))" || { echo "xprop: rtl: no sources in design.json"; exit 1; }
+	@test -n "$(strip $(XPROP_RTL))" || { echo "xprop: rtl: no sources in $(DESIGN_JSON)"; exit 1; }
 	$(call xprop_run,rtl,$(XPROP_RTL) $(SIM_MACRO_MODELS))
 
 # The partitions run as their own netlist under the module name rx_port

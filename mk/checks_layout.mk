@@ -4,12 +4,12 @@
 
 # The checks read the routed layout (final.odb, final.v, final.spef). Before
 # routing, CHECK_STAGE=clock reads the clock tree databases with placement
-# estimates instead, and FLOW_BUILD may point at a copy of the levels.
+# estimates instead. RELEASE selects the layouts of a release.
 CHECK_STAGE    ?= final
 CHECK_CORNERS  := slow fast
 CHECK_MODES    := func shift
 CHECK_THREADS  ?= 4
-CHECK_LOGS      = $(FLOW_BUILD)/checks
+CHECK_LOGS      = $(LAYOUT_BUILD)/checks
 CHECK_LINES    := ^(check_clocks|flat_timing|clock_stage_views|pass|FAIL|error|CLOCKS|FLAT|      )
 
 CLOCK_CHECKS   := $(foreach level,$(LEVELS),$(foreach corner,$(CHECK_CORNERS),check-clocks-$(level)-$(corner)))
@@ -33,7 +33,7 @@ $(CLOCK_CHECKS) $(FLAT_CHECKS) $(STAGE_VIEWS): PNR_THREADS = $(CHECK_THREADS)
 # second corner reports are then wrong
 $(CLOCK_CHECKS): check-clocks-%:
 	@mkdir -p $(CHECK_LOGS)
-	@$(FLOW_ENV_$(word 1,$(subst -, ,$*))) FLOW_CORNER=$(word 2,$(subst -, ,$*)) CHECK_STAGE=$(CHECK_STAGE) \
+	@$(call layout_env,$(word 1,$(subst -, ,$*))) FLOW_CORNER=$(word 2,$(subst -, ,$*)) CHECK_STAGE=$(CHECK_STAGE) \
 	    $(PNR_RUN) scripts/check_clocks.tcl > $(CHECK_LOGS)/clocks_$*.log 2>&1; \
 	    status=$$?; \
 	    grep -E '$(CHECK_LINES)' $(CHECK_LOGS)/clocks_$*.log; \
@@ -48,7 +48,7 @@ FLAT_LIBERTY = FLOW_LIBERTY_SLOW="$(LAYOUT_LIBS_SLOW) $(SRAM_LIB)" FLOW_LIBERTY_
 
 $(FLAT_CHECKS): flat-timing-%: $(if $(filter clock,$(CHECK_STAGE)),clock-stage-views)
 	@mkdir -p $(CHECK_LOGS)
-	@$(FLOW_ENV_inversion_stf) $(FLAT_LIBERTY) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	@$(call layout_env,inversion_stf) $(FLAT_LIBERTY) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
 	    FLOW_CORNER=$(word 2,$(subst -, ,$*)) CHECK_STAGE=$(CHECK_STAGE) CHECK_PATHS=$(CHECK_LOGS)/flat_$*.rpt \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_$*.log 2>&1; \
 	    status=$$?; \
@@ -61,7 +61,7 @@ $(FLAT_CHECKS): flat-timing-%: $(if $(filter clock,$(CHECK_STAGE)),clock-stage-v
 
 $(STAGE_VIEWS): clock-stage-views-%:
 	@mkdir -p $(CHECK_LOGS)
-	@$(FLOW_ENV_$*) $(PNR_RUN) scripts/clock_stage_views.tcl > $(CHECK_LOGS)/clock_stage_views_$*.log 2>&1; \
+	@$(call layout_env,$*) $(PNR_RUN) scripts/clock_stage_views.tcl > $(CHECK_LOGS)/clock_stage_views_$*.log 2>&1; \
 	    status=$$?; \
 	    grep -E '$(CHECK_LINES)' $(CHECK_LOGS)/clock_stage_views_$*.log; \
 	    exit $$status

@@ -29,13 +29,13 @@ check-views-$(1):
 	$(PYTHON_EXE) scripts/check_views_gds.py $(1) $$$$views/$(1).lef $$$$views/$(1).gds \
 	    $$(PLATFORM)/KLayout/asap7.lyt > $$$$folder/gds.log 2>&1 || status=1; \
 	$(call views_show,$$$$folder/gds.log); \
-	$$(FLOW_ENV_$(1)) VIEWS_DIR=$$$$views VIEWS_PART=layout \
+	$$(call layout_env,$(1)) VIEWS_DIR=$$$$views VIEWS_PART=layout \
 	    $$(PNR_RUN) scripts/check_views.tcl > $$$$folder/layout.log 2>&1 || status=1; \
 	$(call views_show,$$$$folder/layout.log); \
 	for corner in $$(if $$(filter $(1),$$(VIEWS_TIMED)),$$(CORNERS)); do \
 	    for mode in $(VIEWS_MODES); do \
 	        log=$$$$folder/timing_$$$${corner}_$$$${mode}.log; \
-	        $$(FLOW_ENV_$(1)) FLOW_CORNER=$$$$corner VIEWS_MODE=$$$$mode VIEWS_MODES="$(VIEWS_MODES)" \
+	        $$(call layout_env,$(1)) FLOW_CORNER=$$$$corner VIEWS_MODE=$$$$mode VIEWS_MODES="$(VIEWS_MODES)" \
 	        VIEWS_WORK=$$$$folder VIEWS_DIR=$$$$views VIEWS_PART=timing \
 	            $$(PNR_RUN) scripts/check_views.tcl > $$$$log 2>&1 || status=1; \
 	        $(call views_show,$$$$log); \

@@ -2,7 +2,6 @@
 # flow.mk  --  synthesis and layout of both levels through placement
 # ------------------------------------------------------------------------------
 
-FLOW_BUILD    := $(BUILD)/flow
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
 KIT_LIB       := $(PLATFORM)/lib/NLDM
@@ -281,20 +280,20 @@ PICTURES      := doc/img/rx_port_routed.png doc/img/inversion_stf_routed.png doc
 
 pictures: $(PICTURES)
 
-doc/img/%_routed.png: $(FLOW_BUILD)/%/final.def flow/lib/picture.tcl
+doc/img/%_routed.png: $(LAYOUT_BUILD)/%/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@echo "flow: picture $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
-	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
-	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_$*.log; exit 1; }
+	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LAYOUT_BUILD)/rx_port/rx_port.lef" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(LAYOUT_BUILD)/picture_$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_$*.log; exit 1; }
 
 # Small picture for the README
-doc/img/inversion_stf_small.png: $(FLOW_BUILD)/inversion_stf/final.def flow/lib/picture.tcl
+doc/img/inversion_stf_small.png: $(LAYOUT_BUILD)/inversion_stf/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@echo "flow: picture $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=200 \
-	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(FLOW_BUILD)/rx_port/rx_port.lef" \
-	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(FLOW_BUILD)/picture_small.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_small.log; exit 1; }
+	FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LAYOUT_BUILD)/rx_port/rx_port.lef" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(LAYOUT_BUILD)/picture_small.log 2>&1 || { tail -5 $(FLOW_BUILD)/picture_small.log; exit 1; }
 
 # Every level is judged, and the target fails if any level fails
 early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
@@ -307,5 +306,5 @@ early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
 
 # Routed slack and the router's rule markers, against the pending list
 .PHONY: check-flow
-check-flow: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.def)
-	@tclsh scripts/check_flow.tcl $(FLOW_BUILD) signoff/pending $(LEVELS)
+check-flow: $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/final.def)
+	@tclsh scripts/check_flow.tcl $(LAYOUT_BUILD) signoff/pending $(LEVELS)

@@ -17,15 +17,15 @@ handoff_views  = $(addprefix $(HANDOFF_BUILD)/$(1)/$(1), .gds .lef $(CORNERS:%=_
 define handoff_rules
 
 # Layout, routed netlist without physical cells, and parasitics
-$(HANDOFF_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.gds
+$(HANDOFF_BUILD)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp -f $$< $$@
 
-$(HANDOFF_BUILD)/$(1)/$(1).v: $(FLOW_BUILD)/$(1)/final.v
+$(HANDOFF_BUILD)/$(1)/$(1).v: $(LAYOUT_BUILD)/$(1)/final.v
 	@mkdir -p $$(@D)
 	cp -f $$< $$@
 
-$(HANDOFF_BUILD)/$(1)/$(1).spef: $(FLOW_BUILD)/$(1)/final.spef
+$(HANDOFF_BUILD)/$(1)/$(1).spef: $(LAYOUT_BUILD)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	cp -f $$< $$@
 
@@ -36,10 +36,10 @@ $(HANDOFF_MODES:%=$(HANDOFF_BUILD)/$(1)/$(1).%.sdc): $(HANDOFF_BUILD)/$(1)/$(1).
 
 # The same constraints written out on the routed layout, at the slow corner
 $(HANDOFF_MODES:%=$(HANDOFF_BUILD)/$(1)/$(1).%.resolved.sdc): $(HANDOFF_BUILD)/$(1)/$(1).%.resolved.sdc: \
-        $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef constraints/$(1).%.sdc flow/lib/step_handoff.tcl
+        $(LAYOUT_BUILD)/$(1)/final.odb $(LAYOUT_BUILD)/$(1)/final.spef constraints/$(1).%.sdc flow/lib/step_handoff.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(1) $$* constraints"
-	@$$(FLOW_ENV_$(1)) FLOW_CORNER=slow HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$* \
+	@$$(call layout_env,$(1)) FLOW_CORNER=slow HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$* \
 	    $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1)_$$*.log flow/lib/step_handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*.log; exit 1; }
 
@@ -64,11 +64,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # The flow makes the partition's LEF and timing views for the top's own
 # layout, so they are copied as they are
-$(HANDOFF_BUILD)/rx_port/rx_port.lef: $(FLOW_BUILD)/rx_port/rx_port.lef
+$(HANDOFF_BUILD)/rx_port/rx_port.lef: $(LAYOUT_BUILD)/rx_port/rx_port.lef
 	@mkdir -p $(@D)
 	cp -f $< $@
 
-$(CORNERS:%=$(HANDOFF_BUILD)/rx_port/rx_port_%.lib): $(HANDOFF_BUILD)/rx_port/rx_port_%.lib: $(FLOW_BUILD)/rx_port/rx_port_%.lib
+$(CORNERS:%=$(HANDOFF_BUILD)/rx_port/rx_port_%.lib): $(HANDOFF_BUILD)/rx_port/rx_port_%.lib: $(LAYOUT_BUILD)/rx_port/rx_port_%.lib
 	@mkdir -p $(@D)
 	cp -f $< $@
 
@@ -81,12 +81,12 @@ $(CORNERS:%=$(HANDOFF_BUILD)/rx_port/rx_port_%.lib): $(HANDOFF_BUILD)/rx_port/rx
 HANDOFF_TOP_VIEWS := $(HANDOFF_BUILD)/inversion_stf/inversion_stf.lef \
                      $(CORNERS:%=$(HANDOFF_BUILD)/inversion_stf/inversion_stf_%.lib)
 
-$(HANDOFF_TOP_VIEWS) &: $(FLOW_BUILD)/inversion_stf/final.odb $(FLOW_BUILD)/inversion_stf/final.spef \
+$(HANDOFF_TOP_VIEWS) &: $(LAYOUT_BUILD)/inversion_stf/final.odb $(LAYOUT_BUILD)/inversion_stf/final.spef \
         $(call level_sdc,inversion_stf) flow/lib/step_handoff.tcl
 	@mkdir -p $(HANDOFF_BUILD)/inversion_stf $(HANDOFF_LOGS)
 	@for corner in $(CORNERS); do \
 	    echo "handoff: inversion_stf $$corner view"; \
-	    $(FLOW_ENV_inversion_stf) FLOW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_BUILD)/inversion_stf \
+	    $(call layout_env,inversion_stf) FLOW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_BUILD)/inversion_stf \
 	    $(PNR_RUN) -log $(HANDOFF_LOGS)/inversion_stf_$$corner.log flow/lib/step_handoff.tcl > /dev/null \
 	        || { tail -20 $(HANDOFF_LOGS)/inversion_stf_$$corner.log; exit 1; }; \
 	done

@@ -7,11 +7,12 @@ SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--release judges the release bars, with nothing left open
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-checks $(LEVELS:%=signoff-%)
+.PHONY: signoff signoff-levels signoff-checks $(SIGNOFF_CONFIGS:%=signoff-%)
 
 # The partition is judged first, because the top's level check reads its
-# report from the default folder
-signoff: flow
+# report from the default folder. Release 1.1 builds release 1.0 and then
+# its ECO, and judges the ECO's configurations.
+signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
@@ -20,13 +21,13 @@ signoff: flow
 
 signoff-levels:
 	@status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-	    tail -3 $(BUILD)/signoff_$$level.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 || status=1; \
+	    tail -3 $(BUILD)/signoff_$$config.log; \
 	done; \
 	exit $$status
 
-$(LEVELS:%=signoff-%): signoff-%:
+$(SIGNOFF_CONFIGS:%=signoff-%): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status
 
