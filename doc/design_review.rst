@@ -124,15 +124,18 @@ No. Severity Failing case                                 Fix                   
              for a full wrap of the round number.         when S equals base. The board is restarted
                                                           with S before PORT_INIT is written.
 23  medium   A header lost on three lanes left its        A framing event takes an UP port down, and   ``proto/credit_messages.m``: credit            model passes,
-             payload flits outside any slice. They were   software re-initializes it.                  conservation, with every loss tied to a        bench fails
-             dropped as framing events, the slice never                                                port-down event. ``test=late_framing``, port   (row 28)
-             returned its ingress space, and after F such                                              0 (header code lost on three lanes of the
-             losses the port got no credit while nothing                                               port's first slice), which passes; the run
-             showed why.                                                                               fails on port 1 by the fault of row 28.
-24  low      A header-only slice whose header code is     None. The case needs a triple-lane error in  None. ``test=errors`` loses the header code    open, no fix,
-             lost on three or more lanes raises no event  one header flit, and each loss costs one of  on pairs of lanes only.                        not covered
-             and leaks one unit of ingress space until    the F = 11 units of ingress space until the
-             the next PORT_INIT.                          next PORT_INIT.
+             payload flits outside any slice. They were   software re-initializes it.                  conservation, with every loss tied to a port-  bench passes
+             dropped as framing events, the slice never                                                down event. ``test=errors``, port 0 (header
+             returned its ingress space, and after F such                                              code lost on three lanes of the port's first
+             losses the port got no credit while nothing                                               slice after a PORT_INIT), since release 1.1.
+             showed why.
+24  low      A header-only slice whose header code is     Release 1.1: the lost header flit is itself  ``test=errors``, port 2: a header-only slice   closed in
+             lost on three or more lanes raises no event  a flit outside a slice, so it is a framing   loses its header code on three lanes, and the  1.1, bench
+             and leaks one unit of ingress space until    event and the port goes down (row 28's fix). port must go DOWN and come back by PORT_INIT.  passes
+             the next PORT_INIT.                          A header lost directly after a malformed
+                                                          header is still dropped with that slice, and
+                                                          the discard of that slice shows in
+                                                          DISCARD_COUNT_p.
 25  medium   The plan counted three registers in the      Four registers in the loop. ``wr_ready`` is  ``test=stalls`` and ``test=workload`` with a   model passes,
              ``wr_ready`` loop and left out the top's     1 only while the fill after the cycle is at  staging overflow assertion.                    bench passes
              input register. The bank pipeline model      most 5, and the staging holds 10 words.      ``proto/bank_pipeline.m``: staging overflow,
@@ -147,27 +150,29 @@ No. Severity Failing case                                 Fix                   
              stayed PENDING for ever.                     at the PORT_INIT.                            ``proto/credit_messages.m``: liveness, which
                                                                                                        holds because such a PORT_INIT is always
                                                                                                        possible.
-28  medium   Found by reading the frozen RTL: a payload   None yet. Row 23's fix counts a payload flit ``test=late_framing`` (listed miss): port 1    open, bench
-             flit outside any slice raises a framing      outside a slice only until the first header  loses a header code on three lanes after 19    fails
-             event only until the port's first header     since the port was enabled.                  headers and must go DOWN.
-             after it was enabled. A header lost on three
-             or more lanes later leaves its payload
+28  medium   Found by reading the frozen RTL: a payload   Release 1.1: every flit outside a slice      ``test=errors``, port 1: a raw slice loses its closed in
+             flit outside any slice raises a framing      after a well-formed slice is a framing       header code on three lanes after 19 slices,    1.1, bench
+             event only until the port's first header     event, not only those ahead of the port's    and the port must go DOWN. The case fails on   passes
+             after it was enabled. A header lost on three first header (specification, Framing         release 1.0.
+             or more lanes later leaves its payload       recovery).
              dropped silently, the port UP and one unit
              of ingress space lost, as in row 23.
-29  medium   Found by reading the frozen RTL: the base    None yet. The rejection of a PORT_INIT at S  ``test=init_at_release`` (listed miss):        open, bench
-             slot is marked closed at the end of the      = base takes effect one cycle late.          PORT_INIT at S = base judged -2 to 2 cycles    fails
-             cycle in which its release is decided, so a                                               from the release decision.
-             PORT_INIT with S = base judged in that cycle
-             is accepted and the port goes UP with 64
-             slot credits, and the readout completion
-             then adds 8 more (the case of row 20).
-30  medium   Found by a testbench probe of row 28: the    None yet. The specification must first say   ``test=errors`` (length 4 to 0, port stays     open, not
-             specification says both that a bit error in  which rule holds, and ``test=errors``        UP) passes only because of the fault of row    decided
-             a header's length field costs at most that   follows it.                                  28.
-             slice and the next, and that every payload
-             flit outside a slice is a framing event that
-             takes the port down. A raw slice whose
-             length reads 0 leaves four such flits, so
+29  medium   Found by reading the frozen RTL: the base    Release 1.1: the release of base waits out   ``test=reinit``: PORT_INIT at S = base from    closed in
+             slot is marked closed at the end of the      the command cycle of a PORT_INIT at base, so two cycles before to two after the release     1.1, bench
+             cycle in which its release is decided, so a  such a PORT_INIT is judged before the        decision, with TIMEOUT at 48; beat 0 comes one passes
+             PORT_INIT with S = base judged in that cycle release starts and is accepted, and a later  cycle later at the decision cycle only. The
+             is accepted and the port goes UP with 64     one is rejected. The bench sees the same     case fails on release 1.0.
+             slot credits, and the readout completion     credits in both releases (64 at UP, 8 at the
+             then adds 8 more (the case of row 20).       completion): they are those of any PORT_INIT
+                                                          at base accepted just before a release,
+                                                          which the specification allows.
+30  medium   Found by a testbench probe of row 28: the    Release 1.1 decides: a header's length is    ``test=errors``: the length 4 to 0 case, and   closed in
+             specification says both that a bit error in  trusted only when the header passes the      port 3 sends a raw slice whose length reads 0, 1.1, bench
+             a header's length field costs at most that   format check, and the flits after a          which must leave the port UP and return its    passes
+             slice and the next, and that every payload   malformed header go with its discarded       ingress credit.
+             flit outside a slice is a framing event that slice. A single bit error in encoding,
+             takes the port down. A raw slice whose       length or count then costs only its own
+             length reads 0 leaves four such flits, so    slice.
              the two rules disagree, and a parser that
              fixes row 28 takes the port down.
 31  low      Found by a probe of the paced runs: the      None in the RTL, whose latency stays within  ``make check-latency``, seeds 1 to 25 (1 to    text fixed,
@@ -188,6 +193,39 @@ No. Severity Failing case                                 Fix                   
              reads 25 and 26 at seeds 2, 37 and 45, where
              the pop gives 22, 20 and 20.
 === ======== ============================================ ============================================ ============================================== =============
+
+Release 1.1 ECO
+===============
+
+The plan for the functional ECO after release 1.0 was worked through against the requirements, the sign-off
+command's documentation and the released repository in the same way. Its faults are listed in the following
+table with the fix in the work and the run or check that covers it.
+
+=== ============================================ ============================================ ==============================================
+No. Failing case                                 Fix                                          Covered by
+=== ============================================ ============================================ ==============================================
+E1  Fixing the RTL and the release's own ECO     Release 1.0's RTL and scripts stay as they   ``make signoff`` builds release 1.0 and then
+    file in place changes release 1.0's build,   are. The RTL and test changes are patches in the ECO from one checkout, and ``RELEASE=1.0``
+    and a clone holds no tag to rebuild it from. eco/ that make applies to a copy, and the    judges the release 1.0 layouts as before.
+                                                 ECO is a stage of its own on the routed
+                                                 release 1.0 database, with its own sign-off
+                                                 configuration per level. Releases are named
+                                                 by commit.
+E2  New bench runs for the fixed rows and two    New cases join existing runs, and no case    The sign-off bench check of both ECO
+    mutants would take the run list past the     leaves sign-off.                             configurations, twelve runs.
+    sign-off bench's limit of twelve.
+E3  A sign-off bench figure measured at the      The bench figure stays an estimate, brought  ``make check-latency`` against the bench's
+    deskew pop cannot exist, because the bench   closer, with its error against the probe     estimate, seeds 1 to 100, in the testbench.
+    sees only the ports.                         over seeds 1 to 100.
+E4  Repairing only the touched paths cannot hold Every path that the ECO takes below its 1.0  Sign-off slack of both ECO configurations
+    the top's +1.5 ps on ``egress_ready``, whose figure is repaired and named.                against release 1.0's figures
+    reference register follows the clock tree.                                                (the ECO run record).
+E5  Moving ``make model`` into CI contradicts    The models stay outside CI.                  ``make model``.
+    the requirements.
+E6  A level implemented anew after three failed  That level's frozen table would keep only    Not needed: both levels took the patch on
+    ECO attempts can never pass a frozen table   ports, pins, pin order and outline.          their release 1.0 layouts, and the frozen
+    that keeps placement and clock trees.                                                     check keeps placement and clock trees.
+=== ============================================ ============================================ ==============================================
 
 Cover
 =====

@@ -1,0 +1,89 @@
+.. ============================================================================
+.. eco_1_1.rst  --  runs 44 to 51, the release 1.1 functional ECO
+.. ============================================================================
+
+=================================
+Release 1.1 functional ECO
+=================================
+
+The ECO takes the routed release 1.0 database of each level onto the netlist of the patched RTL (review rows
+24, 28, 29 and 30). Runs 44 to 51 were made in one working build whose release 1.0 layouts are those of the
+release run (runs 42 and 43). Timing below is the flow's own report on extracted parasitics at SS for setup
+and FF for hold, unless a line names the sign-off command.
+
+Patched netlist as a whole (runs 44 and 46)
+===========================================
+
+The first stage gave the released database the whole resynthesized netlist, after the released flip-flop
+kinds and scan chains had been carried into it. At the partition (run 44) this worked: 9 nets changed, the
+parser's ``slice_seen`` register was renamed ``absorb`` in place, and no cell moved. At the top (run 46) the
+synthesis of the patched RTL had numbered its clock gates anew and chosen other counter bits to gate (9,300
+gated register bits against 9,172, 24 more gates). Renaming the gates by the first register that each one
+clocks paired 1,531 of them, but 470 register clock inputs still moved to new gates, and the patch stage read:
+
+.. code-block:: text
+
+   Of 55660 inputs of registers, blocks and output ports 470 get another signal.
+   Registers, blocks and cells that pair by name: 24 come, 0 go
+   setup -423.2  hold -393.9  tns -27187.2
+
+Synthesis settings cannot pin the gating: with the release's ungated registers excluded from gating, the
+patched RTL still gated 64 duplicate-counter bits fewer than the release. The stage was therefore changed to
+copy only the changed registers' fan-in cones into the release netlist, and to prove the result against the
+patched RTL before the layout takes it on.
+
+Release decision on the PORT_INIT path (run 45)
+===============================================
+
+The first RTL fix of row 29 marked base closed in the cycle of its release decision, by an OR of the release
+decision into the closed flag that the PORT_INIT second stage reads. It put the one-cycle release decision in
+front of the port state logic:
+
+.. code-block:: text
+
+   -298.5     20  u_barrier.base[2]$_SDFFE_PP0P_/QN   u_port_control.port_start[3]$_SDFF_PP0_/D
+   -279.0     19  u_barrier.presence[88]$_SDFF_PP0_/QN u_port_control.ctrl_enable[3]$_SDFF_PP0_/D
+
+The fix was changed at its cause: the release now waits out the command cycle of a PORT_INIT at base, so the
+two never meet in one cycle, and the new term comes from two registers of the command stage.
+
+Spliced netlist (runs 47 to 50)
+===============================
+
+The spliced top netlist differs from the release in one gate: the release decision's last AND gate becomes an
+OR-AND gate that also reads the PORT_INIT compare at base. That compare's nets had run only to the port state
+logic, and the new gate lies beside the barrier, so its wire loaded them past the slew limit.
+
+====  ==========================================================  =========  =========  ==================
+Run   Repair after the patch                                      WNS (ps)   Hold (ps)  Cells added
+====  ==========================================================  =========  =========  ==================
+47    none                                                        -75.3      +9.7       1 (2 cells moved)
+48    slew repair, setup repair to 5 ps, hold repair to 8 ps      -6.1       +13.1      105
+49    a buffer at each released net that the new gate reads,      +7.4       +12.9      66
+      setup repair to 0 ps, hold repair to 0 ps
+50    as 49, hold repair only where hold misses                   +7.3       +12.9      5
+====  ==========================================================  =========  =========  ==================
+
+Run 47 also moved two released cells to legalize the new gate, which is larger than the one it replaces. From
+run 48 on, every released cell is held in place while new cells are placed, and the new cells take sites that
+the fill leaves. In runs 48 and 49 hold repair padded released paths that meet hold narrowly, 100 and 61
+buffers, although no path missed hold, and in run 49 these buffers moved the reference register of the
+``egress_ready`` budget, which read +3.9 ps against release 1.0's +4.7. Run 50 repairs hold only where it
+misses, and no path does. Its ``egress_ready`` budget reads +5.0 ps.
+
+Partition (run 51)
+==================
+
+With the spliced netlist, the partition's patch adds the ``absorb`` register beside the old one, a buffer, an
+inverter and an AO32 gate, and removes ``slice_seen`` and one gate. The sign-off command's frozen check on
+this layout and on run 50 gave:
+
+.. code-block:: text
+
+   rx_port_eco        cells_added 4  cells_removed 2  cells_resized 0  cells_moved 0  nets_rerouted 15
+   PASS  frozen       7 of 7 items passed
+   inversion_stf_eco  PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+
+The partition's sign-off slack is +19.0 ps setup and +9.3 ps hold, against +16.3 ps and +9.3 ps in release
+1.0.
