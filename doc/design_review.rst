@@ -182,12 +182,12 @@ No. Severity Failing case                                 Fix                   
              short slice 7 then waits 4 to 5 cycles
              behind a 56-index slice 6, which gives the
              worst measured release latency of 22 cycles.
-32  medium   Found by a probe of the paced runs: the      ``make check-latency`` measures at the pop   ``make check-latency``. ``test=paced_plus``    open, check
-             bench places the deskew pop from the lane    with a probe bound into the RTL. The bench's and ``test=paced_minus`` at seed 2 fail on     passes
-             pins with the specification's ingress        figure, which the sign-off reads at seed 1,  the bench's estimate.
-             registers (2 lane cycles, then 4 to 5 core   stays an estimate. The specification now
-             cycles), but the RTL pops 4 to 5 core edges  measures at the pop and calls the bench's
-             after the pins, and deskew holds flits while figure an estimate.
+32  medium   Found by a probe of the paced runs: the      ``make check-latency`` measures at the pop   ``make check-latency`` against the bench's     closed in
+             bench places the deskew pop from the lane    with a probe bound into the RTL. Release     figure, seeds 1 to 100 of ``test=paced_plus``  1.1, check
+             pins with the specification's ingress        1.1's bench steps a cycle model of deskew,   and ``test=paced_minus``: equal in all 200     passes
+             registers (2 lane cycles, then 4 to 5 core   the parser, the engines and the write queue  runs, at most 22 cycles.
+             cycles), but the RTL pops 4 to 5 core edges  from the edge at which each word is written,
+             after the pins, and deskew holds flits while and its figure stays an estimate.
              both engines are busy. The figure lies 3
              below to 6 above the latency at the pop, and
              reads 25 and 26 at seeds 2, 37 and 45, where
@@ -259,9 +259,12 @@ first full pass of the flow.
 
 The status column gives the state of each cover. "Model passes" means that the model cover of the row
 exists and passes now. "Bench passes" and "bench fails" give the result of the named testbench runs on the
-RTL, where one failing run fails the row. "Flow run passes" and "fails" give the result of the named flow
-runs on the current layouts (the release run of both levels, ``make signoff SIGNOFF_ARGS=--release`` on
-commit ``e9d8554``, with the project's scripts on the same layouts). No finding is closed until its runs pass, and the status column is updated as the runs land. Row 24 stays open, because its fault is accepted without a fix. Rows 28, 29 and 30 have no fix. Release 1.0 had no bench run for row 23's three-lane case or for rows 24, 28 and 29; the runs ``late_framing`` and ``init_at_release`` came after it and fail as listed misses, and row 24 still has none.
+RTL of the current release, where one failing run fails the row. "Flow run passes" and "fails" give the result
+of the named flow runs on the current layouts. "Closed in 1.1" marks the rows that release 1.1 fixes; their
+runs fail on the release 1.0 RTL and pass on the patched RTL. No finding is closed until its runs pass.
+Release 1.0 had no bench run for row 23's three-lane case or for rows 24, 28 and 29. The runs
+``late_framing`` and ``init_at_release`` came after it as listed misses, and release 1.1 folds their cases
+into ``test=errors`` and ``test=reinit``.
 
 The review also checked the following and found them sound: the port budgets inside the block (238, 620,
 767 and 418 ps), the clock uncertainties, the bank addressing and egress beat mapping, the modular window

@@ -47,6 +47,13 @@ Manifest            ``manifest.md5``                           ``handoff-LEVEL``
                                                                                             the level's folder
 =================== ========================================== ============================ ==========================================================
 
+Release 1.1 is a functional ECO on the release 1.0 layouts, and ``make handoff`` gives its views: the
+layouts, netlists and parasitics come from the ECO stages (``eco-gds-LEVEL`` and ``eco-final-LEVEL``), and
+the partition's LEF and timing views are written again from its ECO layout. The LEFs of both levels equal those
+of release 1.0, because no pin, obstruction or outline moves. The timing views, GDS, netlists and parasitics of
+both levels are new, and the constraints are unchanged.
+``make handoff RELEASE=1.0`` gives the views of release 1.0.
+
 The corners are the kit's SS, TT and FF libraries. The source constraints source the sign-off installation's
 helper ``sdc.tcl``, which sets each port budget from a register clock pin at the clock's mean arrival. The
 written constraints need no helper, because they hold those reference pins and delays as resolved on the

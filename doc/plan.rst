@@ -512,11 +512,11 @@ and must not exceed 24 core cycles. A round is contended when its last write met
 still pending or being read out, or the 32-cycle write window after the previous readout.
 
 The pop lies inside the block, so the figure is measured at the pop itself by a probe bound into the RTL
-(``make check-latency``). The testbench's own figure places the pop from the lane pins, two lane cycles and
-then four to five core edges after the word is taken there. That placement is an estimate. The RTL pops four
-to five core edges after the pins, and deskew holds a flit for up to 10 cycles while both engines are busy,
-so the bench's figure lies 3 cycles below to 6 above the latency at the pop (seeds 1 to 100 of the paced
-runs).
+(``make check-latency``). The testbench sees only the ports, so its own figure is an estimate. From release
+1.1 on, each board notes the lane edge at which the block writes each of its words, and steps a cycle model
+of deskew, the parser, the two engines and the write queue from there to the pop. Over seeds 1 to 100 of the
+paced runs this estimate equals the probe's figure in every run. Release 1.0's bench placed the pop from the
+lane pins with fixed stage times, which read 3 cycles below to 6 above the pop.
 
 The pipeline stages are budgeted as in the following table. The budget is replaced by the figure measured
 in the paced runs of the testbench.
