@@ -63,6 +63,14 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 41    inversion_stf  run 38's layout, reports read SPEF     0.0        0             +13.4      0         0      --            ``inversion_stf_closure.rst``
 42    rx_port        clean clone, release run               0.0        0             +9.8       0         0      10,747        ``release.rst``
 43    inversion_stf  clean clone, release run               0.0        0             +13.4      0         0      --            ``release.rst``
+44    rx_port        ECO, whole patched netlist             0.0        0             +9.8       0         0      --            ``eco_1_1.rst``
+45    inversion_stf  ECO, base closed by the decision       -298.5     -6,270.8      --         0         0      --            ``eco_1_1.rst``
+46    inversion_stf  ECO, whole patched netlist             -423.2     -22,276.2     -169.9     0         0      --            ``eco_1_1.rst``
+47    inversion_stf  ECO, spliced netlist, no repair        -69.4      -333.5        +13.4      0         0      --            ``eco_1_1.rst``
+48    inversion_stf  ECO, repair to 5 and 8 ps margins      -6.1       -6.1          +13.1      0         0      --            ``eco_1_1.rst``
+49    inversion_stf  ECO, isolating buffers, hold repair    0.0        0             +12.9      0         0      --            ``eco_1_1.rst``
+50    inversion_stf  ECO, hold repair only on a miss        0.0        0             +12.9      0         0      --            ``eco_1_1.rst``
+51    rx_port        ECO, spliced netlist                   0.0        0             +9.8       0         0      10,747        ``eco_1_1.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1

@@ -54,15 +54,17 @@ The spliced top netlist differs from the release in one gate: the release decisi
 OR-AND gate that also reads the PORT_INIT compare at base. That compare's nets had run only to the port state
 logic, and the new gate lies beside the barrier, so its wire loaded them past the slew limit.
 
-====  ==========================================================  =========  =========  ==================
-Run   Repair after the patch                                      WNS (ps)   Hold (ps)  Cells added
-====  ==========================================================  =========  =========  ==================
-47    none                                                        -75.3      +9.7       1 (2 cells moved)
-48    slew repair, setup repair to 5 ps, hold repair to 8 ps      -6.1       +13.1      105
-49    a buffer at each released net that the new gate reads,      +7.4       +12.9      66
+====  ==========================================================  ===========  =========  ==================
+Run   Repair after the patch                                      Setup (ps)   Hold (ps)  Cells added
+====  ==========================================================  ===========  =========  ==================
+47    none                                                        -69.4        +13.4      1 (2 cells moved)
+48    slew repair, setup repair to 5 ps, hold repair to 8 ps      -6.1         +13.1      105
+49    a buffer at each released net that the new gate reads,      +3.9         +12.9      66
       setup repair to 0 ps, hold repair to 0 ps
-50    as 49, hold repair only where hold misses                   +7.3       +12.9      5
-====  ==========================================================  =========  =========  ==================
+50    as 49, hold repair only where hold misses                   +5.0         +12.9      5
+====  ==========================================================  ===========  =========  ==================
+
+Setup is the worst slack at SS and hold the worst at FF, from the stage's final reports.
 
 Run 47 also moved two released cells to legalize the new gate, which is larger than the one it replaces. From
 run 48 on, every released cell is held in place while new cells are placed, and the new cells take sites that

@@ -14,6 +14,21 @@ inversion_stf,setup_slack_ns,0.001454
 inversion_stf,synth_cells,29984
 inversion_stf,timed_endpoints,55760
 inversion_stf,wire_length_um,379385
+inversion_stf_eco,bench_release_latency,20
+inversion_stf_eco,bench_round_cycles,64
+inversion_stf_eco,cell_area_um2,8009.65
+inversion_stf_eco,core_area_um2,83473.6
+inversion_stf_eco,die_area_um2,84064.8
+inversion_stf_eco,excepted_endpoints,12364
+inversion_stf_eco,exceptions,11
+inversion_stf_eco,hold_slack_ns,0.010967
+inversion_stf_eco,max_delays_ns,0.6
+inversion_stf_eco,period_ns,0.7407
+inversion_stf_eco,power_mw,167.221
+inversion_stf_eco,setup_slack_ns,0.001914
+inversion_stf_eco,synth_cells,29983
+inversion_stf_eco,timed_endpoints,55760
+inversion_stf_eco,wire_length_um,379704
 rx_port,bench_release_latency,20
 rx_port,bench_round_cycles,64
 rx_port,cell_area_um2,10746.7
@@ -29,3 +44,18 @@ rx_port,setup_slack_ns,0.016327
 rx_port,synth_cells,62948
 rx_port,timed_endpoints,59186
 rx_port,wire_length_um,439443
+rx_port_eco,bench_release_latency,20
+rx_port_eco,bench_round_cycles,64
+rx_port_eco,cell_area_um2,10746.8
+rx_port_eco,core_area_um2,15704.4
+rx_port_eco,die_area_um2,15956.4
+rx_port_eco,excepted_endpoints,14778
+rx_port_eco,exceptions,21
+rx_port_eco,hold_slack_ns,0.009329
+rx_port_eco,max_delays_ns,0.6
+rx_port_eco,period_ns,0.7407
+rx_port_eco,power_mw,27.5135
+rx_port_eco,setup_slack_ns,0.018966
+rx_port_eco,synth_cells,62959
+rx_port_eco,timed_endpoints,59186
+rx_port_eco,wire_length_um,439457
