@@ -71,6 +71,8 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 49    inversion_stf  ECO, isolating buffers, hold repair    0.0        0             +12.9      0         0      --            ``eco_1_1.rst``
 50    inversion_stf  ECO, hold repair only on a miss        0.0        0             +12.9      0         0      --            ``eco_1_1.rst``
 51    rx_port        ECO, spliced netlist                   0.0        0             +9.8       0         0      10,747        ``eco_1_1.rst``
+52    rx_port        clean clone, release 1.1 run           0.0        0             +9.8       0         0      10,747        ``release_1_1.rst``
+53    inversion_stf  clean clone, release 1.1 run           0.0        0             +12.9      0         0      --            ``release_1_1.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1

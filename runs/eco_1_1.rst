@@ -84,8 +84,31 @@ this layout and on run 50 gave:
 
    rx_port_eco        cells_added 4  cells_removed 2  cells_resized 0  cells_moved 0  nets_rerouted 15
    PASS  frozen       7 of 7 items passed
-   inversion_stf_eco  PASS  frozen       7 of 7 items passed
-   PASS  slack        36 of 36 items passed
+   inversion_stf_eco  cells_added 5  cells_removed 1  cells_resized 0  cells_moved 0  nets_rerouted 12
+   PASS  frozen       7 of 7 items passed
 
 The partition's sign-off slack is +19.0 ps setup and +9.3 ps hold, against +16.3 ps and +9.3 ps in release
 1.0.
+
+Margins against release 1.0
+===========================
+
+The sign-off command read the following slack on the ECO layouts, against the release run of 1.0.
+
+=============  ==============  ==============  ==============  ==============
+Level          Setup, 1.0      Setup, 1.1      Hold, 1.0       Hold, 1.1
+=============  ==============  ==============  ==============  ==============
+rx_port        +16.3 ps        +19.0 ps        +9.3 ps         +9.3 ps
+inversion_stf  +1.5 ps         +1.9 ps         +11.1 ps        +11.0 ps
+=============  ==============  ==============  ==============  ==============
+
+The top's hold slack sits on the ``egress_ready`` budget at FF and reads 0.11 ps less than in release 1.0
+(0.010967 against 0.011078 ns). No clock net was rerouted, but the mean clock arrival at the registers moved
+by 0.15 ps at SS, presumably by the extracted coupling of the changed nets (not traced further), so the budget's reference register moved from ``u_egress.egress_data[377]`` to its
+neighbour ``[378]``, 0.1 ps later, while the capture clock of ``u_egress.ready_q`` arrives 0.2 ps later. A
+threshold swap of one cell on the input path was tried in the timer on the ECO layout for each of the seven
+cells. Each swap that adds hold at FF costs 3.8 to 3.9 times as much setup at SS on the same path, whose
+setup has 0.46 ps over its release 1.0 figure, and each swap that adds setup takes hold, so no swap can bring
+both to their release 1.0 figures. The repair was left out, and the top's hold stays 0.11 ps below its 1.0
+figure, with every limit of the specification met.
+

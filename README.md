@@ -17,94 +17,128 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-This is release 1.0. The RTL is frozen, and the outline with it (specification, section Floorplan). Both levels
-are signed off: in a clean clone of commit `e9d8554`, `make signoff SIGNOFF_ARGS=--release` built both levels
-from synthesis to GDS, ran `signoff run --release` on the partition `rx_port` (**SIGNOFF PASS**, 28 checks
-passed) and on the top `inversion_stf` (**SIGNOFF PASS**, 30 checks passed), and then ran the project's own
-checks, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and FF, scan
-shift, the four-state reset check, the floorplan check, the routed-results check and the view check. The
-command took 86 minutes and exited with status 0. The release commit `a89513a`, tagged `v1.0`, adds only
-documents and records to `e9d8554`. `signoff/pending` is empty. The commits after the release add `make bench`,
-two bench runs of open review rows, which fail as listed misses and stay out of the sign-off's run list, a
-testbench fix that gives a seed the same stimulus in every simulator, and `make check-latency`, which `make
-signoff` now runs too. The RTL, the constraints and the flow are those of the release. CI passed on a fresh
-clone of the release commit, of `277ffcf` after the testbench fix and of `cb0465b` with `make check-latency` (7
-of 7 steps each); the commits after `cb0465b` change documents only.
+This is release 1.1, a functional ECO on the signed-off layouts of release 1.0. It fixes review rows 24, 28, 29
+and 30 ([doc/design_review.rst](doc/design_review.rst)) without a new implementation: the RTL and the flow of
+release 1.0 stay as they were, the RTL and testbench changes are patches in `eco/`, and a scripted ECO stage
+takes each level's routed release 1.0 database onto the netlist of the patched RTL. `make signoff` builds
+release 1.0 and then the ECO from one checkout, and judges the ECO's sign-off configurations
+`signoff/rx_port_eco.toml` and `signoff/inversion_stf_eco.toml`, which include the same locked limits and a
+`[frozen]` table against the release 1.0 layouts.
 
-Every figure below comes from that run, the release run, unless its row says otherwise. The sign-off command's lines are excerpted in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the layouts equal those of flow runs 40 and 41 of
+Both ECO configurations are signed off. In a clean clone of commit `8159d77` with an empty build folder, `make
+signoff SIGNOFF_ARGS=--release` built release 1.0 of both levels and then its ECO, ran `signoff run --release`
+on `rx_port_eco` (**SIGNOFF PASS**, 28 checks passed) and on `inversion_stf_eco` (**SIGNOFF PASS**, 30 checks
+passed), the frozen check against the release 1.0 layouts among them, and then ran the project's own checks on
+the ECO layouts, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and
+FF, scan shift, the four-state reset check, the release-latency probe, the floorplan check, the routed-results
+check and the view check of the hand-off. The command took 109 minutes and exited with status 0. The lock check
+had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on a fresh
+clone of `8159d77` with an empty home folder (9 of 9 steps in 34 minutes), and the release commit adds only
+documents to it. `signoff/pending` is empty.
+
+| Release | Commit | Sign-off |
+|---|---|---|
+| 1.0 | `a89513a` (built from `e9d8554`) | SIGNOFF PASS at both levels, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `e9d8554` |
+| 1.1 | the commit "Release 1.1", signed off on `8159d77` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `8159d77` |
+
+A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.0` judges
+the release 1.0 layouts with the release 1.0 configurations.
+
+Every figure below comes from the release 1.1 run, unless its row says otherwise. The sign-off command's lines
+are excerpted in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the run is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst), and its layouts equal those of runs 50 and 51 of
 [runs/](runs/README.rst). The notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
 | Target | Specification | Measured | Check in the release run |
 |---|---|---|---|
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` (sign-off bench, both levels) |
-| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 100 (after the release) | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
+| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 25; 22 over seeds 1 to 100, where the bench's estimate equals the pop in all 200 runs (before the run) | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 28/30 and 19/20, top 28/30 and 20/20 | sign-off coverage and mutants, both levels |
-| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.3 ps, hold +9.3 ps | sign-off slack, partition |
-| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +1.5 ps, hold +11.1 ps | sign-off slack, top |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 29/30 and 19/20, top 29/30 and 20/20 | sign-off coverage and mutants, both levels |
+| Partition setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+16.3, +9.3 ps) | setup +19.0 ps, hold +9.3 ps | sign-off slack, partition |
+| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.5, +11.1 ps) | setup +1.9 ps, hold +11.0 ps (0.11 ps under release 1.0, see What is open) | sign-off slack, top |
+| ECO, held layout | ports, pins, pin order, outline, placement and clock trees of release 1.0; no cell moved; nets rerouted at most 16 (partition) | pass at both levels; partition 4 cells added, 2 removed, 15 nets rerouted; top 5 added, 1 removed, 12 nets rerouted; none resized or moved | sign-off frozen and goals, both levels |
 | Slew, capacitance, fanout | within limits | pass at both levels | sign-off electrical |
-| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | 0.34% partition; top VDD 1.94%, VSS 2.06% | sign-off ir |
+| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.34%, VSS 0.30%; top VDD 1.94%, VSS 2.06% | sign-off ir |
 | Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | sign-off power |
-| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,948 per partition, 29,984 of the top's own (synthesis) | sign-off size |
+| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,959 per partition, 29,983 of the top's own (synthesis of the patched RTL) | sign-off size |
 | SLVT share | at most 35% | 2.2% partition, 12.3% top | `make check-clocks` |
-| `core_clk` insertion | at most 640 ps | 534.6 ps at SS, flat | `make flat-timing` |
+| `core_clk` insertion | at most 640 ps | 534.8 ps at SS, flat | `make flat-timing` |
 | `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing` |
 | `rx_clk` trees | at most 380 ps, 60 ps skew | at most 350.3 ps from the top's port, skew at most 39.4 ps, flat at SS; 219.3 ps and 39.4 ps in the partition alone | `make flat-timing`, `make check-clocks` |
-| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.2 ps and 92.6 ps (FF) | `make check-clocks` |
-| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps and hold +13.7 ps; shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
-| Shift-mode means, flat | reported | top 1029.7 ps, partitions 852.0 to 900.9 ps (SS); 649.0 ps and 554.4 to 576.5 ps (FF) | `make flat-timing` |
+| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.3 ps and 92.6 ps (FF) | `make check-clocks` |
+| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps (SS) and hold +5.9 ps (FF); shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
+| Shift-mode means, flat | reported | top 1030.0 ps, partitions 852.0 to 900.9 ps (SS); 649.2 ps and 554.4 to 576.6 ps (FF) | `make flat-timing` |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
-| Control outputs after reset | never unknown | none unknown in 600 cycles, RTL and netlists | `make xprop-sim` |
-| Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1% | `make check-views` |
-| Routed slack and router rule markers | no miss | router's own extraction: top setup +4.7 ps, hold +13.4 ps; 0 markers at both levels | `make check-flow` |
-| Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um | `make check-floorplan`, specification |
+| Control outputs after reset | never unknown | none unknown in 600 cycles, patched RTL and ECO netlists | `make xprop-sim` |
+| Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1%; the LEFs equal those of release 1.0 | `make check-views` |
+| Routed slack and router rule markers | no miss | router's own extraction: partition hold +9.8 ps, top setup +5.0 ps and hold +12.9 ps; 0 markers at both levels | `make check-flow` |
+| Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um; placed 66.9% and 63.5% (release 1.0 placement, which the ECO keeps), 27 of 27 and 34 of 34 checks | `make check-floorplan`, specification |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
-| Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states in 19 s | `make model` in the same clone, after the release run |
+| Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states | `make model` in the same clone, after the release run |
 
-The Gray buses are measured on the partition's own routed layout, which all four copies share, so its 8 buses
-stand for the block's 32. The sign-off size ceiling `cells` in each level's locked limits is set at twice that
-level's estimate (130,000 and 50,000), on purpose, because synthesis settings alone move a count by half. The
-planned sizes are the requirements' estimates, against which the measured counts are held above; the
-specification gives the top's measured count as its planned size. The SRAM banks have a typical timing view
-only, so the sign-off command marks paths through them, their power and the IR figures that include them as
-estimates.
+## What changed from release 1.0
+
+Release 1.1 fixes four review rows. The specification ([doc/plan.rst](doc/plan.rst), Framing recovery and
+Port states) and [doc/interface.rst](doc/interface.rst) give the fixed behaviour and say where release 1.0
+differs.
+
+| Row | Fault in release 1.0 | Release 1.1 | Run that closes it |
+|---|---|---|---|
+| 28 | a header lost on three lanes after the port's first header dropped its payload silently and cost a unit of ingress space | every flit outside a slice after a well-formed slice is a framing event, and the port goes down | `test=errors`, port 1 |
+| 24 | a header-only slice lost on three lanes left no trace | its own header flit is such a flit, so the port goes down; a header lost directly after a malformed header is still dropped with that slice, whose discard shows in DISCARD_COUNT | `test=errors`, port 2 |
+| 30 | the specification's framing rules disagreed for a length field that reads 0 | a header's length is trusted only when the header passes the format check, and the flits after a malformed header go with its slice | `test=errors`, length 4 to 0 and port 3 |
+| 29 | a PORT_INIT at base judged in the cycle of base's release decision was accepted | the release waits out that command cycle, so the PORT_INIT is judged before the release starts | `test=reinit` |
+
+The release 1.0 bench's gaps are closed too. Its release-latency figure now follows a cycle model of deskew,
+the parser, the engines and the write queue, and equals the probe of `make check-latency` in all 200 paced
+runs of seeds 1 to 100 (at most 22 cycles). `test=resets` ends with a reset under `test_mode` and `scan_clk`,
+which kills the top's mutant 15, and `test=registers` fills one lane buffer to 60 words, which kills the
+partition's mutant 30 (the testbench patches `eco/tb_*.patch`, which also bring the bench's own README).
+
+The ECO itself (record [runs/eco_1_1.rst](runs/eco_1_1.rst)):
+
+| Level | Cells added | Removed | Resized | Moved | Nets rerouted | Changed |
+|---|---|---|---|---|---|---|
+| `rx_port` | 4 | 2 | 0 | 0 | 15 | the parser's `slice_seen` register becomes `absorb`, with one AO32 gate, an inverter and a buffer |
+| `inversion_stf` | 5 | 1 | 0 | 0 | 12 | the release decision's last AND gate becomes an OR-AND gate, with four buffers that take its inputs off the port-state nets |
+
+The stage copies only the changed registers' fan-in cones from the resynthesized netlist into the release
+netlist, because synthesis of the patched RTL numbers and chooses its clock gates anew; it proves the result
+against the patched RTL before the layout takes it on. Every released cell stays where it was. The views
+that change are the GDS, netlists, SPEF and timing views of both levels; both LEFs and the constraints equal
+those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 
 ## What is open
 
-- Review rows 28, 29 and 30 have no fix ([doc/design_review.rst](doc/design_review.rst)). Rows 28 and 29
-  have bench runs since the release, `late_framing` and `init_at_release`, which fail on the design as listed
-  misses (`make bench RUNS="late_framing init_at_release"`):
-  - a header lost on three or more lanes after the port's first header drops its payload silently and loses
-    one unit of ingress space (row 28);
-  - a PORT_INIT at the base round in the cycle of its release decision is accepted one cycle too early (row 29);
-  - the specification's framing recovery says both that a length-field error costs at most two slices and that
-    every payload flit outside a slice takes the port down, and `test=errors` passes its length case only
-    because of row 28's fault (row 30).
-- The bench's release-latency figure places the deskew pop from the lane pins, as the specification's
-  section Release latency described at the release, but the RTL writes its buffers one lane cycle sooner and deskew holds
-  flits while both engines are busy. The figure lies 3 cycles below to 6 above the latency at the pop, and the
-  bench's own limit fails the paced runs at seeds 2, 37 and 45 (25 and 26), which sign-off does not run. `make
-  check-latency`, added after the release, measures at the pop with a probe bound into the RTL and finds at
-  most 22 cycles over seeds 1 to 100, with no round contended (review row 32). The bench figure is unchanged.
-- The specification said that slices enter the write queue in the order in which they finish, but the RTL
-  hands them over in dispatch order, so a short slice waits behind a dense sparse one. That wait sets the
-  worst measured latency of 22 cycles (review row 31). The specification now gives dispatch order and the
-  measured stage times, and its section Release latency measures at the pop.
-- Row 24 (a header-only slice whose header code is lost on three lanes leaks one unit of ingress space without
-  an event) stays open without a fix and without a bench run.
-- Release 1.0's testbench left three orders open that simulators take differently (two random draws in one
-  expression and a feeder that sampled a flag on the edge where it was set), so four runs took other stimulus
-  in Verilator than in the simulator of `make bench`. The bench after the release draws in separate statements
-  and samples on the other edge, and both simulators then print the same lines ([tb/README.rst](tb/README.rst)).
-- The balance of the top's `core_clk` tree against the partitions' registers moved by some 35 ps between two
-  builds of different flow scripts (runs 37 and 38). The flow repeats exactly with pinned thread counts, and flat
-  timing keeps +13.7 ps of hold at FF on this layout.
-- Mutants that the bench does not kill: at the partition, 10 and 93 are argued equivalent in
-  [tb/README.rst](tb/README.rst) and 30 is equivalent by an estimate only; at the top, 7 is argued equivalent in
-  [tb/README.rst](tb/README.rst). The top's mutant 15 acts only in the shift mode, where the RTL has no scan
-  chains, so no RTL bench run can see it.
-- The protocol models run outside CI, as the requirements place `make model`.
+- The top's sign-off hold slack is +11.0 ps against release 1.0's +11.1 ps (0.011078 ns, now 0.010967 ns),
+  on the `egress_ready` budget at FF, whose reference register follows the clock tree's mean. No clock net
+  was rerouted, but the core clock's mean arrival moved by about 0.15 ps, presumably by the extracted
+  coupling of the changed nets (not traced further), and the reference register moved with it. Every cell on that path swaps only in steps that cost about
+  four times as much setup at SS as they give hold at FF, and the same path's setup (+1.9 ps against
+  +1.5 ps) has under 0.5 ps to give, so no swap can restore both; the miss of the ECO's own margin target is
+  left as it is ([runs/eco_1_1.rst](runs/eco_1_1.rst)). All limits of the specification are met.
+- Flat timing of the hierarchy keeps +5.9 ps of functional hold at FF on `core_clk`, against +13.7 ps in
+  release 1.0. The worst ends are now the `egress_data` output budgets, whose reference register is the one
+  nearest the mean clock arrival over all registers of the hierarchy. In the release 1.1 run that register is
+  the partition register `u_port0/u_slice_path.u_write_queue.wr_round[14]`, clocked at 328.2 ps. The flat
+  reference of release 1.0 and the reason for the change were not traced further. Each level's sign-off,
+  which picks its own reference, keeps its hold.
+- Row 29's fix orders the two events that met in one cycle: a PORT_INIT at base now always comes before the
+  release decision. The board then gets the credits that the specification gives any PORT_INIT at base
+  accepted just before a release (64 at UP and 8 at the completion), which are also what release 1.0 gave in
+  that cycle, so the bench tells the releases apart only by the one-cycle later release.
+- A header lost on three or more lanes directly after a malformed header is dropped with that slice without
+  a framing event, and costs a unit of ingress space until the next PORT_INIT. It needs two faults in
+  consecutive headers, and the first shows in DISCARD_COUNT (specification, Framing recovery).
+- The `resets` case under `test_mode` runs `scan_clk` at the `cfg_clk` rate with `scan_en` at 0, which the
+  interface allows for each pin but lists in no mode of its table.
+- Mutants that the bench does not kill: at the partition, 10 and 93, and at the top, 7, each argued equivalent in [tb/README.rst](tb/README.rst), whose release 1.1 text comes with the testbench patches of `eco/`. The partition's mutant 30 and the top's mutant 15, which release 1.0 left, are killed since release 1.1 by `test=registers` and `test=resets`.
+- The protocol models run outside CI, as the requirements place `make model`. They were not changed by the
+  ECO, which changes no protocol rule.
+- Release 1.0 is rebuilt by `make signoff` (its flow is the first half of the release 1.1 build), and
+  `make signoff RELEASE=1.0` judges it with its own configurations; that sign-off was not repeated for release
+  1.1.
 
 ## Building and testing
 
@@ -114,18 +148,19 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the floorplan check and the routed-results check |
-| `make flow` | both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
+| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the design and bench checks of the ECO configurations, the floorplan check and the routed-results check |
+| `make flow` | release 1.0 of both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
+| `make eco` | the release 1.1 ECO on the release 1.0 layouts: patched sources, synthesis, cone splice and its proof, netlist update, placement and routing of the edits, fill, extraction, partition views and GDS, into `build/eco/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | the flow, `signoff run` on each level and the project's own checks; `SIGNOFF_ARGS=--release` judges the release bars |
+| `make signoff` | the flow and the ECO, `signoff run` on each level's ECO configuration and the project's own checks on the ECO layouts; `SIGNOFF_ARGS=--release` judges the release bars, and `RELEASE=1.0` judges release 1.0 instead |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
-| `make bench` | every testbench run of the run list in the simulator; `make bench RUNS="late_framing init_at_release"` runs only the named runs, here the two listed misses |
+| `make bench` | every testbench run of the run list in the simulator, on the patched sources; `RUNS="errors reinit"` runs only the named runs, and `RELEASE=1.0` runs the release 1.0 bench on its RTL |
 | `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `signoff/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make equiv` | equivalence of both levels' routed netlists with the RTL |
+| `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL |
 | `make early` | early sign-off on both placed DEFs |
 | `make check-floorplan` | utilization, pin sides, macro orientation, channels, layers and scan chains |
 | `make pictures` | the routed layout pictures in `doc/img/` |
@@ -136,12 +171,14 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
+| `eco/` | the release 1.1 patches of the RTL and the testbench, which make applies to a copy |
+| `designs/` | the partition's design description and those of the ECO configurations |
 | `sim/` | the SRAM's simulation model with a plain write |
 | `tb/` | testbench and reference model |
 | `proto/` | Murphi models of the credit messages and the bank pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and ECO files |
+| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, and the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks |
 | `tests/` | scan shift and reset benches of the netlists |
