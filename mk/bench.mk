@@ -36,7 +36,7 @@ BENCH_LIST = python3 -c 'import json, sys; \
 # Every run is built and run on its own, one after the other, and all of them
 # run even if one fails. A run passes only with BENCH PASS in its log, no
 # BENCH FAIL and exit 0.
-bench:
+bench: $(if $(filter 1.0,$(RELEASE)),,eco-source)
 	@for file in $(BENCH_SOURCES); do \
 	    test -f $$file || { echo "bench: no file $$file"; exit 1; }; \
 	done

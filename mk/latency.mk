@@ -29,7 +29,7 @@ LATENCY_TARGETS := signoff/inversion_stf.limits.toml
 # is printed but not judged, because the bench fails some seeds on its
 # estimated figure alone.
 check-latency: SIM_THREADS = 1
-check-latency:
+check-latency: $(if $(filter 1.0,$(RELEASE)),,eco-source)
 	@for file in $(BENCH_SOURCES) $(LATENCY_CASE) $(LATENCY_FILES); do \
 	    test -f $$file || { echo "latency: no file $$file"; echo "latency: no runs, LATENCY FAIL"; exit 1; }; \
 	done
