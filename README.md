@@ -34,7 +34,8 @@ FF, scan shift, the four-state reset check, the release-latency probe, the floor
 check and the view check of the hand-off. The command took 109 minutes and exited with status 0. The lock check
 had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on a fresh
 clone of `8159d77` with an empty home folder (9 of 9 steps in 34 minutes), and the release commit adds only
-documents to it. `signoff/pending` is empty. The commit after the release lets `make bench` and `make check-latency`, run on their own, patch the
+documents to it. CI passed again on a fresh clone of the release commit `0e3660c` (9 of 9 steps in 22
+minutes). `signoff/pending` is empty. The commit after the release lets `make bench` and `make check-latency`, run on their own, patch the
 sources first, which `make signoff` had done before them.
 
 | Release | Commit | Sign-off |
