@@ -21,9 +21,13 @@ signoff-function-rx_port signoff-function-inversion_stf:
 	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 	    -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)
 
-# The ECO's patched sources and bench: design and bench checks only
+# The ECO's patched sources and bench: design and bench checks only. Both
+# levels run side by side, so the patched copy is made under a lock: the
+# second make then finds it current instead of rebuilding it under the first.
 SIGNOFF_ECO_CHECKS ?= lock,design,bench
 
-signoff-function-rx_port_eco signoff-function-inversion_stf_eco: eco-source
+signoff-function-rx_port_eco signoff-function-inversion_stf_eco:
+	@mkdir -p $(ECO_BUILD)
+	flock $(ECO_BUILD)/source.lock $(MAKE) --no-print-directory eco-source
 	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_ECO_CHECKS) \
 	    -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)
