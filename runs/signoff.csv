@@ -21,11 +21,11 @@ inversion_stf_eco,core_area_um2,83473.6
 inversion_stf_eco,die_area_um2,84064.8
 inversion_stf_eco,excepted_endpoints,12364
 inversion_stf_eco,exceptions,11
-inversion_stf_eco,hold_slack_ns,0.010967
+inversion_stf_eco,hold_slack_ns,0.011206
 inversion_stf_eco,max_delays_ns,0.6
 inversion_stf_eco,period_ns,0.7407
 inversion_stf_eco,power_mw,167.221
-inversion_stf_eco,setup_slack_ns,0.001914
+inversion_stf_eco,setup_slack_ns,0.001584
 inversion_stf_eco,synth_cells,29983
 inversion_stf_eco,timed_endpoints,55760
 inversion_stf_eco,wire_length_um,379704
