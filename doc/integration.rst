@@ -465,10 +465,10 @@ and every figure that includes a bank is an estimate.
 Results and open items
 ======================
 
-Both levels are signed off. The partition's sixth whole sign-off run, on the layout of run 40, and the top's
-sixth, on the layout of run 38, gave SIGNOFF PASS. The pending list of the sign-off configuration holds one
-item, the router's own reading of the top's routed setup. The views that ``make handoff`` builds come from the
-current checkout, and ``make check-views`` compares them with their layouts.
+Both levels are signed off in both releases. Release 1.0 was signed off on the layouts of runs 40 and 38, and
+release 1.1 on its ECO layouts in one release run (runs 55 and 56), which gave SIGNOFF PASS at both ECO
+configurations with nothing pending. The views that ``make handoff`` builds come from the current checkout,
+and ``make check-views`` compares them with their layouts.
 
 The figures that bear on integration are listed in the following table, with the run that gave each. Runs are
 numbered as in the run table, and flat timing and the clock check are the project's own scripts, run on the
@@ -488,7 +488,12 @@ Static IR drop, partition                       0.5%                    0.34%   
 Static IR drop, top, at the bump sites          2.5%                    VDD 1.94%, VSS 2.06%                  38
 Setup and hold slack, partition, sign-off       met                     +16.3 and +9.3 ps                     40
 Setup and hold slack, top, sign-off             met                     +1.5 and +11.1 ps                     38
+Setup and hold slack, partition, release 1.1    met, and no lower than  +19.0 and +9.3 ps                     55
+                                                release 1.0
+Setup and hold slack, top, release 1.1          met, and no lower than  +1.6 and +11.2 ps                     56
+                                                release 1.0
 Flat timing, both modes, SS and FF              met                     worst setup +7.4 ps, hold +9.8 ps     38
+Flat timing, release 1.1                        met                     worst setup +7.4 ps, hold +5.9 ps     56
 =============================================== ======================= ===================================== ==========
 
 The items in the following table bear on chip integration.

@@ -73,6 +73,9 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 51    rx_port        ECO, spliced netlist                   0.0        0             +9.8       0         0      10,747        ``eco_1_1.rst``
 52    rx_port        clean clone, release 1.1 run           0.0        0             +9.8       0         0      10,747        ``release_1_1.rst``
 53    inversion_stf  clean clone, release 1.1 run           0.0        0             +12.9      0         0      --            ``release_1_1.rst``
+54    inversion_stf  ECO, egress_ready threshold swap       0.0        0             +13.1      0         0      --            ``eco_1_1.rst``
+55    rx_port        clean clone, release 1.1 run           0.0        0             +9.8       0         0      10,747        ``release_1_1.rst``
+56    inversion_stf  clean clone, release 1.1 run           0.0        0             +13.1      0         0      --            ``release_1_1.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1

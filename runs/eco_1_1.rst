@@ -1,5 +1,5 @@
 .. ============================================================================
-.. eco_1_1.rst  --  runs 44 to 51, the release 1.1 functional ECO
+.. eco_1_1.rst  --  runs 44 to 51 and 54, the release 1.1 functional ECO
 .. ============================================================================
 
 =================================
@@ -7,7 +7,7 @@ Release 1.1 functional ECO
 =================================
 
 The ECO takes the routed release 1.0 database of each level onto the netlist of the patched RTL (review rows
-24, 28, 29 and 30). Runs 44 to 51 were made in one working build whose release 1.0 layouts are those of the
+24, 28, 29 and 30). Runs 44 to 51 and 54 were made in one working build whose release 1.0 layouts are those of the
 release run (runs 42 and 43). Timing below is the flow's own report on extracted parasitics at SS for setup
 and FF for hold, unless a line names the sign-off command.
 
@@ -102,13 +102,52 @@ rx_port        +16.3 ps        +19.0 ps        +9.3 ps         +9.3 ps
 inversion_stf  +1.5 ps         +1.9 ps         +11.1 ps        +11.0 ps
 =============  ==============  ==============  ==============  ==============
 
-The top's hold slack sits on the ``egress_ready`` budget at FF and reads 0.11 ps less than in release 1.0
-(0.010967 against 0.011078 ns). No clock net was rerouted, but the mean clock arrival at the registers moved
-by 0.15 ps at SS, presumably by the extracted coupling of the changed nets (not traced further), so the budget's reference register moved from ``u_egress.egress_data[377]`` to its
-neighbour ``[378]``, 0.1 ps later, while the capture clock of ``u_egress.ready_q`` arrives 0.2 ps later. A
-threshold swap of one cell on the input path was tried in the timer on the ECO layout for each of the seven
-cells. Each swap that adds hold at FF costs 3.8 to 3.9 times as much setup at SS on the same path, whose
-setup has 0.46 ps over its release 1.0 figure, and each swap that adds setup takes hold, so no swap can bring
-both to their release 1.0 figures. The repair was left out, and the top's hold stays 0.11 ps below its 1.0
-figure, with every limit of the specification met.
+In runs 50 and 53 the top's hold slack sat on the ``egress_ready`` budget at FF and read 0.11 ps less than in
+release 1.0 (0.010967 against 0.011078 ns). No clock net was rerouted, but the core clock's arrivals moved by
+fractions of a picosecond with the extracted coupling of the changed nets, so the budget's reference register
+moved from ``u_egress.egress_data[377]`` to its neighbour ``[378]``, 0.1 ps later, while the capture clock of
+``u_egress.ready_q`` arrives 0.2 ps later.
 
+The path from ``egress_ready`` to ``u_egress.ready_q`` holds seven cells: five hold buffers in SLVT, the input
+buffer in RVT and an AND gate in RVT. A threshold swap of any one of them costs 3.8 to 3.9 times as much setup
+at SS as it gives hold at FF, in steps of over a picosecond, while the path's setup stood only 0.46 ps over
+its release 1.0 figure (+1.454 ps). Swaps in opposite directions can cancel most of each other's step, so all
+2,187 threshold combinations of the seven cells were timed with the sign-off command's libraries, parasitics
+and constraints on the routed ECO layout, one session for SS setup and one for FF hold. That session read the
+unchanged layout at +10.97 ps hold and +1.91 ps setup, as the sign-off command had. Nine combinations meet
+both release 1.0 figures. The one with the fewest swaps, which also keeps the most over both (run 54), puts
+the first hold buffer behind the port in RVT and the input buffer in SLVT:
+
+==============================  ==================  ==================
+Path ``egress_ready`` to        Hold at FF          Setup at SS
+``u_egress.ready_q``
+==============================  ==================  ==================
+release 1.0                     +11.08 ps           +1.45 ps
+runs 50 and 53                  +10.97 ps           +1.91 ps
+run 54, in the timer            +11.21 ps           +1.58 ps
+==============================  ==================  ==================
+
+The ECO script finds both cells by query, following the single-sink buffers from the port, and swaps them
+after routing. Both keep their footprint and pins, and the routed DEF differs from run 50 in the two cells'
+masters and one filler's threshold only, so the extracted parasitics are unchanged.
+
+Flat hold at FF
+===============
+
+Flat timing of the hierarchy read +5.9 ps of functional hold at FF on ``core_clk`` after the ECO, against +13.7 ps
+in release 1.0, on the ``egress_data`` output budgets. The flat session picks as the budgets' reference the
+register nearest the mean clock arrival over every register of the hierarchy, and that choice moved. The same
+session, rerun on both releases with the full clock path of ``egress_data[396]`` reported, gave:
+
+================================  ==========================================  ============  =======  =======
+Layout                            Reference register                          Arrival (ps)  CRPR     Hold
+================================  ==========================================  ============  =======  =======
+release 1.0                       ``u_bankctl1.entry_data[8][62]``            332.37        21.30    +14.89
+release 1.1                       ``u_port0/u_slice_path.u_write_queue``      332.69        12.51    +5.95
+                                  ``.wr_round[14]``
+================================  ==========================================  ============  =======  =======
+
+The launch register's clock and the data path moved by 0.16 ps. The reference arrives 0.32 ps later, and its
+clock path leaves that of the egress registers three buffers sooner, so 8.8 ps less of the common path is
+credited back as clock reconvergence pessimism. The loss belongs to the choice of reference, not to the layout.
+Each level's sign-off picks its reference among its own registers and is not affected.
