@@ -25,30 +25,34 @@ release 1.0 and then the ECO from one checkout, and judges the ECO's sign-off co
 `signoff/rx_port_eco.toml` and `signoff/inversion_stf_eco.toml`, which include the same locked limits and a
 `[frozen]` table against the release 1.0 layouts.
 
-Both ECO configurations are signed off. In a clean clone of commit `8159d77` with an empty build folder, `make
+Both ECO configurations are signed off. In a clean clone of commit `4894f83` with an empty build folder, `make
 signoff SIGNOFF_ARGS=--release` built release 1.0 of both levels and then its ECO, ran `signoff run --release`
 on `rx_port_eco` (**SIGNOFF PASS**, 28 checks passed) and on `inversion_stf_eco` (**SIGNOFF PASS**, 30 checks
 passed), the frozen check against the release 1.0 layouts among them, and then ran the project's own checks on
 the ECO layouts, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and
 FF, scan shift, the four-state reset check, the release-latency probe, the floorplan check, the routed-results
-check and the view check of the hand-off. The command took 109 minutes and exited with status 0. The lock check
-had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on a fresh
-clone of `8159d77` with an empty home folder (9 of 9 steps in 34 minutes), and the release commit adds only
-documents to it. CI passed again on a fresh clone of the release commit `0e3660c` (9 of 9 steps in 22
-minutes). `signoff/pending` is empty. The commit after the release lets `make bench` and `make check-latency`, run on their own, patch the
-sources first, which `make signoff` had done before them.
+check and the view check of the hand-off. The command took 89 minutes and exited with status 0. The lock
+check had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on
+a fresh clone of `9ca62c7` with an empty home folder (9 of 9 steps in 22 minutes); the commits after it change
+the top's ECO script, the run record and documents. `signoff/pending` is empty.
+
+An earlier release 1.1 commit, `0e3660c`, signed off on `8159d77`, left the top's sign-off hold 0.11 ps under
+release 1.0's figure, which the ECO's own margin target does not allow. The top's ECO now swaps the threshold
+of two buffers on the `egress_ready` input path after routing, which brings hold back over release 1.0 with
+setup still above it ([runs/eco_1_1.rst](runs/eco_1_1.rst), run 54). The release commit in the table below
+supersedes `0e3660c`.
 
 | Release | Commit | Sign-off |
 |---|---|---|
 | 1.0 | `a89513a` (built from `e9d8554`) | SIGNOFF PASS at both levels, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `e9d8554` |
-| 1.1 | the commit "Release 1.1", signed off on `8159d77` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `8159d77` |
+| 1.1 | the latest commit "Release 1.1", signed off on `4894f83` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `4894f83` |
 
 A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.0` judges
 the release 1.0 layouts with the release 1.0 configurations.
 
 Every figure below comes from the release 1.1 run, unless its row says otherwise. The sign-off command's lines
-are excerpted in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the run is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst), and its layouts equal those of runs 50 and 51 of
+are excerpted in [runs/signoff_excerpts_1_1.rst](runs/signoff_excerpts_1_1.rst), the run is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst), and its layouts equal those of runs 54 and 51 of
 [runs/](runs/README.rst). The notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
 | Target | Specification | Measured | Check in the release run |
@@ -58,8 +62,8 @@ are excerpted in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the run
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 29/30 and 19/20, top 29/30 and 20/20 | sign-off coverage and mutants, both levels |
 | Partition setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+16.3, +9.3 ps) | setup +19.0 ps, hold +9.3 ps | sign-off slack, partition |
-| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.5, +11.1 ps) | setup +1.9 ps, hold +11.0 ps (0.11 ps under release 1.0, see What is open) | sign-off slack, top |
-| ECO, held layout | ports, pins, pin order, outline, placement and clock trees of release 1.0; no cell moved; nets rerouted at most 16 (partition) | pass at both levels; partition 4 cells added, 2 removed, 15 nets rerouted; top 5 added, 1 removed, 12 nets rerouted; none resized or moved | sign-off frozen and goals, both levels |
+| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.5, +11.1 ps) | setup +1.6 ps, hold +11.2 ps | sign-off slack, top |
+| ECO, held layout | ports, pins, pin order, outline, placement and clock trees of release 1.0; no cell moved; nets rerouted at most 16 (partition) | pass at both levels; partition 4 cells added, 2 removed, 15 nets rerouted; top 5 added, 1 removed, 2 resized, 12 nets rerouted; none moved | sign-off frozen and goals, both levels |
 | Slew, capacitance, fanout | within limits | pass at both levels | sign-off electrical |
 | Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.34%, VSS 0.30%; top VDD 1.94%, VSS 2.06% | sign-off ir |
 | Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | sign-off power |
@@ -74,7 +78,7 @@ are excerpted in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the run
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
 | Control outputs after reset | never unknown | none unknown in 600 cycles, patched RTL and ECO netlists | `make xprop-sim` |
 | Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1%; the LEFs equal those of release 1.0 | `make check-views` |
-| Routed slack and router rule markers | no miss | router's own extraction: partition hold +9.8 ps, top setup +5.0 ps and hold +12.9 ps; 0 markers at both levels | `make check-flow` |
+| Routed slack and router rule markers | no miss | router's own extraction: partition hold +9.8 ps, top setup +4.9 ps and hold +13.1 ps; 0 markers at both levels | `make check-flow` |
 | Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um; placed 66.9% and 63.5% (release 1.0 placement, which the ECO keeps), 27 of 27 and 34 of 34 checks | `make check-floorplan`, specification |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
 | Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states | `make model` in the same clone, after the release run |
@@ -103,7 +107,7 @@ The ECO itself (record [runs/eco_1_1.rst](runs/eco_1_1.rst)):
 | Level | Cells added | Removed | Resized | Moved | Nets rerouted | Changed |
 |---|---|---|---|---|---|---|
 | `rx_port` | 4 | 2 | 0 | 0 | 15 | the parser's `slice_seen` register becomes `absorb`, with one AO32 gate, an inverter and a buffer |
-| `inversion_stf` | 5 | 1 | 0 | 0 | 12 | the release decision's last AND gate becomes an OR-AND gate, with four buffers that take its inputs off the port-state nets |
+| `inversion_stf` | 5 | 1 | 2 | 0 | 12 | the release decision's last AND gate becomes an OR-AND gate, with four buffers that take its inputs off the port-state nets; two buffers on the `egress_ready` input path change threshold |
 
 The stage copies only the changed registers' fan-in cones from the resynthesized netlist into the release
 netlist, because synthesis of the patched RTL numbers and chooses its clock gates anew; it proves the result
@@ -113,19 +117,14 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 
 ## What is open
 
-- The top's sign-off hold slack is +11.0 ps against release 1.0's +11.1 ps (0.011078 ns, now 0.010967 ns),
-  on the `egress_ready` budget at FF, whose reference register follows the clock tree's mean. No clock net
-  was rerouted, but the core clock's mean arrival moved by about 0.15 ps, presumably by the extracted
-  coupling of the changed nets (not traced further), and the reference register moved with it. Every cell on that path swaps only in steps that cost about
-  four times as much setup at SS as they give hold at FF, and the same path's setup (+1.9 ps against
-  +1.5 ps) has under 0.5 ps to give, so no swap can restore both; the miss of the ECO's own margin target is
-  left as it is ([runs/eco_1_1.rst](runs/eco_1_1.rst)). All limits of the specification are met.
 - Flat timing of the hierarchy keeps +5.9 ps of functional hold at FF on `core_clk`, against +13.7 ps in
-  release 1.0. The worst ends are now the `egress_data` output budgets, whose reference register is the one
-  nearest the mean clock arrival over all registers of the hierarchy. In the release 1.1 run that register is
-  the partition register `u_port0/u_slice_path.u_write_queue.wr_round[14]`, clocked at 328.2 ps. The flat
-  reference of release 1.0 and the reason for the change were not traced further. Each level's sign-off,
-  which picks its own reference, keeps its hold.
+  release 1.0, on the `egress_data` output budgets. The flat session takes as their reference the register
+  nearest the mean clock arrival over every register of the hierarchy. That register moved from the top's
+  `u_bankctl1.entry_data[8][62]` to the partition's `u_port0/u_slice_path.u_write_queue.wr_round[14]`, whose
+  clock path parts from the egress registers' three buffers sooner, so 8.8 ps less clock reconvergence
+  pessimism is credited back ([runs/eco_1_1.rst](runs/eco_1_1.rst), Flat hold at FF). The launch clock and
+  data path moved by 0.16 ps. Each level's sign-off picks its reference among its own registers and keeps its
+  hold.
 - Row 29's fix orders the two events that met in one cycle: a PORT_INIT at base now always comes before the
   release decision. The board then gets the credits that the specification gives any PORT_INIT at base
   accepted just before a release (64 at UP and 8 at the completion), which are also what release 1.0 gave in
