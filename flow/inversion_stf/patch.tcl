@@ -39,7 +39,7 @@ if {![flow_hook functional_route]} {
 # a picosecond, so hold at FF fell 0.11 ps below release 1.0. The first
 # hold buffer behind the port goes to RVT and the port's input buffer to
 # SLVT. In the timer on the routed patch, hold then gains 0.24 ps and setup
-# at SS keeps 0.08 ps over release 1.0. Both cells keep their footprint and
+# at SS keeps 0.13 ps over release 1.0. Both cells keep their footprint and
 # pins, so no wire changes.
 proc eco_port_buffers {port} {
     set chain {}

@@ -34,7 +34,8 @@ FF, scan shift, the four-state reset check, the release-latency probe, the floor
 check and the view check of the hand-off. The command took 89 minutes and exited with status 0. The lock
 check had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on
 a fresh clone of `9ca62c7` with an empty home folder (9 of 9 steps in 22 minutes), and again on a fresh clone
-of the release commit `e99883c` (9 of 9 steps in 20 minutes). `signoff/pending` is empty.
+of the release commit `e99883c` (9 of 9 steps in 20 minutes). The commits after the release change only the
+README and one figure in a comment of the top's ECO script. `signoff/pending` is empty.
 
 An earlier release 1.1 commit, `0e3660c`, signed off on `8159d77`, left the top's sign-off hold 0.11 ps under
 release 1.0's figure, which the ECO's own margin target does not allow. The top's ECO now swaps the threshold
