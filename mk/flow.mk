@@ -307,4 +307,4 @@ early: $(FLOW_BUILD)/rx_port/placed.def $(FLOW_BUILD)/inversion_stf/placed.def
 # Routed slack and the router's rule markers, against the pending list
 .PHONY: check-flow
 check-flow: $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/final.def)
-	@tclsh scripts/check_flow.tcl $(LAYOUT_BUILD) signoff/pending $(LEVELS)
+	@tclsh scripts/check_flow.tcl $(LAYOUT_BUILD) tb/pending $(LEVELS)

@@ -35,7 +35,7 @@ check and the view check of the hand-off. The command took 89 minutes and exited
 check had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on
 a fresh clone of `9ca62c7` with an empty home folder (9 of 9 steps in 22 minutes), and again on a fresh clone
 of the release commit `e99883c` (9 of 9 steps in 20 minutes). The commits after the release change only the
-README and one figure in a comment of the top's ECO script. `signoff/pending` is empty.
+README and one figure in a comment of the top's ECO script. `tb/pending` is empty.
 
 An earlier release 1.1 commit, `0e3660c`, signed off on `8159d77`, left the top's sign-off hold 0.11 ps under
 release 1.0's figure, which the ECO's own margin target does not allow. The top's ECO now swaps the threshold
@@ -159,7 +159,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make bench` | every testbench run of the run list in the simulator, on the patched sources; `RUNS="errors reinit"` runs only the named runs, and `RELEASE=1.0` runs the release 1.0 bench on its RTL |
 | `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
-| `make check-flow` | routed slack and router markers against `signoff/pending`, which fails on a row under which nothing fails |
+| `make check-flow` | routed slack and router markers against `tb/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL |
