@@ -7,14 +7,16 @@ SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--release judges the release bars, with nothing left open
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-checks $(SIGNOFF_CONFIGS:%=signoff-%)
+.PHONY: signoff signoff-levels signoff-measures signoff-checks $(SIGNOFF_CONFIGS:%=signoff-%)
 
 # The partition is judged first, because the top's level check reads its
 # report from the default folder. Release 1.1 builds release 1.0 and then
-# its ECO, and judges the ECO's configurations.
-signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco)
+# its ECO, and judges the ECO's configurations; release 1.2 builds both
+# and then the power ECO, and also measures it at the hot corner.
+signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco) $(if $(filter 1.2,$(RELEASE)),power-eco)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory signoff-measures || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	echo "signoff: levels and checks finished with status $$status"; \
 	exit $$status
@@ -23,6 +25,16 @@ signoff-levels:
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 || status=1; \
+	    tail -3 $(BUILD)/signoff_$$config.log; \
+	done; \
+	exit $$status
+
+# A measurement runs only the checks that it is for, so its verdict is
+# PARTIAL; it fails only where they fail
+signoff-measures:
+	@status=0; \
+	for config in $(SIGNOFF_MEASURES); do \
+	    signoff run signoff/$$config.toml --only $(MEASURE_CHECKS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$config.log 2>&1 || status=1; \
 	    tail -3 $(BUILD)/signoff_$$config.log; \
 	done; \
 	exit $$status

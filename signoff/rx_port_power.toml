@@ -1,0 +1,45 @@
+# =============================================================================
+# rx_port_power.toml  --  sign-off of the partition's release 1.2 power ECO
+# =============================================================================
+
+include = ["signoff/rx_port.limits.toml", "signoff/rx_port.common.toml"]
+design  = "designs/rx_port_eco.json"
+
+# layout names the folder of the judged layout, so that the same
+# configuration measures release 1.1 with -D layout=build/eco
+[vars]
+layout = "build/power"
+
+# The power ECO changes no function, so the netlist is proved against
+# release 1.1's routed netlist
+[files]
+synth = "build/eco/rx_port/final.v"
+def   = "$layout/rx_port/final.def"
+gds   = "$layout/rx_port/final.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen against release 1.1
+# -----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco/rx_port/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "a power ECO on the signed-off layout: only threshold flavours and sizes may change"
+
+# -----------------------------------------------------------------------------
+# ECO targets
+# -----------------------------------------------------------------------------
+
+# Threshold swaps keep footprint and pins, so no wire is drawn again
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
+# Release 1.1's workload power at TT
+[[goal]]
+figure = "power_mw"
+max    = 27.5135
