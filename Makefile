@@ -17,9 +17,10 @@ layout_env    = $(if $(filter 1.0,$(RELEASE)),$(FLOW_ENV_$(1)),$(if $(filter 1.1
 DESIGN_JSON   = $(if $(filter 1.0,$(RELEASE)),design.json,designs/inversion_stf_eco.json)
 SIGNOFF_CONFIGS = $(if $(filter 1.0,$(RELEASE)),$(LEVELS),$(if $(filter 1.1,$(RELEASE)),$(LEVELS:%=%_eco),$(LEVELS:%=%_power)))
 
-# Measurements beside the sign-off, with the checks that they name
+# Measurements beside the sign-off: power and IR drop at the hot corner,
+# and the placement and frozen checks, whose figures the goals also read
 SIGNOFF_MEASURES = $(if $(filter 1.2,$(RELEASE)),$(LEVELS:%=%_power_hot))
-MEASURE_CHECKS  := power,ir
+MEASURE_CHECKS  := power,ir,placement,frozen,goals
 
 .PHONY: all help
 all: help

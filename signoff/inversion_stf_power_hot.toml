@@ -61,17 +61,19 @@ max    = 167.221
 # Hot corner
 # -----------------------------------------------------------------------------
 
-# Measured with --only power,ir, where leakage is largest. With the
-# partition's hot run, which is partial, the command counts the partitions
-# by their Liberty alone, so this figure holds the top's own cells and the
-# SRAMs, and the partitions' stand in their own hot run.
+# At SS, 100 C, where leakage is largest. Run with --only
+# power,ir,placement,frozen,goals, because the goals also read the figures
+# of placement and frozen. With the partition's hot run, which is partial,
+# the command counts the partitions by their Liberty alone, so this figure
+# holds the top's own cells and the SRAMs, and the partitions' power stands
+# in their own hot run.
 [power]
 corner = "SS"
 
 # Release 1.1 leaks 1.286 mW here, 0.516 mW of it the SRAM model's. Its
-# cells below RVT off the clock network and outside the band leak 0.484 mW,
+# cells below RVT off the clock network and outside the band leak 0.471 mW,
 # and the ECO is estimated to recover about half of that (specification,
 # section Power)
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.00
+max    = 1.05

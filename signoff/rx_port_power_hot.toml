@@ -48,7 +48,9 @@ max    = 27.5135
 # Hot corner
 # -----------------------------------------------------------------------------
 
-# Measured with --only power,ir, where leakage is largest
+# At SS, 100 C, where leakage is largest. Run with --only
+# power,ir,placement,frozen,goals, because the goals also read the figures
+# of placement and frozen
 [power]
 corner = "SS"
 
@@ -57,4 +59,4 @@ corner = "SS"
 # about half of that (specification, section Power)
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.30
+max    = 0.28
