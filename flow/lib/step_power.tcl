@@ -126,35 +126,55 @@ while {[llength $clock_roots] > 0} {
 }
 puts "power: [dict size $clock_cells] clock network cells, [dict size $registers] registers"
 
-# Cells that a level keeps out, such as an input cone
+# Cells that a level keeps out: the cones between its ports and their
+# first registers, forward from an input and back from an output
 set kept [dict create]
-if {[info exists ::power(kept_input_cones)]} {
-    foreach port $::power(kept_input_cones) {
-        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-        while {[llength $nets] > 0} {
-            set net [lindex $nets end]
-            set nets [lrange $nets 0 end-1]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[dict exists $kept [$inst getName]]} {
-                    continue
-                }
-                dict set kept [$inst getName] 1
-                if {[dict exists $registers [$inst getName]] || [[$inst getMaster] isBlock]} {
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
+proc keep_cone {term direction} {
+    set nets [list [$term getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {$direction eq "forward"} {
+            set next [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        } else {
+            set driver [driver_of $net]
+            set next [expr {$driver eq "" ? {} : [list $driver]}]
+        }
+        foreach iterm $next {
+            set inst [$iterm getInst]
+            if {[dict exists $::kept [$inst getName]]} {
+                continue
+            }
+            dict set ::kept [$inst getName] 1
+            if {[dict exists $::registers [$inst getName]] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$direction eq "forward" && [$other isOutputSignal] || $direction eq "back" && [$other isInputSignal]} {
+                    lappend nets [$other getNet]
                 }
             }
         }
-        puts "power: [dict size $kept] cells kept in the input cone of $port"
     }
+}
+
+if {[info exists ::power(kept_port_cones)]} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        set listed 0
+        foreach pattern $::power(kept_port_cones) {
+            if {[string match $pattern [$term getName]]} {
+                set listed 1
+            }
+        }
+        if {[$term getSigType] in {POWER GROUND} || !$listed} {
+            continue
+        }
+        keep_cone $term [expr {[$term getIoType] eq "INPUT" ? "forward" : "back"}]
+    }
+    puts "power: [dict size $kept] cells kept in the cones of the ports"
 }
 
 # ------------------------------------------------------------------------------
@@ -288,7 +308,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $clock_cells $name]} {
         set reason clock_network
     } elseif {[dict exists $kept $name]} {
-        set reason input_cone
+        set reason port_cone
     } elseif {[dict exists $registers $name] && !$::power(registers)} {
         set reason register
     } elseif {[dict exists $leaf_registers $name]} {
