@@ -227,6 +227,39 @@ E6  A level implemented anew after three failed  That level's frozen table would
     that keeps placement and clock trees.                                                     check keeps placement and clock trees.
 === ============================================ ============================================ ==============================================
 
+Release 1.2 power ECO
+=====================
+
+The plan for the power breakdown and leakage recovery after release 1.1 was worked through against the
+requirements, the sign-off command's documentation, the kit's Liberty and the released repository in the same
+way. Its faults are listed in the following table with the fix in the work and the run or check that covers it.
+
+=== ============================================ ============================================ ==============================================
+No. Failing case                                 Fix                                          Covered by
+=== ============================================ ============================================ ==============================================
+P1  A guard band of 10 ps counted from zero lets The band counts above the level's floor, the Sign-off slack of both power configurations
+    a swap take the partition's worst path from  release 1.0 sign-off slack (specification,   against the floors (the power ECO run record).
+    +19.0 to about +10 ps, under its +16.3 ps    Power).
+    floor.
+P2  Moving the SLVT clock trees to LVT takes     The clock network stays out of the ECO, and  The project's clock and Gray-bus script on the
+    ``rx_clk`` insertion from about 350 to 390   its leakage is listed as recoverable only by  routed parasitics of both corners, and flat
+    ps, over 380, and shifts the partitions'     a new implementation.                        timing in both modes at SS and FF, on the
+    insertion differently at SS and FF under a                                                power ECO layouts.
+    frozen top tree.
+P3  The top's setup and hold stand within 0.13   At the top only threshold swaps of           Sign-off slack of ``inversion_stf_power``, and
+    ps of their floors, and rerouted nets or     non-register cells, outside the              its frozen check with ``nets_rerouted`` at most
+    changed register clock-pin loads move them.  ``egress_ready`` cone and clock branch, with 0.
+                                                 no net rerouted; every batch re-timed and
+                                                 backed out if it moves a floor path.
+P4  A ``power_mw`` goal at TT barely moves with  Hot configurations at SS, 100 C, with a       The runs of ``rx_port_power_hot`` and
+    leakage, which is 6 to 14 times lower there  ``leakage_power_mw`` goal; ``power_mw`` at   ``inversion_stf_power_hot``.
+    than at SS, 100 C.                           TT bounded by release 1.1's.
+P5  Replacing ``signoff/pending`` by             The commit that moves the rows repoints the  CI, and ``make check-flow`` with
+    ``tb/pending`` stops the routed-results      check.                                       ``RELEASE=1.0`` and ``RELEASE=1.1``; the check
+    check, which reads the old list, in CI and                                                fails on the old list's path.
+    in ``make signoff`` of every release.
+=== ============================================ ============================================ ==============================================
+
 Cover
 =====
 

@@ -818,6 +818,109 @@ every M9 strap of its rail under it. The feed points are generated from the rout
 sign-off configuration of the top. The keep-out around each bank ends between two rails, because the core
 straps stop at its edge and a rail on the edge was fed from its far end alone.
 
+Power
+=====
+
+Power is measured by the sign-off power check on the routed layout, with the activity of the sustained
+workload run at the signed-off period. Each SRAM is counted at 6 mW on top of its kit model's own figure. The
+typical corner (TT, 25 C) gives the workload power, and the slow corner (SS, 0.63 V, 100 C) the largest
+leakage. Release 1.1's figures are listed in the following table, for one partition and for the top's own
+cells, whose total at TT also holds the four partitions and the SRAMs.
+
+=============== ======== =========== ============= ============ ============ ===========
+Level           Corner   Total (mW)  Leakage (mW)  Clock (mW)   Registers    Logic (mW)
+                                                                (mW)
+=============== ======== =========== ============= ============ ============ ===========
+partition       TT       27.51       0.040         8.10         16.79        2.62
+partition       SS       22.28       0.325         6.73         13.32        2.24
+top             TT       167.22      0.630         8.91         6.95         2.23
+top, own cells  SS       54.64       1.286         7.60         5.67         2.29
+=============== ======== =========== ============= ============ ============ ===========
+
+At SS, 100 C the top's own cells leak 0.770 mW and the SRAM models 0.516 mW. In the partition, leakage is
+1.5% of the total at SS and 0.15% at TT, so leakage recovery barely moves the workload power. Most of the
+dynamic power is in registers whose clock is never gated: the elastic buffers' 8,704 word flops draw about
+9.8 mW of a partition's 27.5 mW at TT.
+
+Recovery on the held layouts
+----------------------------
+
+A power ECO on the signed-off layouts may swap a cell to a higher threshold flavour, which keeps its
+footprint and pins and so needs no new wire. Each change is chosen by slack, setup at SS and hold at FF,
+with the sign-off constraints and the layout's extracted parasitics in the flow's timer. A change is kept
+only where every path through the cell keeps a guard band above the level's floor. The floors are release
+1.0's sign-off slacks, listed in the following table.
+
+=============== =============== =============== =================== ===================
+Level           Setup floor     Hold floor      Setup limit, flow   Hold limit, flow
+=============== =============== =============== =================== ===================
+partition       +16.327 ps      +9.329 ps       +26.327 ps          +19.329 ps
+top             +1.454 ps       +11.078 ps      +11.454 ps          +21.078 ps
+=============== =============== =============== =================== ===================
+
+The band is 10 ps at both levels. On the release 1.1 layouts the flow's timer reads up to 3.0 ps more slack
+than sign-off (partition setup +21.8 against +19.0 ps, top setup +4.6 against +1.6 ps, top hold +13.4
+against +11.2 ps), and flat timing of the hierarchy reads hold 5.3 ps lower than the top alone (+5.9 against
++11.2 ps at FF). Their sum, 8.3 ps, is rounded up to 10 ps. The band does not cover the top's port paths,
+which flat timing reads up to 48 ps lower than the top alone, so those paths stay as they are.
+
+The following cells stay as they are.
+
+- the clock network: tree and delay buffers, clock gates, clock muxes, the scan clock's buffers and every
+  cell in the fan-in of a clock pin. The trees are SLVT and are balanced across the levels, and a slower
+  tree moves insertion by a different amount at each corner.
+- every cell on a path within the band of its level's floor, in setup or hold, the loads of those paths'
+  nets and the drivers of their cells' other inputs, because an input's load changes its driver's delay and
+  the timer carries the slowest input transition of a cell to its output.
+- at the partition, the registers on the clock leaf nets of those paths.
+- at the top, every register, because its clock pin load moves the arrival that the ``egress_ready`` budget
+  refers to, and every cell between a budgeted port of the east or north edge and its first register. Flat
+  timing refers those budgets to a partition register, and reads the egress outputs up to 48 ps lower than
+  the top alone.
+
+Swaps go in batches by setup slack above the limit (200, 100, 50, 25, 10 and 0 ps), RVT first and then
+LVT for the cells that RVT did not suit. After each batch the changed cells on any path that fell under the
+limit go back, the newest first. A batch that still lowers the worst slack of either kind, or the slack of
+any endpoint that stood within the band, goes back and is tried again in halves, down to eight cells, which
+then stay.
+
+At the release 1.1 layouts the cells that may change, below RVT and outside the band, are listed in the
+following table with their leakage.
+
+=============== ============ ================== ================== ==========================
+Level           Cells        Leakage at SS      Share of level     Estimated recovery
+=============== ============ ================== ================== ==========================
+partition       3,955        0.092 mW           28%                about 0.045 mW
+top             6,961        0.461 mW           60% of own cells   about 0.23 mW
+=============== ============ ================== ================== ==========================
+
+On these layouts an SLVT cell leaks about 35 times and an LVT cell about 6 times as much as an RVT cell on
+average. A swap slows every path through the cell, and many of these cells share a path, so about half of
+their leakage is taken as recoverable. Downsizing is estimated from the cells above the smallest drive and
+outside the band: 15,221 in a partition with 0.082 mW and 19,083 at the top with 0.431 mW at SS, of which
+about half could be saved. A smaller cell moves its pins, so that its nets are routed again, and at the top
+no net may be. Release 1.2 makes threshold swaps only. The ECO's targets, set in its sign-off configurations from these estimates,
+are a leakage at SS, 100 C of at most 0.28 mW per partition and 1.05 mW for the top's own cells and SRAM
+models, a workload power at TT no higher than release 1.1's, no cell moved and no net rerouted.
+
+Recovery by a new implementation
+--------------------------------
+
+What only a new implementation can recover is listed in the following table, with estimates from the release
+1.1 breakdown at TT for dynamic power and at SS, 100 C for leakage.
+
+=========================================== ==================================== ============================
+Change                                      Estimate                             Cost
+=========================================== ==================================== ============================
+Clock gate on each elastic buffer word      about 9 mW per partition, 36 mW in   one clock gate per word, 256
+                                            all at TT                            per partition
+Clock gates on the engines' registers       up to 3.4 mW per partition at TT     gating by slice phase
+LVT clock trees                             about 0.085 mW per partition and     ``rx_clk`` insertion over
+                                            0.10 mW at the top, at SS            380 ps; new trees
+Smaller elastic buffers or latch arrays     part of 11.3 mW per partition of     buffer sizing and timing
+                                            the buffers' registers at TT         of the reads
+=========================================== ==================================== ============================
+
 Scan
 ====
 

@@ -59,3 +59,18 @@ rx_port_eco,setup_slack_ns,0.018966
 rx_port_eco,synth_cells,62959
 rx_port_eco,timed_endpoints,59186
 rx_port_eco,wire_length_um,439457
+rx_port_power,bench_release_latency,20
+rx_port_power,bench_round_cycles,64
+rx_port_power,cell_area_um2,10746.8
+rx_port_power,core_area_um2,15704.4
+rx_port_power,die_area_um2,15956.4
+rx_port_power,excepted_endpoints,14778
+rx_port_power,exceptions,21
+rx_port_power,hold_slack_ns,0.009329
+rx_port_power,max_delays_ns,0.6
+rx_port_power,period_ns,0.7407
+rx_port_power,power_mw,27.4811
+rx_port_power,setup_slack_ns,0.019865
+rx_port_power,synth_cells,69576
+rx_port_power,timed_endpoints,59186
+rx_port_power,wire_length_um,439457

@@ -71,7 +71,7 @@ max    = 167.221
 corner = "SS"
 
 # Release 1.1 leaks 1.286 mW here, 0.516 mW of it the SRAM model's. Its
-# cells below RVT off the clock network and outside the band leak 0.471 mW,
+# cells below RVT off the clock network and outside the band leak 0.461 mW,
 # and the ECO is estimated to recover about half of that (specification,
 # section Power)
 [[goal]]
