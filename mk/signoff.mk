@@ -7,41 +7,53 @@ SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--release judges the release bars, with nothing left open
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-measures signoff-checks $(SIGNOFF_CONFIGS:%=signoff-%)
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+SIGNOFF_FIRST   = $(firstword $(SIGNOFF_CONFIGS))
+SIGNOFF_REST    = $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS))
 
-# The partition is judged first, because the top's level check reads its
-# report from the default folder. Release 1.1 builds release 1.0 and then
-# its ECO, and judges the ECO's configurations; release 1.2 builds both
-# and then the power ECO, and also measures it at the hot corner.
-signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco) $(if $(filter 1.2,$(RELEASE)),power-eco)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-levels || status=1; \
-	$(MAKE) --no-print-directory signoff-measures || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	echo "signoff: levels and checks finished with status $$status"; \
-	exit $$status
+.PHONY: signoff signoff-all signoff-levels signoff-measures signoff-checks \
+        $(SIGNOFF_CONFIGS:%=signoff-%) $(SIGNOFF_MEASURES:%=measure-%)
 
-signoff-levels:
+# Release 1.1 builds release 1.0 and then its ECO, and judges the ECO's
+# configurations; release 1.2 builds both and then the power ECO, and also
+# measures it at the hot corner. Two runs go side by side: the project's
+# checks beside the partition, and each measurement beside the next level.
+signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco) $(if $(filter 1.2,$(RELEASE)),power-eco power-views)
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 || status=1; \
-	    tail -3 $(BUILD)/signoff_$$config.log; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-all || status=1; \
+	for file in $(SIGNOFF_STATUS)/*; do \
+	    test -e "$$file" || continue; \
+	    test "$$(cat $$file)" = 0 || { echo "signoff: $$(basename $$file) exit $$(cat $$file)"; status=1; }; \
 	done; \
+	echo "signoff: levels, measurements and checks finished with status $$status"; \
 	exit $$status
 
-# A measurement runs only the checks that it is for, so its verdict is
-# PARTIAL; it fails only where they fail
-signoff-measures:
-	@status=0; \
-	for config in $(SIGNOFF_MEASURES); do \
-	    signoff run signoff/$$config.toml --only $(MEASURE_CHECKS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$config.log 2>&1 || status=1; \
-	    tail -3 $(BUILD)/signoff_$$config.log; \
-	done; \
-	exit $$status
+signoff-all: signoff-levels signoff-measures signoff-checks
+
+signoff-levels: $(SIGNOFF_CONFIGS:%=signoff-%)
+
+# The top comes after the partition, because its level check reads the
+# partition's report. A failed run is recorded and the others go on.
+$(SIGNOFF_REST:%=signoff-%): signoff-$(SIGNOFF_FIRST)
 
 $(SIGNOFF_CONFIGS:%=signoff-%): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
-	    status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/$*; tail -3 $(BUILD)/signoff_$*.log
+
+# A measurement runs only the checks that it is for, so its verdict is
+# PARTIAL. Each follows the level that it measures, and the top's reads
+# the partition's.
+signoff-measures: $(SIGNOFF_MEASURES:%=measure-%)
+
+$(SIGNOFF_MEASURES:%=measure-%): measure-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/$*.toml --only $(MEASURE_CHECKS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$*.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/$*; tail -3 $(BUILD)/signoff_$*.log
+
+measure-rx_port_power_hot: signoff-rx_port_power
+measure-inversion_stf_power_hot: signoff-inversion_stf_power measure-rx_port_power_hot
 
 # The project's own checks of what the sign-off command does not measure
 signoff-checks: check-layout scan-sim xprop-sim check-latency check-floorplan check-flow check-views
