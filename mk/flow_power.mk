@@ -4,9 +4,12 @@
 
 # The ECO's sessions see the release 1.1 ECO's views with the power folder
 # in its place, and so the power ECO views of the partition at the top.
-# They start from release 1.1's routed database and its parasitics.
+# They start from release 1.1's routed database and the sign-off command's
+# extraction of it.
 power_env = $(subst $(ECO_BUILD)/,$(POWER_BUILD)/,$(call eco_env,$(1))) \
-            POWER_START=$(ECO_BUILD)/$(1)/final.odb POWER_SPEF=$(ECO_BUILD)/$(1)/final.spef
+            POWER_START=$(ECO_BUILD)/$(1)/final.odb \
+            POWER_SPEF_SLOW=$(POWER_BUILD)/$(1)/start/parasitics/SS.spef \
+            POWER_SPEF_FAST=$(POWER_BUILD)/$(1)/start/parasitics/FF.spef
 
 # ==============================================================================
 # Threshold swaps on one level
@@ -16,9 +19,19 @@ power_env = $(subst $(ECO_BUILD)/,$(POWER_BUILD)/,$(call eco_env,$(1))) \
 # $(4) their layouts, $(5) macro LEFs
 define power_layout_rules
 
-$(POWER_BUILD)/$(1)/swap.stamp: flow-force $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.spef $(2)
+# Parasitics of the start layout at each corner, extracted by the sign-off
+# command on release 1.1's configuration
+$(POWER_BUILD)/$(1)/start.stamp: flow-force $(ECO_BUILD)/$(1)/final.def
+	$$(call update_stamp,$(ECO_BUILD)/$(1)/final.def signoff/$(1)_eco.toml,$(shell signoff --version 2>/dev/null))
+
+$(POWER_BUILD)/$(1)/start/parasitics/SS.spef $(POWER_BUILD)/$(1)/start/parasitics/FF.spef &: $(POWER_BUILD)/$(1)/start.stamp
+	@echo "power: $(1) start parasitics"
+	@signoff run signoff/$(1)_eco.toml --only parasitics -j 4 --out $(POWER_BUILD)/$(1)/start > $(POWER_BUILD)/$(1)/start.log 2>&1 \
+	    || { tail -5 $(POWER_BUILD)/$(1)/start.log; exit 1; }
+
+$(POWER_BUILD)/$(1)/swap.stamp: flow-force $(ECO_BUILD)/$(1)/final.def $(POWER_BUILD)/$(1)/start/parasitics/SS.spef $(2)
 	$$(call update_stamp,$(ECO_BUILD)/$(1)/final.stamp $(ECO_BUILD)/$(1)/final.def $(2) \
-	    flow/lib/step_power.tcl flow/$(1)/power.tcl $(FLOW_LIB) $$(call level_sdc,$(1)),$(PNR_VERSION))
+	    $(POWER_BUILD)/$(1)/start.stamp flow/lib/step_power.tcl flow/$(1)/power.tcl $(FLOW_LIB) $$(call level_sdc,$(1)),$(PNR_VERSION))
 
 $(POWER_BUILD)/$(1)/patch.odb: $(POWER_BUILD)/$(1)/swap.stamp
 	@echo "power: $(1) threshold swaps"

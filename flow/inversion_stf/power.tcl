@@ -14,12 +14,11 @@ set ::power(band)         10.0
 # budget refers to, so no register changes.
 set ::power(registers)        0
 
-# Nor does a cell between a budgeted port of the east or north edge and
-# its first register. Flat timing refers those budgets to a register of
-# its own choice, a partition's, and read the egress outputs up to 48 ps
-# lower than the top alone, so that swaps on them within the band failed
-# flat timing by 29 ps. The lanes' budgets refer to the lane clocks.
-set ::power(kept_port_cones)  {egress_* s_axi_* irq credit_* round_tick}
+# Nor does a cell between a port and its first register. Every port budget
+# refers to a register that each session picks for itself, and flat timing
+# picks a partition's: it read the swapped egress outputs 48 ps lower than
+# the top alone and failed them by 29 ps.
+set ::power(kept_port_cones)  *
 
 # Batches in ps of setup slack above floor plus band
 set ::power(tiers)        {200 100 50 25 10 0}

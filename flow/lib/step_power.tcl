@@ -6,14 +6,15 @@ source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
 # Setup is judged at the slow corner and hold at the fast one, on the
-# start layout's own parasitics. Threshold swaps keep every footprint and
-# pin, so those parasitics hold for the changed layout too.
+# sign-off command's own extraction of the start layout for each corner.
+# Threshold swaps keep every footprint and pin, so those parasitics hold
+# for the changed layout too. The flow's own extraction had read the top's
+# long nets up to 32 ps faster, and swaps took paths there under zero.
 read_views {slow fast}
 read_db [env_setting POWER_START]
 set ::clock_tree_built 1
-foreach corner {slow fast} {
-    read_spef -corner $corner [env_setting POWER_SPEF]
-}
+read_spef -corner slow [env_setting POWER_SPEF_SLOW]
+read_spef -corner fast [env_setting POWER_SPEF_FAST]
 read_constraints
 
 # Early and late paths are derated apart, as in sign-off
