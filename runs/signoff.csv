@@ -29,6 +29,21 @@ inversion_stf_eco,setup_slack_ns,0.001584
 inversion_stf_eco,synth_cells,29983
 inversion_stf_eco,timed_endpoints,55760
 inversion_stf_eco,wire_length_um,379704
+inversion_stf_power,bench_release_latency,20
+inversion_stf_power,bench_round_cycles,64
+inversion_stf_power,cell_area_um2,8009.65
+inversion_stf_power,core_area_um2,83473.6
+inversion_stf_power,die_area_um2,84064.8
+inversion_stf_power,excepted_endpoints,12364
+inversion_stf_power,exceptions,11
+inversion_stf_power,hold_slack_ns,0.011206
+inversion_stf_power,max_delays_ns,0.6
+inversion_stf_power,period_ns,0.7407
+inversion_stf_power,power_mw,166.924
+inversion_stf_power,setup_slack_ns,0.001584
+inversion_stf_power,synth_cells,47024
+inversion_stf_power,timed_endpoints,55760
+inversion_stf_power,wire_length_um,379704
 rx_port,bench_release_latency,20
 rx_port,bench_round_cycles,64
 rx_port,cell_area_um2,10746.7

@@ -1,0 +1,169 @@
+.. ============================================================================
+.. power_1_2.rst  --  runs 57 to 74, the release 1.2 power ECO
+.. ============================================================================
+
+=====================
+Release 1.2 power ECO
+=====================
+
+Release 1.1 left its power known as one figure per level, and the threshold mix where timing repair had put
+it. Release 1.2 measures the power of the release 1.1 layouts by group and flavour, at TT and at SS, 100 C,
+and then recovers leakage by threshold swaps on the held layouts. The ECO is a scripted stage on each level's
+release 1.1 routed database (``flow/lib/step_power.tcl`` with ``flow/LEVEL/power.tcl``), and its sign-off
+configurations ``signoff/LEVEL_power.toml`` keep ports, pins, pin order, outline, placement, clock trees and
+logic of release 1.1. The rules and the guard band are derived in the specification, section Power.
+
+1. Breakdown of release 1.1
+===========================
+
+The TT figures come from the release 1.1 run (runs 55 and 56 of ``release_1_1.rst``). The SS figures come
+from the hot configurations run with ``-D layout=build/eco`` on the same layouts in the release 1.1 clone
+(runs 57 and 58). ``scripts/power_breakdown.py`` sums the sign-off command's ``power/instances.tsv`` by the
+groups that the ECO stage writes from its start layout (``power_groups.tsv``). The partition's table follows.
+
+======  ========  =====  =======  ========  =========  ======
+corner  group     cells  leakage  internal  switching  total
+======  ========  =====  =======  ========  =========  ======
+TT      clock     725    0.0171   2.592     5.492      8.101
+TT      register  14519  0.0052   16.455    0.332      16.792
+TT      logic     54284  0.0179   0.732     1.870      2.620
+SS      clock     725    0.1054   2.379     4.244      6.728
+SS      register  14519  0.0579   13.004    0.258      13.319
+SS      logic     54284  0.1618   0.615     1.459      2.236
+======  ========  =====  =======  ========  =========  ======
+
+The top's own cells are listed in the next table. The macro row holds the four SRAM models' own figures,
+to which the sign-off command adds 6 mW each; the partitions count by their own runs.
+
+======  ========  =====  =======  ========  =========  ======
+corner  group     cells  leakage  internal  switching  total
+======  ========  =====  =======  ========  =========  ======
+TT      clock     2098   0.0209   3.919     4.970      8.910
+TT      register  12278  0.0120   6.697     0.242      6.951
+TT      logic     32646  0.0815   1.077     1.071      2.229
+TT      SRAMs     4      0.5156   14.526    0.035      15.077
+SS      clock     2098   0.1421   3.626     3.833      7.602
+SS      register  12278  0.0940   5.385     0.189      5.668
+SS      logic     32646  0.5344   0.913     0.844      2.291
+SS      SRAMs     4      0.5156   14.526    0.034      15.076
+======  ========  =====  =======  ========  =========  ======
+
+All figures are in mW. The cells of each flavour, with the clock network apart, are listed in the following
+table, with leakage in uW.
+
+===============  =======  =====  ========  ==========  ==========
+Level            flavour  cells  area_um2  leakage TT  leakage SS
+===============  =======  =====  ========  ==========  ==========
+rx_port clock    SL       530    126.5     16.58       100.39
+rx_port clock    L        176    47.1      0.51        4.93
+rx_port clock    R        19     3.3       0.00        0.05
+rx_port other    SL       970    87.0      10.21       62.67
+rx_port other    L        3283   373.7     3.97        38.54
+rx_port other    R        64550  10106.3   8.90        118.46
+top clock        SL       552    112.3     18.43       116.89
+top clock        L        613    172.7     2.14        20.78
+top clock        R        933    254.8     0.33        4.47
+top other        SL       5223   552.4     81.86       497.39
+top other        L        4317   632.2     5.66        54.51
+top other        R        35384  6285.2    5.96        76.54
+===============  =======  =====  ========  ==========  ==========
+
+The setup slack of the cells that a swap could take, below RVT and outside the band, is listed in the next
+table, in ps above the level's limit in the flow's timer (+26.327 ps in the partition, +11.454 ps at the top),
+with their leakage at SS in uW. The last two columns give the cells above the smallest drive outside the
+band, which downsizing could take.
+
+====================  ==============  ==============  ==============  ==============
+Setup above limit     rx_port swaps   top swaps       rx_port sizes   top sizes
+====================  ==============  ==============  ==============  ==============
+0 to 10 ps            3, 0.02         145, 7.16       5, 0.02         155, 6.01
+10 to 25 ps           17, 0.34        189, 15.98      17, 0.31        186, 13.71
+25 to 50 ps           431, 7.66       661, 40.96      369, 5.70       539, 30.67
+50 to 100 ps          2430, 51.54     2160, 102.46    4086, 37.28     1867, 71.63
+100 to 200 ps         1013, 30.17     1241, 74.33     5825, 26.27     2720, 70.96
+200 ps and more       61, 1.79        2565, 220.51    4919, 11.89     13616, 237.52
+====================  ==============  ==============  ==============  ==============
+
+The specification (section Power) takes from these tables the estimates and the ECO's targets: a leakage at
+SS of at most 0.28 mW per partition and 1.05 mW for the top's own cells and SRAM models.
+
+2. Swap stage
+=============
+
+Run 59 swapped the partition in batches and backed out a whole batch whenever the worst setup or hold slack
+fell. Nearly every batch of 1,000 or more cells went back, and only 156 cells changed. Run 60 halved such
+batches down to eight cells and changed 2,781 cells, but 273 groups of eight stayed, and inside some of them
+the worst setup had fallen to -2.8 ps: a batch whose swaps took one long path under the limit counted as a
+floor move, although that path had nothing to do with the floor. From run 61 on, the cells on any path that a
+batch takes under the limit go back first, those of the newest batch before older ones, and only then is the
+floor judged, with halving of a batch that still moves it. Run 61 changed 2,473 partition cells and run 62
+5,796 top cells, with no floor moved.
+
+The top's flow report of run 62 showed ``u_status.irq_status[5]``, a path within the band, at +8.3 ps against
++8.6 ps before. No cell of the path had changed. The slew at ``_34581_`` (OA331) had risen from 22.9 to
+23.7 ps, because the timer carries the slowest transition of any of a cell's inputs to its output, and a
+swapped cell drove another input of it. From run 63 on, the drivers of every input of a cell on a path within
+the band stay too, and a batch goes back if any endpoint that stood within the band loses slack. Runs 63 and
+64 changed 2,453 and 5,654 cells, with every such endpoint unmoved.
+
+The project's flat timing of run 64 then failed: functional setup at SS was -29.0 ps on eight
+``egress_data`` and ``egress_error`` outputs, where release 1.1 had passed with +7.4 ps.
+
+::
+
+    u_egress.egress_data[129]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)   582.26
+    _30798_/Y (INVx1_ASAP7_75t_R)                                      652.96
+    output3926/Y (BUFx2_ASAP7_75t_R)                                   722.19
+    u_port1/u_slice_path.g_engine[0].u_engine.buffer[2][39]$_DFFE_PP_/CLK   1173.57
+    output external delay                                              -480.00
+    slack (VIOLATED)                                                    -29.04
+
+The inverter and the output buffer had gone from SLVT to RVT on +76.6 ps in the top's own timing, keeping
++19.5 ps there. The flat session refers the output budget to a partition register's clock, so it reads these
+paths about 48 ps lower than the top alone, which the 10 ps band does not cover. Run 65 kept every port's cone
+at the top (3,174 cells changed). Run 66 keeps only the cones of the budgeted ports of the east and north
+edges (``egress_*``, ``s_axi_*``, ``irq``, ``credit_*``, ``round_tick``), whose budgets flat timing refers to
+a register of its own choice, and lets the lanes' buffers change; it changed 4,811 cells, and flat timing
+passed in both modes at SS and FF.
+
+The partition of run 63 was signed off in the working tree (run 67, SIGNOFF PASS, 28 checks, setup +19.9 ps
+and hold +9.3 ps), and measured at SS, 100 C (run 68, leakage 0.259 mW). The top of run 66 failed sign-off
+(run 69) on setup at SS, with 6 endpoints under zero.
+
+::
+
+    fail setup/func/SS: -0.026245 ns (at least 0), scan_in[13] to u_port1/scan_in[5]; 6 of 27262 endpoints miss
+    -0.0262 scan_in[13]                           u_port1
+    -0.0148 scan_in[7]                            u_port0
+    -0.0046 u_status.slice_count[19]$_SDFF_PP0_   u_regs.s_axi_rdata[19]$_DFFE_PP_
+    -0.0021 u_status.irq_enable[6]$_SDFFE_PP0P_   u_regs.s_axi_rdata[6]$_DFFE_PP_
+
+The stage had kept these paths above the limit in its own timer: the ``scan_in[13]`` path at +19.9 ps and the
+register read into ``s_axi_rdata[19]`` at +11.7 ps. Timed on the same release 1.1 layout with the sign-off
+command's own parasitics instead of the flow's extraction, the scan path reads +56.6 ps where it read +88.6 ps,
+the read path +41.9 ps, and the worst setup +3.3 ps against sign-off's +1.6 ps. The flow's extraction reads
+the top's long nets faster than sign-off's, which the band, derived from the worst paths alone, did not
+cover. Run 70 gave the flow's extraction the kit's via resistances from its RC settings, but its parasitics
+and swaps came out the same. From run 71 on, the stage first runs the sign-off command's parasitics check on
+the release 1.1 configuration of its level (``signoff run signoff/LEVEL_eco.toml --only parasitics``, about
+4 minutes) and times every batch on its SS and FF extraction, and the top keeps the cones of all its ports,
+whose budgets each session refers to a register of its own choice. Run 71 changed 2,696 partition cells and
+run 72 3,397 top cells.
+
+3. Sign-off
+===========
+
+@@SIGNOFF@@
+
+4. Not done or not checked
+==========================
+
+- No cell was downsized. At the partition it would reroute every net whose pins move, and at the top no net
+  may be rerouted. The breakdown above estimates what downsizing could take.
+- The clock network, the registers at the top and the cells within the band stay as they were, so a third of
+  the partition's and about a fifth of the top's leakage at SS stays in the clock trees (specification,
+  Power, Recovery by a new implementation).
+- The hot configurations are measurements. With the partition's hot run partial, the top's hot run counts the
+  partitions by their Liberty alone, so its figure holds only the top's own cells and the SRAMs.
+- The swap stage judges slack with the flow's timer and the release 1.1 layout's own extraction, not with
+  the sign-off command's. The band covers the difference that was measured between them.
