@@ -4,12 +4,13 @@
 
 # The ECO's sessions see the release 1.1 ECO's views with the power folder
 # in its place, and so the power ECO views of the partition at the top.
-# They start from release 1.1's routed database and the sign-off command's
-# extraction of it.
+# They start from release 1.1's routed database, the sign-off command's
+# extraction of it and the flow's own.
 power_env = $(subst $(ECO_BUILD)/,$(POWER_BUILD)/,$(call eco_env,$(1))) \
             POWER_START=$(ECO_BUILD)/$(1)/final.odb \
             POWER_SPEF_SLOW=$(POWER_BUILD)/$(1)/start/parasitics/SS.spef \
-            POWER_SPEF_FAST=$(POWER_BUILD)/$(1)/start/parasitics/FF.spef
+            POWER_SPEF_FAST=$(POWER_BUILD)/$(1)/start/parasitics/FF.spef \
+            POWER_SPEF_FLOW=$(ECO_BUILD)/$(1)/final.spef
 
 # ==============================================================================
 # Threshold swaps on one level
@@ -29,8 +30,8 @@ $(POWER_BUILD)/$(1)/start/parasitics/SS.spef $(POWER_BUILD)/$(1)/start/parasitic
 	@signoff run signoff/$(1)_eco.toml --only parasitics -j 4 --out $(POWER_BUILD)/$(1)/start > $(POWER_BUILD)/$(1)/start.log 2>&1 \
 	    || { tail -5 $(POWER_BUILD)/$(1)/start.log; exit 1; }
 
-$(POWER_BUILD)/$(1)/swap.stamp: flow-force $(ECO_BUILD)/$(1)/final.def $(POWER_BUILD)/$(1)/start/parasitics/SS.spef $(2)
-	$$(call update_stamp,$(ECO_BUILD)/$(1)/final.stamp $(ECO_BUILD)/$(1)/final.def $(2) \
+$(POWER_BUILD)/$(1)/swap.stamp: flow-force $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.spef $(POWER_BUILD)/$(1)/start/parasitics/SS.spef $(2)
+	$$(call update_stamp,$(ECO_BUILD)/$(1)/final.stamp $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.spef $(2) \
 	    $(POWER_BUILD)/$(1)/start.stamp flow/lib/step_power.tcl flow/$(1)/power.tcl $(FLOW_LIB) $$(call level_sdc,$(1)),$(PNR_VERSION))
 
 $(POWER_BUILD)/$(1)/patch.odb: $(POWER_BUILD)/$(1)/swap.stamp

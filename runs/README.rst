@@ -76,6 +76,29 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 54    inversion_stf  ECO, egress_ready threshold swap       0.0        0             +13.1      0         0      --            ``eco_1_1.rst``
 55    rx_port        clean clone, release 1.1 run           0.0        0             +9.8       0         0      10,747        ``release_1_1.rst``
 56    inversion_stf  clean clone, release 1.1 run           0.0        0             +13.1      0         0      --            ``release_1_1.rst``
+57    rx_port        hot measurement of release 1.1         --         --            --         --        --     --            ``power_1_2.rst``
+58    inversion_stf  hot measurement of release 1.1         --         --            --         --        --     --            ``power_1_2.rst``
+59    rx_port        power ECO, whole batches back          0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+60    rx_port        power ECO, batches halved              0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+61    rx_port        power ECO, band repaired first         0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+62    inversion_stf  power ECO, band repaired first         0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+63    rx_port        power ECO, band drivers and ends       0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+64    inversion_stf  power ECO, band drivers and ends       0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+65    inversion_stf  power ECO, every port cone kept        0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+66    inversion_stf  power ECO, east and north cones        0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+67    rx_port        sign-off of run 63                     0.0        0             +9.3       0         0      10,747        ``power_1_2.rst``
+68    rx_port        hot measurement of run 63              --         --            --         --        --     --            ``power_1_2.rst``
+69    inversion_stf  sign-off of run 66, failed             -26.2      -61.9         +11.2      0         0      --            ``power_1_2.rst``
+70    both           power ECO, kit via resistances         0.0        0             --         0         0      --            ``power_1_2.rst``
+71    rx_port        power ECO, sign-off parasitics         0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+72    inversion_stf  power ECO, sign-off parasitics         0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+73    inversion_stf  clean clone, stopped: flat timing      -12.9      -100.3        +13.1      0         0      --            ``power_1_2.rst``
+74    rx_port        power ECO, both extractions            0.0        0             +9.8       0         0      10,747        ``power_1_2.rst``
+75    inversion_stf  power ECO, both extractions            0.0        0             +13.1      0         0      --            ``power_1_2.rst``
+76    rx_port        clean clone, release 1.2 run           0.0        0             +9.8       0         0      10,747        ``release_1_2.rst``
+77    inversion_stf  clean clone, release 1.2 run           0.0        0             +13.1      0         0      --            ``release_1_2.rst``
+78    rx_port        clean clone, hot measurement           --         --            --         --        --     --            ``release_1_2.rst``
+79    inversion_stf  clean clone, hot measurement           --         --            --         --        --     --            ``release_1_2.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -86,7 +109,10 @@ passes setup at every corner on the layout of run 23 (see
 ``inversion_stf_routed.rst``). Runs 25 to 32 are the second pass; runs 26
 and 28 to 30 and 32 were trial builds of the top, made in folders of their
 own and judged by ``signoff run --only``. Run 33's flow is the one of the
-current top layout, and run 27's of the partition.
+current top layout, and run 27's of the partition. From run 59 on, the
+power ECO's runs give the flow's own routed figures, and runs 69 and 76 to 79
+also the sign-off command's (``power_1_2.rst``, ``release_1_2.rst``); run
+69's figures are sign-off's. Runs 57, 58, 68, 78 and 79 measure power only.
 
 2. Cell counts
 ==============

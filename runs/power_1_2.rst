@@ -1,5 +1,5 @@
 .. ============================================================================
-.. power_1_2.rst  --  runs 57 to 74, the release 1.2 power ECO
+.. power_1_2.rst  --  runs 57 to 75, the release 1.2 power ECO
 .. ============================================================================
 
 =====================
@@ -148,7 +148,16 @@ and swaps came out the same. From run 71 on, the stage first runs the sign-off c
 the release 1.1 configuration of its level (``signoff run signoff/LEVEL_eco.toml --only parasitics``, about
 4 minutes) and times every batch on its SS and FF extraction, and the top keeps the cones of all its ports,
 whose budgets each session refers to a register of its own choice. Run 71 changed 2,696 partition cells and
-run 72 3,397 top cells.
+run 72 3,397 top cells. Sign-off's slack check on these layouts read setup +19.9 ps and hold +9.3 ps in the
+partition and setup +1.6 ps and hold +11.2 ps at the top, release 1.1's figures.
+
+The release run on these layouts (run 73) was stopped when the project's flat timing failed functional setup
+at SS at -12.9 ps on 20 endpoints, such as ``u_regs.write_data[16]`` to ``u_status.irq_status[16]``, and the
+top's flow report read the same. Flat timing, the flow's reports and the partitions' timing views read the
+flow's own extraction, which on these paths gives less slack than sign-off's, where on the scan paths it
+gave more. From run 74 on, the stage times every batch on four corners, SS and FF on each of the two
+extractions, and a swap keeps its paths clear of the band on both. Run 74 changed 2,446 partition cells and
+run 75 3,099 top cells.
 
 3. Sign-off
 ===========

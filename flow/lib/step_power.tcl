@@ -5,16 +5,27 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
-# Setup is judged at the slow corner and hold at the fast one, on the
-# sign-off command's own extraction of the start layout for each corner.
-# Threshold swaps keep every footprint and pin, so those parasitics hold
-# for the changed layout too. The flow's own extraction had read the top's
-# long nets up to 32 ps faster, and swaps took paths there under zero.
-read_views {slow fast}
+# Setup is judged at the slow corner and hold at the fast one, each on two
+# extractions of the start layout: the sign-off command's and the flow's
+# own, which the flow's reports and flat timing read. They differ on the
+# top's long nets by up to 32 ps either way, so a swap must keep its paths
+# clear of the band on both. Threshold swaps keep every footprint and pin,
+# so the parasitics hold for the changed layout too.
+foreach lef [env_setting FLOW_LEF] {
+    read_lef $lef
+}
+define_corners slow fast flow_slow flow_fast
+foreach {corner libraries} {slow SLOW fast FAST flow_slow SLOW flow_fast FAST} {
+    foreach lib [env_setting FLOW_LIBERTY_$libraries] {
+        read_liberty -corner $corner $lib
+    }
+}
 read_db [env_setting POWER_START]
 set ::clock_tree_built 1
-read_spef -corner slow [env_setting POWER_SPEF_SLOW]
-read_spef -corner fast [env_setting POWER_SPEF_FAST]
+read_spef -corner slow      [env_setting POWER_SPEF_SLOW]
+read_spef -corner fast      [env_setting POWER_SPEF_FAST]
+read_spef -corner flow_slow [env_setting POWER_SPEF_FLOW]
+read_spef -corner flow_fast [env_setting POWER_SPEF_FLOW]
 read_constraints
 
 # Early and late paths are derated apart, as in sign-off
