@@ -18,9 +18,11 @@ DESIGN_JSON   = $(if $(filter 1.0,$(RELEASE)),design.json,designs/inversion_stf_
 SIGNOFF_CONFIGS = $(if $(filter 1.0,$(RELEASE)),$(LEVELS),$(if $(filter 1.1,$(RELEASE)),$(LEVELS:%=%_eco),$(LEVELS:%=%_power)))
 
 # Measurements beside the sign-off: power and IR drop at the hot corner,
-# and the placement and frozen checks, whose figures the goals also read
+# and the placement and frozen checks, whose figures the goals also read.
+# The top's locked goals read the bench's figures too.
 SIGNOFF_MEASURES = $(if $(filter 1.2,$(RELEASE)),$(LEVELS:%=%_power_hot))
 MEASURE_CHECKS  := power,ir,placement,frozen,goals
+MEASURE_CHECKS_inversion_stf_power_hot := power,ir,placement,frozen,bench,goals
 
 .PHONY: all help
 all: help

@@ -49,7 +49,7 @@ signoff-measures: $(SIGNOFF_MEASURES:%=measure-%)
 
 $(SIGNOFF_MEASURES:%=measure-%): measure-%:
 	@mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/$*.toml --only $(MEASURE_CHECKS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$*.log 2>&1; \
+	@signoff run signoff/$*.toml --only $(or $(MEASURE_CHECKS_$*),$(MEASURE_CHECKS)) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$*.log 2>&1; \
 	    echo $$? > $(SIGNOFF_STATUS)/$*; tail -3 $(BUILD)/signoff_$*.log
 
 measure-rx_port_power_hot: signoff-rx_port_power

@@ -62,8 +62,8 @@ max    = 167.221
 # -----------------------------------------------------------------------------
 
 # At SS, 100 C, where leakage is largest. Run with --only
-# power,ir,placement,frozen,goals, because the goals also read the figures
-# of placement and frozen. With the partition's hot run, which is partial,
+# power,ir,placement,frozen,bench,goals, because the goals also read the
+# figures of placement, frozen and the bench. With the partition's hot run, which is partial,
 # the command counts the partitions by their Liberty alone, so this figure
 # holds the top's own cells and the SRAMs, and the partitions' power stands
 # in their own hot run.
