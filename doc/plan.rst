@@ -890,17 +890,17 @@ following table with their leakage.
 =============== ============ ================== ================== ==========================
 Level           Cells        Leakage at SS      Share of level     Estimated recovery
 =============== ============ ================== ================== ==========================
-partition       3,955        0.092 mW           28%                about 0.045 mW
-top             6,961        0.461 mW           60% of own cells   about 0.23 mW
+partition       3,937        0.091 mW           28%                about 0.045 mW
+top             5,120        0.292 mW           38% of own cells   about 0.15 mW
 =============== ============ ================== ================== ==========================
 
 On these layouts an SLVT cell leaks about 35 times and an LVT cell about 6 times as much as an RVT cell on
 average. A swap slows every path through the cell, and many of these cells share a path, so about half of
 their leakage is taken as recoverable. Downsizing is estimated from the cells above the smallest drive and
-outside the band: 15,221 in a partition with 0.082 mW and 19,083 at the top with 0.431 mW at SS, of which
+outside the band: 15,040 in a partition with 0.081 mW and 13,673 at the top with 0.254 mW at SS, of which
 about half could be saved. A smaller cell moves its pins, so that its nets are routed again, and at the top
 no net may be. Release 1.2 makes threshold swaps only. The ECO's targets, set in its sign-off configurations from these estimates,
-are a leakage at SS, 100 C of at most 0.28 mW per partition and 1.05 mW for the top's own cells and SRAM
+are a leakage at SS, 100 C of at most 0.28 mW per partition and 1.14 mW for the top's own cells and SRAM
 models, a workload power at TT no higher than release 1.1's, no cell moved and no net rerouted.
 
 Recovery by a new implementation

@@ -70,10 +70,10 @@ max    = 167.221
 [power]
 corner = "SS"
 
-# Release 1.1 leaks 1.286 mW here, 0.516 mW of it the SRAM model's. Its
-# cells below RVT off the clock network and outside the band leak 0.461 mW,
-# and the ECO is estimated to recover about half of that (specification,
-# section Power)
+# Release 1.1 leaks 1.286 mW here, 0.516 mW of it the SRAM models'. Its
+# cells below RVT off the clock network, outside the band and outside the
+# port cones leak 0.292 mW, and the ECO is estimated to recover about half
+# of that (specification, section Power)
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.05
+max    = 1.14

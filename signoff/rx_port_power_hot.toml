@@ -55,7 +55,7 @@ max    = 27.5135
 corner = "SS"
 
 # Release 1.1 leaks 0.325 mW here. Its cells below RVT off the clock network
-# and outside the band leak 0.092 mW, and the ECO is estimated to recover
+# and outside the band leak 0.091 mW, and the ECO is estimated to recover
 # about half of that (specification, section Power)
 [[goal]]
 figure = "leakage_power_mw"
