@@ -847,8 +847,10 @@ Recovery on the held layouts
 
 A power ECO on the signed-off layouts may swap a cell to a higher threshold flavour, which keeps its
 footprint and pins and so needs no new wire. Each change is chosen by slack, setup at SS and hold at FF,
-with the sign-off constraints and the layout's extracted parasitics in the flow's timer. A change is kept
-only where every path through the cell keeps a guard band above the level's floor. The floors are release
+with the sign-off constraints in the flow's timer, on two extractions of the layout: the sign-off command's
+and the flow's own, which the flow's reports, flat timing and the partition's timing views read. The two
+differ on the top's long nets by up to 32 ps either way. A change is kept only where every path through the
+cell keeps a guard band above the level's floor on both. The floors are release
 1.0's sign-off slacks, listed in the following table.
 
 =============== =============== =============== =================== ===================
@@ -874,9 +876,9 @@ The following cells stay as they are.
   the timer carries the slowest input transition of a cell to its output.
 - at the partition, the registers on the clock leaf nets of those paths.
 - at the top, every register, because its clock pin load moves the arrival that the ``egress_ready`` budget
-  refers to, and every cell between a budgeted port of the east or north edge and its first register. Flat
-  timing refers those budgets to a partition register, and reads the egress outputs up to 48 ps lower than
-  the top alone.
+  refers to, and every cell between a port and its first register. Each session refers the port budgets to
+  a register of its own choice, and flat timing picks a partition's, so that it reads the egress outputs up
+  to 48 ps lower than the top alone.
 
 Swaps go in batches by setup slack above the limit (200, 100, 50, 25, 10 and 0 ps), RVT first and then
 LVT for the cells that RVT did not suit. After each batch the changed cells on any path that fell under the
