@@ -143,6 +143,28 @@ its M9 feed areas. Any drop in the chip's grid, bumps and package above those ar
 be budgeted by the chip. The measured drops are listed in Results and open items. The specification estimates the block's current at about 290 mA at 0.63 V, with each SRAM counted at
 6 mW.
 
+The chip can budget the block's power from the following table, which gives release 1.2's figures from the
+sign-off power check with the sustained workload's activity, at TT (25 C) and at SS, 0.63 V, 100 C. Each
+SRAM counts at 6 mW on top of its kit model's own figure, as the specification counts it. The SRAM model has
+one corner, so its figure is the same at both. The block's total at TT is the top's sign-off figure, which
+holds the four partitions by their own run. At SS the top's run counts the partitions by their Liberty alone,
+so the total adds four partition figures to it.
+
+============================== ======== ============ ============= =====================
+Part                           Corner   Power (mW)   Leakage (mW)  Leakage, release 1.1
+============================== ======== ============ ============= =====================
+one partition                  TT       27.48        0.030         0.040
+one partition                  SS       22.18        0.259         0.325
+top's own cells                TT       18.03        0.083         0.114
+top's own cells                SS       15.35        0.593         0.770
+four SRAMs, model and 6 mW     TT, SS   39.08        0.516         0.516
+whole block                    TT       167.04       0.719         0.791
+whole block                    SS       143.15       2.146         2.586
+============================== ======== ============ ============= =====================
+
+The whole block leaks 2.15 mW at SS, 100 C, of which the SRAM models are 0.52 mW. What a new
+implementation could still recover is estimated in the specification, section Power.
+
 Clocks
 ======
 
@@ -465,9 +487,9 @@ and every figure that includes a bank is an estimate.
 Results and open items
 ======================
 
-Both levels are signed off in both releases. Release 1.0 was signed off on the layouts of runs 40 and 38, and
-release 1.1 on its ECO layouts in one release run (runs 55 and 56), which gave SIGNOFF PASS at both ECO
-configurations with nothing pending. The views that ``make handoff`` builds come from the current checkout,
+Both levels are signed off in every release. Release 1.0 was signed off on the layouts of runs 40 and 38,
+release 1.1 on its ECO layouts in one release run (runs 55 and 56), and release 1.2 on its power ECO layouts
+in a release run (runs 76 to 79), each with SIGNOFF PASS at both levels and nothing pending. The views that ``make handoff`` builds come from the current checkout,
 and ``make check-views`` compares them with their layouts.
 
 The figures that bear on integration are listed in the following table, with the run that gave each. Runs are
@@ -494,6 +516,13 @@ Setup and hold slack, top, release 1.1          met, and no lower than  +1.6 and
                                                 release 1.0
 Flat timing, both modes, SS and FF              met                     worst setup +7.4 ps, hold +9.8 ps     38
 Flat timing, release 1.1                        met                     worst setup +7.4 ps, hold +5.9 ps     56
+Setup and hold slack, partition, release 1.2    met, and no lower than  +19.9 and +9.3 ps                     76
+                                                release 1.0
+Setup and hold slack, top, release 1.2          met, and no lower than  +1.6 and +11.2 ps                     77
+                                                release 1.0
+Flat timing, release 1.2                        met                     worst setup +6.3 ps, hold +9.4 ps     75
+Leakage at SS, 100 C, release 1.2               the ECO's goals, 0.28   partition 0.259, top 1.108 mW         78, 79
+                                                and 1.14 mW
 =============================================== ======================= ===================================== ==========
 
 The items in the following table bear on chip integration.

@@ -159,20 +159,88 @@ gave more. From run 74 on, the stage times every batch on four corners, SS and F
 extractions, and a swap keeps its paths clear of the band on both. Run 74 changed 2,446 partition cells and
 run 75 3,099 top cells.
 
+The swaps of runs 74 and 75, which the release keeps, are listed in the following table. The partition's 11
+registers are the only registers that changed.
+
+================  =========  =========  =========  =========  ===========  ===============
+Level             SLVT to    SLVT to    LVT to     Total      Candidates   Worst setup and
+                  LVT        RVT        RVT                                hold before
+================  =========  =========  =========  =========  ===========  ===============
+rx_port           539        343        1,564      2,446      3,937        +21.195, +9.297
+inversion_stf     1,116      1,041      942        3,099      5,120        +3.417, +11.567
+================  =========  =========  =========  =========  ===========  ===============
+
+The worst slacks are the least over the stage's four corners, in ps, and they did not move. The stage takes
+about 4 minutes for the parasitics check and 8 minutes on 8 threads for the swaps in the partition, and 4
+for the swaps at the top.
+
 3. Sign-off
 ===========
 
-@@SIGNOFF@@
+The release run (``release_1_2.rst``) signed off both power configurations on these layouts. Their figures
+against release 1.1 are listed in the following table. The top's figures at TT hold the four partitions and
+the SRAMs; at SS they hold its own cells and the SRAM models only (section 4).
+
+==========================  ==================  ==================  ==================  ==================
+Figure                      rx_port 1.1         rx_port 1.2         inversion_stf 1.1   inversion_stf 1.2
+==========================  ==================  ==================  ==================  ==================
+setup slack, SS             +18.966 ps          +19.865 ps          +1.584 ps           +1.584 ps
+hold slack                  +9.329 ps           +9.329 ps           +11.206 ps          +11.206 ps
+power, TT                   27.514 mW           27.481 mW           167.221 mW          167.036 mW
+leakage, TT                 0.0402 mW           0.0300 mW           0.630 mW            0.599 mW
+power, SS, 100 C            22.284 mW           22.182 mW           54.637 mW           54.426 mW
+leakage, SS, 100 C          0.325 mW            0.259 mW            1.286 mW            1.108 mW
+==========================  ==================  ==================  ==================  ==================
+
+The worst setup and hold of both levels equal release 1.1's or exceed them (the partition's setup rose by
+0.9 ps), and so stand above release 1.0's floors. The leakage at SS fell by 20% in the partition and by 23% in
+the top's own cells.
+
+The partition's groups after the ECO are listed in the following table, in mW. The clock network did not
+change, and nearly all of the recovery is in the logic.
+
+======  ========  =====  =======  ========  =========  ======
+corner  group     cells  leakage  internal  switching  total
+======  ========  =====  =======  ========  =========  ======
+TT      clock     725    0.0171   2.592     5.492      8.101
+TT      register  14519  0.0051   16.453    0.332      16.790
+TT      logic     54284  0.0078   0.714     1.868      2.590
+SS      clock     725    0.1054   2.379     4.244      6.728
+SS      register  14519  0.0575   13.002    0.257      13.317
+SS      logic     54284  0.0963   0.583     1.458      2.137
+======  ========  =====  =======  ========  =========  ======
+
+The top's groups after the ECO are listed in the following table, in mW.
+
+======  ========  =====  =======  ========  =========  ======
+corner  group     cells  leakage  internal  switching  total
+======  ========  =====  =======  ========  =========  ======
+TT      clock     2098   0.0209   3.919     4.970      8.910
+TT      register  12278  0.0120   6.697     0.241      6.951
+TT      logic     32646  0.0504   1.053     1.070      2.173
+TT      SRAMs     4      0.5156   14.526    0.035      15.077
+SS      clock     2098   0.1421   3.627     3.833      7.602
+SS      register  12278  0.0940   5.385     0.189      5.668
+SS      logic     32646  0.3567   0.880     0.843      2.080
+SS      SRAMs     4      0.5156   14.526    0.034      15.076
+======  ========  =====  =======  ========  =========  ======
+
+The logic's SLVT cells off the clock network fell from 5,223 to 3,066 at the top and from 970 to 88 in the
+partition, and their leakage at SS from 497.4 to 310.4 uW and from 62.7 to 6.9 uW.
 
 4. Not done or not checked
 ==========================
 
 - No cell was downsized. At the partition it would reroute every net whose pins move, and at the top no net
   may be rerouted. The breakdown above estimates what downsizing could take.
+- Of the stage's runs before the release, only the layouts of runs 63 and 66 were signed off whole (runs 67
+  and 69). The others were judged by the flow's reports, the project's flat timing and, for runs 72, 74 and
+  75, sign-off's slack and frozen checks.
 - The clock network, the registers at the top and the cells within the band stay as they were, so a third of
   the partition's and about a fifth of the top's leakage at SS stays in the clock trees (specification,
   Power, Recovery by a new implementation).
 - The hot configurations are measurements. With the partition's hot run partial, the top's hot run counts the
   partitions by their Liberty alone, so its figure holds only the top's own cells and the SRAMs.
-- The swap stage judges slack with the flow's timer and the release 1.1 layout's own extraction, not with
-  the sign-off command's. The band covers the difference that was measured between them.
+- The swap stage judges slack with the flow's timer on two extractions, the sign-off command's and the
+  flow's. The sign-off timer itself was not run inside the stage; its figures on the final layouts are in
+  section 3.

@@ -17,72 +17,106 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-This is release 1.1, a functional ECO on the signed-off layouts of release 1.0. It fixes review rows 24, 28, 29
-and 30 ([doc/design_review.rst](doc/design_review.rst)) without a new implementation: the RTL and the flow of
-release 1.0 stay as they were, the RTL and testbench changes are patches in `eco/`, and a scripted ECO stage
-takes each level's routed release 1.0 database onto the netlist of the patched RTL. `make signoff` builds
-release 1.0 and then the ECO from one checkout, and judges the ECO's sign-off configurations
-`signoff/rx_port_eco.toml` and `signoff/inversion_stf_eco.toml`, which include the same locked limits and a
-`[frozen]` table against the release 1.0 layouts.
+This is release 1.2, a power ECO on the signed-off layouts of release 1.1. It measures the power of both
+levels by group and threshold flavour at TT and at SS, 100 C, and then swaps cells with slack to a higher
+threshold flavour on the held layouts, so that leakage falls with no cell moved and no net rerouted. The
+release 1.0 RTL and flow and the release 1.1 patches stay as they were: `make signoff` builds release 1.0,
+then the release 1.1 ECO, then the power ECO, and judges the power ECO's configurations
+`signoff/rx_port_power.toml` and `signoff/inversion_stf_power.toml`, which include the same locked limits, a
+`[frozen]` table against the release 1.1 layouts and equivalence with the release 1.1 netlists. The hot
+configurations `signoff/rx_port_power_hot.toml` and `signoff/inversion_stf_power_hot.toml` measure the same
+layouts at SS, 100 C.
 
-Both ECO configurations are signed off. In a clean clone of commit `4894f83` with an empty build folder, `make
-signoff SIGNOFF_ARGS=--release` built release 1.0 of both levels and then its ECO, ran `signoff run --release`
-on `rx_port_eco` (**SIGNOFF PASS**, 28 checks passed) and on `inversion_stf_eco` (**SIGNOFF PASS**, 30 checks
-passed), the frozen check against the release 1.0 layouts among them, and then ran the project's own checks on
-the ECO layouts, which all passed: clocks and Gray buses, flat timing of the hierarchy in both modes at SS and
-FF, scan shift, the four-state reset check, the release-latency probe, the floorplan check, the routed-results
-check and the view check of the hand-off. The command took 89 minutes and exited with status 0. The lock
-check had no locked folder beside that clone and passed in the working tree of the same commit. CI passed on
-a fresh clone of `9ca62c7` with an empty home folder (9 of 9 steps in 22 minutes), and again on a fresh clone
-of the release commit `e99883c` (9 of 9 steps in 20 minutes). The commits after the release change only the
-README and one figure in a comment of the top's ECO script. `tb/pending` is empty.
-
-An earlier release 1.1 commit, `0e3660c`, signed off on `8159d77`, left the top's sign-off hold 0.11 ps under
-release 1.0's figure, which the ECO's own margin target does not allow. The top's ECO now swaps the threshold
-of two buffers on the `egress_ready` input path after routing, which brings hold back over release 1.0 with
-setup still above it ([runs/eco_1_1.rst](runs/eco_1_1.rst), run 54). The release commit in the table below
-supersedes `0e3660c`.
+Both power configurations are signed off. In a clean clone of commit `967c9da` with an empty build folder and
+a copy of the locked folder beside it, `make signoff SIGNOFF_ARGS=--release` built release 1.0, the release
+1.1 ECO and the power ECO, and gave **SIGNOFF PASS** at `rx_port_power` (29 checks passed), with the lock,
+frozen, equiv and record checks among them. The project's own checks passed on the power ECO layouts:
+clocks and Gray buses, flat timing in both modes at SS and FF, scan shift, the four-state reset check, the
+release-latency probe, the floorplan check, the routed-results check and the hand-off views with their
+manifest. The machine's disk then filled, and the top's run and both hot measurements stopped with "No space
+left on device". After space was freed, the same clone, brought to `daa8510` (make files, hot configurations
+and the top's leakage goal only; no file that a layout is built from), ran the top's power configuration
+with `--release`, which gave **SIGNOFF PASS** at `inversion_stf_power` (31 checks passed, lock, levels,
+frozen, equiv and record among them), and both hot measurements, which passed their checks and goals
+(verdict PARTIAL, as a measurement's is). The whole `make signoff` run itself therefore did not end with
+status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
+beside the release run). `tb/pending` is empty.
 
 | Release | Commit | Sign-off |
 |---|---|---|
 | 1.0 | `a89513a` (built from `e9d8554`) | SIGNOFF PASS at both levels, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `e9d8554` |
-| 1.1 | the latest commit "Release 1.1", signed off on `4894f83` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `4894f83` |
+| 1.1 | `e99883c` "Release 1.1", signed off on `4894f83` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `4894f83` |
+| 1.2 | the latest commit "Release 1.2", signed off on `967c9da` | SIGNOFF PASS at both power configurations in a clean clone of `967c9da` with the lock check passing; the top's run and the hot measurements repeated in that clone after the disk filled ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 
-A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.0` judges
-the release 1.0 layouts with the release 1.0 configurations.
+A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.1` judges
+the release 1.1 layouts with their configurations, and `RELEASE=1.0` those of release 1.0.
 
-Every figure below comes from the release 1.1 run, unless its row says otherwise. The sign-off command's lines
-are excerpted in [runs/signoff_excerpts_1_1.rst](runs/signoff_excerpts_1_1.rst), the run is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst), and its layouts equal those of runs 54 and 51 of
-[runs/](runs/README.rst). The notes for chip integration are in [doc/integration.rst](doc/integration.rst).
+Every figure below comes from the release 1.2 run, unless its row says otherwise. The sign-off command's lines
+are excerpted in [runs/signoff_excerpts_1_2.rst](runs/signoff_excerpts_1_2.rst), the run is recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst), and the power ECO in [runs/power_1_2.rst](runs/power_1_2.rst).
+The notes for chip integration, with the power table that the chip budgets from, are in
+[doc/integration.rst](doc/integration.rst).
 
 | Target | Specification | Measured | Check in the release run |
 |---|---|---|---|
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` (sign-off bench, both levels) |
-| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 25; 22 over seeds 1 to 100, where the bench's estimate equals the pop in all 200 runs (before the run) | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
+| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 25 | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
 | +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 29/30 and 19/20, top 29/30 and 20/20 | sign-off coverage and mutants, both levels |
-| Partition setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+16.3, +9.3 ps) | setup +19.0 ps, hold +9.3 ps | sign-off slack, partition |
-| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.5, +11.1 ps) | setup +1.6 ps, hold +11.2 ps | sign-off slack, top |
-| ECO, held layout | ports, pins, pin order, outline, placement and clock trees of release 1.0; no cell moved; nets rerouted at most 16 (partition) | pass at both levels; partition 4 cells added, 2 removed, 15 nets rerouted; top 5 added, 1 removed, 2 resized, 12 nets rerouted; none moved | sign-off frozen and goals, both levels |
+| Partition setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+16.327, +9.329 ps) | setup +19.865 ps, hold +9.329 ps | sign-off slack, partition |
+| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.454, +11.078 ps) | setup +1.584 ps, hold +11.206 ps (release 1.1: +1.584 and +11.206) | sign-off slack, top |
+| Power ECO, held layout | ports, pins, pin order, outline, placement, clock trees and logic of release 1.1; no cell moved; no net rerouted | pass at both levels; partition 2,446 cells resized, top 3,099; none added, removed or moved; no net rerouted | sign-off frozen and goals, both levels |
+| Equivalence with release 1.1 | the routed netlists prove equal | pass at both levels | sign-off equiv |
+| Workload power at TT | no higher than release 1.1 (27.5135 and 167.221 mW) | partition 27.481 mW, top 167.036 mW with the partitions and SRAMs | sign-off power |
+| Leakage at SS, 100 C | the ECO's goals: at most 0.28 mW per partition, 1.14 mW for the top's own cells and SRAM models | partition 0.259 mW (release 1.1: 0.325), top 1.108 mW with 0.516 mW of SRAM models (release 1.1: 1.286); both goals met | hot measurements |
 | Slew, capacitance, fanout | within limits | pass at both levels | sign-off electrical |
-| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.34%, VSS 0.30%; top VDD 1.94%, VSS 2.06% | sign-off ir |
-| Power (workload activity) | reported | 27.5 mW per partition, 167.2 mW at the top with the partitions and banks | sign-off power |
-| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,959 per partition, 29,983 of the top's own (synthesis of the patched RTL) | sign-off size |
-| SLVT share | at most 35% | 2.2% partition, 12.3% top | `make check-clocks` |
+| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.34%, VSS 0.30%; top VDD 1.93%, VSS 2.06% | sign-off ir |
+| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,959 per partition and 29,983 of the top's own in synthesis of the patched RTL (release 1.1); the power ECO adds and removes none | release 1.1 sign-off size, frozen |
+| SLVT share | at most 35% | 0.9% partition, 7.7% top (release 1.1: 2.2% and 12.3%) | `make check-clocks` |
 | `core_clk` insertion | at most 640 ps | 534.8 ps at SS, flat | `make flat-timing` |
 | `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing` |
-| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 350.3 ps from the top's port, skew at most 39.4 ps, flat at SS; 219.3 ps and 39.4 ps in the partition alone | `make flat-timing`, `make check-clocks` |
-| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 49.7 ps and 202.6 ps (SS), 26.3 ps and 92.6 ps (FF) | `make check-clocks` |
-| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.4 ps (SS) and hold +5.9 ps (FF); shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
-| Shift-mode means, flat | reported | top 1030.0 ps, partitions 852.0 to 900.9 ps (SS); 649.2 ps and 554.4 to 576.6 ps (FF) | `make flat-timing` |
+| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 350.3 ps from the top's port, flat at SS | `make flat-timing`, `make check-clocks` |
+| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 50.1 ps and 202.6 ps | `make check-clocks` |
+| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +6.3 ps (SS) and hold +9.4 ps (FF); shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
-| Control outputs after reset | never unknown | none unknown in 600 cycles, patched RTL and ECO netlists | `make xprop-sim` |
-| Hand-off views | LEF and Liberty agree with the layout | pass: both LEFs against GDS and database, every partition Liberty arc within 2 ps or 1%; the LEFs equal those of release 1.0 | `make check-views` |
-| Routed slack and router rule markers | no miss | router's own extraction: partition hold +9.8 ps, top setup +4.9 ps and hold +13.1 ps; 0 markers at both levels | `make check-flow` |
-| Starting utilization, channels | 66% and 62%, at most 12 um | 64.5% and 61.6% in the fixed outlines, 4.32 um; placed 66.9% and 63.5% (release 1.0 placement, which the ECO keeps), 27 of 27 and 34 of 34 checks | `make check-floorplan`, specification |
+| Control outputs after reset | never unknown | none unknown in 600 cycles | `make xprop-sim` |
+| Hand-off views | LEF and Liberty agree with the layout | pass; both LEFs equal those of release 1.0 | `make check-views` |
+| Routed slack and router rule markers | no miss | pass at both levels on the flow's own extraction; 0 markers | `make check-flow` |
+| Starting utilization, channels | 66% and 62%, at most 12 um | 27 of 27 and 34 of 34 checks, on the release 1.0 placement that both ECOs keep | `make check-floorplan` |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
-| Protocol models | no error, no deadlock | pass, 743,602 and 146,368 states | `make model` in the same clone, after the release run |
+
+## What changed from release 1.1
+
+Release 1.2 changes threshold flavours only. The breakdown of release 1.1 showed that leakage is small against
+the workload power (0.15% at TT and 1.5% at SS, 100 C in a partition), that the SLVT cells off the clock
+network held a fifth of a partition's leakage at SS and two thirds of the top's own, and that the clock
+network, whose buffers are all SLVT, held a third of a partition's. The ECO swaps cells off the clock network whose every
+path keeps 10 ps above release 1.0's sign-off slack, timed on the sign-off command's own extraction at SS for
+setup and FF for hold. It keeps the cells on paths within that band, the loads and drivers of their nets, the
+registers on their clock leaf nets, every register and every port cone at the top, and the clock network at
+both levels (specification, section Power).
+
+The power ECO's figures are given in the following table, from the release runs of 1.1 and 1.2 (power in mW;
+the top's row at SS holds its own cells and the SRAM models, as its hot run counts the partitions by their
+Liberty alone). The record is [runs/power_1_2.rst](runs/power_1_2.rst).
+
+| Level | Cells swapped (SLVT to LVT, SLVT to RVT, LVT to RVT) | Corner | Leakage 1.1 | Leakage 1.2 | Power 1.1 | Power 1.2 |
+|---|---|---|---|---|---|---|
+| `rx_port` | 2,446 (539, 343, 1,564) | TT | 0.040 | 0.030 | 27.514 | 27.481 |
+| `rx_port` | | SS, 100 C | 0.325 | 0.259 | 22.284 | 22.182 |
+| `inversion_stf` | 3,099 (1,116, 1,041, 942) | TT | 0.630 | 0.599 | 167.221 | 167.036 |
+| `inversion_stf` | | SS, 100 C | 1.286 | 1.108 | 54.637 | 54.426 |
+
+Leakage at SS, 100 C falls by 20% in a partition and by 23% in the top's own cells (0.770 to 0.593 mW), and
+by 17% over the whole block (2.59 to 2.15 mW). The workload power moves by about 0.1%, since leakage is so
+small a part of it. The clock network, which the ECO keeps, now holds 41% of a partition's leakage at SS.
+No wire was drawn again and no cell moved; the LEFs and constraints equal those of release 1.1, and the
+netlists, GDS, SPEF and timing views change only in cell flavours.
+
+What a new implementation could still recover is estimated in the specification, section Power: above all a
+clock gate on each elastic buffer word, about 9 mW of a partition's 27.5 mW at TT, and LVT clock trees, about
+0.085 mW of a partition's leakage at SS, which would take `rx_clk` insertion over its 380 ps limit with the
+present trees.
 
 ## What changed from release 1.0
 
@@ -118,14 +152,22 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 
 ## What is open
 
-- Flat timing of the hierarchy keeps +5.9 ps of functional hold at FF on `core_clk`, against +13.7 ps in
-  release 1.0, on the `egress_data` output budgets. The flat session takes as their reference the register
-  nearest the mean clock arrival over every register of the hierarchy. That register moved from the top's
-  `u_bankctl1.entry_data[8][62]` to the partition's `u_port0/u_slice_path.u_write_queue.wr_round[14]`, whose
-  clock path parts from the egress registers' three buffers sooner, so 8.8 ps less clock reconvergence
-  pessimism is credited back ([runs/eco_1_1.rst](runs/eco_1_1.rst), Flat hold at FF). The launch clock and
-  data path moved by 0.16 ps. Each level's sign-off picks its reference among its own registers and keeps its
-  hold.
+- Flat timing of the hierarchy passes, but its functional setup at SS fell from +7.4 ps in release 1.1 to
+  +6.3 ps, and its functional hold at FF rose from +5.9 to +9.4 ps. The change was not traced to its path.
+  The flat session refers the port budgets to a register of its own choice, which moved with small layout
+  changes in release 1.1 ([runs/eco_1_1.rst](runs/eco_1_1.rst)), and 11 partition registers changed flavour
+  in release 1.2. Each level's sign-off keeps its own figures.
+- Release 1.2 swaps threshold flavours only. No cell was downsized, because a smaller cell moves its pins and
+  its nets must be routed again, and the top may reroute none. The clock network, every register and every
+  port cone at the top, and the cells within 10 ps of a level's floor stay as they were. The specification
+  estimates what downsizing and a new implementation could still recover (section Power).
+- The hot configurations are measurements, whose verdict is PARTIAL. With the partition's hot run partial, the
+  top's hot run counts the partitions by their Liberty alone, so its SS figure holds the top's own cells and
+  the SRAMs, and the chip's SS total adds four partition figures ([doc/integration.rst](doc/integration.rst)).
+- The power ECO's stage runs the sign-off command's parasitics check on the release 1.1 layout and times every
+  swap on that extraction and on the flow's own, because the two differ on the top's long nets by up to 32 ps
+  either way ([runs/power_1_2.rst](runs/power_1_2.rst)). The flow's reports, flat timing and the partition's
+  timing views use the flow's extraction, as in the earlier releases.
 - Row 29's fix orders the two events that met in one cycle: a PORT_INIT at base now always comes before the
   release decision. The board then gets the credits that the specification gives any PORT_INIT at base
   accepted just before a release (64 at UP and 8 at the completion), which are also what release 1.0 gave in
@@ -136,11 +178,11 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 - The `resets` case under `test_mode` runs `scan_clk` at the `cfg_clk` rate with `scan_en` at 0, which the
   interface allows for each pin but lists in no mode of its table.
 - Mutants that the bench does not kill: at the partition, 10 and 93, and at the top, 7, each argued equivalent in [tb/README.rst](tb/README.rst), whose release 1.1 text comes with the testbench patches of `eco/`. The partition's mutant 30 and the top's mutant 15, which release 1.0 left, are killed since release 1.1 by `test=registers` and `test=resets`.
-- The protocol models run outside CI, as the requirements place `make model`. They were not changed by the
-  ECO, which changes no protocol rule.
-- Release 1.0 is rebuilt by `make signoff` (its flow is the first half of the release 1.1 build), and
-  `make signoff RELEASE=1.0` judges it with its own configurations; that sign-off was not repeated for release
-  1.1.
+- The protocol models run outside CI, as the requirements place `make model`. No release after 1.0 changed a
+  protocol rule.
+- `make signoff RELEASE=1.1` and `RELEASE=1.0` were not run whole again for release 1.2. Their routed-results
+  check, which now reads `tb/pending`, was run and passed on both (`make check-flow RELEASE=1.1` and
+  `RELEASE=1.0`), and CI runs it for release 1.2.
 
 ## Building and testing
 
@@ -150,17 +192,19 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the design and bench checks of the ECO configurations, the floorplan check and the routed-results check |
+| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the design and bench checks of the ECO configurations, the floorplan check and the routed-results check on the power ECO layouts |
 | `make flow` | release 1.0 of both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
 | `make eco` | the release 1.1 ECO on the release 1.0 layouts: patched sources, synthesis, cone splice and its proof, netlist update, placement and routing of the edits, fill, extraction, partition views and GDS, into `build/eco/` |
+| `make power-eco power-views` | the release 1.2 power ECO on the release 1.1 layouts: the sign-off command's extraction of the start layout, threshold swaps by slack, extraction, partition views and GDS, into `build/power/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | the flow and the ECO, `signoff run` on each level's ECO configuration and the project's own checks on the ECO layouts; `SIGNOFF_ARGS=--release` judges the release bars, and `RELEASE=1.0` judges release 1.0 instead |
+| `make signoff` | the flow and both ECOs, `signoff run` on each level's power configuration, the hot measurements and the project's own checks on the power ECO layouts; `SIGNOFF_ARGS=--release` judges the release bars, and `RELEASE=1.1` or `RELEASE=1.0` judges that release instead |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make bench` | every testbench run of the run list in the simulator, on the patched sources; `RUNS="errors reinit"` runs only the named runs, and `RELEASE=1.0` runs the release 1.0 bench on its RTL |
 | `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `tb/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
+| `python3 scripts/power_breakdown.py` | the sign-off power table (`power/instances.tsv`) summed by group and threshold flavour, with the groups that the power ECO's stage writes (`build/power/LEVEL/power_groups.tsv`) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL |
 | `make early` | early sign-off on both placed DEFs |
@@ -177,12 +221,12 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `eco/` | the release 1.1 patches of the RTL and the testbench, which make applies to a copy |
 | `designs/` | the partition's design description and those of the ECO configurations |
 | `sim/` | the SRAM's simulation model with a plain write |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench and reference model, locked, and the list of open items (`tb/pending`) |
 | `proto/` | Murphi models of the credit messages and the bank pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, and the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks |
+| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) and the power ECO's (`flow/lib/step_power.tcl`, `flow/LEVEL/power.tcl`) |
+| `signoff/` | sign-off configurations of each release and the locked limits |
+| `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks, and the power breakdown |
 | `tests/` | scan shift and reset benches of the netlists |
 | `doc/` | specification, interface, integration notes, review table and pictures |
 | `runs/` | run table and records |
