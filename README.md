@@ -40,7 +40,10 @@ with `--release`, which gave **SIGNOFF PASS** at `inversion_stf_power` (31 check
 frozen, equiv and record among them), and both hot measurements, which passed their checks and goals
 (verdict PARTIAL, as a measurement's is). The whole `make signoff` run itself therefore did not end with
 status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
-beside the release run). `tb/pending` is empty.
+beside the release run), and again on a fresh clone of the release commit `78733a0` (9 of 9 steps in 39
+minutes, alone). CI now takes longer than its 30-minute aim, because its routed-results check builds the
+power ECO, sign-off parasitics included. The commits after the release change only this README.
+`tb/pending` is empty.
 
 | Release | Commit | Sign-off |
 |---|---|---|
