@@ -7,6 +7,7 @@ module elastic_buffer
 (
   input  logic        write_clk,
   input  logic        write_reset_n,
+  input  logic        test_enable,
   input  logic        write_valid,
   input  logic [32:0] write_word,
 
@@ -62,9 +63,28 @@ module elastic_buffer
 
   assign write_marker = write_word[32] && (write_word[7:0] == CODE_MARKER);
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      entries[write_bin[ADDRESS_WIDTH-1:0]] <= {write_marker, write_word};
+  // One clock gate per word, open only in the cycle that writes it. The
+  // words have no enable multiplexers, and test_enable opens every gate in
+  // the shift mode so that the lane chains pass through the storage.
+  logic [BUFFER_DEPTH-1:0] word_write;
+  logic [BUFFER_DEPTH-1:0] word_clock;
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      word_write[i] = write_enable && (write_bin[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(i));
+    end
+  end
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_word
+    clock_gate u_word_gate (
+      .clock_in    (write_clk),
+      .enable      (word_write[i]),
+      .test_enable (test_enable),
+      .clock_out   (word_clock[i])
+    );
+
+    always_ff @(posedge word_clock[i]) begin
+      entries[i] <= {write_marker, write_word};
     end
   end
 

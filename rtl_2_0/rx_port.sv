@@ -248,6 +248,7 @@ module rx_port #(
   elastic_buffer u_ebuf0 (
     .write_clk     (rx_clock[0]),
     .write_reset_n (rx_reset_n[0]),
+    .test_enable   (scan_en),
     .write_valid   (write_valid[0]),
     .write_word    (write_word[0]),
     .read_clk      (core_clock),
@@ -283,6 +284,7 @@ module rx_port #(
   elastic_buffer u_ebuf1 (
     .write_clk     (rx_clock[1]),
     .write_reset_n (rx_reset_n[1]),
+    .test_enable   (scan_en),
     .write_valid   (write_valid[1]),
     .write_word    (write_word[1]),
     .read_clk      (core_clock),
@@ -318,6 +320,7 @@ module rx_port #(
   elastic_buffer u_ebuf2 (
     .write_clk     (rx_clock[2]),
     .write_reset_n (rx_reset_n[2]),
+    .test_enable   (scan_en),
     .write_valid   (write_valid[2]),
     .write_word    (write_word[2]),
     .read_clk      (core_clock),
@@ -353,6 +356,7 @@ module rx_port #(
   elastic_buffer u_ebuf3 (
     .write_clk     (rx_clock[3]),
     .write_reset_n (rx_reset_n[3]),
+    .test_enable   (scan_en),
     .write_valid   (write_valid[3]),
     .write_word    (write_word[3]),
     .read_clk      (core_clock),
