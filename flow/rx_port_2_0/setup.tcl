@@ -1,0 +1,80 @@
+# ==============================================================================
+# setup.tcl  --  release 2.0 layout settings of the rx_port partition
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set ::level(utilization)      0.66
+set ::level(aspect)           1.4
+set ::level(utilization_tolerance) 0.02
+
+# The outline follows the netlist's own area until 2.0's RTL freeze
+
+set ::level(site)             asap7sc7p5t
+set ::level(row_pitch)        0.54
+set ::level(site_width)       0.054
+
+# Steps common to the sites, the rows and the M4 and M5 tracks, so that
+# every copy placed at the top keeps its pins on track
+set ::level(grid_x)           0.432
+set ::level(grid_y)           4.32
+
+# Lane fences: west edge, one quarter of the height each, lane 0 north
+set ::level(lanes)            4
+set ::level(fence_utilization) 0.62
+set ::level(fence_gap)        1.08
+
+# Clocks asynchronous to each other, for the sessions that add scan_clk
+set ::level(clock_groups)     {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set ::level(signal_layers)    M2-M6
+set ::level(clock_layers)     M4-M6
+set ::level(pin_layer)        M4
+set ::level(power_pin_layer)  M6
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set ::level(tap_cell)         TAPCELL_ASAP7_75t_R
+set ::level(tap_distance)     25
+set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set ::level(scan_enable)      scan_en
+set ::level(test_inputs)      {scan_en test_mode}
+set ::level(test_outputs)     {scan_out*}
+set ::level(port_buffer)      BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set ::level(place_density)    0.72
+
+# ------------------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------------------
+
+# Sign-off read slews up to 9 ps (3%) above the router's own extraction
+# on the scan_en tree, so repair keeps 10% of each slew limit in hand
+set ::level(slew_margin)      10
+
+# Hold inside a partition reads 4 to 6 ps worse in flat timing of the
+# hierarchy than alone, so the hold margin keeps that much in hand
+set ::level(setup_margin)     5
+set ::level(hold_margin)      8
+
+# Every repair session loads all three corners, so that each port budget
+# counts from the same register as in sign-off
+set ::level(repair_corners)   {slow typical fast}
+set ::level(hold_corners)     {slow typical fast}
+set ::level(shift_corners)    {slow typical fast}
+set ::level(route_adjustment) 0.25
+
+set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set ::level(physical_cells)   {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
