@@ -244,3 +244,73 @@ partition, and their leakage at SS from 497.4 to 310.4 uW and from 62.7 to 6.9 u
 - The swap stage judges slack with the flow's timer on two extractions, the sign-off command's and the
   flow's. The sign-off timer itself was not run inside the stage; its figures on the final layouts are in
   section 3.
+
+5. Flat functional setup, release 1.1 against 1.2
+=================================================
+
+The release run's flat timing read functional setup at SS of +6.3 ps on the power ECO layouts, where release
+1.1 had read +7.4 ps. Both figures were timed again in the release 1.2 clone at commit ``daa8510`` on its
+``build/eco`` and ``build/power`` layouts, on 4 threads. ``make flat-timing-func-slow RELEASE=1.1`` read
++7.4 ps again, and a session that reads the same netlists, parasitics and constraints as the check, with the
+clock paths expanded, read +7.422 and +6.288 ps. Its scripts and reports are in the clone's ``build/trace``.
+The two worst paths at SS in func mode are listed in the following table, in both releases.
+
+=========================  ================================================  ================================================
+Item                       Release 1.1                                       Release 1.2
+=========================  ================================================  ================================================
+worst path, start          ``u_regs.write_data[8]$_DFFE_PP_``                ``egress_ready`` (480 ps budget)
+worst path, end            ``u_port_control.command_distance[12]$_DFF_P_``   ``u_egress.ready_q$_SDFF_PP0_``
+clocks                     cfg_clk to core_clk                               core_clk
+worst setup slack          +7.42 ps                                          +6.29 ps
+core_clk reference         ``u_bankctl2.entry_data[7][8]$_DFFE_PP_``         ``u_port1/u_slice_path.g_engine[0].u_engine.buffer[2][39]$_DFFE_PP_``
+reference arrival          435.76 ps early, 507.87 ps late                   433.71 ps early, 509.92 ps late
+write_data[8] path         +7.42 ps                                          +7.42 ps
+egress_ready path          +8.35 ps                                          +6.29 ps
+=========================  ================================================  ================================================
+
+No cell of either path changed. The register path has the same slack in both releases, and the egress_ready
+path has the same cells, the same data delay (147.80 ps) and the same capture clock (1184.19 ps). It lost
+2.06 ps on its launch side alone, where the input budget starts at the clock pin of the reference register.
+
+::
+
+    1.1  clockgate$_1114/GCLK (ICGx2_ASAP7_75t_R)                                   507.691
+         u_bankctl2.entry_data[7][8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)              507.866
+         input external delay                                                       987.866
+         slack (MET)                                                                  8.345
+    1.2  u_port1/clockgate$_261/GCLK (ICGx1_ASAP7_75t_SL)                            509.572
+         u_port1/u_slice_path.g_engine[0].u_engine.buffer[2][39]$_DFFE_PP_/CLK       509.923
+         input external delay                                                       989.923
+         slack (MET)                                                                  6.288
+
+The top's constraints place the core_clk budgets at the register whose arrival, midway between early and
+late, lies nearest the mean of all core_clk registers. In flat timing that mean takes in the partitions'
+registers too (34,107 sinks). In release 1.2, 856 of them (214 in each partition) arrive 0.009 to 0.092 ps
+earlier. They sit on the six leaf nets that clock the 11 partition registers swapped to RVT, whose clock pin is
+lighter (SDFHx1, 0.462 fF in LVT and 0.448 fF in RVT at SS). The mean moved from 471.8151 to 471.8145 ps, and
+the nearest register moved from the top's bank controller into ``u_port1``.
+
+::
+
+    1.1  gap 0.0001  mid 471.8149  u_bankctl2.entry_data[7][8]$_DFFE_PP_/CLK
+         gap 0.0008  mid 471.8142  u_port1/u_slice_path.g_engine[0].u_engine.buffer[2][39]$_DFFE_PP_/CLK
+    1.2  gap 0.0003  mid 471.8142  u_port1/u_slice_path.g_engine[0].u_engine.buffer[2][39]$_DFFE_PP_/CLK
+         gap 0.0004  mid 471.8149  u_bankctl2.entry_data[7][8]$_DFFE_PP_/CLK
+
+Neither register's own arrival changed. Their midpoints differ by 0.0007 ps, but their late arrivals differ by
+2.06 ps, because the partition's register has the wider spread between early and late. The 1.1 ps that the
+figure lost is therefore the change of reference register, which the clock pin load of the 11 swapped
+partition registers set off. No swapped cell lies on either path.
+
+The same change moves every core_clk port budget of the flat session. The worst core_clk hold fell from
++31.1 to +26.1 ps and is now the ``egress_data[397]`` output, at +52.16 ps in 1.1 and +26.12 ps in 1.2,
+because the new reference shares less of the clock path with ``u_egress``, which cut the clock reconvergence
+credit from 45.4 to 21.5 ps. The worst cfg_clk setup fell from +50.8 to +25.6 ps for another reason. The swaps
+took ``_42072_``, ``_42075_``, ``_42080_`` and ``_42081_`` from SLVT to LVT on the read of
+``u_status.discard_count[44]`` into ``u_regs.s_axi_rdata[12]``, which fell from +60.67 to +25.62 ps. The
+sign-off figures of section 3 did not move.
+
+Only the slow corner in func mode was traced. The fast corner and the shift mode were not compared, and no
+constraint or layout was changed. Because the reference register is chosen among registers whose midpoints
+lie within 0.001 ps of each other, any later change of clock pin load can move these port budgets again in flat
+timing, here by 2.06 ps of setup and 26.0 ps of hold.
