@@ -38,10 +38,12 @@ module elastic_buffer
     return result;
   endfunction
 
-  // Each entry holds {marker, ctrl, data}
-  logic [33:0] entries [BUFFER_DEPTH];
-  pointer_t    write_gray;
-  pointer_t    read_gray;
+  // Each entry holds {marker, ctrl, data}. The array is packed, because
+  // each word is written on a clock of its own and a reader that took the
+  // words for a memory would find one with 64 write clocks.
+  logic [BUFFER_DEPTH-1:0][33:0] entries;
+  pointer_t                      write_gray;
+  pointer_t                      read_gray;
 
   // ===========================================================================
   // Write side (write_clk)
