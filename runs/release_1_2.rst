@@ -77,3 +77,42 @@ The protocol models are not part of ``make signoff`` and no protocol rule change
 for release 1.2. ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` were not run whole; their routed-results
 checks, which read the moved pending list, passed in the working tree. CI passed on a fresh clone of
 ``967c9da`` with an empty home folder, 9 of 9 steps in 40 minutes beside the release run.
+
+4. Hand-off sums
+================
+
+Before release 2.0 changed any file that releases 1.0 to 1.2 share, release 1.2 was built again from a clean
+clone of ``9efda99`` with an empty build folder: ``make handoff RELEASE=1.2``, which builds release 1.0, the
+release 1.1 ECO and the power ECO and writes each level's hand-off views with their manifest (25.6 minutes
+on 8 threads). The sums of that build's manifests are listed in the following table. Every view but the two
+GDS files has the same sum as in the release run. A GDS stream carries the date of its writing in its
+library and structure headers, so its file sum differs from build to build. The last column is the sum of
+the stream with those dates set to zero (``scripts/gds_sum.py``), which is the same for the release run and
+this build at both levels. A rebuild of release 1.2 from a later checkout is judged against these sums.
+
+================================  ================================  ================================
+View                              md5 of the file                   md5 without time stamps
+================================  ================================  ================================
+rx_port.gds                       c3b6ac0fe5e4d2b87b78c9a1680bd1ba  b27522d9ec3101a11daa54ee2b7a2d36
+rx_port.lef                       62b7edf6e2cb1395657f01d453881156  --
+rx_port_slow.lib                  c62d42e55403db58278d67cf4b2393c8  --
+rx_port_typical.lib               1589627eb9ef95aad3c69ce79a1309cb  --
+rx_port_fast.lib                  849b521c7d50316e09f0e9953ccdab4c  --
+rx_port.v                         8b5a5459618fddede5a60fe8abd964c8  --
+rx_port.spef                      545af7aef5884f971aa6f8e679de8522  --
+rx_port.func.sdc                  a73a4bd1bfba855d24718dec50bf19cd  --
+rx_port.shift.sdc                 999262b0ea1d643f37608d2a80cb3a96  --
+rx_port.func.resolved.sdc         d73eb1045793ca38a6320602473224c6  --
+rx_port.shift.resolved.sdc        f6a7a2e7ae49838c4d09c9c2d0060682  --
+inversion_stf.gds                 f71855c38e31f0ce5b9f9b146531d7d8  e3131ea073bcdeb7cb1dc6b36d698c37
+inversion_stf.lef                 115cd212ee690f73903454fc2949f892  --
+inversion_stf_slow.lib            8709ff9410b4b81b2e4dc02d857356e8  --
+inversion_stf_typical.lib         4c088d3cbee0487a0ffc09745aa3726f  --
+inversion_stf_fast.lib            76265aab52b6e5620897a022c10f3280  --
+inversion_stf.v                   a358ecf00216de0f051c8f4d9c829a4f  --
+inversion_stf.spef                5aeb905384e95f47611fe81f250c72aa  --
+inversion_stf.func.sdc            227ae00866e7bf594a1604aa79cb47cf  --
+inversion_stf.shift.sdc           f032f926d230427458f9c0cffab11365  --
+inversion_stf.func.resolved.sdc   4b63e95901a96c6fbe30f62f5e83be3d  --
+inversion_stf.shift.resolved.sdc  c2c73a1c5f44cb692b955fd2d619c62c  --
+================================  ================================  ================================
