@@ -18,7 +18,13 @@ set ::flow_build    [env_setting FLOW_BUILD]
 set ::flow_corner   [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 set ::platform_dir  [env_setting FLOW_PLATFORM]
 
-source flow/$::flow_level/setup.tcl
+# Level files: flow/LEVEL, or another release's folder of them
+if {[info exists ::env(FLOW_LEVEL_DIR)] && $::env(FLOW_LEVEL_DIR) ne ""} {
+    set ::flow_level_dir $::env(FLOW_LEVEL_DIR)
+} else {
+    set ::flow_level_dir flow/$::flow_level
+}
+source $::flow_level_dir/setup.tcl
 
 # ------------------------------------------------------------------------------
 # Kit and design views

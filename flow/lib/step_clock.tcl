@@ -9,7 +9,7 @@ read_stage place [expr {[info exists ::level(repair_corners)] ? $::level(repair_
 read_constraints
 set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
 
-source flow/$::flow_level/clock.tcl
+source $::flow_level_dir/clock.tcl
 
 # Port budgets count from the mean register arrival, which the constraints
 # take from the tree once it stands
@@ -18,7 +18,7 @@ read_sdc [env_setting FLOW_SDC]
 flow_hook timing
 estimate_parasitics -placement
 
-source flow/$::flow_level/eco.tcl
+source $::flow_level_dir/eco.tcl
 
 save_stage clock
 write_timing_summary $::flow_build/clock_timing.rpt

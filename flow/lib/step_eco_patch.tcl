@@ -45,7 +45,7 @@ proc eco_hold_released {status} {
 }
 set ::eco_released $released
 eco_hold_released FIRM
-source flow/$::flow_level/patch.tcl
+source $::flow_level_dir/patch.tcl
 eco_hold_released PLACED
 
 # ------------------------------------------------------------------------------

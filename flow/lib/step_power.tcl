@@ -34,7 +34,7 @@ set_operating_conditions -analysis_type on_chip_variation
 set ::power(ladder) {SL L R}
 set ::power(eps)    0.001
 set ::power(smallest_batch) 8
-source flow/$::flow_level/power.tcl
+source $::flow_level_dir/power.tcl
 
 set setup_limit [expr {$::power(setup_floor) + $::power(band)}]
 set hold_limit  [expr {$::power(hold_floor) + $::power(band)}]
