@@ -73,6 +73,11 @@ set ::level(place_density)    0.90
 set ::level(port_registers)   {egress_*}
 set ::level(port_register_inset) 1.0
 
+# The rest is placed again around the egress registers once they stand at
+# their pins: without it a select gate stayed beside its bank, 90 um from
+# its register, and placed setup was -229 ps (+16.6 ps with it)
+set ::level(place_around_port_registers) 1
+
 # ------------------------------------------------------------------------------
 # Repair and routing
 # ------------------------------------------------------------------------------

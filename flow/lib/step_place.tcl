@@ -19,7 +19,29 @@ global_placement -timing_driven -density $::level(place_density)
 # Registers of ports with little time outside stand at their pins
 if {[info exists ::level(port_registers)]} {
     source flow/lib/pins.tcl
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set locations $inst [$inst getLocation]
+    }
     place_port_registers $::level(port_registers) $::level(port_register_inset)
+
+    # The other cells are placed again around the moved registers, which
+    # stay where they now stand. Without it a select gate of an egress
+    # register stayed beside its bank, 90 um from the register.
+    if {[info exists ::level(place_around_port_registers)] && $::level(place_around_port_registers)} {
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation]} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        global_placement -incremental -timing_driven -density $::level(place_density)
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        puts "place: [llength $held] port cells held while the rest was placed again"
+    }
 }
 
 # ------------------------------------------------------------------------------
