@@ -13,8 +13,9 @@ BENCH_TIMESCALE   = $(shell python3 -c 'import json; print(json.load(open("$(DES
 BENCH_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-# Kit cells instantiated by the clock muxes
-BENCH_CELL_MODELS = $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+# Kit cells instantiated by the clock muxes, and in release 2.0 by the clock gates
+BENCH_CELL_MODELS = $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+                      $(if $(filter 2.0,$(RELEASE)),asap7sc7p5t_SEQ_RVT_TT_220101.v))
 
 BENCH_SOURCES     = $(BENCH_RTL) sim/fakeram_256x128.v $(BENCH_CELL_MODELS) $(BENCH_FILES)
 
@@ -36,7 +37,7 @@ BENCH_LIST = python3 -c 'import json, sys; \
 # Every run is built and run on its own, one after the other, and all of them
 # run even if one fails. A run passes only with BENCH PASS in its log, no
 # BENCH FAIL and exit 0.
-bench: $(if $(filter 1.0,$(RELEASE)),,eco-source)
+bench: $(call release_pick,,eco-source,eco-source,v2-source)
 	@for file in $(BENCH_SOURCES); do \
 	    test -f $$file || { echo "bench: no file $$file"; exit 1; }; \
 	done

@@ -2,13 +2,18 @@
 # ci.mk  --  steps of continuous integration
 # ------------------------------------------------------------------------------
 
-# The sign-off of sources and bench at both levels runs beside the flow;
-# the checks of the layout follow it.
-CI_STEPS ?= signoff-function-rx_port+signoff-function-inversion_stf+flow \
-            early+equiv+signoff-function-rx_port_eco+signoff-function-inversion_stf_eco check-floorplan+check-flow
+# CI judges release 2.0 alone, from its own sources: the sign-off of sources
+# and bench at both levels beside the layout flow, which runs to detailed
+# routing and the routed results; the early sign-off and the equivalence
+# proofs of the flow's netlists follow it, and then the floorplan and
+# routed-results checks. The earlier releases are judged by make signoff
+# RELEASE=1.2, 1.1 and 1.0.
+CI_STEPS ?= signoff-function-rx_port_2_0+signoff-function-inversion_stf_2_0+v2-ci-flow \
+            v2-early+equiv-2.0 v2-check-floorplan+v2-check-flow
 
 .PHONY: ci signoff-function-rx_port signoff-function-inversion_stf \
-        signoff-function-rx_port_eco signoff-function-inversion_stf_eco
+        signoff-function-rx_port_eco signoff-function-inversion_stf_eco \
+        signoff-function-rx_port_2_0 signoff-function-inversion_stf_2_0
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci_steps.sh $(CI_STEPS)
@@ -30,4 +35,12 @@ signoff-function-rx_port_eco signoff-function-inversion_stf_eco:
 	@mkdir -p $(ECO_BUILD)
 	flock $(ECO_BUILD)/source.lock $(MAKE) --no-print-directory eco-source
 	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_ECO_CHECKS) \
+	    -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)
+
+# Release 2.0's sources with the locked bench and its patches. Both levels
+# run side by side, so the bench copy is made under a lock, as above.
+signoff-function-rx_port_2_0 signoff-function-inversion_stf_2_0:
+	@mkdir -p $(V2_BUILD)
+	flock $(V2_BUILD)/source.lock $(MAKE) --no-print-directory v2-source
+	signoff run signoff/$(@:signoff-function-%=%).toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 	    -j $(SIGNOFF_FUNCTION_JOBS) --out $(BUILD)/signoff-function/$(@:signoff-function-%=%)

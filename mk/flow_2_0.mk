@@ -174,3 +174,162 @@ v2-synth: v2-synth-rx_port v2-synth-inversion_stf
 v2-place: v2-place-rx_port v2-place-inversion_stf
 v2-route: v2-route-rx_port v2-route-inversion_stf
 v2-flow: v2-gds-rx_port v2-gds-inversion_stf
+
+# ==============================================================================
+# Floorplan check and early sign-off
+# ==============================================================================
+
+.PHONY: v2-check-floorplan v2-early
+
+v2-check-floorplan: $(V2_BUILD)/rx_port/placed.def $(V2_BUILD)/inversion_stf/placed.def
+	@for level in $(LEVELS); do \
+	    FLOW_LEVEL=$$level FLOW_BUILD=$(V2_BUILD)/$$level FLOW_PLATFORM=$(PLATFORM) CHECK_SETUP=flow/$${level}_2_0/setup.tcl \
+	    FLOW_LEF="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(V2_BUILD)/rx_port/rx_port.lef" \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(V2_BUILD)/$$level/check_floorplan.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(check_floorplan|  pass|  FAIL)' $(V2_BUILD)/$$level/check_floorplan.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# Every level is judged, and the target fails if any level fails
+v2-early: $(V2_BUILD)/rx_port/placed.def $(V2_BUILD)/inversion_stf/placed.def
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$${level}_2_0.toml -D layout=$(V2_BUILD) --early $(V2_BUILD)/$$level/placed.def \
+	        --out $(BUILD)/signoff/$${level}_2_0.early || status=1; \
+	done; \
+	exit $$status
+
+# ==============================================================================
+# Threshold swaps, the last stage of each level
+# ==============================================================================
+
+# The swaps of release 1.2 on 2.0's routed layouts, each with its own
+# sign-off slack as the floor. Sessions see the routed views with the swap
+# folder in their place, and so the swapped partition's views at the top.
+V2_POWER := $(V2_BUILD)/power
+
+v2_power_env = $(subst $(V2_BUILD)/,$(V2_POWER)/,$(V2_ENV_$(1))) \
+               POWER_START=$(V2_BUILD)/$(1)/final.odb \
+               POWER_SPEF_SLOW=$(V2_POWER)/$(1)/start/parasitics/SS.spef \
+               POWER_SPEF_FAST=$(V2_POWER)/$(1)/start/parasitics/FF.spef \
+               POWER_SPEF_FLOW=$(V2_BUILD)/$(1)/final.spef
+
+# Layouts that the sign-off, the checks and the hand-off read
+V2_LAYOUT    ?= $(V2_POWER)
+v2_layout_env = $(if $(filter $(V2_BUILD),$(V2_LAYOUT)),$(V2_ENV_$(1)),$(call v2_power_env,$(1)))
+
+# $(1) level, $(2) swapped views of the hardened blocks, $(3) their LEFs,
+# $(4) their layouts, $(5) macro LEFs
+define v2_power_rules
+
+# Parasitics of the routed layout at each corner, extracted by the sign-off
+# command on the level's own configuration
+$(V2_POWER)/$(1)/start.stamp: flow-force $(V2_BUILD)/$(1)/final.def
+	$$(call update_stamp,$(V2_BUILD)/$(1)/final.def signoff/$(1)_2_0.toml,$(shell signoff --version 2>/dev/null))
+
+$(V2_POWER)/$(1)/start/parasitics/SS.spef $(V2_POWER)/$(1)/start/parasitics/FF.spef &: $(V2_POWER)/$(1)/start.stamp
+	@echo "flow 2.0: $(1) sign-off parasitics"
+	@signoff run signoff/$(1)_2_0.toml -D layout=$(V2_BUILD) --only parasitics -j 4 --out $(V2_POWER)/$(1)/start \
+	    > $(V2_POWER)/$(1)/start.log 2>&1 || { tail -5 $(V2_POWER)/$(1)/start.log; exit 1; }
+
+$(V2_POWER)/$(1)/swap.stamp: flow-force $(V2_BUILD)/$(1)/final.def $(V2_BUILD)/$(1)/final.spef $(V2_POWER)/$(1)/start/parasitics/SS.spef $(2)
+	$$(call update_stamp,$(V2_BUILD)/$(1)/final.stamp $(V2_BUILD)/$(1)/final.def $(V2_BUILD)/$(1)/final.spef $(2) \
+	    $(V2_POWER)/$(1)/start.stamp flow/lib/step_power.tcl $(call v2_level_dir,$(1))/power.tcl $(FLOW_LIB) \
+	    $(call v2_sdc,$(1),func),$(PNR_VERSION))
+
+$(V2_POWER)/$(1)/patch.odb: $(V2_POWER)/$(1)/swap.stamp
+	@echo "flow 2.0: $(1) threshold swaps"
+	@$$(call v2_power_env,$(1)) $(PNR_RUN) -log $(V2_POWER)/$(1)/swap.log flow/lib/step_power.tcl > /dev/null \
+	    || { tail -20 $(V2_POWER)/$(1)/swap.log; exit 1; }
+	@cat $(V2_POWER)/$(1)/power_batches.txt
+
+# Fill, extraction, netlist and each corner's timing
+$(V2_POWER)/$(1)/final.stamp: flow-force $(V2_POWER)/$(1)/patch.odb
+	$$(call update_stamp,$(V2_POWER)/$(1)/swap.stamp flow/lib/step_eco_final.tcl flow/lib/step_report.tcl,)
+
+$(V2_POWER)/$(1)/final.odb $(V2_POWER)/$(1)/final.def $(V2_POWER)/$(1)/final.v $(V2_POWER)/$(1)/final.spef &: $(V2_POWER)/$(1)/final.stamp
+	@echo "flow 2.0: $(1) swapped layout"
+	@$$(call v2_power_env,$(1)) $(PNR_RUN) -log $(V2_POWER)/$(1)/final.log flow/lib/step_eco_final.tcl > /dev/null \
+	    || { tail -20 $(V2_POWER)/$(1)/final.log; exit 1; }
+	@for corner in slow fast; do \
+	    $$(call v2_power_env,$(1)) FLOW_CORNER=$$$$corner $(PNR_RUN) -log $(V2_POWER)/$(1)/report_$$$$corner.log flow/lib/step_report.tcl > /dev/null \
+	        || { tail -20 $(V2_POWER)/$(1)/report_$$$$corner.log; exit 1; }; \
+	done
+	@head -8 $(V2_POWER)/$(1)/final_timing_slow.rpt
+	@grep -h "^hold" $(V2_POWER)/$(1)/final_timing_fast.rpt
+
+$(V2_POWER)/$(1)/final.gds: $(V2_POWER)/$(1)/final.def flow/lib/gds.py $(4)
+	@echo "flow 2.0: $(1) swapped layout gds"
+	@GDS_DEF=$$< GDS_OUT=$$@ GDS_TECH=$(PLATFORM)/KLayout/asap7.lyt \
+	GDS_LEF="$(TECH_LEF) $(CELL_LEFS) $(5) $(3)" GDS_CELLS="$(CELL_GDS) $(4)" GDS_EMPTY="$(if $(5),$(SRAM))" \
+	$(GDS_RUN) flow/lib/gds.py > $(V2_POWER)/$(1)/gds.log 2>&1 || { tail -20 $(V2_POWER)/$(1)/gds.log; exit 1; }
+
+.PHONY: v2-power-swap-$(1) v2-power-gds-$(1) v2-power-run-$(1)
+v2-power-swap-$(1): $(V2_POWER)/$(1)/patch.odb
+v2-power-gds-$(1): $(V2_POWER)/$(1)/final.gds
+
+v2-power-run-$(1):
+	@$$(call v2_power_env,$(1)) $(PNR_RUN) $(SCRIPT)
+
+endef
+
+V2_POWER_ABSTRACT := $(V2_POWER)/rx_port/rx_port.lef \
+                     $(foreach corner,$(CORNERS),$(V2_POWER)/rx_port/rx_port_$(corner).lib)
+
+$(eval $(call v2_power_rules,rx_port,,,,))
+$(eval $(call v2_power_rules,inversion_stf,$(V2_POWER_ABSTRACT),$(V2_POWER)/rx_port/rx_port.lef, \
+    $(V2_POWER)/rx_port/final.gds,$(SRAM_LEF)))
+
+$(V2_POWER)/rx_port/abstract.stamp: flow-force $(V2_POWER)/rx_port/final.odb
+	$(call update_stamp,$(V2_POWER)/rx_port/final.stamp $(call v2_sdc,rx_port,func) flow/lib/step_abstract.tcl,$(CORNERS))
+
+$(V2_POWER_ABSTRACT) &: $(V2_POWER)/rx_port/abstract.stamp
+	@for corner in $(CORNERS); do \
+	    echo "flow 2.0: swapped rx_port abstract $$corner"; \
+	    $(call v2_power_env,rx_port) FLOW_CORNER=$$corner \
+	    $(PNR_RUN) -log $(V2_POWER)/rx_port/abstract_$$corner.log flow/lib/step_abstract.tcl > /dev/null \
+	        || { tail -20 $(V2_POWER)/rx_port/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: v2-power-eco v2-power-views v2-views
+v2-views: $(V2_PARTITION_ABSTRACT)
+v2-power-views: $(V2_POWER_ABSTRACT)
+v2-power-eco: v2-power-gds-rx_port v2-power-gds-inversion_stf
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# Both levels through detailed routing, fill and extraction, and the routed
+# slack and the router's rule markers against the pending list
+.PHONY: v2-ci-flow v2-check-flow
+v2-ci-flow: v2-final-rx_port v2-final-inversion_stf
+
+v2-check-flow: $(foreach level,$(LEVELS),$(V2_BUILD)/$(level)/final.def)
+	@tclsh scripts/check_flow.tcl $(V2_BUILD) tb/pending $(LEVELS)
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+V2_PICTURES := doc/img/rx_port_2_0_routed.png doc/img/inversion_stf_2_0_routed.png doc/img/rx_port_2_0_rx_clk_0.png
+V2_PICTURE_LEF = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(V2_LAYOUT)/rx_port/rx_port.lef
+
+.PHONY: v2-pictures
+v2-pictures: $(V2_PICTURES)
+
+doc/img/%_2_0_routed.png: $(V2_LAYOUT)/%/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@echo "flow 2.0: picture $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEF="$(V2_PICTURE_LEF)" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(V2_BUILD)/picture_$*.log 2>&1 || { tail -5 $(V2_BUILD)/picture_$*.log; exit 1; }
+
+# Lane 0's gated tree, from the clock pin through the clock mux, the buffers
+# and the 64 word gates to the word flip-flops, over the partition's north half
+doc/img/rx_port_2_0_rx_clk_0.png: $(V2_LAYOUT)/rx_port/final.def flow/lib/picture_clock.tcl
+	@mkdir -p $(@D)
+	@echo "flow 2.0: picture $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEF="$(V2_PICTURE_LEF)" \
+	FLOW_CLOCK_ROOT=rx_clk_0 FLOW_IMAGE_AREA="0 49.68 136.944 99.36" \
+	$(VIEWER) -gui -exit -no_splash flow/lib/picture_clock.tcl > $(V2_BUILD)/picture_rx_clk_0.log 2>&1 || { tail -5 $(V2_BUILD)/picture_rx_clk_0.log; exit 1; }

@@ -16,7 +16,7 @@ LATENCY_ROUNDS  := 12
 # The limit is the specification's, read from the top level's targets unless
 # given on the command line
 LATENCY_LIMIT   ?=
-LATENCY_TARGETS := signoff/inversion_stf.limits.toml
+LATENCY_TARGETS  = signoff/$(if $(filter 2.0,$(RELEASE)),inversion_stf_2_0,inversion_stf).limits.toml
 
 .PHONY: check-latency
 
@@ -29,7 +29,7 @@ LATENCY_TARGETS := signoff/inversion_stf.limits.toml
 # is printed but not judged, because the bench fails some seeds on its
 # estimated figure alone.
 check-latency: SIM_THREADS = 1
-check-latency: $(if $(filter 1.0,$(RELEASE)),,eco-source)
+check-latency: $(call release_pick,,eco-source,eco-source,v2-source)
 	@for file in $(BENCH_SOURCES) $(LATENCY_CASE) $(LATENCY_FILES); do \
 	    test -f $$file || { echo "latency: no file $$file"; echo "latency: no runs, LATENCY FAIL"; exit 1; }; \
 	done

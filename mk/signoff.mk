@@ -16,9 +16,10 @@ SIGNOFF_REST    = $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS))
 
 # Release 1.1 builds release 1.0 and then its ECO, and judges the ECO's
 # configurations; release 1.2 builds both and then the power ECO, and also
-# measures it at the hot corner. Two runs go side by side: the project's
-# checks beside the partition, and each measurement beside the next level.
-signoff: flow $(if $(filter 1.0,$(RELEASE)),,eco) $(if $(filter 1.2,$(RELEASE)),power-eco power-views)
+# measures it at the hot corner. Release 2.0 builds from its own sources
+# alone. Two runs go side by side: the project's checks beside the
+# partition, and each measurement beside the next level.
+signoff: $(call release_pick,flow,flow eco,flow eco power-eco power-views,v2-flow v2-power-eco v2-power-views)
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-all || status=1; \
@@ -54,6 +55,8 @@ $(SIGNOFF_MEASURES:%=measure-%): measure-%:
 
 measure-rx_port_power_hot: signoff-rx_port_power
 measure-inversion_stf_power_hot: signoff-inversion_stf_power measure-rx_port_power_hot
+measure-rx_port_2_0_hot: signoff-rx_port_2_0
+measure-inversion_stf_2_0_hot: signoff-inversion_stf_2_0 measure-rx_port_2_0_hot
 
 # The project's own checks of what the sign-off command does not measure
 signoff-checks: check-layout scan-sim xprop-sim check-latency check-floorplan check-flow check-views
