@@ -333,3 +333,14 @@ doc/img/rx_port_2_0_rx_clk_0.png: $(V2_LAYOUT)/rx_port/final.def flow/lib/pictur
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEF="$(V2_PICTURE_LEF)" \
 	FLOW_CLOCK_ROOT=rx_clk_0 FLOW_IMAGE_AREA="0 49.68 136.944 99.36" \
 	$(VIEWER) -gui -exit -no_splash flow/lib/picture_clock.tcl > $(V2_BUILD)/picture_rx_clk_0.log 2>&1 || { tail -5 $(V2_BUILD)/picture_rx_clk_0.log; exit 1; }
+
+# ==============================================================================
+# IR feed points
+# ==============================================================================
+
+# The feed points of the top's sign-off configuration follow the M9 straps of
+# its routed layout. They are generated into the committed configuration
+# file when the outline or the grid changes.
+.PHONY: v2-bumps
+v2-bumps: $(V2_BUILD)/inversion_stf/final.def scripts/bump_sources.tcl
+	@tclsh scripts/bump_sources.tcl $< signoff/inversion_stf_2_0.bumps.toml
