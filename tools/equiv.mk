@@ -29,10 +29,11 @@ equiv_space := $(equiv_empty) $(equiv_empty)
 equiv_comma := ,
 equiv_quote  = $(subst $(equiv_space),$(equiv_comma) ,$(foreach word,$(1),'$(word)'))
 
-# Job file from a template: $(1) level, $(2) template, $(3) job, $(4) golden_x
+# Job file from a template: $(1) level, $(2) template, $(3) job, $(4) golden_x,
+# $(5) clocks where they are not the level's own
 define equiv_job
 	@sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$(4)|" \
-	    -e "s|@CLOCKS@|$(call equiv_quote,$(EQUIV_CLOCKS_$(1)))|" \
+	    -e "s|@CLOCKS@|$(call equiv_quote,$(or $(5),$(EQUIV_CLOCKS_$(1))))|" \
 	    -e "s|@LIBERTY@|$(call equiv_quote,$(EQUIV_LIBERTY_$(1)))|" \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	    $(2) > $(3)
@@ -59,83 +60,106 @@ endef
 # paired by name, and the synthesized one against the RTL. Against the RTL
 # directly, the scan flip-flops leave the checker without a register
 # relation, and it gives no answer.
+# $(1) level, $(2) target stem, $(3) build folder, $(4) flow folder,
+# $(5) name of the source list, $(6) name of the stage list, $(7) name of
+# the clock list, $(8) not empty where a missing layout database fails
 define equiv_rules
 
-EQUIV_DIR_$(1) = $$(EQUIV_BUILD)/$(1)
-
 # Reference, with the ports of the black boxes
-$$(EQUIV_DIR_$(1))/ref/ref.v: $$(EQUIV_SOURCES_$(1)) tools/equiv.mk
+$(3)/$(1)/ref/ref.v: $$($(5)) tools/equiv.mk
 	@test -n "$$(strip $$(EQUIV_LIBERTY_$(1)))" || { echo "equiv: $(1): no Liberty files"; exit 1; }
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)
 	@$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBERTY_$(1))) \
 	    $$(addprefix --blackbox ,$$(EQUIV_BOXES_$(1))) $$(addprefix --remove-port ,$$(EQUIV_SCAN_OUT)) \
-	    --findings $$(@D)/ref.findings -o $$@ $$(EQUIV_SOURCES_$(1)) > $$(@D)/ref.log 2>&1 \
+	    --findings $$(@D)/ref.findings -o $$@ $$($(5)) > $$(@D)/ref.log 2>&1 \
 	    || { rm -f $$@; tail -20 $$(@D)/ref.log; exit 1; }
 
 # Synthesized netlist against the RTL
-.PHONY: equiv-$(1)-synth
-equiv-$(1)-synth: $$(EQUIV_DIR_$(1))/ref/ref.v
-	@rm -rf $$(EQUIV_DIR_$(1))/synth
-	@mkdir -p $$(EQUIV_DIR_$(1))/synth/in
-	@test -f $$(EQUIV_FLOW)/$(1)/synth.v || { echo "equiv: $(1) synth: no netlist $$(EQUIV_FLOW)/$(1)/synth.v"; exit 1; }
-	@echo "equiv: $(1) synth: $$(EQUIV_FLOW)/$(1)/synth.v against the RTL"
-	@cp $$(EQUIV_DIR_$(1))/ref/ref.v $$(EQUIV_DIR_$(1))/ref/ref.v.boxes $$(EQUIV_DIR_$(1))/synth/in/
-	@tclsh tools/equiv/drop_ports.tcl $(1) $$(EQUIV_FLOW)/$(1)/synth.v $$(EQUIV_DIR_$(1))/synth/in/net.v $$(EQUIV_SCAN_OUT)
+.PHONY: $(2)-$(1)-synth
+$(2)-$(1)-synth: $(3)/$(1)/ref/ref.v
+	@rm -rf $(3)/$(1)/synth
+	@mkdir -p $(3)/$(1)/synth/in
+	@test -f $(4)/$(1)/synth.v || { echo "equiv: $(1) synth: no netlist $(4)/$(1)/synth.v"; exit 1; }
+	@echo "equiv: $(1) synth: $(4)/$(1)/synth.v against the RTL"
+	@cp $(3)/$(1)/ref/ref.v $(3)/$(1)/ref/ref.v.boxes $(3)/$(1)/synth/in/
+	@tclsh tools/equiv/drop_ports.tcl $(1) $(4)/$(1)/synth.v $(3)/$(1)/synth/in/net.v $$(EQUIV_SCAN_OUT)
 
 	@golden_x=free; \
-	if grep -q -E '^(x|z|undriven|full_case|parallel_case) ' $$(EQUIV_DIR_$(1))/ref/ref.findings; then \
+	if grep -q -E '^(x|z|undriven|full_case|parallel_case) ' $(3)/$(1)/ref/ref.findings; then \
 	    golden_x=dont_care; echo "equiv: $(1) synth: the RTL leaves values open, each x may take any value"; \
 	fi; \
-	echo $$$$golden_x > $$(EQUIV_DIR_$(1))/synth/golden_x
-	$$(call equiv_job,$(1),tools/equiv/rtl.yaml.in,$$(EQUIV_DIR_$(1))/synth/job.yaml,$$$$(cat $$(EQUIV_DIR_$(1))/synth/golden_x))
+	echo $$$$golden_x > $(3)/$(1)/synth/golden_x
+	$$(call equiv_job,$(1),tools/equiv/rtl.yaml.in,$(3)/$(1)/synth/job.yaml,$$$$(cat $(3)/$(1)/synth/golden_x),$$($(7)))
 
-	$$(call equiv_check,$(1),synth,$$(EQUIV_DIR_$(1))/synth)
+	$$(call equiv_check,$(1),synth,$(3)/$(1)/synth)
 
 # Layout netlist against the synthesized netlist. The database is looked
 # up when the step runs, as the flow may have written it in the same call.
-.PHONY: equiv-$(1)-layout equiv-$(1)-layout-check
-equiv-$(1)-layout:
-	@database=$$$$(cd $$(EQUIV_FLOW)/$(1) 2>/dev/null && ls -t $$(addsuffix .odb,$$(EQUIV_STAGES)) 2>/dev/null | head -1); \
+.PHONY: $(2)-$(1)-layout $(2)-$(1)-layout-check
+$(2)-$(1)-layout:
+	@database=$$$$(cd $(4)/$(1) 2>/dev/null && ls -t $$(addsuffix .odb,$$($(6))) 2>/dev/null | head -1); \
 	if [ -z "$$$$database" ]; then \
-	    echo "equiv: $(1) layout: no layout database in $$(EQUIV_FLOW)/$(1), only the synthesized netlist is proved"; \
+	    echo "equiv: $(1) layout: no layout database in $(4)/$(1)$(if $(8),,$(equiv_comma) only the synthesized netlist is proved)"; \
+	    $(if $(8),exit 1;) \
 	else \
-	    $$(MAKE) --no-print-directory equiv-$(1)-layout-check EQUIV_LAYOUT_DB=$$$$database; \
+	    $$(MAKE) --no-print-directory $(2)-$(1)-layout-check EQUIV_LAYOUT_DB=$$$$database; \
 	fi
 
-equiv-$(1)-layout-check: $$(EQUIV_DIR_$(1))/ref/ref.v
-	@test -n "$$(EQUIV_LAYOUT_DB)" || { echo "equiv: $(1) layout: no database named, use equiv-$(1)-layout"; exit 1; }
-	@rm -rf $$(EQUIV_DIR_$(1))/layout
-	@mkdir -p $$(EQUIV_DIR_$(1))/layout/in
-	@test -f $$(EQUIV_FLOW)/$(1)/synth.v || { echo "equiv: $(1) layout: no netlist $$(EQUIV_FLOW)/$(1)/synth.v"; exit 1; }
-	@echo "equiv: $(1) layout: $$(EQUIV_FLOW)/$(1)/$$(EQUIV_LAYOUT_DB) against synth.v"
-	@cp $$(EQUIV_FLOW)/$(1)/synth.v $$(EQUIV_DIR_$(1))/ref/ref.v.boxes $$(EQUIV_DIR_$(1))/layout/in/
-	@EQUIV_DATABASE=$$(EQUIV_FLOW)/$(1)/$$(EQUIV_LAYOUT_DB) EQUIV_NETLIST=$$(EQUIV_DIR_$(1))/layout/in/net.v \
+$(2)-$(1)-layout-check: $(3)/$(1)/ref/ref.v
+	@test -n "$$(EQUIV_LAYOUT_DB)" || { echo "equiv: $(1) layout: no database named, use $(2)-$(1)-layout"; exit 1; }
+	@rm -rf $(3)/$(1)/layout
+	@mkdir -p $(3)/$(1)/layout/in
+	@test -f $(4)/$(1)/synth.v || { echo "equiv: $(1) layout: no netlist $(4)/$(1)/synth.v"; exit 1; }
+	@echo "equiv: $(1) layout: $(4)/$(1)/$$(EQUIV_LAYOUT_DB) against synth.v"
+	@cp $(4)/$(1)/synth.v $(3)/$(1)/ref/ref.v.boxes $(3)/$(1)/layout/in/
+	@EQUIV_DATABASE=$(4)/$(1)/$$(EQUIV_LAYOUT_DB) EQUIV_NETLIST=$(3)/$(1)/layout/in/net.v \
 	$$(PNR) -exit -no_init -no_splash -threads $$(EQUIV_THREADS) tools/equiv/write_netlist.tcl \
-	    > $$(EQUIV_DIR_$(1))/layout/write_netlist.log 2>&1 \
-	    || { tail -20 $$(EQUIV_DIR_$(1))/layout/write_netlist.log; exit 1; }
+	    > $(3)/$(1)/layout/write_netlist.log 2>&1 \
+	    || { tail -20 $(3)/$(1)/layout/write_netlist.log; exit 1; }
 
-	$$(call equiv_job,$(1),tools/equiv/layout.yaml.in,$$(EQUIV_DIR_$(1))/layout/job.yaml,free)
-	$$(call equiv_check,$(1),layout,$$(EQUIV_DIR_$(1))/layout)
+	$$(call equiv_job,$(1),tools/equiv/layout.yaml.in,$(3)/$(1)/layout/job.yaml,free,$$($(7)))
+	$$(call equiv_check,$(1),layout,$(3)/$(1)/layout)
 
 # Both steps, each run even if the other fails
-.PHONY: equiv-$(1)
-equiv-$(1):
+.PHONY: $(2)-$(1)
+$(2)-$(1):
 	@status=0; \
-	$$(MAKE) --no-print-directory equiv-$(1)-synth || status=1; \
-	$$(MAKE) --no-print-directory equiv-$(1)-layout || status=1; \
+	$$(MAKE) --no-print-directory $(2)-$(1)-synth || status=1; \
+	$$(MAKE) --no-print-directory $(2)-$(1)-layout || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "equiv: $(1): PASS"; else echo "equiv: $(1): FAIL"; fi; \
 	exit $$$$status
 
 endef
 
-$(foreach level,rx_port inversion_stf,$(eval $(call equiv_rules,$(level))))
+$(foreach level,rx_port inversion_stf,$(eval $(call equiv_rules,$(level),equiv,$$(EQUIV_BUILD),$$(EQUIV_FLOW),EQUIV_SOURCES_$(level),EQUIV_STAGES,EQUIV_CLOCKS_$(level))))
 
 # One level at a time, to hold the thread count
 .PHONY: equiv
 equiv:
 	@status=0; \
 	for level in rx_port inversion_stf; do $(MAKE) --no-print-directory equiv-$$level || status=1; done; \
+	exit $$status
+
+# ==============================================================================
+# Release 2.0
+# ==============================================================================
+
+EQUIV_2_0_BUILD   ?= $(BUILD)/equiv_2_0
+EQUIV_2_0_FLOW    ?= $(BUILD)/flow_2_0
+EQUIV_2_0_STAGES  ?= final hold shift repair route clock place scan floorplan
+
+EQUIV_2_0_SOURCES_rx_port       = $(shell tclsh tools/equiv/design_info.tcl designs/rx_port_2_0.json files)
+EQUIV_2_0_CLOCKS_rx_port        = $(shell tclsh tools/equiv/design_info.tcl designs/rx_port_2_0.json clocks) scan_clk
+EQUIV_2_0_SOURCES_inversion_stf = $(shell tclsh tools/equiv/design_info.tcl designs/inversion_stf_2_0.json files)
+EQUIV_2_0_CLOCKS_inversion_stf  = $(shell tclsh tools/equiv/design_info.tcl designs/inversion_stf_2_0.json clocks) scan_clk
+
+$(foreach level,rx_port inversion_stf,$(eval $(call equiv_rules,$(level),equiv-2.0,$$(EQUIV_2_0_BUILD),$$(EQUIV_2_0_FLOW),EQUIV_2_0_SOURCES_$(level),EQUIV_2_0_STAGES,EQUIV_2_0_CLOCKS_$(level),fail)))
+
+.PHONY: equiv-2.0
+equiv-2.0:
+	@status=0; \
+	for level in rx_port inversion_stf; do $(MAKE) --no-print-directory equiv-2.0-$$level || status=1; done; \
 	exit $$status
 
 # ==============================================================================
@@ -174,3 +198,60 @@ $(ECO_BUILD)/$(1)/spliced.proved: $(ECO_BUILD)/$(1)/spliced.v $(ECO_BUILD)/$(1)/
 endef
 
 $(foreach level,rx_port inversion_stf,$(eval $(call equiv_eco_rules,$(level))))
+
+# ==============================================================================
+# Release 2.0 against release 1.2
+# ==============================================================================
+
+# Releases 1.1 and 1.2 share one function, that of the ECO's patched RTL,
+# which is the golden here. The 2.0 RTL is the candidate, written as generic
+# gates before any rewrite, because the checker takes word-level cells in the
+# golden only. Both jobs have to pass: registers paired with each word's
+# clock gate standing for its enable, and registers free with the gates read
+# as cells.
+EQUIV_AGAINST_BUILD ?= $(EQUIV_2_0_BUILD)/against_1_2
+EQUIV_AGAINST_JOBS  := gated_paired gated_free
+
+$(EQUIV_AGAINST_BUILD)/ref/ref.v: $(ECO_BUILD)/src/.patched tools/equiv.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@$(SYNTH) ref --top rx_port $(addprefix --lib ,$(EQUIV_LIBERTY_rx_port)) \
+	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUT)) \
+	    --findings $(@D)/ref.findings -o $@ $(EQUIV_ECO_SOURCES_rx_port) > $(@D)/ref.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/ref.log; exit 1; }
+
+$(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v: $(EQUIV_2_0_SOURCES_rx_port) tools/equiv/gates.tcl tools/equiv.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_LIBERTY="$(EQUIV_LIBERTY_rx_port)" EQUIV_TOP=rx_port \
+	EQUIV_SOURCES="$(EQUIV_2_0_SOURCES_rx_port)" EQUIV_GATES=$(abspath $@) \
+	$(SYNTH) tools/equiv/gates.tcl > $(@D)/gates.log 2>&1 || { rm -f $@; tail -20 $(@D)/gates.log; exit 1; }
+	@test -s $@ || { echo "equiv: rx_port 2.0 gates: no netlist written"; exit 1; }
+
+# One job: $(1) template name
+define equiv_against_rules
+
+.PHONY: equiv-2.0-against-1.2-$(1)
+equiv-2.0-against-1.2-$(1): $(EQUIV_AGAINST_BUILD)/ref/ref.v $(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v
+	@rm -rf $(EQUIV_AGAINST_BUILD)/$(1)
+	@mkdir -p $(EQUIV_AGAINST_BUILD)/$(1)/in
+	@echo "equiv: rx_port $(1): the 2.0 RTL against the 1.2 RTL"
+	@cp $(EQUIV_AGAINST_BUILD)/ref/ref.v $(EQUIV_AGAINST_BUILD)/ref/ref.v.boxes $(EQUIV_AGAINST_BUILD)/$(1)/in/
+	@tclsh tools/equiv/drop_ports.tcl rx_port $(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v \
+	    $(EQUIV_AGAINST_BUILD)/$(1)/in/net.v $$(EQUIV_SCAN_OUT)
+	@golden_x=free; \
+	if grep -q -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_AGAINST_BUILD)/ref/ref.findings; then golden_x=dont_care; fi; \
+	echo $$$$golden_x > $(EQUIV_AGAINST_BUILD)/$(1)/golden_x
+	$$(call equiv_job,rx_port,tools/equiv/$(1).yaml.in,$(EQUIV_AGAINST_BUILD)/$(1)/job.yaml,$$$$(cat $(EQUIV_AGAINST_BUILD)/$(1)/golden_x),$$(EQUIV_2_0_CLOCKS_rx_port))
+	$$(call equiv_check,rx_port,$(1),$(EQUIV_AGAINST_BUILD)/$(1))
+
+endef
+
+$(foreach job,$(EQUIV_AGAINST_JOBS),$(eval $(call equiv_against_rules,$(job))))
+
+.PHONY: equiv-2.0-against-1.2
+equiv-2.0-against-1.2:
+	@status=0; \
+	for job in $(EQUIV_AGAINST_JOBS); do $(MAKE) --no-print-directory equiv-2.0-against-1.2-$$job || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "equiv: rx_port 2.0 against 1.2: PASS"; else echo "equiv: rx_port 2.0 against 1.2: FAIL"; fi; \
+	exit $$status
