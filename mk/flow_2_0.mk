@@ -326,12 +326,12 @@ doc/img/%_2_0_routed.png: $(V2_LAYOUT)/%/final.def flow/lib/picture.tcl
 	$(VIEWER) -gui -exit -no_splash flow/lib/picture.tcl > $(V2_BUILD)/picture_$*.log 2>&1 || { tail -5 $(V2_BUILD)/picture_$*.log; exit 1; }
 
 # Lane 0's gated tree, from the clock pin through the clock mux, the buffers
-# and the 64 word gates to the word flip-flops, over the partition's north half
+# and the 64 word gates to the word flip-flops, over lane 0's fence
 doc/img/rx_port_2_0_rx_clk_0.png: $(V2_LAYOUT)/rx_port/final.def flow/lib/picture_clock.tcl
 	@mkdir -p $(@D)
 	@echo "flow 2.0: picture $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEF="$(V2_PICTURE_LEF)" \
-	FLOW_CLOCK_ROOT=rx_clk_0 FLOW_IMAGE_AREA="0 49.68 136.944 99.36" \
+	FLOW_CLOCK_ROOT=rx_clk_0 FLOW_IMAGE_AREA="0 72.0 64.0 99.36" \
 	$(VIEWER) -gui -exit -no_splash flow/lib/picture_clock.tcl > $(V2_BUILD)/picture_rx_clk_0.log 2>&1 || { tail -5 $(V2_BUILD)/picture_rx_clk_0.log; exit 1; }
 
 # ==============================================================================

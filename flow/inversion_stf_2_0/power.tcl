@@ -1,17 +1,16 @@
 # ==============================================================================
-# power.tcl  --  inversion_stf release 1.2 power ECO settings
+# power.tcl  --  inversion_stf release 2.0 threshold swap settings
 # ==============================================================================
 
-# Floors: release 1.0's sign-off slack in ps. The band above them is the
-# specification's (section Power), and no changed cell may leave a path
-# through it under floor plus band.
-set ::power(setup_floor)  1.454
-set ::power(hold_floor)   11.078
+# Floors: the routed 2.0 layout's own sign-off slack in ps (setup at SS,
+# hold at FF). The band above them is the specification's (section Power),
+# and no changed cell may leave a path through it under floor plus band.
+set ::power(setup_floor)  12.856
+set ::power(hold_floor)   15.606
 set ::power(band)         10.0
 
-# Setup and hold stand within 0.13 ps of their floors on the egress_ready
-# input. A register's clock pin load moves the clock arrivals that its
-# budget refers to, so no register changes.
+# A register's clock pin load moves the clock arrivals that the port budgets
+# refer to, so no register changes.
 set ::power(registers)        0
 
 # Nor does a cell between a port and its first register. Every port budget

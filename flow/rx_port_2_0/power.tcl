@@ -1,12 +1,12 @@
 # ==============================================================================
-# power.tcl  --  rx_port release 1.2 power ECO settings
+# power.tcl  --  rx_port release 2.0 threshold swap settings
 # ==============================================================================
 
-# Floors: release 1.0's sign-off slack in ps. The band above them is the
-# specification's (section Power), and no changed cell may leave a path
-# through it under floor plus band.
-set ::power(setup_floor)  16.327
-set ::power(hold_floor)   9.329
+# Floors: the routed 2.0 layout's own sign-off slack in ps (setup at SS,
+# hold at FF). The band above them is the specification's (section Power),
+# and no changed cell may leave a path through it under floor plus band.
+set ::power(setup_floor)  -0.407
+set ::power(hold_floor)   6.903
 set ::power(band)         10.0
 
 # Registers may change flavour, except those on the clock leaf nets of
