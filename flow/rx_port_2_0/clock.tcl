@@ -18,6 +18,34 @@ set_dont_touch [get_cells {u_clock_mux_*.u_select}]
 source flow/lib/clock_balance.tcl
 add_shift_clock $::level(clock_groups)
 
+# Word gates beside their words. Placement put a lane's 64 gates together
+# at the centre of its fence beside the address decode, while each word's
+# 34 flip-flops lie spread with the read multiplexer's bits, about 38 x 12
+# um, so the gated nets were long and the leaf buffers crowded into one spot,
+# where static IR drop reached 0.61%. Each gate goes to the centre of its
+# flip-flops before the tree is built.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match {u_ebuf*.g_word*} [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $x $y
+    incr moved
+}
+detailed_placement
+puts "clock: $moved word gates moved to the centre of their flip-flops"
+
 # core_clk within 60 ps across the partition, each rx_clk tree within 60 ps
 # and 380 ps of insertion; the bound leaves room for routing
 # SLVT buffers: with LVT and RVT ones the insertion across the hierarchy
