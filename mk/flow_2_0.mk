@@ -224,14 +224,18 @@ v2_layout_env = $(if $(filter $(V2_BUILD),$(V2_LAYOUT)),$(V2_ENV_$(1)),$(call v2
 define v2_power_rules
 
 # Parasitics of the routed layout at each corner, extracted by the sign-off
-# command on the level's own configuration
+# command on the level's own configuration, and its slack, which gives the
+# swaps their floors
 $(V2_POWER)/$(1)/start.stamp: flow-force $(V2_BUILD)/$(1)/final.def
 	$$(call update_stamp,$(V2_BUILD)/$(1)/final.def signoff/$(1)_2_0.toml,$(shell signoff --version 2>/dev/null))
 
 $(V2_POWER)/$(1)/start/parasitics/SS.spef $(V2_POWER)/$(1)/start/parasitics/FF.spef &: $(V2_POWER)/$(1)/start.stamp
 	@echo "flow 2.0: $(1) sign-off parasitics"
-	@signoff run signoff/$(1)_2_0.toml -D layout=$(V2_BUILD) --only parasitics -j 4 --out $(V2_POWER)/$(1)/start \
-	    > $(V2_POWER)/$(1)/start.log 2>&1 || { tail -5 $(V2_POWER)/$(1)/start.log; exit 1; }
+	@signoff run signoff/$(1)_2_0.toml -D layout=$(V2_BUILD) --only parasitics,slack -j 4 --out $(V2_POWER)/$(1)/start \
+	    > $(V2_POWER)/$(1)/start.log 2>&1; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
+	    $(V2_POWER)/$(1)/start/report.json || { tail -5 $(V2_POWER)/$(1)/start.log; exit 1; }
+	@grep -E "^(PASS|FAIL) +slack" $(V2_POWER)/$(1)/start.log
 
 $(V2_POWER)/$(1)/swap.stamp: flow-force $(V2_BUILD)/$(1)/final.def $(V2_BUILD)/$(1)/final.spef $(V2_POWER)/$(1)/start/parasitics/SS.spef $(2)
 	$$(call update_stamp,$(V2_BUILD)/$(1)/final.stamp $(V2_BUILD)/$(1)/final.def $(V2_BUILD)/$(1)/final.spef $(2) \

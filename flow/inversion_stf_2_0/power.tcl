@@ -2,11 +2,38 @@
 # power.tcl  --  inversion_stf release 2.0 threshold swap settings
 # ==============================================================================
 
-# Floors: the routed 2.0 layout's own sign-off slack in ps (setup at SS,
-# hold at FF). The band above them is the specification's (section Power),
-# and no changed cell may leave a path through it under floor plus band.
-set ::power(setup_floor)  12.856
-set ::power(hold_floor)   15.606
+# Floors: the routed layout's own sign-off slack in ps, the worst setup and
+# hold over every mode and corner of the sign-off run that extracted it. The
+# band above them is the specification's (section Power), and no changed
+# cell may leave a path through it under floor plus band.
+proc signoff_worst {kind} {
+    set run [file dirname [file dirname [env_setting POWER_SPEF_SLOW]]]
+    set files [glob -nocomplain $run/timing/*/*/sta.tsv]
+    if {[llength $files] == 0} {
+        error "power: no timing reports in $run"
+    }
+    set worst ""
+    foreach file $files {
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] eq "worst" && [lindex $fields 1] eq $kind} {
+                set value [expr {[lindex $fields 2] * 1000.0}]
+                if {$worst eq "" || $value < $worst} {
+                    set worst $value
+                }
+            }
+        }
+        close $channel
+    }
+    if {$worst eq ""} {
+        error "power: no worst $kind slack in $run"
+    }
+    return $worst
+}
+set ::power(setup_floor)  [signoff_worst max]
+set ::power(hold_floor)   [signoff_worst min]
+puts [format "power: floors %.3f ps setup, %.3f ps hold" $::power(setup_floor) $::power(hold_floor)]
 set ::power(band)         10.0
 
 # A register's clock pin load moves the clock arrivals that the port budgets
