@@ -9,7 +9,10 @@
 set ::level(utilization)      0.62
 set ::level(utilization_tolerance) 0.02
 
-# The outline follows the netlist's own area until 2.0's RTL freeze
+# Outline fixed at 2.0's RTL freeze from the measured areas (specification,
+# section Release 2.0)
+set ::level(die_width)        177.984
+set ::level(die_height)       419.040
 
 set ::level(site)             asap7sc7p5t
 set ::level(row_pitch)        0.54

@@ -10,7 +10,10 @@ set ::level(utilization)      0.66
 set ::level(aspect)           1.4
 set ::level(utilization_tolerance) 0.02
 
-# The outline follows the netlist's own area until 2.0's RTL freeze
+# Outline fixed at 2.0's RTL freeze from the measured areas (specification,
+# section Release 2.0)
+set ::level(die_width)        136.944
+set ::level(die_height)       99.360
 
 set ::level(site)             asap7sc7p5t
 set ::level(row_pitch)        0.54
