@@ -260,6 +260,42 @@ P5  Replacing ``signoff/pending`` by             The commit that moves the rows 
     in ``make signoff`` of every release.
 === ============================================ ============================================ ==============================================
 
+Release 2.0 new implementation
+==============================
+
+The plan for clock-gated elastic-buffer words in a new implementation of both levels, after release 1.2, was
+worked through against the requirements, the sign-off command's and the synthesis tool's documentation, the
+locked limits and testbench, and the released repository in the same way. Its faults are listed in the
+following table with the fix in the work and the run or check that covers it.
+
+=== ============================================ ============================================ ==============================================
+No. Failing case                                 Fix                                          Covered by
+=== ============================================ ============================================ ==============================================
+G1  About 8,700 multiplexers leave each          Both outlines are derived anew from the 2.0  The 2.0 floorplan stage (65.2% in the
+    partition, so the kept outline starts near   netlists at 66% and 62% in the release 1.0   partition, 61.8% at the top) and the
+    58%, under 66%: the floorplan stage stops    arrangement, and fixed at 2.0's RTL freeze   floorplan check of 2.0 (the 2.0 run record).
+    more than 2 points from its target and the   (specification, Release 2.0).
+    floorplan check fails.
+G2  Every release builds from the same files. A  2.0 has its own RTL (``rtl_2_0``), level     A rebuild of release 1.2 from the 2.0 checkout
+    2.0 change to synthesis settings,            settings (``flow/*_2_0``), design files,     that gives the hand-off sums recorded before
+    constraints, level files or ``eco/*.patch``  sign-off configurations and build folder;    any shared file changed; the locked bench on
+    rebuilds 1.0 to 1.2 differently, and the     the shared flow library only gains settings  the 2.0 RTL.
+    flow's ``rtl/`` lacks the 1.1 framing fix    that 1.x does not set.
+    that the locked bench tests.
+G3  A bench miss, a missed goal or a new         A bench miss is a regression fixed in the    The locked bench on the 2.0 RTL and netlists,
+    surviving mutant listed as pending cannot    design. A goal missed after three            and the equivalence proof of the 2.0
+    coexist with ``--release``, and a bench miss well-founded attempts leaves the release     partition against release 1.2.
+    changes the function.                        open, and the README says so.
+G4  Gates add a stage for 96% of a lane's        Each tree is planned before its run          The project's clock script, flat timing in
+    registers, while flat shift hold at FF       (specification, Release 2.0, Clock plan),    both modes at SS and FF, and the sign-off
+    stands at +9.8 ps and functional setup at    and the top's ``core_clk`` and ``scan_clk``  clocks check of both levels.
+    +6.3 ps, and port registers must lie within  trees are built anew, balanced to the new
+    30 ps of their clock's mean.                 partitions' views at SS and FF.
+G5  CI took 39 to 40 minutes building the 1.x    CI judges 2.0 alone, from its own sources;   CI time on the 2.0 commits.
+    chain, and building 2.0 beside it only adds  the earlier releases are judged by ``make
+    time.                                        signoff RELEASE=1.2``, ``1.1`` and ``1.0``.
+=== ============================================ ============================================ ==============================================
+
 Cover
 =====
 

@@ -923,6 +923,131 @@ Smaller elastic buffers or latch arrays     part of 11.3 mW per partition of    
                                             the buffers' registers at TT         of the reads
 =========================================== ==================================== ============================
 
+Release 2.0
+===========
+
+Release 2.0 is a new implementation of both levels with the function of release 1.2. Each elastic-buffer word
+has its own clock gate on its lane's ``rx_clk``, open only in the cycle that writes the word, and the word
+flip-flops lose their write-enable multiplexers. ``ENGINE_COUNT`` stays 2, because the testbench's cycle model
+assumes two engines. Release 2.0 builds from its own RTL, level settings and build folder, so that releases
+1.0 to 1.2 rebuild unchanged. Levels, clocks, modes, ports and constraints keep their names and values, and
+the limits equal those of release 1.x apart from the outline, which is fixed at 2.0's RTL freeze.
+
+Missing clock gates
+-------------------
+
+Synthesis turns a register's enable into a clock gate unless the enable is late, is untimed, or lies on a path
+under a timing exception, in which case the register keeps its multiplexer. Every word of an elastic buffer
+starts such a path: the storage read into the ``core_clk`` head register is bounded by a maximum delay from
+the words' clock pins, with its hold check removed, because the words are written on ``rx_clk`` and read
+only below the synchronized write pointer. The release 1.2 partition therefore has 438 gates for 2,536
+``core_clk`` bits and none on ``rx_clk``, and each of its 8,704 word flip-flops keeps a multiplexer. A trial
+synthesis without the two storage constraints gated the words (1,974 gates for 11,240 bits, 48,078 cells),
+but timed the storage read as a ``core_clk`` path from ``rx_clk`` registers and missed it by 227 ps. The bound
+on the read is the correct constraint, so the gates are not inferred.
+
+The gates are written in the RTL instead. A ``clock_gate`` wrapper holds the kit's latch-based gate with a
+test enable (``ICGx2``), as ``clock_mux`` holds the kit's mux cells, and each elastic buffer instantiates 64
+of them, one per word. The enable is the write address decode of ``write_valid`` and not full, where full
+compares the write pointer with the synchronized read pointer. The test enable is ``scan_en``, so that every
+gate is open in the shift mode and the lane chains shift through the words. Synthesis keeps instantiated
+gates as written, and the layout finds them by their cell. Inferred gates would also leave the grouping to
+synthesis, whereas one gate per word, beside that word's flip-flops, gives every gate the same load and a
+place next to its sinks.
+
+Sizes and outlines
+------------------
+
+The sizes of release 2.0 are compared with those of release 1.2 in the following table, from synthesis of
+each release's RTL with the same settings.
+
+=============================== ================ ================ ==========================================
+Item                            Release 1.2      Release 2.0      Note
+=============================== ================ ================ ==========================================
+partition cells                 62,959           45,337           8,704 word multiplexers and their
+                                                                  buffering go
+partition registers             14,519           14,519
+partition clock gates           438              694              256 word gates beside 438 inferred
+partition area                  9,060.4 um2      7,659.9 um2      before the scan flip-flop swap
+top cells of its own            29,991           29,991
+total                           281,827          211,339          four partitions and the top
+=============================== ================ ================ ==========================================
+
+The requirements estimate about 285,000 cells with three engines per port. With three engines a 2.0
+partition synthesizes to 57,439 cells, for a total of 259,747.
+
+The outlines follow the rule of section Floorplan, at 66% in the partition (1.4:1) and 62% at the top, in the
+release 1.0 arrangement. The derivation is given in the following table.
+
+=============================== ======================== ======================================================
+Item                            Value                    Derivation
+=============================== ======================== ======================================================
+partition cell area             8,718.3 um2              7,659.9 synthesized + 1,058.4 scan growth
+partition core at 66%           13,209.5 um2             8,718.3 / 0.66
+core at 1.4:1                   136.0 x 97.1 um          sqrt(13,209.5 x 1.4), 13,209.5 / 136.0
+partition outline               136.944 x 99.360 um      core plus margins, to the next 0.432 um step in x and
+                                                         4.32 um step in y (23 steps)
+partition as fixed              65.2%                    8,718.3 / (136.080 x 98.280)
+column height                   410.40 um                4 x 99.36 + 3 x 4.32
+top die height                  419.040 um               column plus a 4.32 um strip at each end
+top content                     12,118.9 um2             5,606.0 cells + 895.1 scan growth + 5,617.9 SRAM
+top core width                  177.0 um                 (12,118.9 / 0.62 + 4 x 136.944 x 99.36) / 417.96
+top outline                     177.984 x 419.040 um     core width plus margins, to the next 0.432 um step
+top as fixed                    61.8%                    starting utilization; die area 74,582 um2
+east strip                      38.016 um                177.984 - 3.024 - 136.944
+=============================== ======================== ======================================================
+
+The east strip is 3.5 um wider than in release 1.x, because the partitions lose more area than the top. Each
+bank still stands 1.296 um east of its partition, and the column east of each bank widens to 20 um.
+
+Clock plan
+----------
+
+The trees of release 2.0 are listed in the following table with their structure and the estimated insertion
+at SS and FF. The estimates scale release 1.2's measured trees by the levels that each tree gains or loses:
+an SLVT buffer level costs about 25 ps at SS and 15 ps at FF, and a word gate with its 34 flip-flops about
+45 ps at SS and 25 ps at FF.
+
+=================== ======================================================= ============ ============ =========
+Tree                Structure                                               Insertion    Insertion    Skew
+                                                                            SS (est.)    FF (est.)    target
+=================== ======================================================= ============ ============ =========
+partition           pin, ``clock_mux``, two or three SLVT buffer levels to  about 250    about 150    60 ps
+``rx_clk_N``        the 64 word gates of the lane and its 83 ungated        ps in the    ps in the
+                    registers; each gate beside its word drives the word's  partition,   partition,
+                    34 flip-flops directly                                  350 flat     210 flat
+partition           as in release 1.2: SLVT tree with 438 inferred gates    about 270    about 170    60 ps
+``core_clk``                                                                ps           ps
+top ``core_clk``    balanced to the partitions' mean register arrival,      under 600    under 380    120 ps
+                    which the partition views carry at the ``core_clk`` pin ps flat      ps flat      flat
+top ``scan_clk``    legs into the two muxes and the partitions' pins,       as 1.2       as 1.2
+                    balanced by the shift-mode insertion of the views
+=================== ======================================================= ============ ============ =========
+
+A lane has 2,259 clock sinks, of which 2,176 (96%) sit behind the word gates. The ungated registers are the
+lane receiver, the write pointer, the read-pointer synchronizer and the overflow toggle. The lane input
+registers are port registers, so their arrival must lie within 30 ps of the mean, which the gated words
+set. The tree builder balances the ungated registers against the gates' outputs; a gate's own delay is
+about one buffer level, so the ungated registers take one buffer level more than the gates.
+
+Each word gate latches its enable while ``rx_clk`` is low and its clock pin comes one gate delay before
+the word's flip-flops. The enable starts at the lane's input registers and the write pointer, passes the
+receiver's idle decode, the full compare and the 6-bit address decode, about eight gates or 200 ps at SS,
+and must meet the gate's setup to a clock about 45 ps earlier than its sources' mean, which leaves about
+700 ps. Hold at FF is met by the gate's own latch, which opens on the falling edge. The Gray buses keep
+their bounds of 80 ps skew and 600 ps launch to first stage at both corners, since the pointers' registers
+stay ungated.
+
+The top's ``core_clk`` and ``scan_clk`` trees are built as in release 1.0, balanced to the new partitions'
+views at SS and FF. The ``egress_ready`` input is the top's worst path in releases 1.0 to 1.2 (setup +1.6 ps
+at SS, hold +11.2 ps at FF). Its budget counts from the mean register arrival, about 530 ps late at SS, while
+the ready flop is captured on its own branch about 460 ps early, so 70 ps of the 238 ps inside the block
+go to on-chip variation of the two branches. Hold at FF needs about 45 ps of delay between the pin and the
+flop, five SLVT buffers, which cost about 90 ps at SS. The plan keeps the ready flop and its reset gate at
+the pin on the east-edge branch of the egress quarters, within 10 ps of the mean arrival at both corners,
+and places the other cells of the egress again around the egress flops once these stand at their pins,
+so that no select gate stays beside its bank. The hold buffers stay SLVT.
+
 Scan
 ====
 
