@@ -12,6 +12,12 @@ RELEASE      ?= 2.0
 FLOW_BUILD   := $(BUILD)/flow
 ECO_BUILD    := $(BUILD)/eco
 POWER_BUILD  := $(BUILD)/power
+V2_BUILD     := $(BUILD)/flow_2_0
+V2_POWER     := $(V2_BUILD)/power
+# The layouts of release 2.0 that the sign-off, the checks and the hand-off
+# read: the threshold swaps, the flow's last stage; V2_LAYOUT=$(V2_BUILD)
+# reads the routed layouts ahead of them
+V2_LAYOUT    ?= $(V2_POWER)
 release_pick  = $(if $(filter 1.0,$(RELEASE)),$(1),$(if $(filter 1.1,$(RELEASE)),$(2),$(if $(filter 1.2,$(RELEASE)),$(3),$(4))))
 LAYOUT_BUILD  = $(call release_pick,$(FLOW_BUILD),$(ECO_BUILD),$(POWER_BUILD),$(V2_LAYOUT))
 layout_env    = $(call release_pick,$(FLOW_ENV_$(1)),$(call eco_env,$(1)),$(call power_env,$(1)),$(call v2_layout_env,$(1)))

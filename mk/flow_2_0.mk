@@ -5,7 +5,6 @@
 # Release 2.0 builds from its own RTL, level files and build folder, and
 # shares with releases 1.0 to 1.2 only the flow library, the kit views and
 # the synthesis settings. Constraints are shared where 2.0 has none of its own.
-V2_BUILD      := $(BUILD)/flow_2_0
 V2_RTL        := rtl_2_0/stf_pkg.sv $(filter-out rtl_2_0/stf_pkg.sv,$(sort $(wildcard rtl_2_0/*.sv)))
 v2_sdc         = $(firstword $(wildcard constraints/$(1)_2_0.$(2).sdc) constraints/$(1).$(2).sdc)
 v2_level_dir   = flow/$(1)_2_0
@@ -207,16 +206,13 @@ v2-early: $(V2_BUILD)/rx_port/placed.def $(V2_BUILD)/inversion_stf/placed.def
 # The swaps of release 1.2 on 2.0's routed layouts, each with its own
 # sign-off slack as the floor. Sessions see the routed views with the swap
 # folder in their place, and so the swapped partition's views at the top.
-V2_POWER := $(V2_BUILD)/power
-
 v2_power_env = $(subst $(V2_BUILD)/,$(V2_POWER)/,$(V2_ENV_$(1))) \
                POWER_START=$(V2_BUILD)/$(1)/final.odb \
                POWER_SPEF_SLOW=$(V2_POWER)/$(1)/start/parasitics/SS.spef \
                POWER_SPEF_FAST=$(V2_POWER)/$(1)/start/parasitics/FF.spef \
                POWER_SPEF_FLOW=$(V2_BUILD)/$(1)/final.spef
 
-# Layouts that the sign-off, the checks and the hand-off read
-V2_LAYOUT    ?= $(V2_POWER)
+# Sessions on the layouts that V2_LAYOUT names
 v2_layout_env = $(if $(filter $(V2_BUILD),$(V2_LAYOUT)),$(V2_ENV_$(1)),$(call v2_power_env,$(1)))
 
 # $(1) level, $(2) swapped views of the hardened blocks, $(3) their LEFs,
