@@ -59,6 +59,21 @@ rx_port,setup_slack_ns,0.016327
 rx_port,synth_cells,62948
 rx_port,timed_endpoints,59186
 rx_port,wire_length_um,439443
+rx_port_2_0,bench_release_latency,20
+rx_port_2_0,bench_round_cycles,64
+rx_port_2_0,cell_area_um2,9487.05
+rx_port_2_0,core_area_um2,13373.9
+rx_port_2_0,die_area_um2,13606.8
+rx_port_2_0,excepted_endpoints,14778
+rx_port_2_0,exceptions,21
+rx_port_2_0,hold_slack_ns,0.006781
+rx_port_2_0,max_delays_ns,0.6
+rx_port_2_0,period_ns,0.7407
+rx_port_2_0,power_mw,16.6846
+rx_port_2_0,setup_slack_ns,-0.002775
+rx_port_2_0,synth_cells,45337
+rx_port_2_0,timed_endpoints,59698
+rx_port_2_0,wire_length_um,400683
 rx_port_eco,bench_release_latency,20
 rx_port_eco,bench_round_cycles,64
 rx_port_eco,cell_area_um2,10746.8
