@@ -14,6 +14,21 @@ inversion_stf,setup_slack_ns,0.001454
 inversion_stf,synth_cells,29984
 inversion_stf,timed_endpoints,55760
 inversion_stf,wire_length_um,379385
+inversion_stf_2_0,bench_release_latency,20
+inversion_stf_2_0,bench_round_cycles,64
+inversion_stf_2_0,cell_area_um2,8126.31
+inversion_stf_2_0,core_area_um2,74029.1
+inversion_stf_2_0,die_area_um2,74582.4
+inversion_stf_2_0,excepted_endpoints,12364
+inversion_stf_2_0,exceptions,11
+inversion_stf_2_0,hold_slack_ns,0.00568
+inversion_stf_2_0,max_delays_ns,0.6
+inversion_stf_2_0,period_ns,0.7407
+inversion_stf_2_0,power_mw,123.851
+inversion_stf_2_0,setup_slack_ns,0.009799
+inversion_stf_2_0,synth_cells,29983
+inversion_stf_2_0,timed_endpoints,55808
+inversion_stf_2_0,wire_length_um,345997
 inversion_stf_eco,bench_release_latency,20
 inversion_stf_eco,bench_round_cycles,64
 inversion_stf_eco,cell_area_um2,8009.65
