@@ -969,15 +969,18 @@ partition cells                 62,959           45,337           8,704 word mul
 partition registers             14,519           14,519
 partition clock gates           438              694              256 word gates beside 438 inferred
 partition area                  9,060.4 um2      7,659.9 um2      before the scan flip-flop swap
-top cells of its own            29,991           29,991
-total                           281,827          211,339          four partitions and the top
+top cells of its own            29,983           29,983
+total                           281,819          211,331          four partitions and the top
 =============================== ================ ================ ==========================================
 
 The requirements estimate about 285,000 cells with three engines per port. With three engines a 2.0
-partition synthesizes to 57,439 cells, for a total of 259,747.
+partition synthesizes to 57,439 cells, for a total of 259,739. The top's count leaves out its eight
+macro instances (four partitions and four banks).
 
 The outlines follow the rule of section Floorplan, at 66% in the partition (1.4:1) and 62% at the top, in the
-release 1.0 arrangement. The derivation is given in the following table.
+release 1.0 arrangement. The release 2.0 RTL is frozen, and the outlines with it: 136.944 x 99.360 um for the
+partition and 177.984 x 419.040 um for the top. A later RTL change of release 2.0 names in its commit the
+report, review item or failing test that calls for it. The derivation is given in the following table.
 
 =============================== ======================== ======================================================
 Item                            Value                    Derivation

@@ -107,3 +107,17 @@ reason = "the lock state is reset to SEARCH and moves only among the three encod
 module = "credit_return"
 text   = ["space <= space_sum[SPACE_WIDTH] ? SPACE_MAX"]
 reason = "ingress space loads 11 and gains one for each slice that a credit let in, so it never passes 15. Only a board that sends without credits could raise it, and the space assertion of the block then stops the run at 12"
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at 2.0's RTL freeze (specification, section Release 2.0)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 177.983
+max    = 177.985
+
+[[goal]]
+figure = "die_height_um"
+min    = 419.039
+max    = 419.041

@@ -124,3 +124,17 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 module = "lane_receiver"
 text   = ["default: begin"]
 reason = "the lock state is reset to SEARCH and moves only among the three encoded states, so code 3 never occurs"
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at 2.0's RTL freeze (specification, section Release 2.0)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 136.943
+max    = 136.945
+
+[[goal]]
+figure = "die_height_um"
+min    = 99.359
+max    = 99.361
