@@ -99,6 +99,29 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 77    inversion_stf  clean clone, release 1.2 run           0.0        0             +13.1      0         0      --            ``release_1_2.rst``
 78    rx_port        clean clone, hot measurement           --         --            --         --        --     --            ``release_1_2.rst``
 79    inversion_stf  clean clone, hot measurement           --         --            --         --        --     --            ``release_1_2.rst``
+80    rx_port        2.0 trial synthesis, no storage bound  -227       --            --         --        --     48,078 cells  ``release_2_0.rst``
+81    rx_port        2.0 synthesis and placement            -14.5      -16.3         --         0.0990    --     --            ``release_2_0.rst``
+82    rx_port        2.0 routed, words unpacked             +22.2      0             +8.1       0         0      9,706         ``release_2_0.rst``
+83    inversion_stf  2.0 placed, egress registers at pins   -229.3     -1,019.0      --         0.0991    --     --            ``release_2_0.rst``
+84    inversion_stf  2.0 routed of run 83                   +3.4       0             +6.9       0         0      68,416        ``release_2_0.rst``
+85    inversion_stf  2.0 placed, rest placed again          +16.6      0             --         0.0985    --     --            ``release_2_0.rst``
+86    inversion_stf  2.0 routed of run 85                   +3.8       0             +15.4      0         0      --            ``release_2_0.rst``
+87    rx_port        sign-off of run 82, stopped: RTL       --         --            --         --        --     --            ``release_2_0.rst``
+88    rx_port        2.0 routed, words packed               +1.3       0             +8.0       0         0      9,678         ``release_2_0.rst``
+89    inversion_stf  2.0 routed on run 88's views           +10.7      0             +18.0      0         0      68,273        ``release_2_0.rst``
+90    rx_port        sign-off of run 88, stopped            -0.4       -0.4          +6.9       0         0      --            ``release_2_0.rst``
+91    inversion_stf  sign-off slack of run 89               +12.9      0             +15.6      --        --     --            ``release_2_0.rst``
+92    rx_port        threshold swaps on run 88              +3.6       0             +6.9       0         0      --            ``release_2_0.rst``
+93    inversion_stf  threshold swaps on run 89              +10.6      0             +16.3      0         0      --            ``release_2_0.rst``
+94    rx_port        trial tree, gates at their words       0.0        0             +7.2       --        --     --            ``release_2_0.rst``
+95    rx_port        2.0 routed, gates at their words       +2.3       0             +8.1       0         0      9,535         ``release_2_0.rst``
+96    inversion_stf  2.0 routed on run 95's views           +6.6       0             +10.5      0         0      68,354        ``release_2_0.rst``
+97    rx_port        threshold swaps on run 95              -0.1       -0.1          +6.9       0         0      --            ``release_2_0.rst``
+98    inversion_stf  threshold swaps on run 96              +6.6       0             +5.9       0         0      --            ``release_2_0.rst``
+99    rx_port        sign-off of run 97                     -2.8       -2.8          +6.8       0         0      9,487         ``release_2_0.rst``
+100   inversion_stf  sign-off of run 98                     +9.8       0             +5.7       0         0      8,126         ``release_2_0.rst``
+101   rx_port        hot measurement of run 97              --         --            --         --        --     --            ``release_2_0.rst``
+102   inversion_stf  hot measurement of run 98              --         --            --         --        --     --            ``release_2_0.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -112,7 +135,10 @@ own and judged by ``signoff run --only``. Run 33's flow is the one of the
 current top layout, and run 27's of the partition. From run 59 on, the
 power ECO's runs give the flow's own routed figures, and runs 69 and 76 to 79
 also the sign-off command's (``power_1_2.rst``, ``release_1_2.rst``); run
-69's figures are sign-off's. Runs 57, 58, 68, 78 and 79 measure power only.
+69's figures are sign-off's. Runs 57, 58, 68, 78 and 79 measure power only. Runs 80 to 102 are release 2.0's
+first pass (``release_2_0.rst``); runs 90, 91 and 97 to 100 give sign-off's
+figures or the swap stage's on sign-off's extraction, and the area of runs 99
+and 100 is sign-off's cell area.
 
 2. Cell counts
 ==============
