@@ -17,11 +17,11 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-This is release 1.2, a power ECO on the signed-off layouts of release 1.1. It measures the power of both
+Release 1.2 is the released design: a power ECO on the signed-off layouts of release 1.1. It measures the power of both
 levels by group and threshold flavour at TT and at SS, 100 C, and then swaps cells with slack to a higher
 threshold flavour on the held layouts, so that leakage falls with no cell moved and no net rerouted. The
-release 1.0 RTL and flow and the release 1.1 patches stay as they were: `make signoff` builds release 1.0,
-then the release 1.1 ECO, then the power ECO, and judges the power ECO's configurations
+release 1.0 RTL and flow and the release 1.1 patches stay as they were: `make signoff RELEASE=1.2` builds
+release 1.0, then the release 1.1 ECO, then the power ECO, and judges the power ECO's configurations
 `signoff/rx_port_power.toml` and `signoff/inversion_stf_power.toml`, which include the same locked limits, a
 `[frozen]` table against the release 1.1 layouts and equivalence with the release 1.1 netlists. The hot
 configurations `signoff/rx_port_power_hot.toml` and `signoff/inversion_stf_power_hot.toml` measure the same
@@ -41,8 +41,8 @@ frozen, equiv and record among them), and both hot measurements, which passed th
 (verdict PARTIAL, as a measurement's is). The whole `make signoff` run itself therefore did not end with
 status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
 beside the release run), and again on a fresh clone of the release commit `78733a0` (9 of 9 steps in 39
-minutes, alone). CI now takes longer than its 30-minute aim, because its routed-results check builds the
-power ECO, sign-off parasitics included. The commits after the release change only this README.
+minutes, alone). Since release 2.0, CI judges release 2.0 alone, and the 1.x releases are judged by
+`make signoff RELEASE=1.2`, `1.1` and `1.0`.
 `tb/pending` is empty.
 
 | Release | Commit | Sign-off |
@@ -52,7 +52,9 @@ power ECO, sign-off parasitics included. The commits after the release change on
 | 1.2 | the latest commit "Release 1.2", signed off on `967c9da` | SIGNOFF PASS at both power configurations in a clean clone of `967c9da` with the lock check passing; the top's run and the hot measurements repeated in that clone after the disk filled ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 
 A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.1` judges
-the release 1.1 layouts with their configurations, and `RELEASE=1.0` those of release 1.0.
+the release 1.1 layouts with their configurations, and `RELEASE=1.0` those of release 1.0. Release 2.0, a new
+implementation with clock-gated elastic-buffer words, is in its first pass and is not released; it is the
+default of `make` and the subject of CI (section Release 2.0 below).
 
 Every figure below comes from the release 1.2 run, unless its row says otherwise. The sign-off command's lines
 are excerpted in [runs/signoff_excerpts_1_2.rst](runs/signoff_excerpts_1_2.rst), the run is recorded in
@@ -87,6 +89,77 @@ The notes for chip integration, with the power table that the chip budgets from,
 | Routed slack and router rule markers | no miss | pass at both levels on the flow's own extraction; 0 markers | `make check-flow` |
 | Starting utilization, channels | 66% and 62%, at most 12 um | 27 of 27 and 34 of 34 checks, on the release 1.0 placement that both ECOs keep | `make check-floorplan` |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
+
+## Release 2.0, first pass
+
+Release 2.0 is a new implementation of both levels with the function of release 1.2. Each elastic-buffer
+word has its own clock gate on its lane's `rx_clk`, open only in the cycle that writes the word, and the
+8,704 word multiplexers of a partition go. Synthesis had inferred no `rx_clk` gate because the bounded
+storage read starts at every word, and an enable on a path under a timing exception keeps its multiplexer;
+the gates are therefore written in the RTL, one `clock_gate` wrapper per word with `scan_en` on its test
+enable (specification, section Release 2.0). Release 2.0 builds from its own sources (`rtl_2_0/`), level
+settings (`flow/rx_port_2_0/`, `flow/inversion_stf_2_0/`), design descriptions and sign-off configurations
+(`signoff/*_2_0*.toml`, with the locked `*_2_0.limits.toml`) into `build/flow_2_0/`, and is the default of
+`make`. Its outlines are derived anew from the 2.0 netlists and fixed at its RTL freeze. The record of the
+first pass is [runs/release_2_0.rst](runs/release_2_0.rst), and the equivalence proofs are in
+[runs/equiv_2_0.rst](runs/equiv_2_0.rst).
+
+![Release 2.0 partition, lane 0's gated rx_clk tree](doc/img/rx_port_2_0_rx_clk_0.png)
+
+The picture shows lane 0's fence of the routed 2.0 partition with its `rx_clk` tree highlighted: the clock
+mux, the buffers and the 64 word gates, each at the centre of its word's 34 flip-flops. The whole layouts are
+in [doc/img/rx_port_2_0_routed.png](doc/img/rx_port_2_0_routed.png) and
+[doc/img/inversion_stf_2_0_routed.png](doc/img/inversion_stf_2_0_routed.png).
+
+Release 2.0 is not signed off. Its first pass ran `make signoff` (93 minutes, status 2) at commit `a4502bb`,
+after which only the scan check's make variables, the pending rows, the record rows and documents changed.
+Its results are listed in the following table against release 1.2's, and every 2.0 figure comes from that
+run (runs 95 to 102) unless the row says otherwise.
+
+| Item | Release 1.2 | Release 2.0 first pass | Check or run |
+|---|---|---|---|
+| Partition cells, synthesis | 62,959 | 45,337 (256 word gates, 438 inferred gates, 14,519 registers) | synthesis; sign-off size |
+| Total cells, synthesis | 281,819 (estimate about 285,000) | 211,331; with three engines 259,739 | synthesis |
+| Partition outline, starting utilization | 147.744 x 108.000 um, 64.5% | 136.944 x 99.360 um, 65.2% | floorplan stage; `make v2-check-floorplan` 27 of 27 |
+| Top outline, starting utilization | 185.328 x 453.600 um, 61.6% | 177.984 x 419.040 um, 61.8% | floorplan stage; `make v2-check-floorplan` 34 of 34 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -2.775 ps at SS on `wr_ready` (listed in `tb/pending`), and the record check, which had no row for the new configuration; 26 checks passed, IR drop 0.34% | `signoff run signoff/rx_port_2_0.toml` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: the level check, on the partition's failed run, and the record check, which had no row; 28 checks passed, IR drop 1.25% | `signoff run signoff/inversion_stf_2_0.toml` |
+| Partition setup and hold, sign-off | +19.865 ps, +9.329 ps | -2.775 ps, +6.781 ps | sign-off slack |
+| Top setup and hold, sign-off | +1.584 ps, +11.206 ps | +9.799 ps, +5.680 ps; `egress_ready` setup +17.7 ps | sign-off slack |
+| Workload power at TT, partition | 27.481 mW (clock 8.10, registers 16.79, logic 2.59) | 16.685 mW (clock 6.39, registers 7.77, logic 2.52); goal at most 20.0 met | sign-off power and goals |
+| Workload power at TT, top with partitions and SRAMs | 167.036 mW | 123.851 mW; goal at most 137.2 met | sign-off power and goals |
+| Leakage at SS, 100 C | partition 0.259 mW, top 1.108 mW | partition 0.396 mW and top 1.246 mW (own cells and SRAM models): both goals, release 1.2's figures, missed | hot measurements |
+| `rx_clk` trees, flat at SS | at most 350.3 ps, skew 39.4 ps | at most 357.4 ps, skew 33.7 ps (limit 380 and 60) | `make flat-timing` |
+| `core_clk`, flat at SS | 534.8 ps, skew 53.1 ps | 480.4 ps, skew 43.5 ps (limit 640 and 120) | `make flat-timing` |
+| Gray buses, worst at SS | 50.1 ps skew, 202.6 ps launch to first flop | 39.2 ps, 162.4 ps (limit 80 and 600) | `make check-clocks` |
+| Flat timing | func setup +6.3 (SS), hold +9.4 (FF); shift hold +25.5, +9.8 | func setup +6.6, hold +8.1; shift hold +24.7, +8.1 | `make flat-timing` |
+| SLVT share | 0.9% partition, 7.7% top | 1.6% partition, 10.7% top | `make check-clocks` |
+| Scan, reset, latency, views, routed results | pass | pass; the scan check of the `make signoff` run found no netlist, from a make variable defined after its rules, and passed when run again after the fix (commit `318bd80`) | `make scan-sim`, `make xprop-sim`, `make check-latency` (worst 22 cycles), `make check-views`, `make check-flow` |
+| Locked testbench | passes on 1.1/1.2 RTL | passes on the 2.0 RTL and netlists (bench 19 of 19 and gatesim 24 of 24 at the partition, 32 and 24 at the top) | sign-off bench and gatesim |
+| Equivalence | netlists equal to RTL | both levels' netlists equal to the 2.0 RTL; the 2.0 partition equal to release 1.2's RTL with the word gates taken as enables ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)) | sign-off equiv; `make equiv-2.0`, `make equiv-2.0-against-1.2` |
+
+What is open in release 2.0:
+
+- The partition misses setup by 2.775 ps at SS on `wr_ready`, whose register stands 55 um from its pin
+  behind three hold buffers. Its east-edge input registers should stand at their pins, as the top's egress
+  registers do (`tb/pending`).
+- Both leakage goals at SS, 100 C are missed: the partition leaks 0.396 mW against 0.259 mW, 0.143 mW of it
+  in 250 word gates that the layout flow resized to SLVT `ICGx8DC`, and the top's own cells and SRAM models
+  1.246 mW against 1.108 mW, with 4,703 SLVT cells off the clock network (`tb/pending`). These are the first
+  attempts of the closing pass, which may take the release to OPEN if three well-founded attempts miss.
+- The level check of the top fails on the partition's failed run, and both runs had no record row; the rows
+  were written from those runs' reports afterwards, so the next whole run checks them (`tb/pending`).
+- The top's hold at FF is +5.7 ps on `egress_ready`, under release 1.2's +11.2 ps and its plan.
+- The equivalence of the 2.0 partition with release 1.2 is proved on the RTL with the word gates read as
+  enables; the clock pulses and the shift mode are not proved, nor the top against 1.2
+  ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)).
+- New surviving mutants of the 2.0 RTL are not yet answered by tests or argued: at the partition 4, 11 and
+  93, at the top 6, 7 and 12, two of them the clock input of a word gate inverted at another gate's pin.
+- Flat timing refers each port budget to a register that the session picks near the mean arrival; a small
+  change of clock-pin load moved that register in release 1.2 and took 2 ps of setup and 26 ps of hold
+  there (traced in [runs/power_1_2.rst](runs/power_1_2.rst), section 5).
+- The outline goals in the locked 2.0 limits follow at the freeze (commit `bc1a9e0`); the project's own
+  configurations already hold them.
 
 ## What changed from release 1.1
 
@@ -156,10 +229,10 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 ## What is open
 
 - Flat timing of the hierarchy passes, but its functional setup at SS fell from +7.4 ps in release 1.1 to
-  +6.3 ps, and its functional hold at FF rose from +5.9 to +9.4 ps. The change was not traced to its path.
-  The flat session refers the port budgets to a register of its own choice, which moved with small layout
-  changes in release 1.1 ([runs/eco_1_1.rst](runs/eco_1_1.rst)), and 11 partition registers changed flavour
-  in release 1.2. Each level's sign-off keeps its own figures.
+  +6.3 ps. The cause is traced in [runs/power_1_2.rst](runs/power_1_2.rst), section 5: no swapped cell lies
+  on either worst path; the flat session moved the reference register of the `core_clk` port budgets into a
+  partition when the 11 swapped partition registers lightened their clock nets, and the `egress_ready` path
+  lost 2.06 ps at its launch. Each level's sign-off keeps its own figures.
 - Release 1.2 swaps threshold flavours only. No cell was downsized, because a smaller cell moves its pins and
   its nets must be routed again, and the top may reroute none. The clock network, every register and every
   port cone at the top, and the cells within 10 ps of a level's floor stay as they were. The specification
@@ -185,7 +258,8 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
   protocol rule.
 - `make signoff RELEASE=1.1` and `RELEASE=1.0` were not run whole again for release 1.2. Their routed-results
   check, which now reads `tb/pending`, was run and passed on both (`make check-flow RELEASE=1.1` and
-  `RELEASE=1.0`), and CI runs it for release 1.2.
+  `RELEASE=1.0`). Release 1.2 itself was rebuilt twice from later checkouts with the same hand-off sums
+  ([runs/release_1_2.rst](runs/release_1_2.rst), section 4).
 
 ## Building and testing
 
@@ -195,12 +269,13 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | sign-off of sources, bench, coverage and mutants at both levels beside the flow to GDS, then early sign-off, equivalence, the design and bench checks of the ECO configurations, the floorplan check and the routed-results check on the power ECO layouts |
+| `make ci` | release 2.0 alone: sign-off of sources, bench, coverage and mutants at both levels beside the 2.0 flow to routed and extracted layouts, then early sign-off and the equivalence proofs of both levels, then the floorplan check and the routed-results check |
+| `make v2-flow`, `make v2-power-eco v2-power-views` | release 2.0 of both levels from synthesis to GDS with partition views into `build/flow_2_0/`, and the threshold swaps, each level's last stage, into `build/flow_2_0/power/` |
 | `make flow` | release 1.0 of both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
 | `make eco` | the release 1.1 ECO on the release 1.0 layouts: patched sources, synthesis, cone splice and its proof, netlist update, placement and routing of the edits, fill, extraction, partition views and GDS, into `build/eco/` |
 | `make power-eco power-views` | the release 1.2 power ECO on the release 1.1 layouts: the sign-off command's extraction of the start layout, threshold swaps by slack, extraction, partition views and GDS, into `build/power/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | the flow and both ECOs, `signoff run` on each level's power configuration, the hot measurements and the project's own checks on the power ECO layouts; `SIGNOFF_ARGS=--release` judges the release bars, and `RELEASE=1.1` or `RELEASE=1.0` judges that release instead |
+| `make signoff` | release 2.0 (the default): its flow and swaps, `signoff run` on `rx_port_2_0` and `inversion_stf_2_0`, the hot measurements and the project's own checks on the swapped layouts; `RELEASE=1.2` builds release 1.0, both ECOs and judges the power configurations, and `RELEASE=1.1` or `RELEASE=1.0` judges that release; `SIGNOFF_ARGS=--release` judges the release bars |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make bench` | every testbench run of the run list in the simulator, on the patched sources; `RUNS="errors reinit"` runs only the named runs, and `RELEASE=1.0` runs the release 1.0 bench on its RTL |
 | `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
@@ -209,10 +284,10 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `python3 scripts/power_breakdown.py` | the sign-off power table (`power/instances.tsv`) summed by group and threshold flavour, with the groups that the power ECO's stage writes (`build/power/LEVEL/power_groups.tsv`) |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL |
-| `make early` | early sign-off on both placed DEFs |
-| `make check-floorplan` | utilization, pin sides, macro orientation, channels, layers and scan chains |
-| `make pictures` | the routed layout pictures in `doc/img/` |
+| `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL; `make equiv-2.0` the same for release 2.0, and `make equiv-2.0-against-1.2` the 2.0 partition against release 1.2's RTL |
+| `make early`, `make v2-early` | early sign-off on both placed DEFs of release 1.0 or 2.0 |
+| `make check-floorplan`, `make v2-check-floorplan` | utilization, pin sides, macro orientation, channels, layers and scan chains, release 1.0 or 2.0 |
+| `make pictures`, `make v2-pictures` | the routed layout pictures in `doc/img/`; 2.0's also lane 0's gated clock tree |
 
 `build/` holds every output and is not committed; it may be a link to a cache folder.
 
@@ -221,13 +296,14 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
+| `rtl_2_0/` | the release 2.0 RTL: release 1.0's with the release 1.1 fixes and the clock-gated buffer words |
 | `eco/` | the release 1.1 patches of the RTL and the testbench, which make applies to a copy |
-| `designs/` | the partition's design description and those of the ECO configurations |
+| `designs/` | the partition's design description and those of the ECO and release 2.0 configurations |
 | `sim/` | the SRAM's simulation model with a plain write |
 | `tb/` | testbench and reference model, locked, and the list of open items (`tb/pending`) |
 | `proto/` | Murphi models of the credit messages and the bank pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) and the power ECO's (`flow/lib/step_power.tcl`, `flow/LEVEL/power.tcl`) |
+| `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) and the power ECO's (`flow/lib/step_power.tcl`, `flow/LEVEL/power.tcl`); release 2.0's level files in `flow/LEVEL_2_0/` |
 | `signoff/` | sign-off configurations of each release and the locked limits |
 | `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks, and the power breakdown |
 | `tests/` | scan shift and reset benches of the netlists |
