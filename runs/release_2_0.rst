@@ -309,8 +309,26 @@ distance (+9.8 ps). Hold at FF fell from +11.2 to +5.7 ps, and the worst hold pa
 whose plan (specification, Release 2.0) is met for setup and not yet for the hold margin of release 1.2. The
 partition's worst hold is a scan input between two buffer words (+6.8 ps).
 
-9. Not run
-==========
+9. Continuous integration
+=========================
+
+CI now judges release 2.0 alone. On a fresh clone of ``c77a045`` with an empty home folder, ``bash .ci/run``
+passed 7 of 7 steps in 1,256 s, against the aim of 30 minutes and release 1.2's 39 to 40 minutes::
+
+    signoff-function-rx_port_2_0: pass after 500 s
+    signoff-function-inversion_stf_2_0: pass after 937 s
+    v2-ci-flow: pass after 937 s
+    v2-early: pass after 315 s
+    equiv-2.0: pass after 315 s
+    v2-check-floorplan: pass after 2 s
+    v2-check-flow: pass after 2 s
+    ci: 7 passed, 0 failed
+
+The machine ran nothing else meanwhile. The steps of a group run side by side and are reported in order, so
+a time is that of the group up to the step's end: the first group took 937 s and the second 315 s.
+
+10. Not run
+===========
 
 The protocol models were not run; no protocol rule changed. Release 2.0 was not run with ``--release``.
 The equivalence of release 2.0 with release 1.2 was proved on the RTL of the partition only, with the word

@@ -42,7 +42,8 @@ frozen, equiv and record among them), and both hot measurements, which passed th
 status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
 beside the release run), and again on a fresh clone of the release commit `78733a0` (9 of 9 steps in 39
 minutes, alone). Since release 2.0, CI judges release 2.0 alone, and the 1.x releases are judged by
-`make signoff RELEASE=1.2`, `1.1` and `1.0`.
+`make signoff RELEASE=1.2`, `1.1` and `1.0`. CI passed on a fresh clone of `c77a045` with an empty home
+folder, 7 of 7 steps in 21 minutes (1,256 s) on the otherwise idle machine.
 `tb/pending` is empty.
 
 | Release | Commit | Sign-off |
