@@ -54,6 +54,11 @@ of release 1.0, because no pin, obstruction or outline moves. The timing views, 
 both levels are new, and the constraints are unchanged.
 ``make handoff RELEASE=1.0`` gives the views of release 1.0.
 
+The released design is release 1.2, whose views ``make handoff RELEASE=1.2`` builds. Without ``RELEASE``,
+``make handoff`` now builds the views of release 2.0, a new implementation that is not signed off: its
+outlines (partition 136.944 x 99.360 um, top 177.984 x 419.040 um), pin positions, timing views and power
+differ from release 1.2's, and chip integration should not take them until 2.0 is released.
+
 The corners are the kit's SS, TT and FF libraries. The source constraints source the sign-off installation's
 helper ``sdc.tcl``, which sets each port budget from a register clock pin at the clock's mean arrival. The
 written constraints need no helper, because they hold those reference pins and delays as resolved on the
