@@ -116,3 +116,10 @@ inversion_stf.shift.sdc           f032f926d230427458f9c0cffab11365  --
 inversion_stf.func.resolved.sdc   4b63e95901a96c6fbe30f62f5e83be3d  --
 inversion_stf.shift.resolved.sdc  c2c73a1c5f44cb692b955fd2d619c62c  --
 ================================  ================================  ================================
+
+Release 1.2 was built twice more in the same way after release 2.0 changed shared files: from a clean clone of
+``efce13d``, after the flow library had gained the level-folder setting and the re-placement around port
+registers, and from a clean clone of ``c573fa1``, after every shared change of release 2.0's first pass
+(23.9 minutes on 8 threads). Both builds gave the sums of the table above for all 20 views other than the GDS
+files, and the same sums without time stamps for both GDS files, so release 2.0 left release 1.2's build as
+it was.

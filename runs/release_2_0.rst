@@ -327,7 +327,15 @@ passed 7 of 7 steps in 1,256 s, against the aim of 30 minutes and release 1.2's 
 The machine ran nothing else meanwhile. The steps of a group run side by side and are reported in order, so
 a time is that of the group up to the step's end: the first group took 937 s and the second 315 s.
 
-10. Not run
+10. Release 1.2 unchanged
+=========================
+
+Before any shared file changed, release 1.2 was built from a clean clone of ``9efda99`` and the sums of its
+hand-off manifest were committed in ``release_1_2.rst``, section 4 (commit ``cdda294``). After the last shared
+change of this pass it was built again from a clean clone of ``c573fa1``: all 20 views other than the GDS
+files have the recorded sums, and both GDS files the recorded sums without time stamps.
+
+11. Not run
 ===========
 
 The protocol models were not run; no protocol rule changed. Release 2.0 was not run with ``--release``.
