@@ -22,12 +22,12 @@ comments and the top's leakage goal (``power_1_2.rst``), and no file that a layo
 
 The sign-off verdicts were as follows.
 
-==================  ==============  ======  ===============================================================
-Configuration       Verdict         Passed  Not applicable
-==================  ==============  ======  ===============================================================
-rx_port_power       SIGNOFF PASS    29      macros, antenna, rebuilt, levels, faults
-inversion_stf_power SIGNOFF PASS    31      antenna, rebuilt, faults
-==================  ==============  ======  ===============================================================
+===================  ==============  ======  ===============================================================
+Configuration        Verdict         Passed  Not applicable
+===================  ==============  ======  ===============================================================
+rx_port_power        SIGNOFF PASS    29      macros, antenna, rebuilt, levels, faults
+inversion_stf_power  SIGNOFF PASS    31      antenna, rebuilt, faults
+===================  ==============  ======  ===============================================================
 
 The lock check passed at both levels (2 of 2 items: no locked file missing or changed, no pending row beyond
 the locked list). The frozen check passed against the release 1.1 routed DEFs and equiv against the release
@@ -120,6 +120,6 @@ inversion_stf.shift.resolved.sdc  c2c73a1c5f44cb692b955fd2d619c62c  --
 Release 1.2 was built twice more in the same way after release 2.0 changed shared files: from a clean clone of
 ``efce13d``, after the flow library had gained the level-folder setting and the re-placement around port
 registers, and from a clean clone of ``c573fa1``, after every shared change of release 2.0's first pass
-(23.9 minutes on 8 threads). Both builds gave the sums of the table above for all 20 views other than the GDS
+(21.2 minutes on 8 threads). Both builds gave the sums of the table above for all 20 views other than the GDS
 files, and the same sums without time stamps for both GDS files, so release 2.0 left release 1.2's build as
 it was.
