@@ -153,7 +153,10 @@ hierarchy (flat)
                                                    691.0 ps               468.5 ps
 =============================== ================== ====================== ====================== ===========
 
-Every tree is within its limits. The partition's ``rx_clk`` trees are 5 to 25 ps longer than release 1.2's
+The plan was written into the specification during the first pass, after the partition's first trees
+(runs 81 and 82) and during the top's first run (run 84), not before them as the work order asked; the
+estimates for the partition's ``rx_clk`` trees therefore knew run 81's placement-stage figures. Every tree
+is within its limits. The partition's ``rx_clk`` trees are 5 to 25 ps longer than release 1.2's
 (194.2 to 219.3 ps at SS), where the word gates add a stage, and the flat ``rx_clk`` insertion is 357.4 ps
 against 350.3 ps, 23 ps under the limit. The ``core_clk`` tree across the hierarchy is 54 ps shorter than
 release 1.2's (534.8 ps), because the top is smaller. The Gray buses stay well within their bounds: at most
