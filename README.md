@@ -113,7 +113,8 @@ in [doc/img/rx_port_2_0_routed.png](doc/img/rx_port_2_0_routed.png) and
 [doc/img/inversion_stf_2_0_routed.png](doc/img/inversion_stf_2_0_routed.png).
 
 Release 2.0 is not signed off. Its first pass ran `make signoff` (93 minutes, status 2) at commit `a4502bb`,
-after which only the scan check's make variables, the pending rows, the record rows and documents changed.
+after which only the scan check's make variables, the outline goals of the freeze, the pending rows, the
+record rows and documents changed.
 Its results are listed in the following table against release 1.2's, and every 2.0 figure comes from that
 run (runs 95 to 102) unless the row says otherwise.
 
@@ -146,8 +147,9 @@ What is open in release 2.0:
   registers do (`tb/pending`).
 - Both leakage goals at SS, 100 C are missed: the partition leaks 0.396 mW against 0.259 mW, 0.143 mW of it
   in 250 word gates that the layout flow resized to SLVT `ICGx8DC`, and the top's own cells and SRAM models
-  1.246 mW against 1.108 mW, with 4,703 SLVT cells off the clock network (`tb/pending`). These are the first
-  attempts of the closing pass, which may take the release to OPEN if three well-founded attempts miss.
+  1.246 mW against 1.108 mW, with 4,703 SLVT cells off the clock network (`tb/pending`). Word gates out of
+  SLVT and a top repair with fewer SLVT cells are the closing pass's first attempts; a goal that three
+  well-founded attempts miss leaves the release OPEN.
 - The level check of the top fails on the partition's failed run, and both runs had no record row; the rows
   were written from those runs' reports afterwards, so the next whole run checks them (`tb/pending`).
 - The top's hold at FF is +5.7 ps on `egress_ready`, under release 1.2's +11.2 ps and its plan.
