@@ -13,9 +13,10 @@ v2_level_dir   = flow/$(1)_2_0
 # Testbench
 # ==============================================================================
 
-# The locked testbench with the release 1.1 bench patches, in 2.0's own folder
+# The locked testbench with the release 1.1 bench patches and the tests of the
+# port fixes, in 2.0's own folder
 V2_SOURCE     := $(V2_BUILD)/src
-V2_TB_PATCHES := $(sort $(wildcard eco/tb_*.patch))
+V2_TB_PATCHES := $(sort $(wildcard eco/tb_*.patch)) $(wildcard eco/port_fixes/tb_*.patch)
 
 $(V2_BUILD)/src.stamp: flow-force
 	$(call update_stamp,$(sort $(wildcard tb/*)) $(V2_TB_PATCHES),)

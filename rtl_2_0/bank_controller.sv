@@ -459,7 +459,7 @@ module bank_controller
       window_error    <= (window_total != 3'd0);
       duplicate_error <= duplicate_reject;
       slice_written   <= presence_set;
-      slice_left      <= 2'(in_valid && (in_word == 2'd3)) + 2'(in_discard);
+      slice_left      <= flush ? 2'd0 : 2'(in_valid && (in_word == 2'd3)) + 2'(in_discard);
     end
   end
 

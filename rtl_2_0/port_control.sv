@@ -186,6 +186,7 @@ module port_control (
     logic                   selected;
     logic                   reach;
     logic                   live;
+    logic                   waiting;
     logic                   fault;
     port_state_t            next_state;
 
@@ -195,8 +196,17 @@ module port_control (
     // Status reflects the current session only three cycles after enable
     assign live     = ctrl_enable[port] && (&enable_history);
 
-    // A flit dropped outside a slice leaves the ingress count unknown
-    assign fault    = live && (down_q[port] || framing_q[port]);
+    // A port that waits for its lanes to align, past the hold, sees only a
+    // lane reset in stat_down
+    assign waiting  = !ctrl_enable[port] && (quiet == '0);
+
+    // A flit dropped outside a slice leaves the ingress count unknown. The
+    // partition is enabled only while its lanes are aligned, so an alignment
+    // lost before its own status covers the session also takes the port
+    // down, as does a lane held in reset while the port waits.
+    assign fault    = (live && (down_q[port] || framing_q[port]))
+                   || (ctrl_enable[port] && !aligned_q[port])
+                   || (waiting && down_q[port]);
 
     always_comb begin
       next_state = state[port];
@@ -227,13 +237,16 @@ module port_control (
     // Partition enable
     // -------------------------------------------------------------------------
 
+    // Credits follow the enable. It waits for the lanes to align, because a
+    // slice sent on a credit before then would be dropped without an event.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         ctrl_enable[port] <= 1'b0;
         quiet             <= '0;
         enable_history    <= '0;
       end else begin
-        ctrl_enable[port] <= (next_state == UP) && !selected && (ctrl_enable[port] || (quiet == '0));
+        ctrl_enable[port] <= (next_state == UP) && !selected && aligned_q[port]
+                             && (ctrl_enable[port] || (quiet == '0));
         enable_history    <= {enable_history[1:0], ctrl_enable[port]};
         if (ctrl_enable[port]) begin
           quiet <= QUIET_START;

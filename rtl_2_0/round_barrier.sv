@@ -64,6 +64,7 @@ module round_barrier
   logic             any_present;
   logic             expired;
   logic             release_now;
+  logic             clear_pending;
 
   logic [7:0]  base_slot;
   logic [31:0] base_presence;
@@ -84,10 +85,14 @@ module round_barrier
 
   // One cycle: the AND of the base slot's 32 bits and the registered timer
   // compare. The base slot's bits are kept in a register of their own.
-  assign complete    = &(base_presence | base_incoming);
-  assign any_present = |presence;
-  assign expired     = timeout_enable && any_present && timer_reached;
-  assign release_now = !active && !base_load && !release_hold && (complete || expired);
+  // While a PORT_INIT's clear is applied, base_presence still holds the bits
+  // that it removes, so the round is not taken as complete in that cycle. A
+  // timed-out round may leave then, and reads the cleared bits.
+  assign clear_pending = |port_clear;
+  assign complete      = &(base_presence | base_incoming) && !clear_pending;
+  assign any_present   = |presence;
+  assign expired       = timeout_enable && any_present && timer_reached;
+  assign release_now   = !active && !base_load && !release_hold && (complete || expired);
 
   // ---------------------------------------------------------------------------
   // Stall timer
