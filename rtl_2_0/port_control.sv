@@ -186,8 +186,8 @@ module port_control (
     logic                   selected;
     logic                   reach;
     logic                   live;
-    logic                   waiting;
     logic                   fault;
+    logic                   rehold;
     port_state_t            next_state;
 
     assign selected = command_accept && (command_port == 2'(port));
@@ -196,17 +196,16 @@ module port_control (
     // Status reflects the current session only three cycles after enable
     assign live     = ctrl_enable[port] && (&enable_history);
 
-    // A port that waits for its lanes to align, past the hold, sees only a
-    // lane reset in stat_down
-    assign waiting  = !ctrl_enable[port] && (quiet == '0);
-
     // A flit dropped outside a slice leaves the ingress count unknown. The
     // partition is enabled only while its lanes are aligned, so an alignment
-    // lost before its own status covers the session also takes the port
-    // down, as does a lane held in reset while the port waits.
+    // lost before its own status covers the session also takes the port down.
     assign fault    = (live && (down_q[port] || framing_q[port]))
-                   || (ctrl_enable[port] && !aligned_q[port])
-                   || (waiting && down_q[port]);
+                   || (ctrl_enable[port] && !aligned_q[port]);
+
+    // A PORT_INIT of an UP port that waits for its lanes, past the hold,
+    // starts the hold as one of an enabled port does, so that the new
+    // session's first credit never comes sooner
+    assign rehold   = selected && (state[port] == UP) && (quiet == '0);
 
     always_comb begin
       next_state = state[port];
@@ -248,7 +247,7 @@ module port_control (
         ctrl_enable[port] <= (next_state == UP) && !selected && aligned_q[port]
                              && (ctrl_enable[port] || (quiet == '0));
         enable_history    <= {enable_history[1:0], ctrl_enable[port]};
-        if (ctrl_enable[port]) begin
+        if (ctrl_enable[port] || rehold) begin
           quiet <= QUIET_START;
         end else if (quiet != '0) begin
           quiet <= quiet - 1'b1;

@@ -14,35 +14,34 @@ lanes are aligned, and zero write-stream fields while the partition is disabled
  
 --- a/rtl/port_control.sv
 +++ b/rtl/port_control.sv
-@@ -186,6 +186,7 @@
-     logic                   selected;
+@@ -187,6 +187,7 @@
      logic                   reach;
      logic                   live;
-+    logic                   waiting;
      logic                   fault;
++    logic                   rehold;
      port_state_t            next_state;
  
-@@ -195,8 +196,17 @@
+     assign selected = command_accept && (command_port == 2'(port));
+@@ -195,8 +196,16 @@
      // Status reflects the current session only three cycles after enable
      assign live     = ctrl_enable[port] && (&enable_history);
  
 -    // A flit dropped outside a slice leaves the ingress count unknown
 -    assign fault    = live && (down_q[port] || framing_q[port]);
-+    // A port that waits for its lanes to align, past the hold, sees only a
-+    // lane reset in stat_down
-+    assign waiting  = !ctrl_enable[port] && (quiet == '0);
-+
 +    // A flit dropped outside a slice leaves the ingress count unknown. The
 +    // partition is enabled only while its lanes are aligned, so an alignment
-+    // lost before its own status covers the session also takes the port
-+    // down, as does a lane held in reset while the port waits.
++    // lost before its own status covers the session also takes the port down.
 +    assign fault    = (live && (down_q[port] || framing_q[port]))
-+                   || (ctrl_enable[port] && !aligned_q[port])
-+                   || (waiting && down_q[port]);
++                   || (ctrl_enable[port] && !aligned_q[port]);
++
++    // A PORT_INIT of an UP port that waits for its lanes, past the hold,
++    // starts the hold as one of an enabled port does, so that the new
++    // session's first credit never comes sooner
++    assign rehold   = selected && (state[port] == UP) && (quiet == '0);
  
      always_comb begin
        next_state = state[port];
-@@ -227,13 +237,16 @@
+@@ -227,15 +236,18 @@
      // Partition enable
      // -------------------------------------------------------------------------
  
@@ -58,8 +57,11 @@ lanes are aligned, and zero write-stream fields while the partition is disabled
 +        ctrl_enable[port] <= (next_state == UP) && !selected && aligned_q[port]
 +                             && (ctrl_enable[port] || (quiet == '0));
          enable_history    <= {enable_history[1:0], ctrl_enable[port]};
-         if (ctrl_enable[port]) begin
+-        if (ctrl_enable[port]) begin
++        if (ctrl_enable[port] || rehold) begin
            quiet <= QUIET_START;
+         end else if (quiet != '0) begin
+           quiet <= quiet - 1'b1;
 --- a/rtl/round_barrier.sv
 +++ b/rtl/round_barrier.sv
 @@ -64,6 +64,7 @@
