@@ -50,7 +50,26 @@ remove_shift_clock
 
 # cfg_clk is timed with core_clk as one family, but its tree of about 100
 # registers is far shorter than the core tree, which waits for the
-# partitions' own insertion, so its root is delayed to the core mean
+# partitions' own insertion, so its root is delayed to the core mean.
+# The partitions' scan_clk pins count among core_clk's register clock pins
+# in their two-mode timing views, with an arrival of -INF, which made the
+# core mean infinite: cfg_clk then took no root buffer, and hold repair
+# filled its crossings with some 4,700 buffers. The mean here leaves out
+# arrivals that are not finite.
+proc mean_register_arrival {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "clock: no register arrival for $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 delay_clock_to cfg_clk core_clk

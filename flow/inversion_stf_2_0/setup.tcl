@@ -108,10 +108,13 @@ set ::level(hold_margin)      8
 # hold step keeps that much in hand
 set ::level(fast_hold_margin) 18
 
-# Hold buffers are SLVT. The egress ready input is held between setup at SS
-# and hold at FF, and the RVT buffers that hold repair took first lose more
-# than twice at SS what they add at FF: with them it missed setup by 13 ps.
+# Hold buffers on the egress ready input are SLVT. That path is held between
+# setup at SS and hold at FF, and the RVT buffers that hold repair took first
+# lose more than twice at SS what they add at FF: with them it missed setup
+# by 13 ps. Every other path takes the usual buffers: SLVT hold buffers on
+# every path left 3,898 of them, and the top over its leakage goal.
 set ::level(hold_dont_use)    {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
+set ::level(hold_fast_ports)  {egress_ready}
 set ::level(route_adjustment) 0.25
 
 set ::level(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -167,7 +167,35 @@ proc design_repair {} {
     }
 }
 
-# Hold repair, with the buffer kinds that a level names kept out of it
+# Nets between the given ports and the registers next to them. The cone
+# search also returns the design itself, under an empty name, which is left
+# out with the registers.
+proc port_path_nets {patterns} {
+    set nets {}
+    foreach port [get_ports $patterns] {
+        lappend nets [get_nets -of_objects $port]
+        if {[get_property $port direction] eq "input"} {
+            set ends  [get_fanout -from $port -endpoints_only -only_cells -flat]
+            set cells [get_fanout -from $port -only_cells -flat]
+        } else {
+            set ends  [get_fanin -to $port -startpoints_only -only_cells -flat]
+            set cells [get_fanin -to $port -only_cells -flat]
+        }
+        foreach cell $cells {
+            if {[get_full_name $cell] eq "" || [lsearch -exact $ends $cell] >= 0} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend nets [get_nets -of_objects $pin]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Hold repair, with the buffer kinds that a level names kept out of it. A
+# level that names hold_fast_ports keeps them out only on those ports'
+# paths: the rest is repaired first, with those paths held.
 proc repair_hold {} {
     set barred {}
     if {[info exists ::level(hold_dont_use)]} {
@@ -183,6 +211,13 @@ proc repair_hold {} {
                 lappend barred $cell
             }
         }
+    }
+    if {[info exists ::level(hold_fast_ports)] && [llength $barred] > 0} {
+        set held [port_path_nets $::level(hold_fast_ports)]
+        set_dont_touch $held
+        repair_timing -hold -hold_margin $::level(hold_margin)
+        unset_dont_touch $held
+        puts "hold: [llength $held] nets of $::level(hold_fast_ports) held while the rest was repaired"
     }
     if {[llength $barred] > 0} {
         set_dont_use $barred

@@ -18,5 +18,12 @@ set ::clock_tree_built 1
 read_constraints shift
 set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
 
+# A level may ask more hold of its input ports here than their budget, where
+# sign-off's extraction reads those paths worse than the router's own
+if {[info exists ::level(shift_port_hold_margin)]} {
+    set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::level(shift_port_hold_margin)}] \
+        [get_ports $::level(shift_hold_ports)]
+}
+
 routed_repair
 save_stage shift

@@ -47,7 +47,10 @@ set ::level(power_pin_layer)  M6
 
 set ::level(tap_cell)         TAPCELL_ASAP7_75t_R
 set ::level(tap_distance)     25
-set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# Clock gates stay out of SLVT. The layout had resized 250 of the 256 word
+# gates to SLVT ICGx8DC, which leaked 0.143 mW at SS, 100 C, about six times
+# their LVT size.
+set ::level(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*_SL}
 set ::level(scan_enable)      scan_en
 set ::level(test_inputs)      {scan_en test_mode}
 set ::level(test_outputs)     {scan_out*}
@@ -58,6 +61,13 @@ set ::level(port_buffer)      BUFx4_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 
 set ::level(place_density)    0.72
+
+# The registers of the two east-edge inputs that carry timing stand at their
+# pins: wr_ready's register stood 55 um inside, behind the input buffer and
+# its reset gate, and missed setup by 2.8 ps at sign-off
+set ::level(port_registers)   {wr_ready ctrl_enable}
+set ::level(port_register_inset) 1.0
+set ::level(place_around_port_registers) 1
 
 # ------------------------------------------------------------------------------
 # Repair and routing
@@ -71,6 +81,12 @@ set ::level(slew_margin)      10
 # hierarchy than alone, so the hold margin keeps that much in hand
 set ::level(setup_margin)     5
 set ::level(hold_margin)      8
+
+# In the shift mode sign-off read the input ports' hold at FF up to 18 ps
+# worse than the router's own extraction (scan_in[6]: -9.9 against +8.2
+# ps), so the shift repair asks 20 ps more of those paths alone
+set ::level(shift_hold_ports)       {scan_in* lane_data_* lane_ctrl_* lane_valid_* wr_ready ctrl_*}
+set ::level(shift_port_hold_margin) 20
 
 # Every repair session loads all three corners, so that each port budget
 # counts from the same register as in sign-off
