@@ -140,14 +140,15 @@ module write_queue #(
   end
 
   // Idle outputs are held at zero, so that nothing undefined leaves the block.
-  // A send in the cycle in which enable falls is not presented.
+  // A send in the cycle in which enable falls or the reset begins is not
+  // presented.
   always_ff @(posedge clk) begin
-    if (bypass && enable) begin
+    if (bypass && enable && reset_n) begin
       wr_round <= head_round;
       wr_slice <= head_slice;
       wr_word  <= 2'd0;
       wr_data  <= head_bitmap[127:0];
-    end else if (send && enable) begin
+    end else if (send && enable && reset_n) begin
       wr_round <= entry_round[read_pointer];
       wr_slice <= entry_slice[read_pointer];
       wr_word  <= word;

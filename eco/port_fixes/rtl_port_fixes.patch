@@ -1,5 +1,5 @@
 Port re-initialization against the release decision and the credit counters, credits only while the
-lanes are aligned, and zero write-stream fields while the partition is disabled
+lanes are aligned, and zero write-stream fields while the partition is disabled or in reset
 
 --- a/rtl/bank_controller.sv
 +++ b/rtl/bank_controller.sv
@@ -93,22 +93,23 @@ lanes are aligned, and zero write-stream fields while the partition is disabled
    // Stall timer
 --- a/rtl/write_queue.sv
 +++ b/rtl/write_queue.sv
-@@ -139,14 +139,15 @@
+@@ -139,14 +139,16 @@
      end
    end
  
 -  // Idle outputs are held at zero, so that nothing undefined leaves the block
 +  // Idle outputs are held at zero, so that nothing undefined leaves the block.
-+  // A send in the cycle in which enable falls is not presented.
++  // A send in the cycle in which enable falls or the reset begins is not
++  // presented.
    always_ff @(posedge clk) begin
 -    if (bypass) begin
-+    if (bypass && enable) begin
++    if (bypass && enable && reset_n) begin
        wr_round <= head_round;
        wr_slice <= head_slice;
        wr_word  <= 2'd0;
        wr_data  <= head_bitmap[127:0];
 -    end else if (send) begin
-+    end else if (send && enable) begin
++    end else if (send && enable && reset_n) begin
        wr_round <= entry_round[read_pointer];
        wr_slice <= entry_slice[read_pointer];
        wr_word  <= word;
