@@ -6,10 +6,10 @@
 # and bench at both levels beside the layout flow, which runs to detailed
 # routing and the routed results; the early sign-off and the equivalence
 # proofs of the flow's netlists follow it, and then the floorplan and
-# routed-results checks. The earlier releases are judged by make signoff
-# RELEASE=1.2, 1.1 and 1.0.
+# routed-results checks and the partitions' write-stream fields while idle.
+# The earlier releases are judged by make signoff RELEASE=1.2, 1.1 and 1.0.
 CI_STEPS ?= signoff-function-rx_port_2_0+signoff-function-inversion_stf_2_0+v2-ci-flow \
-            v2-early+equiv-2.0 v2-check-floorplan+v2-check-flow
+            v2-early+equiv-2.0 v2-check-floorplan+v2-check-flow+check-idle-fields
 
 .PHONY: ci signoff-function-rx_port signoff-function-inversion_stf \
         signoff-function-rx_port_eco signoff-function-inversion_stf_eco \

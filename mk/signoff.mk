@@ -59,5 +59,5 @@ measure-rx_port_2_0_hot: signoff-rx_port_2_0
 measure-inversion_stf_2_0_hot: signoff-inversion_stf_2_0 measure-rx_port_2_0_hot
 
 # The project's own checks of what the sign-off command does not measure
-signoff-checks: check-layout scan-sim xprop-sim check-latency \
+signoff-checks: check-layout scan-sim xprop-sim check-latency check-idle-fields \
                 $(call release_pick,check-floorplan,check-floorplan,check-floorplan,v2-check-floorplan) check-flow check-views
