@@ -247,8 +247,8 @@ P2  Moving the SLVT clock trees to LVT takes     The clock network stays out of 
     insertion differently at SS and FF under a                                                power ECO layouts.
     frozen top tree.
 P3  The top's setup and hold stand within 0.13   At the top only threshold swaps of           Sign-off slack of ``inversion_stf_power``, and
-    ps of their floors, and rerouted nets or     non-register cells, outside the              its frozen check with ``nets_rerouted`` at most
-    changed register clock-pin loads move them.  ``egress_ready`` cone and clock branch, with 0.
+    ps of their floors, and rerouted nets or     non-register cells, outside the              its frozen check, which allows no net
+    changed register clock-pin loads move them.  ``egress_ready`` cone and clock branch, with rerouted.
                                                  no net rerouted; every batch re-timed and
                                                  backed out if it moves a floor path.
 P4  A ``power_mw`` goal at TT barely moves with  Hot configurations at SS, 100 C, with a       The runs of ``rx_port_power_hot`` and
@@ -294,6 +294,43 @@ G4  Gates add a stage for 96% of a lane's        Each tree is planned before its
 G5  CI took 39 to 40 minutes building the 1.x    CI judges 2.0 alone, from its own sources;   CI time on the 2.0 commits.
     chain, and building 2.0 beside it only adds  the earlier releases are judged by ``make
     time.                                        signoff RELEASE=1.2``, ``1.1`` and ``1.0``.
+=== ============================================ ============================================ ==============================================
+
+Port fixes
+==========
+
+The fixes of four defects at the block's and the partitions' ports (a PORT_INIT against the next release
+decision, the ingress count of a re-initialized port, credits before the lanes are aligned, and the write
+stream's fields while the partition is disabled) were worked through cycle by cycle against the requirements,
+the specification and the RTL, with short simulations of the port control, credit, barrier and egress units.
+The faults found are listed in the following table with the fix in the work and what covers it.
+
+=== ============================================ ============================================ ==============================================
+No. Failing case                                 Fix                                          Covered by
+=== ============================================ ============================================ ==============================================
+F1  A PORT_INIT of an UP port that waits for     Such a PORT_INIT starts the 128-cycle hold,  The testbench cases of the port fixes
+    its lanes starts no hold, so its 11 credits  as one of an enabled port does. A software   (``test=reinit``); the interface, Board
+    can come four cycles after the command       sequence that parks the port PENDING first   obligations.
+    cycle, before software has told the          is given for software that cannot answer
+    restarted board to count them.               within 128 cycles.
+F2  Three sentences still said that a PORT_INIT  The sentences give both outcomes: a          The specification, Port states, and the
+    at base delays the release of base by one    timed-out base leaves one cycle later, a     interface, Port commands and Requests that
+    cycle, which holds only for a timed-out      complete base waits for the resent slices    meet.
+    round.                                       or the stall timeout.
+F3  "Beat 0 four cycles after the release        The sentence adds "and no sooner than 32     The interface, Port commands.
+    decision" fails while the write window       cycles after beat 31 of the round before
+    after the previous readout runs.             it".
+F4  The specification took a waiting port down   The term is removed (F5), and the            The specification, Port states; the
+    on a lane reset at once, the interface and   documents agree that a waiting port stays    testbench cases of the port fixes
+    the RTL only after the hold.                 UP.                                          (``test=resets``).
+F5  A lane reset after an early PORT_INIT, as    A waiting port is no longer taken down by a  The testbench cases of the port fixes; the
+    the integration notes ask for a lane whose   lane reset: with no credit given, nothing    integration notes, Resets.
+    clock was stopped, took the port DOWN        is lost.
+    although no credit had been sent.
+F6  No obligation made a board send words        Board obligation 4 asks for words on every   The interface, Board obligations; the
+    before its first credit, and without them    lane from the restart, and the integration   integration notes, Resets.
+    the port never aligns, gets no credit and    notes say that such a port gets no credit
+    raises no event.                             and no interrupt.
 === ============================================ ============================================ ==============================================
 
 Cover

@@ -246,8 +246,10 @@ Reset             Clocks that must run while it is asserted
 
 A lane whose clock was stopped during a core reset must be reset again by its own ``rx_rst_n_N`` once its
 clock runs. The register interface accepts transfers once ``cfg_rst_n`` and ``core_rst_n`` have both been
-released, and after a core reset software sets BASE, if needed, and writes PORT_INIT for each port. The
-specification, Resets, states the effect of each reset alone, and the interface, Resets at the ports, gives
+released, and after a core reset software sets BASE, if needed, and writes PORT_INIT for each port. A port
+sends its first credit only once its lanes are locked and aligned, so software need not wait for LANE_LOCK
+before the PORT_INIT, and a lane reset before then costs nothing. A port whose aligned bit in PORT_STATE
+stays 0 receives no credit and raises no interrupt. The specification, Resets, states the effect of each reset alone, and the interface, Resets at the ports, gives
 the outputs while each reset is asserted. The constraints bound each reset pin to 600 ps to the first stage of
 its synchronizers and set no hold requirement, so the chip need not time the resets against any clock.
 

@@ -183,13 +183,25 @@ Slices and credits
 
 A slice is a header flit followed by the number of payload flits given in its length field (0 to 4). The
 block returns credits on ``credit_return[p]``, one pulse per credit, and one credit allows the board to send
-one slice of any size. A board holds no credits after a port re-initialization and receives 11 credits
-(the ingress space) in consecutive cycles once the port is UP, the first in the third cycle of UP. Further
-credits follow as slices leave the ingress and as rounds are read out. A credit is never taken back.
+one slice of any size. Credits are sent only while the port is UP and its partition is enabled, and the
+partition is enabled only while all four lanes of the port are locked and aligned (the aligned field of
+PORT_STATE). A board holds no credits after a port re-initialization and receives 11 credits (the ingress
+space) in consecutive cycles once the port is UP, the first in the third cycle after the cycle in which the
+port goes UP (its command cycle, or the cycle of the completion that makes base equal to S). A port whose
+lanes are not aligned then waits, and its first credit comes in the second cycle after the first cycle in
+which its aligned bit is 1. Further credits follow as slices leave the ingress and as rounds are read out.
+A credit is never taken back.
 
-Each time a port leaves UP, and each time a PORT_INIT is accepted for a port that is UP, the port's partition
-is held disabled for 128 core cycles so that the rest of the old stream drains, and no credit is sent in that
-time. A port that comes up again sooner receives its first credit once the 128 cycles have passed.
+The partition stays disabled until 128 core cycles have passed since it was last enabled, or since a
+PORT_INIT accepted while the port was UP and waited for its lanes, so that the rest of an old stream drains,
+and no credit is sent in that time. This applies each time a port leaves UP and each time a PORT_INIT is
+accepted for a port that is UP. A second PORT_INIT inside that time does not extend it. A credit counted in
+the command cycle of a PORT_INIT accepted for an UP port can still pulse in the first cycle after the command
+cycle, and none follows until the partition is enabled again.
+
+A port whose partition is enabled goes DOWN on any loss of lock or alignment. A port that is UP and waits
+for its lanes to align stays UP, and sends no credit until they are aligned. It raises no interrupt while
+it waits, and its aligned bit in PORT_STATE stays 0.
 
 A header whose encoding, length and count do not match (see the specification, Encodings and engines) gives
 no length that can be trusted. Its slice is discarded, and every flit up to the next header is dropped with
@@ -214,8 +226,15 @@ apart from rounds that then leave by the stall timeout.
 #. Slices are sent in (round, slice) order: slices 0 to 7 of a round, then the next round (16-bit modular).
    A round with no syndrome bits is sent as sparse slices with a count of 0, one header flit each.
 #. Before software writes PORT_INIT with start round S, the board is restarted with the same S. It drops its
-   remaining credits and starts at slice 0 of round S once new credits arrive.
-#. Markers go on all four lanes at the same word position, every 256 valid words.
+   remaining credits and starts at slice 0 of round S once new credits arrive. While the port is UP, the
+   restarted board counts no pulse until software, having read ``init_reject`` clear after the PORT_INIT,
+   tells it to. The old session's last pulse comes no later than the first cycle after the command cycle,
+   and the new session's first credit at least 128 cycles after it. Software that cannot tell the board
+   within those 128 cycles first writes a PORT_INIT with S = base + 32767, which holds the port PENDING
+   without credits, then restarts the board, and then writes PORT_INIT with the board's S.
+#. Markers go on all four lanes at the same word position, every 256 valid words. The board sends words on
+   every lane from its restart, whether or not it holds credits, because the port gives its first credit only
+   once its lanes are locked and aligned.
 #. Idles go at the same word positions on all four lanes, and every flit carries the same kind on all four
    lanes.
 #. Lane-to-lane skew stays within 12 words, and the lane rate within 1.0 GHz +/-300 ppm. All four lanes of
@@ -239,8 +258,8 @@ Field                                  Value in beat k
 ====================================== ==================================================================
 
 Word w of a slice is bits 128w+127 to 128w of its 512-bit detector bitmap. A slice is missing when it was not
-written before the round was released, which only happens in a release by the stall timeout. Rounds leave in
-increasing round order, and no round is skipped.
+written before the round was released, or when a PORT_INIT of its port cleared its presence bit, which only
+happens in a release by the stall timeout. Rounds leave in increasing round order, and no round is skipped.
 
 Once beat 0 of a round has been presented, a beat of that round is presented in every cycle n in which
 ``egress_ready`` was 1 in cycle n-2, until beat 31. The decoder may hold ``egress_ready`` low for any number
@@ -353,8 +372,10 @@ following holds, in which case the ``init_reject`` bit is set and nothing else c
 
 * S lies behind b, that is (S - b) mod 65536 is 32768 or more.
 * S equals b and the release of round b has started, that is, the release was decided in an earlier cycle.
-  The release of b is never decided in the command cycle of a PORT_INIT whose S equals b. It waits one cycle,
-  so such a PORT_INIT is accepted and the round leaves one cycle later than it would have without it.
+  The release of b is never decided in the command cycle of a PORT_INIT whose S equals b, so such a
+  PORT_INIT is accepted. A round whose stall timer has expired then leaves one cycle later than it would have
+  without it. A complete round is not released in the next cycle either, and waits for the port's resent
+  slices, because the PORT_INIT clears the port's presence bits (see below).
   Release 1.0 could decide the release in the command cycle and still accept the PORT_INIT.
 
 An accepted PORT_INIT moves the port to PENDING from any state at the end of the command cycle. The port's
@@ -363,7 +384,13 @@ bits are cleared in every round slot except the one being read out, so that the 
 without a duplicate error. The port goes UP in the first cycle in which base equals S, with base taken after
 any readout completion in that cycle, and its slot and ingress counters load 64 and 11. That cycle can be the
 command cycle itself, and a port that was UP then stays UP. The board must be restarted with the same S
-before PORT_INIT is written.
+before PORT_INIT is written. A word or discard of the old session that the flush drops adds nothing to the
+new ingress counter.
+
+The presence bits are cleared in the first cycle after the command cycle. In that cycle no round is released
+as complete. A round released by the stall timeout in that cycle reads the cleared bits, so the port's quarter
+is missing and the release counts as a timeout. While ``egress_ready`` is 1, beat 0 of a round is presented
+four cycles after its release decision, and no sooner than 32 cycles after beat 31 of the round before it.
 
 Base advances only by readouts, and the stall timer runs only while some slice is present. While no port is
 UP, base stops once the rounds already present have been read out, and a port brought up then must be given
@@ -419,20 +446,31 @@ PORT_INIT and a readout completion       For going UP, S is compared with base a
                                          rejection rules, S is compared with base before it.
 PORT_INIT with S equal to base during    Rejected, with ``init_reject`` set, from the cycle after the one in
 the release of base                      which the release of base is decided.
-PORT_INIT with S equal to base and the   The PORT_INIT goes first and is accepted. The release of base waits
-release decision of base in one cycle    for the next cycle.
+PORT_INIT with S equal to base and the   The PORT_INIT goes first and is accepted. A timed-out base is
+release decision of base in one cycle    released in the next cycle, and a complete base waits for the
+                                         port's resent slices or the stall timeout.
 PORT_INIT and a presence bit set for     The port's bits are cleared except in the slot under readout, and
 that port                                a word of the port still waiting for the bank sets none.
+PORT_INIT and the completion of a round  The round is not released as complete in the first cycle after the
+in the next cycle                        command cycle. It waits for the port's resent slices, or leaves by
+                                         the stall timeout and is counted as a timeout.
+PORT_INIT and a word 3 or discard of     The word or discard is dropped and adds nothing to the new ingress
+the port in the command cycle            counter, which starts at 11.
 Port reaching UP and readout completion  The counters load 64 and 11. The readout that made base equal to S
                                          adds nothing.
-Port reaching UP while one of its lanes  The port leaves UP for DOWN, with the ``port_down`` bit, two cycles
-is held in reset                         after its first credit pulse, and sends at most three pulses.
+Port reaching UP while one of its lanes  The port stays UP and sends no credit until the lane has left reset
+is held in reset, or before its lanes    and all four lanes are locked and aligned.
+are aligned
 Credit pulse and a slice leaving         Both are counted. The ingress counter loses one and gains one.
 Credit pulse, a word 3 and a discard     All are counted. The ingress counter loses one and gains two.
 Credit pulse and a readout completion    Both are counted. The slot counter loses one and gains 8.
 Credit pulse due and port leaving UP     A pulse can still follow in the first cycle after the port leaves
                                          UP, and none after that. The board drops its credits at the next
                                          re-initialization.
+Credit pulse due and PORT_INIT of an UP  A pulse can still follow in the first cycle after the command
+port                                     cycle, and none after that until the partition is enabled again.
+Second PORT_INIT of a port inside its    The hold is not restarted, and ends 128 cycles after it began.
+128-cycle hold
 Bank write and a readout read            The read goes first. The write waits in the staging of ten words,
                                          and ``wr_ready`` is 0 while more than five are held, so no word is
                                          lost.
@@ -465,15 +503,16 @@ the following table, with what the reset clears.
 Reset          Outputs while in reset           Cleared
 ============== ================================ ================================================
 core_rst_n     ``egress_valid``,                Every ``core_clk`` register of both levels, and
-               ``credit_return``,               the write side of all 16 lanes. Every register
+               ``credit_return``,               the write side of all 16 lanes, their lock
+                                                included. Every register
                ``round_tick`` and the AXI ready value returns to its reset value (base 0,
                outputs at 0. Lane words are     every port IDLE). Bank contents are kept but
                ignored.                         unused.
 cfg_rst_n      AXI ready and valid outputs and  The AXI state. Register values are kept,
                ``irq`` at 0                     because they are held on ``core_clk``.
-rx_rst_n_N     None. Lane N words are ignored.  Lane N lock and buffer. Port N/4 goes DOWN if it
-                                                was UP, and cannot stay UP while the reset is
-                                                held.
+rx_rst_n_N     None. Lane N words are ignored.  Lane N lock and buffer. Port N/4 goes DOWN if its
+                                                partition was enabled. An UP port that waits
+                                                for alignment stays UP and sends no credit.
 ============== ================================ ================================================
 
 A transfer offered in the first cycle after a reset rises is held by its ready output until the reset
@@ -510,19 +549,23 @@ Port                     Dir   Width Clock      Meaning
 ``wr_data``              out   128   core_clk   Word w, bits 128w+127 to 128w of the bitmap
 ``wr_discard``           out   1     core_clk   Pulse for a slice that left without being sent
 ``wr_ready``             in    1     core_clk   The top can take words
-``ctrl_enable``          in    1     core_clk   Port up when 1, ingress flushed and idle when 0. The top
-                                                holds it at 0 for at least 128 cycles between sessions
+``ctrl_enable``          in    1     core_clk   1 while the port is UP with its lanes aligned; ingress
+                                                flushed and idle when 0. The top holds it at 0 for at
+                                                least 128 cycles between sessions
 ``stat_lock``            out   4     core_clk   Per-lane lock, synchronized
 ``stat_aligned``         out   1     core_clk   Deskew is aligned
 ``stat_down``            out   1     core_clk   Lock loss, lane reset, overflow or lost alignment since
                                                 ``ctrl_enable`` rose. Held until ``ctrl_enable`` is 0.
                                                 Also 1 while a lane reset is asserted, whatever
                                                 ``ctrl_enable``
-``stat_crc_error``       out   1     core_clk   Pulse per slice discarded for CRC
-``stat_format_error``    out   1     core_clk   Pulse per slice discarded for encoding, length or count
+``stat_crc_error``       out   1     core_clk   Pulse per slice discarded for CRC, one cycle after its
+                                                ``wr_discard`` pulse
+``stat_format_error``    out   1     core_clk   Pulse per slice discarded for encoding, length or count,
+                                                one cycle after its ``wr_discard`` pulse
 ``stat_framing_error``   out   1     core_clk   Pulse per flit dropped outside a slice. The top then takes
                                                 an UP port DOWN
-``stat_slice``           out   1     core_clk   Pulse per slice sent, with its word 3. Not used by the top
+``stat_slice``           out   1     core_clk   Pulse per slice sent, one cycle after its word 3. Not used
+                                                by the top
 ``scan_clk``             in    1                Scan shift clock
 ``test_mode``            in    1     static     Clock roots to ``scan_clk``
 ``scan_en``              in    1     static     Scan path select
@@ -531,7 +574,7 @@ Port                     Dir   Width Clock      Meaning
 ======================== ===== ===== ========== ============================================================
 
 The write stream has no per-word handshake. The top drives ``wr_ready`` from a flop, the partition registers
-it, and the partition presents a word only in a cycle in which its registered copy is 1. The top takes every
+it, and the partition presents a word in cycle n only if ``wr_ready`` was 1 in cycle n-2. The top takes every
 word presented. The words of a slice are sent in order, word 0 first, and slices are never interleaved,
 although a slice can pause between words while ``wr_ready`` is low. ``wr_valid`` and ``wr_discard`` can be 1
 in the same cycle. The top counts a slice as having left the partition when it takes word 3 or a
@@ -540,4 +583,4 @@ in the same cycle. The top counts a slice as having left the partition when it t
 The partition registers ``ctrl_enable``. It can still present a word or a discard in the first two cycles after
 ``ctrl_enable`` falls and presents none after that, and the top drops every word and discard that arrives while
 its own ``ctrl_enable`` is 0. The top looks at ``stat_down`` and ``stat_framing_error`` only once
-``ctrl_enable`` has been 1 for three cycles.
+``ctrl_enable`` has been 1 for three cycles, and at ``stat_aligned`` while ``ctrl_enable`` is 1.

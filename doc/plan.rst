@@ -148,8 +148,10 @@ Encodings and engines
 =====================
 
 The bitmap B[511:0] of a slice starts at zero, and each encoding sets its bits as listed in the following
-table. A slice whose encoding is reserved, or whose length and count do not match as shown, is a format
-error and is discarded in the partition.
+table. A slice whose encoding is reserved, or whose length and count do not match as shown, is malformed
+and is discarded in the partition. A sparse count above 56 or a run-length count above 32 is malformed too.
+A malformed slice counts as a CRC error when the CRC over its header and the flits up to its length field
+fails, or when a header ends it early, and as a format error otherwise.
 
 ============ ======================= ============================ ===============================================
 Encoding     Length                  Entry layout in flit k       Effect
@@ -217,14 +219,16 @@ well-formed header's length follows from its encoding and count, so a single bit
 length or count field either leaves the length right or makes the header malformed. After a malformed
 header, every flit up to the next header belongs to its discarded slice and is dropped with it, without a
 further event. A bit error in one of these fields therefore costs only its own slice. For example, a raw slice
-whose length reads 0 ends at its header as a CRC error, and its four payload flits are dropped with it.
+whose length reads 0 ends at its header as a CRC error, and its four payload flits are dropped with it. The
+discard of a slice with a malformed header leaves once the flits of its length field or the next header have
+arrived.
 
 After a well-formed slice has ended, a payload flit that arrives before the next header is dropped and pulses
 ``stat_framing_error``, and the top takes the port down. The same holds for a flit ahead of the port's first
-header after it is enabled. Such a flit means that a header was lost on three or more lanes. It is the first
-payload flit of the lost slice, or the lost header flit itself when that slice has no payload (a sparse slice
-with a count of 0). The lost slice never returns its ingress space, so the port's ingress count can no longer
-be trusted, and software restores it with PORT_INIT.
+header after it is enabled. Such a flit means that a header was lost on three or more lanes. It is the lost
+header flit itself, and every flit of the lost slice pulses ``stat_framing_error``. The lost slice never
+returns its ingress space, so the port's ingress count can no longer be trusted, and software restores it
+with PORT_INIT.
 
 One loss still leaves no framing event. A header lost on three or more lanes directly after a malformed
 header is dropped with the malformed slice. It needs a header error that breaks the format followed by a
@@ -245,8 +249,8 @@ slice that finishes early waits behind a dense sparse slice dispatched before it
 the order. Each slice is sent as four words, word w being ``B[128w+127:128w]``, word 0 first.
 
 The write stream to the top has no per-word handshake. The top drives ``wr_ready`` from a flop, the
-partition registers it and presents a word only while its registered copy is 1, and the top takes every
-word presented. The top counts a slice as having left the partition when it takes word 3 or a
+partition registers it and presents a word in cycle n only if ``wr_ready`` was 1 in cycle n-2, and the top
+takes every word presented. The top counts a slice as having left the partition when it takes word 3 or a
 ``wr_discard`` pulse.
 
 The ready loop holds four registers: the top's ready flop, the partition's ready flop, the partition's output
@@ -380,8 +384,8 @@ Credits
 =======
 
 A credit lets a board send its next slice, in (round, slice) order. The top keeps two counters per port, and
-``credit_return[p]`` pulses for one cycle when the port is UP and both counters are above zero. Each pulse
-takes one from each counter. The counters are listed in the following table.
+``credit_return[p]`` pulses for one cycle when the port is UP, its partition is enabled and both counters are
+above zero. Each pulse takes one from each counter. The counters are listed in the following table.
 
 ================ ============ ============ ===========================================================
 Counter          Loaded       Width        Gains
@@ -389,7 +393,7 @@ Counter          Loaded       Width        Gains
 slots owed       64           10 bits,     8 at each readout completion while the port is UP, whether
                               saturating   or not every slice of the round arrived
 ingress space    F = 11       4 bits       1 for each slice that leaves the partition, written or
-                                           discarded
+                                           discarded, except one that a PORT_INIT's flush drops
 ================ ============ ============ ===========================================================
 
 A slot's credit returns once, when its round is read out. A board that obeys its credits therefore cannot
@@ -409,8 +413,8 @@ leaves 47 words, or 9 raw slices of 5 words per lane. With the 2 slices of the w
 engines also hold slices but are not counted, which keeps F the same for every ``ENGINE_COUNT``.
 
 With F credits circulating, a port passes F slices per credit loop, and one round per 64 cycles needs one
-slice per 8 cycles. The loop is the board turnaround plus about 40 core cycles inside the block, made up as in
-the following table.
+slice per 8 cycles. The loop is the board turnaround plus the time inside the block, whose main parts are
+listed in the following table.
 
 ================================================================= ============
 Part of the credit loop                                           Core cycles
@@ -424,26 +428,39 @@ ingress counter and ``credit_return`` flop                         1
 total                                                              about 40
 ================================================================= ============
 
-An estimate that spreads the writes evenly over the 64 cycles gives F x 8 - 40 = 48 core cycles. The banks
-write only inside the 32-cycle window between readouts, so the tighter count is 64 + 4 x (F - 8) - 40 = 36
-core cycles (26.7 ns). The largest board turnaround at which one round per 64 cycles holds is therefore 36 core
-cycles. The testbench's boards use 20 cycles.
+An estimate that spreads the writes evenly over the 64 cycles gives a turnaround of F x 8 - 40 = 48 core
+cycles. The banks write only inside the 32-cycle window between readouts, so the tighter count is
+64 + 4 x (F - 8) - 40 = 36 core cycles. The loop of the block is longer than these parts add up to. In the
+testbench's ppm runs extended to 100 rounds (every port at -300 or +300 ppm, one lane of each port 12 words
+behind another, raw slices sent whenever a credit is held, ``egress_ready`` at 1), the mean round period is
+64.00 cycles up to a turnaround of 26 core cycles, 64.01 to 64.03 at 27, 64.2 at 30 and 66.4 at 36. The
+loop inside the block is therefore about 64 + 4 x (F - 8) - 26 = 50 core cycles, and the largest board
+turnaround at which one round per 64 cycles holds is 26 core cycles (19.3 ns). The testbench's boards use
+20 cycles.
 
 Port states
 ===========
 
 Each port has the states in the following table, held in the top on ``core_clk``. ``ctrl_enable`` is 1 in
-UP only.
+UP only, while the port's four lanes are locked and aligned, and once 128 cycles have passed since it was
+last 1 or since a PORT_INIT accepted while the port was UP and waited for its lanes.
 
 ========== ============== ========= ====================================================================
 State      ctrl_enable    Credits   Entered
 ========== ============== ========= ====================================================================
 IDLE       0              none      By the core reset
 PENDING    0              none      By an accepted PORT_INIT with start round S, from any state
-UP         1              yes       From PENDING when base equals S. The counters load 64 and F.
-DOWN       0              none      From UP when ``stat_down`` is 1 or ``stat_framing_error`` pulses.
-                                    Sets the ``port_down`` bit.
+UP         1 when aligned yes, when From PENDING when base equals S. The counters load 64 and F.
+                          enabled
+DOWN       0              none      From UP when ``stat_down`` is 1 or ``stat_framing_error`` pulses, or
+                                    the alignment is lost, while ``ctrl_enable`` is 1. Sets the
+                                    ``port_down`` bit.
 ========== ============== ========= ====================================================================
+
+Credits wait for alignment, because the lanes drop every word before they are locked and aligned, and a
+slice sent on a credit then would be lost without an event. Once the partition is enabled, any loss of lock
+or alignment takes the port down. An UP port that waits for alignment stays UP, with no credit and no
+event, and a lane reset in that time costs nothing.
 
 A port is brought up in two steps. Software first restarts the board with start round S, and the board then
 waits at slice 0 of round S for its first credit. Software then writes PORT_INIT with the same S. Credits are
@@ -457,7 +474,10 @@ An accepted PORT_INIT flushes the port's ingress and drops the port's words stil
 and write staging. It also clears the port's presence bits in every slot except the one under readout. A
 presence bit left set would be credited once in the 64 loaded at UP and again when its round is read out,
 which puts the board a round beyond the window. The board resends its rounds from S into empty slots, and
-no duplicate error is raised.
+no duplicate error is raised. The clear acts in the cycle after the command cycle, while the release decision
+still reads the old bits, so no round is released as complete in that cycle. A round whose stall timer
+expires then leaves with the cleared bits, and counts as a timeout. A word or discard of the old session
+that the flush drops adds nothing to the new ingress counter, which starts at F.
 
 A PORT_INIT is rejected, with ``init_reject`` set and nothing else changed, in the following cases:
 
@@ -466,8 +486,9 @@ A PORT_INIT is rejected, with ``init_reject`` set and nothing else changed, in t
 * S equals base and the release of base has started. The slots of that round return at its readout
   completion, and crediting them at PORT_INIT as well would also put the board a round beyond the window.
   The release starts in the cycle in which it is decided. It is never decided in the command cycle of a
-  PORT_INIT whose S equals base, but waits one cycle, so that such a PORT_INIT is judged before the release
-  starts and is accepted, and every later one is rejected. Release 1.0 could decide the release in that cycle
+  PORT_INIT whose S equals base, so that such a PORT_INIT is judged before the release starts and is
+  accepted, and every later one is rejected. A timed-out base then leaves one cycle later, and a complete
+  base waits for the port's resent slices, since its presence bits are cleared. Release 1.0 could decide the release in that cycle
   and still accept the PORT_INIT, because the slot was marked closed only from the next cycle.
 
 The stall timer counts only while a presence bit is set. While no port is UP, base therefore stops once the
@@ -477,8 +498,9 @@ then goes UP at the PORT_INIT. If base has moved in the meantime the PORT_INIT i
 is repeated with the new base. After a core reset base is 0. A BASE write takes effect only while every port
 is IDLE or DOWN.
 
-A lane reset, a lock loss, a buffer overflow, a lost alignment or a framing event takes an UP port to DOWN.
-Its ingress is flushed and its rounds then leave by the timeout until software re-initializes it.
+A lane reset, a lock loss, a buffer overflow, a lost alignment or a framing event takes an UP port whose
+partition is enabled to DOWN. Its ingress is flushed and its rounds then leave by the timeout until software
+re-initializes it.
 
 Round rate and engine count
 ===========================
@@ -577,13 +599,14 @@ table.
 Reset           Effect of the reset alone
 =============== ===========================================================================================
 core_rst_n      Resets every ``core_clk`` register of both levels and, from each partition's synchronized
-                core reset through each lane's reset synchronizer, the write side of all 16 lanes, so the
-                Gray pointers restart together. Base is 0, every port is IDLE and no credit is sent until
+                core reset through each lane's reset synchronizer, the write side of all 16 lanes, their
+                lock included, so the Gray pointers restart together. Base is 0, every port is IDLE and no credit is sent until
                 software sets the start rounds.
 cfg_rst_n       Resets the register block only. The core-side copies of the controls, the status bits and
                 the counters are kept.
 rx_rst_n_N      Resets lane N and, through a ``core_clk`` synchronizer, the core side of its buffer.
-                Deskew of port N/4 returns to SEARCH and an UP port goes DOWN. Other ports continue.
+                Deskew of port N/4 returns to SEARCH and an UP port whose partition is enabled goes DOWN.
+                Other ports continue.
 =============== ===========================================================================================
 
 A reset must stay asserted until every flop that it clears has been reset and every synchronizer behind them
