@@ -122,6 +122,19 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 100   inversion_stf  sign-off of run 98                     +9.8       0             +5.7       0         0      8,126         ``release_2_0.rst``
 101   rx_port        hot measurement of run 97              --         --            --         --        --     --            ``release_2_0.rst``
 102   inversion_stf  hot measurement of run 98              --         --            --         --        --     --            ``release_2_0.rst``
+103   rx_port        routed, fixes, input regs at pins      +24.5      0             +4.3       --        0      --            ``port_fixes.rst``
+104   inversion_stf  routed, port fixes                     +19.0      0             +12.0      --        0      --            ``port_fixes.rst``
+105   inversion_stf  routed, RVT hold buffers first         met        0             +17.9      --        0      --            ``port_fixes.rst``
+106   inversion_stf  routed, cfg_clk root delay             met        0             +18.0      --        0      --            ``port_fixes.rst``
+107   rx_port        sign-off slack of run 103, swaps       +37.6      0             -9.9       --        0      --            ``port_fixes.rst``
+108   rx_port        routed, shift hold margin on ports     +11.5      0             +8.2       312       0      9,664         ``port_fixes.rst``
+109   rx_port        sign-off slack of run 108, swaps       +10.4      0             +6.7       --        0      9,616         ``port_fixes.rst``
+110   inversion_stf  routed, reviewed RTL                   +9.6       0             +18.0      1         0      68,127        ``port_fixes.rst``
+111   inversion_stf  routed, held nets mended               +8.5       0             +18.0      1         0      68,128        ``port_fixes.rst``
+112   inversion_stf  sign-off slack of run 111, swaps       +7.5       0             +16.9      --        0      --            ``port_fixes.rst``
+113   rx_port        hot measurement of run 109             --         --            --         --        --     --            ``port_fixes.rst``
+114   inversion_stf  hot measurement of run 112             --         --            --         --        --     --            ``port_fixes.rst``
+115   rx_port        sign-off of run 109                    +10.4      0             +6.7       0         0      9,616         ``port_fixes.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -138,7 +151,11 @@ also the sign-off command's (``power_1_2.rst``, ``release_1_2.rst``); run
 69's figures are sign-off's. Runs 57, 58, 68, 78 and 79 measure power only. Runs 80 to 102 are release 2.0's
 first pass (``release_2_0.rst``); runs 90, 91 and 97 to 100 give sign-off's
 figures or the swap stage's on sign-off's extraction, and the area of runs 99
-and 100 is sign-off's cell area.
+and 100 is sign-off's cell area. Runs 103 to 115 are release 2.0's second
+pass with the port fixes (``port_fixes.rst``); runs 107, 109, 112 and 115
+give sign-off's figures, "met" marks a flow run whose worst slack was not
+kept, and its overflow column counts global-route cells over capacity after
+repair, which detailed routing cleared.
 
 2. Cell counts
 ==============
