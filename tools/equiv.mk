@@ -209,15 +209,18 @@ $(foreach level,rx_port inversion_stf,$(eval $(call equiv_eco_rules,$(level))))
 # golden only. Both jobs have to pass: registers paired with each word's
 # clock gate standing for its enable, and registers free with the gates read
 # as cells.
-EQUIV_AGAINST_BUILD ?= $(EQUIV_2_0_BUILD)/against_1_2
-EQUIV_AGAINST_JOBS  := gated_paired gated_free
+EQUIV_AGAINST_BUILD   ?= $(EQUIV_2_0_BUILD)/against_1_2
+EQUIV_AGAINST_JOBS    := gated_paired gated_free
+EQUIV_AGAINST_NAME    ?= 1.2
+EQUIV_AGAINST_READY   ?= $(ECO_BUILD)/src/.patched
+EQUIV_AGAINST_SOURCES ?= $(EQUIV_ECO_SOURCES_rx_port)
 
-$(EQUIV_AGAINST_BUILD)/ref/ref.v: $(ECO_BUILD)/src/.patched tools/equiv.mk
+$(EQUIV_AGAINST_BUILD)/ref/ref.v: $(EQUIV_AGAINST_READY) tools/equiv.mk
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@$(SYNTH) ref --top rx_port $(addprefix --lib ,$(EQUIV_LIBERTY_rx_port)) \
 	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUT)) \
-	    --findings $(@D)/ref.findings -o $@ $(EQUIV_ECO_SOURCES_rx_port) > $(@D)/ref.log 2>&1 \
+	    --findings $(@D)/ref.findings -o $@ $(EQUIV_AGAINST_SOURCES) > $(@D)/ref.log 2>&1 \
 	    || { rm -f $@; tail -20 $(@D)/ref.log; exit 1; }
 
 $(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v: $(EQUIV_2_0_SOURCES_rx_port) tools/equiv/gates.tcl tools/equiv.mk
@@ -235,7 +238,7 @@ define equiv_against_rules
 equiv-2.0-against-1.2-$(1): $(EQUIV_AGAINST_BUILD)/ref/ref.v $(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v
 	@rm -rf $(EQUIV_AGAINST_BUILD)/$(1)
 	@mkdir -p $(EQUIV_AGAINST_BUILD)/$(1)/in
-	@echo "equiv: rx_port $(1): the 2.0 RTL against the 1.2 RTL"
+	@echo "equiv: rx_port $(1): the 2.0 RTL against the $(EQUIV_AGAINST_NAME) RTL"
 	@cp $(EQUIV_AGAINST_BUILD)/ref/ref.v $(EQUIV_AGAINST_BUILD)/ref/ref.v.boxes $(EQUIV_AGAINST_BUILD)/$(1)/in/
 	@tclsh tools/equiv/drop_ports.tcl rx_port $(EQUIV_AGAINST_BUILD)/gates/rx_port.gates.v \
 	    $(EQUIV_AGAINST_BUILD)/$(1)/in/net.v $$(EQUIV_SCAN_OUT)
@@ -253,5 +256,13 @@ $(foreach job,$(EQUIV_AGAINST_JOBS),$(eval $(call equiv_against_rules,$(job))))
 equiv-2.0-against-1.2:
 	@status=0; \
 	for job in $(EQUIV_AGAINST_JOBS); do $(MAKE) --no-print-directory equiv-2.0-against-1.2-$$job || status=1; done; \
-	if [ $$status -eq 0 ]; then echo "equiv: rx_port 2.0 against 1.2: PASS"; else echo "equiv: rx_port 2.0 against 1.2: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "equiv: rx_port 2.0 against $(EQUIV_AGAINST_NAME): PASS"; else echo "equiv: rx_port 2.0 against $(EQUIV_AGAINST_NAME): FAIL"; fi; \
 	exit $$status
+
+# The 2.0 partition against the release 1.x sources with the port fixes,
+# which 2.0 carries and release 1.2 does not
+.PHONY: equiv-2.0-against-fixes-1
+equiv-2.0-against-fixes-1: fixes-1-source
+	@$(MAKE) --no-print-directory equiv-2.0-against-1.2 EQUIV_AGAINST_NAME="1.x with the port fixes" \
+	    EQUIV_AGAINST_BUILD=$(EQUIV_2_0_BUILD)/against_fixes_1 EQUIV_AGAINST_READY=$(FIX1_SOURCE)/.patched \
+	    EQUIV_AGAINST_SOURCES="$(subst $(ECO_SOURCE)/,$(FIX1_SOURCE)/,$(EQUIV_ECO_SOURCES_rx_port))"
