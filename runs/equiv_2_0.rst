@@ -140,12 +140,34 @@ because the gates no longer stand for enables:
 The free job ended with ``no relation between the registers was found``.
 Both count as failures.
 
-5. Open items
+5. Against the release 1.x sources with the port fixes
+=======================================================
+
+The port fixes change the partition's write queue: its stream fields no longer load in the cycle in which
+enable falls or the reset begins. Release 2.0 carries them and release 1.2 does not, so after commit
+``2065f68`` the partition of 2.0 is no longer equal to release 1.2's RTL. ``make equiv-2.0-against-1.2``
+now fails, as it must: the paired job ends ``INCONCLUSIVE (exit 2): unmatched-registers _92072_[0]:data
+differs``, and the free job ``no-reset the designs differ from some power-up, but no difference was found
+after a reset``. ``make equiv-2.0-against-fixes-1`` runs the same two jobs with the release 1.x sources
+and the same fixes (``make fixes-1-source``) as the golden, and both pass at commit ``48b6ddd`` with the
+working tree's ``tools/equiv.mk``:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ... clock_gates: as_enables
+   equiv: rx_port gated_paired: exit 0 after 310 s
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one) ...
+   equiv: rx_port gated_free: exit 0 after 113 s
+   equiv: rx_port 2.0 against 1.x with the port fixes: PASS
+
+The top against the 1.x sources is not proved, as before.
+
+6. Open items
 =============
 
 The following were not run or are not covered:
 
-- ``equiv-2.0-against-1.2`` is not among the CI steps.
+- ``equiv-2.0-against-1.2`` and ``equiv-2.0-against-fixes-1`` are not among the CI steps.
 - The threshold-swapped layouts in build/flow_2_0/power are not proved
   against the synthesized netlists.
 - The paired job against 1.2 took 2 s on the RTL before 6586bca, where the
