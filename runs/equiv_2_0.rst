@@ -149,8 +149,7 @@ enable falls or the reset begins. Release 2.0 carries them and release 1.2 does 
 now fails, as it must: the paired job ends ``INCONCLUSIVE (exit 2): unmatched-registers _92072_[0]:data
 differs``, and the free job ``no-reset the designs differ from some power-up, but no difference was found
 after a reset``. ``make equiv-2.0-against-fixes-1`` runs the same two jobs with the release 1.x sources
-and the same fixes (``make fixes-1-source``) as the golden, and both pass at commit ``48b6ddd`` with the
-working tree's ``tools/equiv.mk``:
+and the same fixes (``make fixes-1-source``) as the golden, and both pass (commit ``6070fd0``):
 
 .. code-block:: text
 
