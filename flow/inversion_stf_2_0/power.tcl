@@ -48,3 +48,12 @@ set ::power(kept_port_cones)  *
 
 # Batches in ps of setup slack above floor plus band
 set ::power(tiers)        {200 100 50 25 10 0}
+
+# Flat timing of the hierarchy refers the egress_ready budget to the mean
+# clock arrival of all registers, which the partitions' set some 60 ps after
+# the top's own, and read -10.1 ps on it where the top alone read +10.3 ps.
+# Its input buffer and reset gate go to SLVT, at a cost in hold at the fast
+# corner of the top alone.
+set ::power(fast_port_paths)  {egress_ready}
+set ::power(fast_port_hold)   3.0
+

@@ -501,6 +501,43 @@ if {![floors_held]} {
     error "flow: the swaps moved a path that stood within the band"
 }
 
+# ------------------------------------------------------------------------------
+# Fast port paths
+# ------------------------------------------------------------------------------
+
+# A level may name ports whose cells up to their registers go to SLVT after
+# the swaps, to give setup to a budget that flat timing of the hierarchy
+# reads worse than the level alone. The hold that this costs must leave
+# fast_port_hold ps at the fast corner on both extractions.
+if {[info exists ::power(fast_port_paths)]} {
+    foreach net [port_path_nets $::power(fast_port_paths)] {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $pin]
+            set name [db_name $cell]
+            set master [get_property $cell ref_name]
+            if {[flavour $master] in {"" SL}} {
+                continue
+            }
+            if {![dict exists $original $name]} {
+                dict set original $name $master
+                dict set cells $name $cell
+            }
+            set_master $name [with_flavour $master SL]
+            dict set changed $name 1
+            puts "power: $name from $master to SLVT on a fast port path"
+        }
+    }
+    foreach corner {fast flow_fast} {
+        set path_end [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+        set hold [sta::time_sta_ui [$path_end slack]]
+        if {$hold < $::power(fast_port_hold)} {
+            error [format "flow: the fast port paths leave hold at %.3f ps at corner %s" $hold $corner]
+        }
+    }
+    lassign [worst_slacks] end_setup end_hold
+    puts [format "power: with the fast port paths, worst setup %.3f ps, hold %.3f ps" $end_setup $end_hold]
+}
+
 set channel [open $::flow_build/power_cells.txt w]
 foreach name [lsort [dict keys $changed]] {
     lassign [cell_slack $name] setup hold
