@@ -18,8 +18,10 @@ SIGNOFF_REST    = $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS))
 # configurations; release 1.2 builds both and then the power ECO, and also
 # measures it at the hot corner. Release 2.0 builds from its own sources
 # alone. Two runs go side by side: the project's checks beside the
-# partition, and each measurement beside the next level.
-signoff: $(call release_pick,flow,flow eco,flow eco power-eco power-views,v2-flow v2-power-eco v2-power-views)
+# partition, and each measurement beside the next level. The bench copy is
+# made first, because the checks would otherwise make it anew while a
+# sign-off run reads it.
+signoff: $(call release_pick,flow,flow eco,flow eco power-eco power-views,v2-flow v2-power-eco v2-power-views v2-source)
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-all || status=1; \
