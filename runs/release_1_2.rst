@@ -122,4 +122,7 @@ Release 1.2 was built twice more in the same way after release 2.0 changed share
 registers, and from a clean clone of ``c573fa1``, after every shared change of release 2.0's first pass
 (21.2 minutes on 8 threads). Both builds gave the sums of the table above for all 20 views other than the GDS
 files, and the same sums without time stamps for both GDS files, so release 2.0 left release 1.2's build as
-it was.
+it was. Release 2.0's second pass changed shared files again (the flow library's hold repair, shift step and
+swap stage gained settings that only release 2.0 sets, and the make files new targets). A clean clone of
+``12617c6`` built release 1.2 with ``make handoff RELEASE=1.2`` in 36.6 minutes on 8 threads, beside a
+sign-off run, and gave the same sums for all 22 views, the GDS files without time stamps.
