@@ -135,6 +135,10 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 113   rx_port        hot measurement of run 109             --         --            --         --        --     --            ``port_fixes.rst``
 114   inversion_stf  hot measurement of run 112             --         --            --         --        --     --            ``port_fixes.rst``
 115   rx_port        sign-off of run 109                    +10.4      0             +6.7       0         0      9,616         ``port_fixes.rst``
+116   rx_port        sign-off, make signoff of 15c45e7      +18.0      0             +6.7       --        0      9,601         ``port_fixes.rst``
+117   inversion_stf  sign-off, make signoff of 15c45e7      +24.9      0             +7.5       --        0      7,876         ``port_fixes.rst``
+118   rx_port        hot measurement of run 116             --         --            --         --        --     --            ``port_fixes.rst``
+119   inversion_stf  hot measurement of run 117             --         --            --         --        --     --            ``port_fixes.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1
@@ -151,9 +155,10 @@ also the sign-off command's (``power_1_2.rst``, ``release_1_2.rst``); run
 69's figures are sign-off's. Runs 57, 58, 68, 78 and 79 measure power only. Runs 80 to 102 are release 2.0's
 first pass (``release_2_0.rst``); runs 90, 91 and 97 to 100 give sign-off's
 figures or the swap stage's on sign-off's extraction, and the area of runs 99
-and 100 is sign-off's cell area. Runs 103 to 115 are release 2.0's second
-pass with the port fixes (``port_fixes.rst``); runs 107, 109, 112 and 115
-give sign-off's figures, "met" marks a flow run whose worst slack was not
+and 100 is sign-off's cell area. Runs 103 to 119 are release 2.0's second
+pass with the port fixes (``port_fixes.rst``); runs 107, 109, 112, 115, 116
+and 117 give sign-off's figures, and the area of runs 116 and 117 is
+sign-off's cell area, "met" marks a flow run whose worst slack was not
 kept, and its overflow column counts global-route cells over capacity after
 repair, which detailed routing cleared.
 

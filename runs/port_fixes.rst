@@ -5,7 +5,7 @@ Port fixes and release 2.0's second pass
 Four defects at the block's and the partitions' ports were fixed in both source sets, the fixes were
 reviewed cycle by cycle, and release 2.0 was laid out again with them. This record gives the tests and their
 results before and after the fixes, the credit loop measurement that corrected the specification, and the
-layout runs 103 to 115 with the causes of each change.
+layout runs 103 to 119 with the causes of each change and the sign-off.
 
 1. Defects and fixes
 ====================
@@ -163,3 +163,65 @@ with the first pass's hold settings. Both leakage goals (0.259 and 1.108 mW, rel
 in runs 113 and 114 after the swap stage, whose floors were each layout's own sign-off slack. Run 115,
 a whole sign-off of the swapped partition of run 109, passed every check but the record, whose power figure
 had moved (16.219 against 16.685 mW).
+
+5. Sign-off
+===========
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``12617c6`` with an empty build folder. It
+built both levels from synthesis to the swapped layouts and their views, and the project's checks passed,
+but the partition's sign-off found no bench copy, because the checks beside it made that copy while it ran
+(bench, coverage, mutants, gatesim, power and ir checks errored). The make files were fixed so that the
+copy comes first (``15c45e7``, no other file changed), the clone was brought to that commit, and
+``make signoff SIGNOFF_ARGS=--record`` was run again in it. It rebuilt nothing, since every stage's inputs
+were the same, and ran every sign-off and check. Its results:
+
+The verdicts and main figures of the second run are listed in the following table.
+
+========================== ================== ================== ==================== ============
+Configuration              Verdict            Setup, hold (ps)   Power (mW)           IR drop
+========================== ================== ================== ==================== ============
+``rx_port_2_0``            SIGNOFF PASS, 27   +17.956, +6.749    15.988 at TT         0.38%
+``inversion_stf_2_0``      SIGNOFF PASS, 29   +24.947, +7.450    120.800 at TT        1.24%
+``rx_port_2_0_hot``        goals failed       --                 leakage 0.25948      0.37%
+``inversion_stf_2_0_hot``  goals met          --                 leakage 0.855        1.34%
+========================== ================== ================== ==================== ============
+
+The sign-off command's last lines of the two level runs:
+
+.. code-block:: text
+
+   figures: bench_round_cycles=64 bench_release_latency=20 synth_cells=45559 ... power_mw=15.988
+            period_ns=0.7407 setup_slack_ns=0.017956 hold_slack_ns=0.006749
+   SIGNOFF PASS rx_port_2_0: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_round_cycles=64 bench_release_latency=20 synth_cells=29888 ... power_mw=120.8
+            period_ns=0.7407 setup_slack_ns=0.024947 hold_slack_ns=0.00745
+   SIGNOFF PASS inversion_stf_2_0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's worst hold is the ``egress_ready`` path at FF (+7.45 ps), which the swap stage's SLVT move cost
+about 6 ps. The partition's hot measurement missed its leakage goal, release 1.2's 0.259 mW, by 0.5 uW
+(``fail leakage_power_mw: 0.25948 (at most 0.259)``). Run 113 had met it at 0.241 mW on the layout before the
+write stream's reset term, which adds 217 cells in synthesis, and the final layout's swap stage changed 2,622
+cells under its own floors. The miss stands in ``tb/pending``.
+
+
+The project's checks passed in that run: clocks and Gray buses at both levels and corners (worst Gray bus
+skew 41.2 ps and launch to first flop 167.3 ps at SS), flat timing in both modes at SS and FF (functional
+setup +12.0 ps at SS, hold +4.0 ps at FF; shift hold +21.8 and +8.1 ps; flat ``rx_clk`` at most 367.3 ps
+with 31.0 ps of skew, ``core_clk`` 482.0 ps with 71.1 ps of skew), the scan shift of 8 and 40 chains, the
+four-state reset check, the release latency probe (worst 22 cycles in 50 paced runs), the write-stream
+probe (18 slices cut), the floorplan check (27 of 27 and 34 of 34), the routed-results check and the views.
+CI passed 8 of 8 steps on a fresh clone of ``12617c6`` with an empty home folder, in 34.7 minutes beside
+the first of those runs.
+
+6. Not done
+===========
+
+- The partition's shift repair asks 20 ps more hold of its input ports because sign-off's extraction reads
+  those paths up to 18 ps worse than the flow's own. The cause of the difference was not found.
+- The ``egress_ready`` input meets flat timing only with its input buffer and reset gate in SLVT, which
+  costs the top alone about 6 ps of hold at FF on that path. The top's own registers arrive some 60 ps
+  before the partitions' in flat timing (skew 71.1 ps against the 120 ps allowed); the top tree was not
+  balanced closer.
+- The release 1.x top runs the same ``cfg_clk`` balance with two-mode partition views, so it may have met
+  the same infinite mean. This was found by reasoning and was not checked on a 1.x build.
+- Surviving mutants were not answered: at the partition 4, 11 and 93, at the top 5, 6 and 12, in the sign-off run and in CI.

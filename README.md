@@ -17,6 +17,13 @@ partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
+Release 2.0, which carries the port fixes (section Port fixes), had its second pass (section Release 2.0).
+Both of its levels are signed off: in a clean clone, `make signoff SIGNOFF_ARGS=--record` gave
+**SIGNOFF PASS** at `rx_port_2_0` (27 checks passed) and at `inversion_stf_2_0` (29 checks passed), and every
+project check passed. Its hot measurement of the partition missed the leakage goal by 0.5 uW (`tb/pending`),
+so release 2.0 is not yet released. Release 1.2, described next, remains the released design. It carries the
+four port defects, whose fixes exist for its sources as a patch that its layouts do not take.
+
 Release 1.2 is the released design: a power ECO on the signed-off layouts of release 1.1. It measures the power of both
 levels by group and threshold flavour at TT and at SS, 100 C, and then swaps cells with slack to a higher
 threshold flavour on the held layouts, so that leakage falls with no cell moved and no net rerouted. The
@@ -42,9 +49,8 @@ frozen, equiv and record among them), and both hot measurements, which passed th
 status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
 beside the release run), and again on a fresh clone of the release commit `78733a0` (9 of 9 steps in 39
 minutes, alone). Since release 2.0, CI judges release 2.0 alone, and the 1.x releases are judged by
-`make signoff RELEASE=1.2`, `1.1` and `1.0`. CI passed on a fresh clone of `c77a045` with an empty home
-folder, 7 of 7 steps in 21 minutes (1,256 s) on the otherwise idle machine.
-`tb/pending` is empty.
+`make signoff RELEASE=1.2`, `1.1` and `1.0`. CI passed on a fresh clone of `12617c6` with an empty home
+folder, 8 of 8 steps in 34.7 minutes (2,082 s) beside a `make signoff` run.
 
 | Release | Commit | Sign-off |
 |---|---|---|
@@ -91,19 +97,19 @@ The notes for chip integration, with the power table that the chip budgets from,
 | Starting utilization, channels | 66% and 62%, at most 12 um | 27 of 27 and 34 of 34 checks, on the release 1.0 placement that both ECOs keep | `make check-floorplan` |
 | Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
 
-## Release 2.0, first pass
+## Release 2.0
 
-Release 2.0 is a new implementation of both levels with the function of release 1.2. Each elastic-buffer
-word has its own clock gate on its lane's `rx_clk`, open only in the cycle that writes the word, and the
-8,704 word multiplexers of a partition go. Synthesis had inferred no `rx_clk` gate because the bounded
-storage read starts at every word, and an enable on a path under a timing exception keeps its multiplexer;
-the gates are therefore written in the RTL, one `clock_gate` wrapper per word with `scan_en` on its test
-enable (specification, section Release 2.0). Release 2.0 builds from its own sources (`rtl_2_0/`), level
-settings (`flow/rx_port_2_0/`, `flow/inversion_stf_2_0/`), design descriptions and sign-off configurations
-(`signoff/*_2_0*.toml`, with the locked `*_2_0.limits.toml`) into `build/flow_2_0/`, and is the default of
-`make`. Its outlines are derived anew from the 2.0 netlists and fixed at its RTL freeze. The record of the
-first pass is [runs/release_2_0.rst](runs/release_2_0.rst), and the equivalence proofs are in
-[runs/equiv_2_0.rst](runs/equiv_2_0.rst).
+Release 2.0 is a new implementation of both levels with the function of release 1.2 and the port fixes
+(section Port fixes). Each elastic-buffer word has its own clock gate on its lane's `rx_clk`, open only in the
+cycle that writes the word, and the 8,704 word multiplexers of a partition go. Synthesis had inferred no
+`rx_clk` gate because the bounded storage read starts at every word, and an enable on a path under a timing
+exception keeps its multiplexer; the gates are therefore written in the RTL, one `clock_gate` wrapper per word
+with `scan_en` on its test enable (specification, section Release 2.0). Release 2.0 builds from its own sources
+(`rtl_2_0/`), level settings (`flow/rx_port_2_0/`, `flow/inversion_stf_2_0/`), design descriptions and
+sign-off configurations (`signoff/*_2_0*.toml`, with the locked `*_2_0.limits.toml`) into `build/flow_2_0/`,
+and is the default of `make`. Its outlines are derived anew from the 2.0 netlists and fixed at its RTL freeze.
+The first pass is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), the second, with the port fixes, in
+[runs/port_fixes.rst](runs/port_fixes.rst), and the equivalence proofs in [runs/equiv_2_0.rst](runs/equiv_2_0.rst).
 
 ![Release 2.0 partition, lane 0's gated rx_clk tree](doc/img/rx_port_2_0_rx_clk_0.png)
 
@@ -112,57 +118,101 @@ mux, the buffers and the 64 word gates, each at the centre of its word's 34 flip
 in [doc/img/rx_port_2_0_routed.png](doc/img/rx_port_2_0_routed.png) and
 [doc/img/inversion_stf_2_0_routed.png](doc/img/inversion_stf_2_0_routed.png).
 
-Release 2.0 is not signed off. Its first pass ran `make signoff` (93 minutes, status 2) at commit `a4502bb`,
-after which only the scan check's make variables, the outline goals of the freeze, the pending rows, the
-record rows and documents changed.
-Its results are listed in the following table against release 1.2's, and every 2.0 figure comes from that
-run (runs 95 to 102) unless the row says otherwise.
+The second pass changed the layout flow where the first pass's runs showed a cause
+([runs/port_fixes.rst](runs/port_fixes.rst), section 4). In the partition, the `wr_ready` and `ctrl_enable`
+registers stand at their pins, the clock gates may not be SLVT, and the shift repair asks 20 ps more hold of
+the input ports, whose hold sign-off's extraction reads worse than the flow's. At the top, hold repair takes
+RVT buffers first and keeps SLVT ones for the `egress_ready` path, `cfg_clk` is balanced to `core_clk` again
+(an infinite arrival of the partitions' `scan_clk` pins had prevented it), and the swap stage moves the
+`egress_ready` input buffer and reset gate to SLVT for flat timing of the hierarchy.
 
-| Item | Release 1.2 | Release 2.0 first pass | Check or run |
+The sign-off run is described here, and its figures fill the following table unless a row says otherwise. A
+clean clone of `12617c6` with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`, which built
+both levels from synthesis to the swapped layouts and their views. Its partition sign-off found no bench
+copy, which the project's checks beside it were making at the time. After the make files were fixed to make
+that copy first (`15c45e7`, no other file changed), `make signoff SIGNOFF_ARGS=--record` was run again in
+the same clone. It rebuilt nothing, since every stage's inputs were the same, ran every sign-off and check,
+and gave **SIGNOFF PASS** at `rx_port_2_0` (27 checks passed) and at `inversion_stf_2_0` (29 checks passed,
+the level check among them). The run ended with status 1, because the partition's hot measurement missed
+its leakage goal. The record rows are in `runs/signoff.csv`, and the run is recorded in
+[runs/port_fixes.rst](runs/port_fixes.rst), section 5. Later commits changed documents, records, pictures
+and `tb/pending` only.
+
+| Item | Release 1.2 | Release 2.0 | Check or run |
 |---|---|---|---|
-| Partition cells, synthesis | 62,959 | 45,337 (256 word gates, 438 inferred gates, 14,519 registers) | synthesis; sign-off size |
-| Total cells, synthesis | 281,819 (estimate about 285,000) | 211,331; with three engines 259,739 | synthesis |
-| Partition outline, starting utilization | 147.744 x 108.000 um, 64.5% | 136.944 x 99.360 um, 65.2% | floorplan stage; `make v2-check-floorplan` 27 of 27 |
-| Top outline, starting utilization | 185.328 x 453.600 um, 61.6% | 177.984 x 419.040 um, 61.8% | floorplan stage; `make v2-check-floorplan` 34 of 34 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -2.775 ps at SS on `wr_ready` (listed in `tb/pending`), and the record check, which had no row for the new configuration; 26 checks passed, IR drop 0.34% | `signoff run signoff/rx_port_2_0.toml` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: the level check, on the partition's failed run, and the record check, which had no row; 28 checks passed, IR drop 1.25% | `signoff run signoff/inversion_stf_2_0.toml` |
-| Partition setup and hold, sign-off | +19.865 ps, +9.329 ps | -2.775 ps, +6.781 ps | sign-off slack |
-| Top setup and hold, sign-off | +1.584 ps, +11.206 ps | +9.799 ps, +5.680 ps; `egress_ready` setup +17.7 ps | sign-off slack |
-| Workload power at TT, partition | 27.481 mW (clock 8.10, registers 16.79, logic 2.59) | 16.685 mW (clock 6.39, registers 7.77, logic 2.52); goal at most 20.0 met | sign-off power and goals |
-| Workload power at TT, top with partitions and SRAMs | 167.036 mW | 123.851 mW; goal at most 137.2 met | sign-off power and goals |
-| Leakage at SS, 100 C | partition 0.259 mW, top 1.108 mW | partition 0.396 mW and top 1.246 mW (own cells and SRAM models): both goals, release 1.2's figures, missed | hot measurements |
-| `rx_clk` trees, flat at SS | at most 350.3 ps, skew 39.4 ps | at most 357.4 ps, skew 33.7 ps (limit 380 and 60) | `make flat-timing` |
-| `core_clk`, flat at SS | 534.8 ps, skew 53.1 ps | 480.4 ps, skew 43.5 ps (limit 640 and 120) | `make flat-timing` |
-| Gray buses, worst at SS | 50.1 ps skew, 202.6 ps launch to first flop | 39.2 ps, 162.4 ps (limit 80 and 600) | `make check-clocks` |
-| Flat timing | func setup +6.3 (SS), hold +9.4 (FF); shift hold +25.5, +9.8 | func setup +6.6, hold +8.1; shift hold +24.7, +8.1 | `make flat-timing` |
-| SLVT share | 0.9% partition, 7.7% top | 1.6% partition, 10.7% top | `make check-clocks` |
-| Scan, reset, latency, views, routed results | pass | pass; the scan check of the `make signoff` run found no netlist, from a make variable defined after its rules, and passed when run again after the fix (commit `318bd80`) | `make scan-sim`, `make xprop-sim`, `make check-latency` (worst 22 cycles), `make check-views`, `make check-flow` |
-| Locked testbench | passes on 1.1/1.2 RTL | passes on the 2.0 RTL and netlists (bench 19 of 19 and gatesim 24 of 24 at the partition, 32 and 24 at the top) | sign-off bench and gatesim |
-| Equivalence | netlists equal to RTL | both levels' netlists equal to the 2.0 RTL; the 2.0 partition equal to release 1.2's RTL with the word gates taken as enables ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)) | sign-off equiv; `make equiv-2.0`, `make equiv-2.0-against-1.2` |
+| Partition cells, synthesis | 62,959 | 45,559 (256 word gates, 438 inferred gates, 14,519 registers) | synthesis; sign-off size |
+| Total cells, synthesis | 281,819 (estimate about 285,000) | 212,132 (four partitions and 29,896 of the top's own); 259,739 with three engines at the first pass | synthesis |
+| Partition outline, starting utilization | 147.744 x 108.000 um, 64.5% | 136.944 x 99.360 um, 65.5% | floorplan stage; `make v2-check-floorplan` |
+| Top outline, starting utilization | 185.328 x 453.600 um, 61.6% | 177.984 x 419.040 um, 61.8% | floorplan stage; `make v2-check-floorplan` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; IR drop 0.38% | `signoff run signoff/rx_port_2_0.toml` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; IR drop 1.24% | `signoff run signoff/inversion_stf_2_0.toml` |
+| Partition setup and hold, sign-off | +19.865 ps, +9.329 ps | +17.956 ps, +6.749 ps | sign-off slack |
+| Top setup and hold, sign-off | +1.584 ps, +11.206 ps | +24.947 ps, +7.450 ps (hold on `egress_ready` at FF) | sign-off slack |
+| Workload power at TT, partition | 27.481 mW (clock 8.10, registers 16.79, logic 2.59) | 15.988 mW (clock 5.63, registers 7.80, logic 2.56); goal at most 20.0 met | sign-off power and goals |
+| Workload power at TT, top with partitions and SRAMs | 167.036 mW | 120.800 mW; goal at most 137.2 met | sign-off power and goals |
+| Leakage at SS, 100 C | partition 0.259 mW, top 1.108 mW | partition 0.25948 mW, missing its goal by 0.5 uW (`tb/pending`; 0.241 mW on the layout before the write-stream reset term, run 113); top 0.855 mW with its own cells and SRAM models, goal 1.108 met | hot measurements |
+| `rx_clk` trees, flat at SS | at most 350.3 ps, skew 39.4 ps | at most 367.3 ps, skew at most 31.0 ps (limit 380 and 60) | `make flat-timing` |
+| `core_clk`, flat at SS | 534.8 ps, skew 53.1 ps | 482.0 ps, skew 71.1 ps (limit 640 and 120) | `make flat-timing` |
+| Gray buses, worst at SS | 50.1 ps skew, 202.6 ps launch to first flop | 41.2 ps, 167.3 ps (limit 80 and 600) | `make check-clocks` |
+| Flat timing | func setup +6.3 (SS), hold +9.4 (FF); shift hold +25.5, +9.8 | func setup +12.0, hold +4.0; shift hold +21.8, +8.1 | `make flat-timing` |
+| SLVT share | 0.9% partition, 7.7% top | 0.6% partition, 2.8% top | `make check-clocks` |
+| Scan, reset, latency, views, routed results, floorplan | pass | pass: 8 and 40 chains shift; no control output unknown after reset; worst release latency 22 cycles in 50 paced runs; views; routed results; 27 of 27 and 34 of 34 floorplan checks | `make scan-sim`, `make xprop-sim`, `make check-latency`, `make check-views`, `make check-flow`, `make v2-check-floorplan` |
+| Write-stream fields while `wr_valid` is 0 | not checked | pass, 18 slices cut by a fall of `ctrl_enable` in four runs | `make check-idle-fields` |
+| Locked testbench with the port fixes' cases | passes on 1.1/1.2 RTL without the new cases | passes on the 2.0 RTL and netlists with the new cases: bench 19 of 19 and gatesim 24 of 24 at the partition, 32 and 24 at the top; mutants caught 93.3% and 90.0% | sign-off bench and gatesim |
+| Equivalence | netlists equal to RTL | both levels' netlists equal to the 2.0 RTL (`equiv-2.0`, CI); the 2.0 partition equal to the release 1.x sources with the port fixes, and no longer to release 1.2's RTL ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)) | sign-off equiv; `make equiv-2.0`, `make equiv-2.0-against-fixes-1` |
 
 What is open in release 2.0:
 
-- The partition misses setup by 2.775 ps at SS on `wr_ready`, whose register stands 55 um from its pin
-  behind three hold buffers. Its east-edge input registers should stand at their pins, as the top's egress
-  registers do (`tb/pending`).
-- Both leakage goals at SS, 100 C are missed: the partition leaks 0.396 mW against 0.259 mW, 0.143 mW of it
-  in 250 word gates that the layout flow resized to SLVT `ICGx8DC`, and the top's own cells and SRAM models
-  1.246 mW against 1.108 mW, with 4,703 SLVT cells off the clock network (`tb/pending`). Word gates out of
-  SLVT and a top repair with fewer SLVT cells are the closing pass's first attempts; a goal that three
-  well-founded attempts miss leaves the release OPEN.
-- The level check of the top fails on the partition's failed run, and both runs had no record row; the rows
-  were written from those runs' reports afterwards, so the next whole run checks them (`tb/pending`).
-- The top's hold at FF is +5.7 ps on `egress_ready`, under release 1.2's +11.2 ps and its plan.
-- The equivalence of the 2.0 partition with release 1.2 is proved on the RTL with the word gates read as
-  enables; the clock pulses and the shift mode are not proved, nor the top against 1.2
-  ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)).
-- New surviving mutants of the 2.0 RTL are not yet answered by tests or argued: at the partition 4, 11 and
-  93, at the top 6, 7 and 12, two of them the clock input of a word gate inverted at another gate's pin.
-- Flat timing refers each port budget to a register that the session picks near the mean arrival; a small
-  change of clock-pin load moved that register in release 1.2 and took 2 ps of setup and 26 ps of hold
-  there (traced in [runs/power_1_2.rst](runs/power_1_2.rst), section 5).
-- The outline goals in the locked 2.0 limits follow at the freeze (commit `bc1a9e0`); the project's own
-  configurations already hold them.
+- The partition leaks 0.25948 mW at SS, 100 C against its goal of 0.259 mW, release 1.2's figure, so 0.5 uW
+  over (`tb/pending`). The layout before the write stream's reset term met it at 0.241 mW (run 113); the
+  final one has 217 more cells in synthesis and a swap stage bounded by its own floors.
+- Surviving mutants of the 2.0 RTL are not answered by tests or argued: at the partition 4 and 11 (the clock
+  input of a word gate or of a clock mux inverted) and 93 (a lane reset left out of the deskew restart), at the
+  top 5 (a Gray-to-binary XOR inverted in one lane's read pointer), 6 (a port's UP state stuck at 1 in the clear of its slot counter) and 12 (a word gate's clock input inverted at another gate's pin).
+- The partition's shift repair asks 20 ps more hold of its input ports, because sign-off's extraction reads
+  those paths up to 18 ps worse at FF than the flow's own; the cause of the difference was not found.
+- Flat timing refers each port budget to a register near the mean arrival of all registers, which the
+  partitions set about 60 ps after the top's own (flat `core_clk` skew 71.1 ps, limit 120). The
+  `egress_ready` input meets it only with its input buffer and reset gate in SLVT, set by the swap stage,
+  which costs the top alone about 6 ps of hold at FF on that path. The top tree was not balanced closer.
+- Flat functional hold at FF is +4.0 ps, within the 4 to 6 ps by which hold inside a block reads worse in
+  flat timing than alone.
+- The equivalence of the 2.0 partition with the release 1.x sources that carry the port fixes is proved on
+  the RTL with the word gates read as enables; the clock pulses and the shift mode are not proved, nor the
+  top against 1.x ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)).
+- The credit loop was measured with a copy of the bench that prints the round period and is not committed,
+  and the difference between the loop's listed parts (about 40 cycles) and the measured loop (about 50) is
+  not broken down ([runs/port_fixes.rst](runs/port_fixes.rst), section 3).
+
+## Port fixes
+
+Four defects at the block's and the partitions' ports, seen in simulation with input that the interface
+allows, were fixed at their causes in both source sets. Release 2.0 carries the fixes in `rtl_2_0/`; the
+release 1.x sources take the same lines as the patch `eco/port_fixes/rtl_port_fixes.patch`, applied by
+`make fixes-1-source` on top of the release 1.1 patches in a copy of its own. The released 1.x layouts do
+not carry them: `make bench-fixes-1` runs the testbench on the fixed 1.x sources, and releases 1.0 to 1.2
+build as before.
+
+| Defect | Cause | Fix |
+|---|---|---|
+| A PORT_INIT accepted in the cycle before a completion decision lost the port's slices of that round as a completion, uncounted by TIMEOUT_COUNT, and `a_slot_bound` fired | the clear reaches the presence bits one cycle after the command cycle, while the release decision still read the old bits | no completion is taken in that cycle; a timed-out round may leave then, with the cleared bits, and counts as a timeout |
+| A re-initialized UP port counted a word 3 of its old session into its new ingress counter, and `a_space_bound` fired | the bank controller counted a word that the flush dropped | nothing is counted in the flush cycle |
+| Credits were given while the port's lanes were still searching for markers, and the slices sent on them were lost without an event | the partition enable and the credits followed the UP state alone | the partition is enabled, and credits given, only while the lanes are locked and aligned; an alignment lost while enabled takes the port DOWN |
+| `wr_round`, `wr_slice`, `wr_word` and `wr_data` held a word of a cut slice while `wr_valid` was 0 | the write queue's field register loaded on a send in the cycle in which enable fell or the reset began | it loads only while enabled and out of reset |
+
+Each fix has a test that fails on the RTL before it, in both source sets, and passes after it
+([runs/port_fixes.rst](runs/port_fixes.rst), section 2). The testbench patch
+`eco/port_fixes/tb_port_fixes.patch` adds five cases to the runs `reinit` and `resets`. The sign-off
+command's bench may not reach inside the design, and the top drops the words of a cut slice, so the last
+rule is checked by `make check-idle-fields`, a probe bound into the design, which CI and `make signoff` run.
+
+A cycle-by-cycle review of the fixes against the documents found six more faults, fixed as listed in
+[doc/design_review.rst](doc/design_review.rst), section Port fixes: a PORT_INIT of an UP port that waits for
+alignment now starts the 128-cycle hold, a lane reset no longer takes down a port that waits, and the
+documents state the release, beat 0 and credit timing as the RTL does. The specification
+([doc/plan.rst](doc/plan.rst), Credits and Port states) and the interface
+([doc/interface.rst](doc/interface.rst), Slices and credits, Board obligations, Port commands and Requests
+that meet) give the fixed behaviour.
 
 ## What changed from release 1.1
 
@@ -247,10 +297,13 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
   swap on that extraction and on the flow's own, because the two differ on the top's long nets by up to 32 ps
   either way ([runs/power_1_2.rst](runs/power_1_2.rst)). The flow's reports, flat timing and the partition's
   timing views use the flow's extraction, as in the earlier releases.
-- Row 29's fix orders the two events that met in one cycle: a PORT_INIT at base now always comes before the
-  release decision. The board then gets the credits that the specification gives any PORT_INIT at base
-  accepted just before a release (64 at UP and 8 at the completion), which are also what release 1.0 gave in
-  that cycle, so the bench tells the releases apart only by the one-cycle later release.
+- Release 1.2's layouts carry the four port defects. Their fixes for the 1.x sources are the patch
+  `eco/port_fixes/rtl_port_fixes.patch`, which `make bench-fixes-1` and `make check-idle-fields` with
+  `DESIGN_JSON=designs/inversion_stf_fixes_1.json` check; no 1.x layout takes them.
+- The release 1.x top balances `cfg_clk` to `core_clk` with the same code and two-mode partition views as
+  release 2.0 did, whose partitions' `scan_clk` pins read an infinite arrival and left `cfg_clk` without its
+  root delay. Whether the 1.x build met the same was found by reasoning only and not checked; its signed-off
+  layouts stay as they are.
 - A header lost on three or more lanes directly after a malformed header is dropped with that slice without
   a framing event, and costs a unit of ingress space until the next PORT_INIT. It needs two faults in
   consecutive headers, and the first shows in DISCARD_COUNT (specification, Framing recovery).
@@ -272,7 +325,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | release 2.0 alone: sign-off of sources, bench, coverage and mutants at both levels beside the 2.0 flow to routed and extracted layouts, then early sign-off and the equivalence proofs of both levels, then the floorplan check and the routed-results check |
+| `make ci` | release 2.0 alone: sign-off of sources, bench, coverage and mutants at both levels beside the 2.0 flow to routed and extracted layouts, then early sign-off and the equivalence proofs of both levels, then the floorplan check, the routed-results check and the write-stream probe |
 | `make v2-flow`, `make v2-power-eco v2-power-views` | release 2.0 of both levels from synthesis to GDS with partition views into `build/flow_2_0/`, and the threshold swaps, each level's last stage, into `build/flow_2_0/power/` |
 | `make flow` | release 1.0 of both levels from synthesis to GDS (placement, clock trees, routing, repair, fill, extraction, partition views), into `build/flow/` |
 | `make eco` | the release 1.1 ECO on the release 1.0 layouts: patched sources, synthesis, cone splice and its proof, netlist update, placement and routing of the edits, fill, extraction, partition views and GDS, into `build/eco/` |
@@ -281,13 +334,15 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `make signoff` | release 2.0 (the default): its flow and swaps, `signoff run` on `rx_port_2_0` and `inversion_stf_2_0`, the hot measurements and the project's own checks on the swapped layouts; `RELEASE=1.2` builds release 1.0, both ECOs and judges the power configurations, and `RELEASE=1.1` or `RELEASE=1.0` judges that release; `SIGNOFF_ARGS=--release` judges the release bars |
 | `make check-clocks`, `make flat-timing` | clock trees, Gray buses and SLVT share per level; timing of the whole hierarchy |
 | `make bench` | every testbench run of the run list in the simulator, on the patched sources; `RUNS="errors reinit"` runs only the named runs, and `RELEASE=1.0` runs the release 1.0 bench on its RTL |
+| `make bench-fixes-1` | the testbench with the port fixes' tests on the release 1.x sources with the port fixes (`make fixes-1-source` writes them into `build/fixes_1/src`) |
+| `make check-idle-fields` | the partitions' write-stream fields while `wr_valid` is 0, with a probe bound into the design, in the runs `reinit`, `resets`, `errors` and `wrap` |
 | `make check-latency` | release latency at the deskew pop, with a probe bound into the RTL, in the paced runs at seeds 1 to 25 |
 | `make scan-sim`, `make xprop-sim` | shift through every scan chain; control outputs after reset in four states |
 | `make check-flow` | routed slack and router markers against `tb/pending`, which fails on a row under which nothing fails |
 | `make check-views` | the hand-off LEF against the GDS and layout, and every Liberty arc against the level's own timing |
 | `python3 scripts/power_breakdown.py` | the sign-off power table (`power/instances.tsv`) summed by group and threshold flavour, with the groups that the power ECO's stage writes (`build/power/LEVEL/power_groups.tsv`) |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL; `make equiv-2.0` the same for release 2.0, and `make equiv-2.0-against-1.2` the 2.0 partition against release 1.2's RTL |
+| `make equiv` | equivalence of both levels' release 1.0 routed netlists with the RTL; `make equiv-2.0` the same for release 2.0, `make equiv-2.0-against-fixes-1` the 2.0 partition against the release 1.x sources with the port fixes, and `make equiv-2.0-against-1.2` against release 1.2's RTL, which the port fixes now make fail |
 | `make early`, `make v2-early` | early sign-off on both placed DEFs of release 1.0 or 2.0 |
 | `make check-floorplan`, `make v2-check-floorplan` | utilization, pin sides, macro orientation, channels, layers and scan chains, release 1.0 or 2.0 |
 | `make pictures`, `make v2-pictures` | the routed layout pictures in `doc/img/`; 2.0's also lane 0's gated clock tree |
@@ -300,7 +355,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
 | `rtl_2_0/` | the release 2.0 RTL: release 1.0's with the release 1.1 fixes and the clock-gated buffer words |
-| `eco/` | the release 1.1 patches of the RTL and the testbench, which make applies to a copy |
+| `eco/` | the release 1.1 patches of the RTL and the testbench, which make applies to a copy; `eco/port_fixes/` the port fixes for the release 1.x sources and their testbench cases, which release 2.0's bench takes too |
 | `designs/` | the partition's design description and those of the ECO and release 2.0 configurations |
 | `sim/` | the SRAM's simulation model with a plain write |
 | `tb/` | testbench and reference model, locked, and the list of open items (`tb/pending`) |
@@ -309,7 +364,7 @@ tool-specific command stands in `tools/`. The sign-off command `signoff` is need
 | `flow/` | the Tcl flow library and per-level setup, floorplan, clock and repair files, the functional ECO's stages (`flow/lib/step_eco_*.tcl`, `eco_splice.py`, `flow/LEVEL/patch.tcl`) and the power ECO's (`flow/lib/step_power.tcl`, `flow/LEVEL/power.tcl`); release 2.0's level files in `flow/LEVEL_2_0/` |
 | `signoff/` | sign-off configurations of each release and the locked limits |
 | `scripts/` | CI steps, the floorplan, clock, flat timing and routed-results checks, and the power breakdown |
-| `tests/` | scan shift and reset benches of the netlists |
+| `tests/` | scan shift and reset benches of the netlists, and the release-latency and write-stream probes |
 | `doc/` | specification, interface, integration notes, review table and pictures |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
