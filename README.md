@@ -60,8 +60,8 @@ folder, 8 of 8 steps in 34.7 minutes (2,082 s) beside a `make signoff` run.
 
 A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.1` judges
 the release 1.1 layouts with their configurations, and `RELEASE=1.0` those of release 1.0. Release 2.0, a new
-implementation with clock-gated elastic-buffer words, is in its first pass and is not released; it is the
-default of `make` and the subject of CI (section Release 2.0 below).
+implementation with clock-gated elastic-buffer words, is signed off at both levels in its second pass but
+not released; it is the default of `make` and the subject of CI (section Release 2.0 below).
 
 Every figure below comes from the release 1.2 run, unless its row says otherwise. The sign-off command's lines
 are excerpted in [runs/signoff_excerpts_1_2.rst](runs/signoff_excerpts_1_2.rst), the run is recorded in
