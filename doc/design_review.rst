@@ -308,11 +308,12 @@ The faults found are listed in the following table with the fix in the work and 
 === ============================================ ============================================ ==============================================
 No. Failing case                                 Fix                                          Covered by
 === ============================================ ============================================ ==============================================
-F1  A PORT_INIT of an UP port that waits for     Such a PORT_INIT starts the 128-cycle hold,  The testbench cases of the port fixes
-    its lanes starts no hold, so its 11 credits  as one of an enabled port does. A software   (``test=reinit``); the interface, Board
-    can come four cycles after the command       sequence that parks the port PENDING first   obligations.
-    cycle, before software has told the          is given for software that cannot answer
-    restarted board to count them.               within 128 cycles.
+F1  A PORT_INIT of an UP port that waits for     Every PORT_INIT accepted for an UP port      The testbench cases of the port fixes
+    its lanes starts no hold, so its 11 credits  starts the 128-cycle hold from its own       (``test=reinit``); the interface, Board
+    can come four cycles after the command       command cycle, also inside the hold of an    obligations.
+    cycle, before software has told the          earlier one. A software sequence that parks
+    restarted board to count them.               the port PENDING first is given for software
+                                                 that cannot answer within 128 cycles.
 F2  Three sentences still said that a PORT_INIT  The sentences give both outcomes: a          The specification, Port states, and the
     at base delays the release of base by one    timed-out base leaves one cycle later, a     interface, Port commands and Requests that
     cycle, which holds only for a timed-out      complete base waits for the resent slices    meet.

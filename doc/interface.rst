@@ -193,11 +193,11 @@ which its aligned bit is 1. Further credits follow as slices leave the ingress a
 A credit is never taken back.
 
 The partition stays disabled until 128 core cycles have passed since it was last enabled, or since a
-PORT_INIT accepted while the port was UP and waited for its lanes, so that the rest of an old stream drains,
-and no credit is sent in that time. This applies each time a port leaves UP and each time a PORT_INIT is
-accepted for a port that is UP. A second PORT_INIT inside that time does not extend it. A credit counted in
-the command cycle of a PORT_INIT accepted for an UP port can still pulse in the first cycle after the command
-cycle, and none follows until the partition is enabled again.
+PORT_INIT accepted while the port was UP, so that the rest of an old stream drains, and no credit is sent in
+that time. This applies each time a port leaves UP. Each PORT_INIT accepted for a port that is UP holds the
+partition disabled for 128 cycles from its own command cycle, also when it comes inside the hold of an
+earlier one. A credit counted in the command cycle of a PORT_INIT accepted for an UP port can still pulse in
+the first cycle after the command cycle, and none follows until the partition is enabled again.
 
 A port whose partition is enabled goes DOWN on any loss of lock or alignment. A port that is UP and waits
 for its lanes to align stays UP, and sends no credit until they are aligned. It raises no interrupt while
@@ -469,8 +469,8 @@ Credit pulse due and port leaving UP     A pulse can still follow in the first c
                                          re-initialization.
 Credit pulse due and PORT_INIT of an UP  A pulse can still follow in the first cycle after the command
 port                                     cycle, and none after that until the partition is enabled again.
-Second PORT_INIT of a port inside its    The hold is not restarted, and ends 128 cycles after it began.
-128-cycle hold
+Second PORT_INIT of a port inside its    The hold starts again at the second command cycle and ends 128
+128-cycle hold                           cycles after it.
 Bank write and a readout read            The read goes first. The write waits in the staging of ten words,
                                          and ``wr_ready`` is 0 while more than five are held, so no word is
                                          lost.

@@ -443,7 +443,7 @@ Port states
 
 Each port has the states in the following table, held in the top on ``core_clk``. ``ctrl_enable`` is 1 in
 UP only, while the port's four lanes are locked and aligned, and once 128 cycles have passed since it was
-last 1 or since a PORT_INIT accepted while the port was UP and waited for its lanes.
+last 1 or since a PORT_INIT accepted while the port was UP.
 
 ========== ============== ========= ====================================================================
 State      ctrl_enable    Credits   Entered

@@ -202,10 +202,10 @@ module port_control (
     assign fault    = (live && (down_q[port] || framing_q[port]))
                    || (ctrl_enable[port] && !aligned_q[port]);
 
-    // A PORT_INIT of an UP port that waits for its lanes, past the hold,
-    // starts the hold as one of an enabled port does, so that the new
-    // session's first credit never comes sooner
-    assign rehold   = selected && (state[port] == UP) && (quiet == '0);
+    // Every PORT_INIT of an UP port starts the hold again, also inside the
+    // hold of an earlier one, so that the new session's first credit comes
+    // no sooner than 128 cycles after its own command
+    assign rehold   = selected && (state[port] == UP);
 
     always_comb begin
       next_state = state[port];
