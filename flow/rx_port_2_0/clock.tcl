@@ -49,9 +49,12 @@ puts "clock: $moved word gates moved to the centre of their flip-flops"
 # core_clk within 60 ps across the partition, each rx_clk tree within 60 ps
 # and 380 ps of insertion; the bound leaves room for routing
 # SLVT buffers: with LVT and RVT ones the insertion across the hierarchy
-# came to about 700 ps at the slow corner, over the 640 ps allowed
+# came to about 700 ps at the slow corner, over the 640 ps allowed.
+# The root buffer is BUFx12f, since the builder puts one on every gated
+# net, where a BUFx24 drives a few leaf buffers and leaks 1.0 uW at SS,
+# 100 C, against 0.28 uW.
 clock_tree_synthesis \
-    -root_buf  BUFx24_ASAP7_75t_SL \
+    -root_buf  BUFx12f_ASAP7_75t_SL \
     -buf_list  {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -max_skew  45 \
     -apply_ndr half
