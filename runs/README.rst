@@ -139,6 +139,19 @@ Run   Level          Stage reached                          WNS (ps)   TNS (ps) 
 117   inversion_stf  sign-off, make signoff of 15c45e7      +24.9      0             +7.5       --        0      7,876         ``port_fixes.rst``
 118   rx_port        hot measurement of run 116             --         --            --         --        --     --            ``port_fixes.rst``
 119   inversion_stf  hot measurement of run 117             --         --            --         --        --     --            ``port_fixes.rst``
+120   inversion_stf  routed, hold restart, on run 109       +5.8       0             +9.4       --        0      68,340        ``hold_restart.rst``
+121   inversion_stf  sign-off slack of run 120, swaps       +18.2      0             +8.1       --        0      --            ``hold_restart.rst``
+122   rx_port        routed, BUFx12f clock roots            +16.0      0             +8.1       --        0      9,619         ``hold_restart.rst``
+123   rx_port        sign-off slack of run 122, swaps       +16.1      0             +6.8       --        0      --            ``hold_restart.rst``
+124   inversion_stf  routed on run 123                      +4.8       0             +17.6      --        0      68,216        ``hold_restart.rst``
+125   inversion_stf  sign-off slack of run 124, swaps       +7.0       0             +15.5      --        0      --            ``hold_restart.rst``
+126   rx_port        hot measurement of run 123             --         --            --         --        --     --            ``hold_restart.rst``
+127   rx_port        sign-off of run 123                    +16.1      0             +6.8       --        0      9,571         ``hold_restart.rst``
+128   inversion_stf  sign-off of run 125                    +8.7       0             +8.4       --        0      7,988         ``hold_restart.rst``
+129   rx_port        sign-off, make signoff of 501ec41      +16.1      0             +6.8       --        0      9,571         ``hold_restart.rst``
+130   inversion_stf  sign-off, make signoff of 501ec41      +8.7       0             +8.4       --        0      7,988         ``hold_restart.rst``
+131   rx_port        hot measurement of run 129             --         --            --         --        --     --            ``hold_restart.rst``
+132   inversion_stf  hot measurement of run 130             --         --            --         --        --     --            ``hold_restart.rst``
 ====  =============  =====================================  =========  ============  =========  ========  =====  ============  ============================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Runs 1

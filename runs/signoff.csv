@@ -16,19 +16,19 @@ inversion_stf,timed_endpoints,55760
 inversion_stf,wire_length_um,379385
 inversion_stf_2_0,bench_release_latency,20
 inversion_stf_2_0,bench_round_cycles,64
-inversion_stf_2_0,cell_area_um2,7875.68
+inversion_stf_2_0,cell_area_um2,7988.21
 inversion_stf_2_0,core_area_um2,74029.1
 inversion_stf_2_0,die_area_um2,74582.4
 inversion_stf_2_0,excepted_endpoints,12364
 inversion_stf_2_0,exceptions,11
-inversion_stf_2_0,hold_slack_ns,0.00745
+inversion_stf_2_0,hold_slack_ns,0.008391
 inversion_stf_2_0,max_delays_ns,0.6
 inversion_stf_2_0,period_ns,0.7407
-inversion_stf_2_0,power_mw,120.8
-inversion_stf_2_0,setup_slack_ns,0.024947
-inversion_stf_2_0,synth_cells,29888
+inversion_stf_2_0,power_mw,121.728
+inversion_stf_2_0,setup_slack_ns,0.008655
+inversion_stf_2_0,synth_cells,30142
 inversion_stf_2_0,timed_endpoints,55808
-inversion_stf_2_0,wire_length_um,342362
+inversion_stf_2_0,wire_length_um,348996
 inversion_stf_eco,bench_release_latency,20
 inversion_stf_eco,bench_round_cycles,64
 inversion_stf_eco,cell_area_um2,8009.65
@@ -76,19 +76,19 @@ rx_port,timed_endpoints,59186
 rx_port,wire_length_um,439443
 rx_port_2_0,bench_release_latency,20
 rx_port_2_0,bench_round_cycles,64
-rx_port_2_0,cell_area_um2,9601.08
+rx_port_2_0,cell_area_um2,9571.03
 rx_port_2_0,core_area_um2,13373.9
 rx_port_2_0,die_area_um2,13606.8
 rx_port_2_0,excepted_endpoints,14778
 rx_port_2_0,exceptions,21
-rx_port_2_0,hold_slack_ns,0.006749
+rx_port_2_0,hold_slack_ns,0.006826
 rx_port_2_0,max_delays_ns,0.6
 rx_port_2_0,period_ns,0.7407
-rx_port_2_0,power_mw,15.9883
-rx_port_2_0,setup_slack_ns,0.017956
+rx_port_2_0,power_mw,16.0895
+rx_port_2_0,setup_slack_ns,0.016112
 rx_port_2_0,synth_cells,45559
 rx_port_2_0,timed_endpoints,59698
-rx_port_2_0,wire_length_um,405020
+rx_port_2_0,wire_length_um,405505
 rx_port_eco,bench_release_latency,20
 rx_port_eco,bench_round_cycles,64
 rx_port_eco,cell_area_um2,10746.8
