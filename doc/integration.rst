@@ -28,16 +28,16 @@ produces the view or its source.
 =================== ========================================== ============================ ==========================================================
 View                File                                       Make target                  How it is made
 =================== ========================================== ============================ ==========================================================
-Layout              ``LEVEL.gds``                              ``gds-LEVEL``                Routed DEF merged with the kit's cell layouts and, at the
+Layout              ``LEVEL.gds``                              ``v2-power-gds-LEVEL``       Routed DEF merged with the kit's cell layouts and, at the
                                                                                             top, with the partition's layout
 Abstract            ``LEVEL.lef``                              ``handoff-inversion_stf``,   Abstract of the routed database with its signal and power
-                                                               the flow for the partition   pins, every layer in use blocked over the whole outline
+                                                               ``v2-power-views``           pins, every layer in use blocked over the whole outline
 Timing views        ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``handoff-inversion_stf``,   Timing model of the routed database with extracted
-                    ``LEVEL_fast.lib``                         the flow for the partition   parasitics, one corner per session, from the functional
+                    ``LEVEL_fast.lib``                         ``v2-power-views``           parasitics, one corner per session, from the functional
                                                                                             constraints without driving cells, with ``scan_clk``
                                                                                             added and ``test_mode`` and ``scan_en`` left free
-Netlist             ``LEVEL.v``                                ``final-LEVEL``              Routed netlist, tap and filler cells removed
-Parasitics          ``LEVEL.spef``                             ``final-LEVEL``              Extracted from the routed and filled layout
+Netlist             ``LEVEL.v``                                ``v2-power-eco``             Routed netlist, tap and filler cells removed
+Parasitics          ``LEVEL.spef``                             ``v2-power-eco``             Extracted from the routed and filled layout
 Constraints         ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    ``handoff-LEVEL``            Copies of the source constraints, which carry the written
                                                                                             reason for every exception
 Written constraints ``LEVEL.func.resolved.sdc``,               ``handoff-LEVEL``            Written by the timer after it read the source constraints
@@ -47,17 +47,12 @@ Manifest            ``manifest.md5``                           ``handoff-LEVEL``
                                                                                             the level's folder
 =================== ========================================== ============================ ==========================================================
 
-Release 1.1 is a functional ECO on the release 1.0 layouts, and ``make handoff`` gives its views: the
-layouts, netlists and parasitics come from the ECO stages (``eco-gds-LEVEL`` and ``eco-final-LEVEL``), and
-the partition's LEF and timing views are written again from its ECO layout. The LEFs of both levels equal those
-of release 1.0, because no pin, obstruction or outline moves. The timing views, GDS, netlists and parasitics of
-both levels are new, and the constraints are unchanged.
-``make handoff RELEASE=1.0`` gives the views of release 1.0.
-
-The released design is release 1.2, whose views ``make handoff RELEASE=1.2`` builds. Without ``RELEASE``,
-``make handoff`` now builds the views of release 2.0, a new implementation that is not signed off: its
-outlines (partition 136.944 x 99.360 um, top 177.984 x 419.040 um), pin positions, timing views and power
-differ from release 1.2's, and chip integration should not take them until 2.0 is released.
+The released design is release 2.0, a new implementation of both levels, and ``make handoff`` builds its
+views from each level's last stage, the threshold swaps on the routed layout (``build/flow_2_0/power/``).
+Its outlines, pin positions, timing views and power differ from those of releases 1.0 to 1.2, which
+``make handoff RELEASE=1.2`` (or ``1.1``, ``1.0``) still builds. Those layouts lack the fixes of five
+defects at the ports that release 2.0 carries (the interface states the fixed behaviour), so chip
+integration takes release 2.0.
 
 The corners are the kit's SS, TT and FF libraries. The source constraints source the sign-off installation's
 helper ``sdc.tcl``, which sets each port budget from a register clock pin at the clock's mean arrival. The
@@ -86,7 +81,7 @@ functional mode alone, and their test pins carried no arcs.
 Outline and pins
 ================
 
-The block is a rectangle of 185.328 x 453.600 um with its origin at the lower left corner, as the abstract's
+The block is a rectangle of 177.984 x 419.040 um with its origin at the lower left corner, as the abstract's
 SIZE gives it. The four partitions stand in a column against the west edge, port 0 northmost, each with its
 bank east of it, and the top's logic fills the east strip. The outline was fixed at RTL freeze and is derived in
 the specification, Floorplan.
@@ -96,20 +91,20 @@ The signal pins lie on the edges listed in the following table. Positions are pi
 ======= ====== ================================================== ===================================================
 Edge    Layer  Ports                                              Position (um)
 ======= ====== ================================================== ===================================================
-west    M4     ``rx_clk_N``, ``rx_rst_n_N``, ``lane_valid_N``,    y 5.2 to 448.4. Each pin is level with the partition
+west    M4     ``rx_clk_N``, ``rx_rst_n_N``, ``lane_valid_N``,    y 5.2 to 413.8. Each pin is level with the partition
                ``lane_ctrl_N``, ``lane_data_N``                   pin that it feeds, lanes 4p to 4p+3 beside
                                                                   partition p
 east    M4     ``egress_data[128p+127:128p]``,                    beside bank p, from bit 128p+127 in the north to
                ``egress_error[p]``                                ``egress_error[p]`` in the south. Quarter 0 spans
-                                                                  y 341.7 to 448.9, quarter 1 229.3 to 336.5,
-                                                                  quarter 2 117.0 to 224.2 and quarter 3 4.7 to 111.9
-east    M4     ``egress_valid``, ``egress_ready``,                y 222.8 to 230.8 between partitions 1 and 2,
+                                                                  y 315.8 to 414.3, quarter 1 212.1 to 310.7,
+                                                                  quarter 2 108.4 to 207.0 and quarter 3 4.7 to 103.3
+east    M4     ``egress_valid``, ``egress_ready``,                y 205.5 to 213.5 between partitions 1 and 2,
                ``egress_last``, ``egress_beat``, ``egress_round`` among the end pins of quarters 1 and 2
-north   M5     ``core_clk``, ``core_rst_n``, ``cfg_clk``,         x 151.9 to 185.2 over the east strip, in this order
+north   M5     ``core_clk``, ``core_rst_n``, ``cfg_clk``,         x 141.1 to 177.8 over the east strip, in this order
                ``cfg_rst_n``, ``credit_return``, ``round_tick``,  from the west
                ``irq``, ``s_axi_*``
-south   M5     ``scan_clk``, ``scan_en``, ``test_mode``,          x 4.1 to 184.2, ``scan_in`` from 10.7 to 96.4 and
-               ``scan_in``, ``scan_out``                          ``scan_out`` from 98.6 to 184.2
+south   M5     ``scan_clk``, ``scan_en``, ``test_mode``,          x 4.1 to 176.9, ``scan_in`` from 10.4 to 92.6 and
+               ``scan_in``, ``scan_out``                          ``scan_out`` from 94.7 to 176.9
 ======= ====== ================================================== ===================================================
 
 The router takes M2 to M7 for the top's signals and M4 to M7 for its clock trees, and the power mesh is on M8
@@ -134,8 +129,8 @@ feeds every M9 stripe of its rail under it, at points 4 um apart along the strip
 ======= ========================== ============================ ======= =========================
 Rail    Columns, x from west edge  Rows, y from south edge      Sites   Feed points
 ======= ========================== ============================ ======= =========================
-VDD     0, 50, 100 and 150 um      25 to 425 um, every 50 um    36      585
-VSS     0, 50, 100 and 150 um      50 to 450 um, every 50 um    36      559
+VDD     0, 50, 100 and 150 um      25 to 375 um, every 50 um    32      520
+VSS     0, 50, 100 and 150 um      50 to 400 um, every 50 um    32      520
 ======= ========================== ============================ ======= =========================
 
 The two rails therefore alternate every 25 um along each column. The strip of lane buffers along the west edge
@@ -148,7 +143,7 @@ its M9 feed areas. Any drop in the chip's grid, bumps and package above those ar
 be budgeted by the chip. The measured drops are listed in Results and open items. The specification estimates the block's current at about 290 mA at 0.63 V, with each SRAM counted at
 6 mW.
 
-The chip can budget the block's power from the following table, which gives release 1.2's figures from the
+The chip can budget the block's power from the following table, which gives release 2.0's figures from the
 sign-off power check with the sustained workload's activity, at TT (25 C) and at SS, 0.63 V, 100 C. Each
 SRAM counts at 6 mW on top of its kit model's own figure, as the specification counts it. The SRAM model has
 one corner, so its figure is the same at both. The block's total at TT is the top's sign-off figure, which
@@ -156,19 +151,19 @@ holds the four partitions by their own run. At SS the top's run counts the parti
 so the total adds four partition figures to it.
 
 ============================== ======== ============ ============= =====================
-Part                           Corner   Power (mW)   Leakage (mW)  Leakage, release 1.1
+Part                           Corner   Power (mW)   Leakage (mW)  Leakage, release 1.2
 ============================== ======== ============ ============= =====================
-one partition                  TT       27.48        0.030         0.040
-one partition                  SS       22.18        0.259         0.325
-top's own cells                TT       18.03        0.083         0.114
-top's own cells                SS       15.35        0.593         0.770
+one partition                  TT       16.09        0.026         0.030
+one partition                  SS       13.11        0.241         0.259
+top's own cells                TT       18.29        0.056         0.083
+top's own cells                SS       15.42        0.432         0.593
 four SRAMs, model and 6 mW     TT, SS   39.08        0.516         0.516
-whole block                    TT       167.04       0.719         0.791
-whole block                    SS       143.15       2.146         2.586
+whole block                    TT       121.73       0.675         0.719
+whole block                    SS       106.95       1.910         2.146
 ============================== ======== ============ ============= =====================
 
-The whole block leaks 2.15 mW at SS, 100 C, of which the SRAM models are 0.52 mW. What a new
-implementation could still recover is estimated in the specification, section Power.
+The whole block leaks 1.91 mW at SS, 100 C, of which the SRAM models are 0.52 mW. The figures come from
+the sign-off runs 129 and 130 and the hot measurements 131 and 132 of the run table.
 
 Clocks
 ======
@@ -178,8 +173,8 @@ The clocks enter at the pins listed in the following table.
 =============================== ================================ =============== ==============================================
 Clock                           Pin                              Period          Source and relation
 =============================== ================================ =============== ==============================================
-``core_clk``                    north, x 151.9                   740.7 ps        chip PLL, 1.35 GHz
-``cfg_clk``                     north, x 152.5                   1481.4 ps       ``core_clk`` / 2 from the chip clock
+``core_clk``                    north, x 141.1                   740.7 ps        chip PLL, 1.35 GHz
+``cfg_clk``                     north, x 141.8                   1481.4 ps       ``core_clk`` / 2 from the chip clock
                                                                                  controller, rising edges aligned with
                                                                                  ``core_clk``
 ``rx_clk_0`` to ``rx_clk_15``   west, beside partition N/4       999.7 ps        PHY clock recovery of lane N, 1.0 GHz
@@ -462,13 +457,13 @@ current build reports it.
 ============ ===================== =================== ===================== ==============
 Partition    Origin (um)           Bank                Origin (um)           Orientation
 ============ ===================== =================== ===================== ==============
-``u_port0``  3.024, 341.280        ``u_bank0.u_ram``   152.064, 354.240      MY
-``u_port1``  3.024, 228.960        ``u_bank1.u_ram``   152.064, 241.920      MY
-``u_port2``  3.024, 116.640        ``u_bank2.u_ram``   152.064, 129.600      MY
-``u_port3``  3.024, 4.320          ``u_bank3.u_ram``   152.064, 17.280       MY
+``u_port0``  3.024, 315.360        ``u_bank0.u_ram``   141.264, 324.000      MY
+``u_port1``  3.024, 211.680        ``u_bank1.u_ram``   141.264, 220.320      MY
+``u_port2``  3.024, 108.000        ``u_bank2.u_ram``   141.264, 116.640      MY
+``u_port3``  3.024, 4.320          ``u_bank3.u_ram``   141.264, 12.960       MY
 ============ ===================== =================== ===================== ==============
 
-The partition is 147.744 x 108.000 um. Its pins lie on the edges listed in the following table. It routes
+The partition is 136.944 x 99.360 um. Its pins lie on the edges listed in the following table. It routes
 signals on M2 to M6, and its abstract blocks M1 to M6.
 
 ======= ====== ================================================================== ======
@@ -494,9 +489,11 @@ and every figure that includes a bank is an estimate.
 Results and open items
 ======================
 
-Both levels are signed off in every release. Release 1.0 was signed off on the layouts of runs 40 and 38,
-release 1.1 on its ECO layouts in one release run (runs 55 and 56), and release 1.2 on its power ECO layouts
-in a release run (runs 76 to 79), each with SIGNOFF PASS at both levels and nothing pending. The views that ``make handoff`` builds come from the current checkout,
+Both levels are signed off in every release. Release 2.0, the released design, was signed off in one
+``make signoff`` run on the swapped layouts of runs 129 and 130, with their hot measurements 131 and 132.
+Release 1.0 was signed off on the layouts of runs 40 and 38, release 1.1 on its ECO layouts in one release
+run (runs 55 and 56), and release 1.2 on its power ECO layouts in a release run (runs 76 to 79). Each gave
+SIGNOFF PASS at both levels with nothing pending. The views that ``make handoff`` builds come from the current checkout,
 and ``make check-views`` compares them with their layouts.
 
 The figures that bear on integration are listed in the following table, with the run that gave each. Runs are
@@ -506,30 +503,20 @@ layout of the run named.
 =============================================== ======================= ===================================== ==========
 Figure                                          Target                  Measured                              Run
 =============================================== ======================= ===================================== ==========
-``core_clk`` insertion at the registers, flat,  at most 640 ps          534.6 ps                              38
+``core_clk`` insertion at the registers, flat,  at most 640 ps          477.4 ps                              130
 SS
-``core_clk`` skew across the hierarchy, SS      at most 120 ps          53.1 ps flat, 79.5 ps with the        38
+``core_clk`` skew across the hierarchy, SS      at most 120 ps          38.2 ps flat, 69.2 ps with the        130
                                                                         partitions by their views
-``core_clk`` skew within a partition            at most 60 ps           36.8 ps                               40
-``rx_clk`` insertion and skew, top              at most 380 and 60 ps   336.8 and 20.8 ps                     38
-``rx_clk`` insertion and skew, partition        at most 380 and 60 ps   252.9 and 20.8 ps                     40
-Static IR drop, partition                       0.5%                    0.34%                                 40
-Static IR drop, top, at the bump sites          2.5%                    VDD 1.94%, VSS 2.06%                  38
-Setup and hold slack, partition, sign-off       met                     +16.3 and +9.3 ps                     40
-Setup and hold slack, top, sign-off             met                     +1.5 and +11.1 ps                     38
-Setup and hold slack, partition, release 1.1    met, and no lower than  +19.0 and +9.3 ps                     55
-                                                release 1.0
-Setup and hold slack, top, release 1.1          met, and no lower than  +1.6 and +11.2 ps                     56
-                                                release 1.0
-Flat timing, both modes, SS and FF              met                     worst setup +7.4 ps, hold +9.8 ps     38
-Flat timing, release 1.1                        met                     worst setup +7.4 ps, hold +5.9 ps     56
-Setup and hold slack, partition, release 1.2    met, and no lower than  +19.9 and +9.3 ps                     76
-                                                release 1.0
-Setup and hold slack, top, release 1.2          met, and no lower than  +1.6 and +11.2 ps                     77
-                                                release 1.0
-Flat timing, release 1.2                        met                     worst setup +6.3 ps, hold +9.4 ps     75
-Leakage at SS, 100 C, release 1.2               the ECO's goals, 0.28   partition 0.259, top 1.108 mW         78, 79
-                                                and 1.14 mW
+``core_clk`` skew within a partition            at most 60 ps           26.8 ps                               129
+``rx_clk`` insertion and skew, flat             at most 380 and 60 ps   351.2 and 39.2 ps                     130
+``rx_clk`` insertion and skew, partition        at most 380 and 60 ps   231.4 and 39.2 ps                     129
+Static IR drop, partition                       0.5%                    VDD 0.31%, VSS 0.27%                  129
+Static IR drop, top, at the bump sites          2.5%                    VDD 1.09%, VSS 1.16%                  130
+Setup and hold slack, partition, sign-off       met                     +16.1 and +6.8 ps                     129
+Setup and hold slack, top, sign-off             met                     +8.7 and +8.4 ps                      130
+Flat timing, both modes, SS and FF              met                     worst setup +7.8 ps, hold +8.0 ps     130
+Leakage at SS, 100 C                            the release's goals,    partition 0.241, top 0.947 mW         131, 132
+                                                0.259 and 1.108 mW
 =============================================== ======================= ===================================== ==========
 
 The items in the following table bear on chip integration.
@@ -544,7 +531,7 @@ Banks                                       ``fakeram_256x128`` has no layout in
                                             banks are estimates.
 Partition scan paths                        The partitions' views carry the scan paths on ``scan_clk`` as well as the
                                             functional arcs, so the top's sign-off times them in both modes.
-Shift-mode clocks                           The top's registers shift after the partitions' (about 130 to 180 ps at
-                                            SS, 70 to 95 ps at FF, flat timing of run 38), so a chip that shifts
+Shift-mode clocks                           The top's registers shift after the partitions' (about 97 to 186 ps at
+                                            SS, 68 to 105 ps at FF, flat timing of run 130), so a chip that shifts
                                             this block with others must balance to the later of the two.
 =========================================== ===========================================================================

@@ -3,99 +3,79 @@
 inversion-stf is the syndrome receive fabric of a quantum-controller hub ASIC, built in ASAP7 for a 1.35 GHz
 core clock. Four port partitions (`rx_port`) each terminate a four-lane link from a controller board: elastic
 buffers with marker lock, deskew into 128-bit flits, CRC-32 and header-marked framing, and two decompression
-engines that expand raw, sparse and run-length slices into 512-bit bitmaps. The top (`inversion_stf`) holds one
-256x128 reorder bank per port, the round barrier with its stall timeout, the 512-bit egress to the decoder, credit
-return and an AXI4-Lite register block. The specification is [doc/plan.rst](doc/plan.rst), the ports and
-registers are in [doc/interface.rst](doc/interface.rst), the review table is
+engines that expand raw, sparse and run-length slices into 512-bit bitmaps. The top (`inversion_stf`) holds
+one 256x128 reorder bank per port, the round barrier with its stall timeout, the 512-bit egress to the
+decoder, credit return and an AXI4-Lite register block. The specification is [doc/plan.rst](doc/plan.rst), the
+ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), and the tools and the step each one runs are in
 [tools/README.rst](tools/README.rst).
 
 ![Top level after routing](doc/img/inversion_stf_small.png)
 
-The picture shows the routed top: the four partitions in a column against the west edge, each bank east of its
-partition with its pins facing east, and the top's logic in the east column.
+The picture shows the routed top of release 2.0: the four partitions in a column against the west edge, each
+bank east of its partition with its pins facing east, and the top's logic in the east column.
 
 ## Status
 
-Release 2.0, which carries the port fixes (section Port fixes), had its second pass (section Release 2.0).
-Both of its levels are signed off: in a clean clone, `make signoff SIGNOFF_ARGS=--record` gave
-**SIGNOFF PASS** at `rx_port_2_0` (27 checks passed) and at `inversion_stf_2_0` (29 checks passed), and every
-project check passed. Its hot measurement of the partition missed the leakage goal by 0.5 uW (`tb/pending`),
-so release 2.0 is not yet released. Release 1.2, described next, remains the released design. It carries the
-four port defects, whose fixes exist for its sources as a patch that its layouts do not take.
+Release 2.0 is the released design. It is a new implementation of both levels with clock-gated elastic-buffer
+words (section Release 2.0), and it carries the fixes of five defects at the ports that the release 1.x
+layouts do not carry (section Port fixes). In a clean clone of `501ec41` with an empty build folder, `make
+signoff SIGNOFF_ARGS=--record` built both levels from synthesis to the swapped layouts and their views and
+gave **SIGNOFF PASS** at `rx_port_2_0` (27 checks passed) and at `inversion_stf_2_0` (29 checks passed, the
+level check among them). Both hot measurements met their leakage goals, every project check passed, and the
+run ended with status 0. Nothing stands in `tb/pending`. CI passed 8 of 8 steps on a fresh clone of `501ec41`
+with an empty home folder, in 28.9 minutes (1,734 s) beside that run, with 4 layout threads and 3 sign-off
+jobs a step. Every figure in this README comes from that run unless its row names another. The run is recorded
+in [runs/hold_restart.rst](runs/hold_restart.rst), and its record rows are in `runs/signoff.csv`.
 
-Release 1.2 is the released design: a power ECO on the signed-off layouts of release 1.1. It measures the power of both
-levels by group and threshold flavour at TT and at SS, 100 C, and then swaps cells with slack to a higher
-threshold flavour on the held layouts, so that leakage falls with no cell moved and no net rerouted. The
-release 1.0 RTL and flow and the release 1.1 patches stay as they were: `make signoff RELEASE=1.2` builds
-release 1.0, then the release 1.1 ECO, then the power ECO, and judges the power ECO's configurations
-`signoff/rx_port_power.toml` and `signoff/inversion_stf_power.toml`, which include the same locked limits, a
-`[frozen]` table against the release 1.1 layouts and equivalence with the release 1.1 netlists. The hot
-configurations `signoff/rx_port_power_hot.toml` and `signoff/inversion_stf_power_hot.toml` measure the same
-layouts at SS, 100 C.
-
-Both power configurations are signed off. In a clean clone of commit `967c9da` with an empty build folder and
-a copy of the locked folder beside it, `make signoff SIGNOFF_ARGS=--release` built release 1.0, the release
-1.1 ECO and the power ECO, and gave **SIGNOFF PASS** at `rx_port_power` (29 checks passed), with the lock,
-frozen, equiv and record checks among them. The project's own checks passed on the power ECO layouts:
-clocks and Gray buses, flat timing in both modes at SS and FF, scan shift, the four-state reset check, the
-release-latency probe, the floorplan check, the routed-results check and the hand-off views with their
-manifest. The machine's disk then filled, and the top's run and both hot measurements stopped with "No space
-left on device". After space was freed, the same clone, brought to `daa8510` (make files, hot configurations
-and the top's leakage goal only; no file that a layout is built from), ran the top's power configuration
-with `--release`, which gave **SIGNOFF PASS** at `inversion_stf_power` (31 checks passed, lock, levels,
-frozen, equiv and record among them), and both hot measurements, which passed their checks and goals
-(verdict PARTIAL, as a measurement's is). The whole `make signoff` run itself therefore did not end with
-status 0. CI passed on a fresh clone of `967c9da` with an empty home folder (9 of 9 steps in 40 minutes,
-beside the release run), and again on a fresh clone of the release commit `78733a0` (9 of 9 steps in 39
-minutes, alone). Since release 2.0, CI judges release 2.0 alone, and the 1.x releases are judged by
-`make signoff RELEASE=1.2`, `1.1` and `1.0`. CI passed on a fresh clone of `12617c6` with an empty home
-folder, 8 of 8 steps in 34.7 minutes (2,082 s) beside a `make signoff` run.
+The releases are listed in the following table. A clone of this repository holds no tags, so releases are
+named by commit.
 
 | Release | Commit | Sign-off |
 |---|---|---|
-| 1.0 | `a89513a` (built from `e9d8554`) | SIGNOFF PASS at both levels, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `e9d8554` |
+| 2.0 | `501ec41` and the later commit that records its run | SIGNOFF PASS at both levels and every project check, `make signoff SIGNOFF_ARGS=--record` in a clean clone of `501ec41` |
+| 1.2 | `78733a0` "Release 1.2", signed off on `967c9da` | SIGNOFF PASS at both power configurations in a clean clone of `967c9da` ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.1 | `e99883c` "Release 1.1", signed off on `4894f83` | SIGNOFF PASS at both ECO configurations, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `4894f83` |
-| 1.2 | the latest commit "Release 1.2", signed off on `967c9da` | SIGNOFF PASS at both power configurations in a clean clone of `967c9da` with the lock check passing; the top's run and the hot measurements repeated in that clone after the disk filled ([runs/release_1_2.rst](runs/release_1_2.rst)) |
+| 1.0 | `a89513a` (built from `e9d8554`) | SIGNOFF PASS at both levels, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `e9d8554` |
 
-A clone of this repository holds no tags, so releases are named by commit. `make signoff RELEASE=1.1` judges
-the release 1.1 layouts with their configurations, and `RELEASE=1.0` those of release 1.0. Release 2.0, a new
-implementation with clock-gated elastic-buffer words, is signed off at both levels in its second pass but
-not released; it is the default of `make` and the subject of CI (section Release 2.0 below).
+Release 1.2's layouts carry the port defects, so chip integration takes release 2.0
+([doc/integration.rst](doc/integration.rst)). The sources, patches, ECO scripts and configurations of
+releases 1.0 to 1.2 stay in the tree but are outside the default build and CI: `make`, `make signoff` and CI
+build and judge release 2.0 alone, and `make signoff RELEASE=1.2`, `1.1` or `1.0` builds an earlier release
+(section Earlier releases). They were last run at `12617c6`, where release 1.2 was rebuilt from a clean clone
+with every one of its 22 hand-off views equal to its recorded md5 sum
+([runs/release_1_2.rst](runs/release_1_2.rst), section 4). Since then no source, flow script or
+setting of releases 1.0 to 1.2 has changed.
 
-Every figure below comes from the release 1.2 run, unless its row says otherwise. The sign-off command's lines
-are excerpted in [runs/signoff_excerpts_1_2.rst](runs/signoff_excerpts_1_2.rst), the run is recorded in
-[runs/release_1_2.rst](runs/release_1_2.rst), and the power ECO in [runs/power_1_2.rst](runs/power_1_2.rst).
-The notes for chip integration, with the power table that the chip budgets from, are in
-[doc/integration.rst](doc/integration.rst).
+The targets are listed against release 2.0's results in the following table.
 
-| Target | Specification | Measured | Check in the release run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
 | Rounds per bank | at most 64 core cycles per round | 64 | bench `test=workload` (sign-off bench, both levels) |
-| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 25 | bench `test=paced_plus`, `test=paced_minus` (sign-off bench); `make check-latency` |
-| +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` (sign-off bench) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; partition 29/30 and 19/20, top 29/30 and 20/20 | sign-off coverage and mutants, both levels |
-| Partition setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+16.327, +9.329 ps) | setup +19.865 ps, hold +9.329 ps | sign-off slack, partition |
-| Top setup and hold, routed | met in both modes at SS, TT and FF; ECO: no lower than release 1.0 (+1.454, +11.078 ps) | setup +1.584 ps, hold +11.206 ps (release 1.1: +1.584 and +11.206) | sign-off slack, top |
-| Power ECO, held layout | ports, pins, pin order, outline, placement, clock trees and logic of release 1.1; no cell moved; no net rerouted | pass at both levels; partition 2,446 cells resized, top 3,099; none added, removed or moved; no net rerouted | sign-off frozen and goals, both levels |
-| Equivalence with release 1.1 | the routed netlists prove equal | pass at both levels | sign-off equiv |
-| Workload power at TT | no higher than release 1.1 (27.5135 and 167.221 mW) | partition 27.481 mW, top 167.036 mW with the partitions and SRAMs | sign-off power |
-| Leakage at SS, 100 C | the ECO's goals: at most 0.28 mW per partition, 1.14 mW for the top's own cells and SRAM models | partition 0.259 mW (release 1.1: 0.325), top 1.108 mW with 0.516 mW of SRAM models (release 1.1: 1.286); both goals met | hot measurements |
+| Release latency, uncontended | at most 24 core cycles | 20 by the bench's estimate at seed 1; 22 at worst at the deskew pop over seeds 1 to 25 | bench `test=paced_plus`, `test=paced_minus`; `make check-latency` |
+| +/-300 ppm, 12 words of lane skew, no overflow | pass | pass | bench `test=ppm_plus`, `test=ppm_minus` |
+| Coverage, mutants | 90% lines and branches; 85% of all mutants and 70% of control mutants caught | 100% and 100%; partition 28 of 30 and 19 of 20 (one more proved equivalent), top 28 of 30 (one set aside) and 20 of 20 | sign-off coverage and mutants, both levels |
+| Partition setup and hold, routed | met in both modes at SS, TT and FF | setup +16.112 ps, hold +6.826 ps | sign-off slack, partition |
+| Top setup and hold, routed | met in both modes at SS, TT and FF | setup +8.655 ps, hold +8.391 ps | sign-off slack, top |
+| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +7.8 ps (SS), hold +8.0 ps (FF); shift hold +21.9 ps (SS), +8.1 ps (FF) | `make flat-timing` |
+| Workload power at TT | the release's goals: at most 20.0 mW per partition, 137.2 mW for the top with its partitions and SRAMs | partition 16.090 mW, top 121.728 mW | sign-off power and goals |
+| Leakage at SS, 100 C | the release's goals: at most 0.259 mW per partition and 1.108 mW for the top's own cells and SRAM models (release 1.2's figures) | partition 0.24075 mW, top 0.94718 mW | hot measurements |
 | Slew, capacitance, fanout | within limits | pass at both levels | sign-off electrical |
-| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.34%, VSS 0.30%; top VDD 1.93%, VSS 2.06% | sign-off ir |
-| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 62,959 per partition and 29,983 of the top's own in synthesis of the patched RTL (release 1.1); the power ECO adds and removes none | release 1.1 sign-off size, frozen |
-| SLVT share | at most 35% | 0.9% partition, 7.7% top (release 1.1: 2.2% and 12.3%) | `make check-clocks` |
-| `core_clk` insertion | at most 640 ps | 534.8 ps at SS, flat | `make flat-timing` |
-| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 53.1 ps flat at SS, 36.8 ps in the partition | `make flat-timing` |
-| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 350.3 ps from the top's port, flat at SS | `make flat-timing`, `make check-clocks` |
-| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 50.1 ps and 202.6 ps | `make check-clocks` |
-| Flat timing of the hierarchy | met in both modes at SS and FF | functional setup +6.3 ps (SS) and hold +9.4 ps (FF); shift hold +25.5 ps (SS) and +9.8 ps (FF) | `make flat-timing` |
+| Static IR drop | 0.5% partition, 2.5% top, fed at the bump sites | partition VDD 0.31%, VSS 0.27%, top VDD 1.09%, VSS 1.16% | sign-off ir |
+| Cells | about 285,000; 65,000 per partition and 25,000 of the top's own as estimates | 212,378 in synthesis: 45,559 per partition and 30,142 of the top's own | synthesis; sign-off size |
+| SLVT share | at most 35% | 0.6% partition, 3.5% top | `make check-clocks` |
+| `core_clk` insertion | at most 640 ps | 477.4 ps flat at SS | `make flat-timing` |
+| `core_clk` skew | 120 ps across the hierarchy, 60 ps in a partition | 38.2 ps flat across the hierarchy at SS, 26.8 ps in the partition | `make flat-timing`, `make check-clocks` |
+| `rx_clk` trees | at most 380 ps, 60 ps skew | at most 351.2 ps flat from the top's port, skew at most 39.2 ps | `make flat-timing`, `make check-clocks` |
+| Gray buses, 8 per partition | 80 ps skew, 600 ps launch to first flop, both corners | worst 45.0 ps skew and 166.2 ps launch to first flop, at SS | `make check-clocks` |
 | Scan chains | shift through every chain | 8 partition chains and 40 top chains pass | `make scan-sim` |
 | Control outputs after reset | never unknown | none unknown in 600 cycles | `make xprop-sim` |
-| Hand-off views | LEF and Liberty agree with the layout | pass; both LEFs equal those of release 1.0 | `make check-views` |
+| Write-stream fields while `wr_valid` is 0 | zero (interface, Partition ports) | pass, 18 slices cut by a fall of `ctrl_enable` in four runs | `make check-idle-fields` |
+| Hand-off views | LEF and Liberty agree with the layout | pass | `make check-views` |
 | Routed slack and router rule markers | no miss | pass at both levels on the flow's own extraction; 0 markers | `make check-flow` |
-| Starting utilization, channels | 66% and 62%, at most 12 um | 27 of 27 and 34 of 34 checks, on the release 1.0 placement that both ECOs keep | `make check-floorplan` |
-| Outline | fixed at RTL freeze | 147.744 x 108.000 um partition, 185.328 x 453.600 um top | sign-off goals |
+| Starting utilization, channels | 66% and 62%, at most 12 um | 27 of 27 and 34 of 34 checks | `make v2-check-floorplan` |
+| Outline | fixed at RTL freeze | 136.944 x 99.360 um partition, 177.984 x 419.040 um top | sign-off goals |
+| Equivalence | the routed netlists prove equal to the RTL | pass at both levels | sign-off equiv; `make equiv-2.0` (CI) |
 
 ## Release 2.0
 
@@ -108,8 +88,37 @@ with `scan_en` on its test enable (specification, section Release 2.0). Release 
 (`rtl_2_0/`), level settings (`flow/rx_port_2_0/`, `flow/inversion_stf_2_0/`), design descriptions and
 sign-off configurations (`signoff/*_2_0*.toml`, with the locked `*_2_0.limits.toml`) into `build/flow_2_0/`,
 and is the default of `make`. Its outlines are derived anew from the 2.0 netlists and fixed at its RTL freeze.
-The first pass is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), the second, with the port fixes, in
-[runs/port_fixes.rst](runs/port_fixes.rst), and the equivalence proofs in [runs/equiv_2_0.rst](runs/equiv_2_0.rst).
+Each level's last stage swaps cells with slack to a higher threshold flavour on the routed layout, bounded
+by that layout's own sign-off slack, as release 1.2's power ECO did.
+
+The layouts were built in three passes. The first is recorded in [runs/release_2_0.rst](runs/release_2_0.rst),
+the second, with the port fixes, in [runs/port_fixes.rst](runs/port_fixes.rst), the third, with the hold
+restart of a PORT_INIT and the partition's clock root buffers, in
+[runs/hold_restart.rst](runs/hold_restart.rst), and the equivalence proofs in
+[runs/equiv_2_0.rst](runs/equiv_2_0.rst). The second pass placed the partition's `wr_ready` and `ctrl_enable`
+registers at their pins, kept the clock gates out of SLVT, asked 20 ps more hold of the partition's input
+ports in the shift repair, had the top repair hold with RVT buffers first, balanced `cfg_clk` to `core_clk`
+again, and moved the `egress_ready` input buffer and reset gate to SLVT. In the third pass the partition's
+clock trees take BUFx12f root buffers in place of BUFx24, which the tree builder had put at the root of 49
+clock nets, most of them behind clock gates. That cut the partition's leakage at SS, 100 C from 0.25948 to
+0.24075 mW, under its goal, and shortened its trees.
+
+Release 2.0 is compared with release 1.2 in the following table.
+
+| Item | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Partition cells, synthesis | 62,959 | 45,559 (256 word gates, 438 inferred gates, 14,519 registers) |
+| Total cells, synthesis | 281,819 | 212,378 (four partitions and 30,142 of the top's own) |
+| Partition outline, starting utilization | 147.744 x 108.000 um, 64.5% | 136.944 x 99.360 um, 65.5% |
+| Top outline, starting utilization | 185.328 x 453.600 um, 61.6% | 177.984 x 419.040 um, 61.8% |
+| Workload power at TT, partition | 27.481 mW | 16.090 mW |
+| Workload power at TT, top with partitions and SRAMs | 167.036 mW | 121.728 mW |
+| Leakage at SS, 100 C | partition 0.259 mW, top 1.108 mW | partition 0.24075 mW, top 0.94718 mW |
+| Partition setup and hold, sign-off | +19.865 ps, +9.329 ps | +16.112 ps, +6.826 ps |
+| Top setup and hold, sign-off | +1.584 ps, +11.206 ps | +8.655 ps, +8.391 ps |
+| Flat timing | func setup +6.3 (SS), hold +9.4 (FF); shift hold +25.5, +9.8 | func setup +7.8, hold +8.0; shift hold +21.9, +8.1 |
+| `core_clk`, flat at SS | 534.8 ps, skew 53.1 ps | 477.4 ps, skew 38.2 ps |
+| `rx_clk` trees, flat at SS | at most 350.3 ps, skew 39.4 ps | at most 351.2 ps, skew 39.2 ps |
 
 ![Release 2.0 partition, lane 0's gated rx_clk tree](doc/img/rx_port_2_0_rx_clk_0.png)
 
@@ -118,80 +127,13 @@ mux, the buffers and the 64 word gates, each at the centre of its word's 34 flip
 in [doc/img/rx_port_2_0_routed.png](doc/img/rx_port_2_0_routed.png) and
 [doc/img/inversion_stf_2_0_routed.png](doc/img/inversion_stf_2_0_routed.png).
 
-The second pass changed the layout flow where the first pass's runs showed a cause
-([runs/port_fixes.rst](runs/port_fixes.rst), section 4). In the partition, the `wr_ready` and `ctrl_enable`
-registers stand at their pins, the clock gates may not be SLVT, and the shift repair asks 20 ps more hold of
-the input ports, whose hold sign-off's extraction reads worse than the flow's. At the top, hold repair takes
-RVT buffers first and keeps SLVT ones for the `egress_ready` path, `cfg_clk` is balanced to `core_clk` again
-(an infinite arrival of the partitions' `scan_clk` pins had prevented it), and the swap stage moves the
-`egress_ready` input buffer and reset gate to SLVT for flat timing of the hierarchy.
-
-The sign-off run is described here, and its figures fill the following table unless a row says otherwise. A
-clean clone of `12617c6` with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`, which built
-both levels from synthesis to the swapped layouts and their views. Its partition sign-off found no bench
-copy, which the project's checks beside it were making at the time. After the make files were fixed to make
-that copy first (`15c45e7`, no other file changed), `make signoff SIGNOFF_ARGS=--record` was run again in
-the same clone. It rebuilt nothing, since every stage's inputs were the same, ran every sign-off and check,
-and gave **SIGNOFF PASS** at `rx_port_2_0` (27 checks passed) and at `inversion_stf_2_0` (29 checks passed,
-the level check among them). The run ended with status 1, because the partition's hot measurement missed
-its leakage goal. The record rows are in `runs/signoff.csv`, and the run is recorded in
-[runs/port_fixes.rst](runs/port_fixes.rst), section 5. Later commits changed documents, records, pictures
-and `tb/pending` only.
-
-| Item | Release 1.2 | Release 2.0 | Check or run |
-|---|---|---|---|
-| Partition cells, synthesis | 62,959 | 45,559 (256 word gates, 438 inferred gates, 14,519 registers) | synthesis; sign-off size |
-| Total cells, synthesis | 281,819 (estimate about 285,000) | 212,132 (four partitions and 29,896 of the top's own); 259,739 with three engines at the first pass | synthesis |
-| Partition outline, starting utilization | 147.744 x 108.000 um, 64.5% | 136.944 x 99.360 um, 65.5% | floorplan stage; `make v2-check-floorplan` |
-| Top outline, starting utilization | 185.328 x 453.600 um, 61.6% | 177.984 x 419.040 um, 61.8% | floorplan stage; `make v2-check-floorplan` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; IR drop 0.38% | `signoff run signoff/rx_port_2_0.toml` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; IR drop 1.24% | `signoff run signoff/inversion_stf_2_0.toml` |
-| Partition setup and hold, sign-off | +19.865 ps, +9.329 ps | +17.956 ps, +6.749 ps | sign-off slack |
-| Top setup and hold, sign-off | +1.584 ps, +11.206 ps | +24.947 ps, +7.450 ps (hold on `egress_ready` at FF) | sign-off slack |
-| Workload power at TT, partition | 27.481 mW (clock 8.10, registers 16.79, logic 2.59) | 15.988 mW (clock 5.63, registers 7.80, logic 2.56); goal at most 20.0 met | sign-off power and goals |
-| Workload power at TT, top with partitions and SRAMs | 167.036 mW | 120.800 mW; goal at most 137.2 met | sign-off power and goals |
-| Leakage at SS, 100 C | partition 0.259 mW, top 1.108 mW | partition 0.25948 mW, missing its goal by 0.5 uW (`tb/pending`; 0.241 mW on the layout before the write-stream reset term, run 113); top 0.855 mW with its own cells and SRAM models, goal 1.108 met | hot measurements |
-| `rx_clk` trees, flat at SS | at most 350.3 ps, skew 39.4 ps | at most 367.3 ps, skew at most 31.0 ps (limit 380 and 60) | `make flat-timing` |
-| `core_clk`, flat at SS | 534.8 ps, skew 53.1 ps | 482.0 ps, skew 71.1 ps (limit 640 and 120) | `make flat-timing` |
-| Gray buses, worst at SS | 50.1 ps skew, 202.6 ps launch to first flop | 41.2 ps, 167.3 ps (limit 80 and 600) | `make check-clocks` |
-| Flat timing | func setup +6.3 (SS), hold +9.4 (FF); shift hold +25.5, +9.8 | func setup +12.0, hold +4.0; shift hold +21.8, +8.1 | `make flat-timing` |
-| SLVT share | 0.9% partition, 7.7% top | 0.6% partition, 2.8% top | `make check-clocks` |
-| Scan, reset, latency, views, routed results, floorplan | pass | pass: 8 and 40 chains shift; no control output unknown after reset; worst release latency 22 cycles in 50 paced runs; views; routed results; 27 of 27 and 34 of 34 floorplan checks | `make scan-sim`, `make xprop-sim`, `make check-latency`, `make check-views`, `make check-flow`, `make v2-check-floorplan` |
-| Write-stream fields while `wr_valid` is 0 | not checked | pass, 18 slices cut by a fall of `ctrl_enable` in four runs | `make check-idle-fields` |
-| Locked testbench with the port fixes' cases | passes on 1.1/1.2 RTL without the new cases | passes on the 2.0 RTL and netlists with the new cases: bench 19 of 19 and gatesim 24 of 24 at the partition, 32 and 24 at the top; mutants caught 93.3% and 90.0% | sign-off bench and gatesim |
-| Equivalence | netlists equal to RTL | both levels' netlists equal to the 2.0 RTL (`equiv-2.0`, CI); the 2.0 partition equal to the release 1.x sources with the port fixes, and no longer to release 1.2's RTL ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)) | sign-off equiv; `make equiv-2.0`, `make equiv-2.0-against-fixes-1` |
-
-What is open in release 2.0:
-
-- The partition leaks 0.25948 mW at SS, 100 C against its goal of 0.259 mW, release 1.2's figure, so 0.5 uW
-  over (`tb/pending`). The layout before the write stream's reset term met it at 0.241 mW (run 113); the
-  final one has 217 more cells in synthesis and a swap stage bounded by its own floors.
-- Surviving mutants of the 2.0 RTL are not answered by tests or argued: at the partition 4 and 11 (the clock
-  input of a word gate or of a clock mux inverted) and 93 (a lane reset left out of the deskew restart), at the
-  top 5 (a Gray-to-binary XOR inverted in one lane's read pointer), 6 (a port's UP state stuck at 1 in the clear of its slot counter) and 12 (a word gate's clock input inverted at another gate's pin).
-- The partition's shift repair asks 20 ps more hold of its input ports, because sign-off's extraction reads
-  those paths up to 18 ps worse at FF than the flow's own; the cause of the difference was not found.
-- Flat timing refers each port budget to a register near the mean arrival of all registers, which the
-  partitions set about 60 ps after the top's own (flat `core_clk` skew 71.1 ps, limit 120). The
-  `egress_ready` input meets it only with its input buffer and reset gate in SLVT, set by the swap stage,
-  which costs the top alone about 6 ps of hold at FF on that path. The top tree was not balanced closer.
-- Flat functional hold at FF is +4.0 ps, within the 4 to 6 ps by which hold inside a block reads worse in
-  flat timing than alone.
-- The equivalence of the 2.0 partition with the release 1.x sources that carry the port fixes is proved on
-  the RTL with the word gates read as enables; the clock pulses and the shift mode are not proved, nor the
-  top against 1.x ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)).
-- The credit loop was measured with a copy of the bench that prints the round period and is not committed,
-  and the difference between the loop's listed parts (about 40 cycles) and the measured loop (about 50) is
-  not broken down ([runs/port_fixes.rst](runs/port_fixes.rst), section 3).
-
 ## Port fixes
 
-Four defects at the block's and the partitions' ports, seen in simulation with input that the interface
-allows, were fixed at their causes in both source sets. Release 2.0 carries the fixes in `rtl_2_0/`; the
-release 1.x sources take the same lines as the patch `eco/port_fixes/rtl_port_fixes.patch`, applied by
-`make fixes-1-source` on top of the release 1.1 patches in a copy of its own. The released 1.x layouts do
-not carry them: `make bench-fixes-1` runs the testbench on the fixed 1.x sources, and releases 1.0 to 1.2
-build as before.
+Five defects at the block's and the partitions' ports, seen in simulation with input that the interface
+allows, were fixed at their causes in both source sets. Release 2.0 carries the fixes in `rtl_2_0/`. The
+release 1.x sources take the same lines as the patch `eco/port_fixes/rtl_port_fixes.patch`, which
+`make fixes-1-source` applies on top of the release 1.1 patches in a copy of its own, and `make bench-fixes-1`
+runs the testbench on that copy. No release 1.x layout takes them.
 
 | Defect | Cause | Fix |
 |---|---|---|
@@ -199,31 +141,82 @@ build as before.
 | A re-initialized UP port counted a word 3 of its old session into its new ingress counter, and `a_space_bound` fired | the bank controller counted a word that the flush dropped | nothing is counted in the flush cycle |
 | Credits were given while the port's lanes were still searching for markers, and the slices sent on them were lost without an event | the partition enable and the credits followed the UP state alone | the partition is enabled, and credits given, only while the lanes are locked and aligned; an alignment lost while enabled takes the port DOWN |
 | `wr_round`, `wr_slice`, `wr_word` and `wr_data` held a word of a cut slice while `wr_valid` was 0 | the write queue's field register loaded on a send in the cycle in which enable fell or the reset began | it loads only while enabled and out of reset |
+| A second PORT_INIT of an UP port inside the 128-cycle hold of a first let the new session's credits pulse before software had told the restarted board to count them, and the port stayed UP without credits | the hold restarted on a PORT_INIT only for an UP port whose hold had ended | every PORT_INIT accepted for an UP port starts the hold again from its command cycle |
 
 Each fix has a test that fails on the RTL before it, in both source sets, and passes after it
-([runs/port_fixes.rst](runs/port_fixes.rst), section 2). The testbench patch
-`eco/port_fixes/tb_port_fixes.patch` adds five cases to the runs `reinit` and `resets`. The sign-off
-command's bench may not reach inside the design, and the top drops the words of a cut slice, so the last
-rule is checked by `make check-idle-fields`, a probe bound into the design, which CI and `make signoff` run.
+([runs/port_fixes.rst](runs/port_fixes.rst), section 2, and [runs/hold_restart.rst](runs/hold_restart.rst),
+section 2). The testbench patches `eco/port_fixes/tb_port_fixes.patch` and `eco/port_fixes/tb_second_init.patch`
+add six cases to the runs `reinit` and `resets`. The sign-off command's bench may not reach inside the design,
+and the top drops the words of a cut slice, so the fourth rule is checked by `make check-idle-fields`, a probe
+bound into the design, which CI and `make signoff` run.
 
-A cycle-by-cycle review of the fixes against the documents found six more faults, fixed as listed in
-[doc/design_review.rst](doc/design_review.rst), section Port fixes: a PORT_INIT of an UP port that waits for
-alignment now starts the 128-cycle hold, a lane reset no longer takes down a port that waits, and the
-documents state the release, beat 0 and credit timing as the RTL does. The specification
+A cycle-by-cycle review of the first four fixes against the documents found six more faults, fixed as listed
+in [doc/design_review.rst](doc/design_review.rst), section Port fixes. The specification
 ([doc/plan.rst](doc/plan.rst), Credits and Port states) and the interface
 ([doc/interface.rst](doc/interface.rst), Slices and credits, Board obligations, Port commands and Requests
 that meet) give the fixed behaviour.
 
-## What changed from release 1.1
+## What is open
+
+- Surviving mutants of the 2.0 RTL are not answered by tests or argued: at the partition 4 and 11 (the clock
+  input of a word gate or of a clock mux inverted) and 93 (a lane reset left out of the deskew restart), at
+  the top 5 (a Gray-to-binary XOR inverted in one lane's read pointer) and 12 (a word gate's clock input
+  inverted at another gate's pin).
+- The partition's shift repair asks 20 ps more hold of its input ports, because sign-off's extraction reads
+  those paths up to 18 ps worse at FF than the flow's own; the cause of the difference was not found.
+- The `egress_ready` input meets flat timing of the hierarchy only with its input buffer and reset gate in
+  SLVT, which the swap stage sets, and which costs the top alone about 6 ps of hold at FF on that path.
+- The new test of a second PORT_INIT inside the hold places the second command 50 and 110 cycles after the
+  first, not at every cycle of the hold.
+- The equivalence of the 2.0 partition with the release 1.x sources that carry the port fixes is proved on the
+  RTL with the word gates read as enables; the clock pulses and the shift mode are not proved, nor the top
+  against 1.x ([runs/equiv_2_0.rst](runs/equiv_2_0.rst)).
+- The credit loop was measured with a copy of the bench that prints the round period and is not committed, and
+  the difference between the loop's listed parts (about 40 cycles) and the measured loop (about 50) is not
+  broken down ([runs/port_fixes.rst](runs/port_fixes.rst), section 3).
+- A header lost on three or more lanes directly after a malformed header is dropped with that slice without a
+  framing event, and costs a unit of ingress space until the next PORT_INIT. It needs two faults in
+  consecutive headers, and the first shows in DISCARD_COUNT (specification, Framing recovery).
+- The `resets` case under `test_mode` runs `scan_clk` at the `cfg_clk` rate with `scan_en` at 0, which the
+  interface allows for each pin but lists in no mode of its table.
+- The testbench's README, as the release 1.1 bench patch writes it, says that no run takes more than 6 s in
+  the simulator; on this machine `reinit` and `timeout` take 30 to 45 s each.
+- The protocol models run outside CI, as the requirements place `make model`. No release after 1.0 changed a
+  protocol rule.
+- Release 1.x: its layouts carry the port defects, and its top balances `cfg_clk` with the same code and
+  two-mode partition views as release 2.0 did before the fix of its own clock file, whose partitions' `scan_clk`
+  pins read an infinite arrival; whether the 1.x build met the same was found by reasoning only and not
+  checked. `make signoff RELEASE=1.1` and `RELEASE=1.0` were not run whole again after release 1.2.
+
+## Earlier releases
+
+Release 1.0 was the first implementation. Release 1.1 is a functional ECO on its signed-off layouts, and
+release 1.2 a power ECO on those of release 1.1. The release 1.0 RTL and flow, the release 1.1 patches in
+`eco/` and both ECOs' stages stay as they were, so that `make signoff RELEASE=1.2` builds release 1.0, then
+the release 1.1 ECO, then the power ECO, and judges the power ECO's configurations
+`signoff/rx_port_power.toml` and `signoff/inversion_stf_power.toml`, which include the same locked limits, a
+`[frozen]` table against the release 1.1 layouts and equivalence with the release 1.1 netlists. The hot
+configurations `signoff/rx_port_power_hot.toml` and `signoff/inversion_stf_power_hot.toml` measure the same
+layouts at SS, 100 C. `make signoff RELEASE=1.1` judges the release 1.1 layouts with their configurations,
+and `RELEASE=1.0` those of release 1.0.
+
+Release 1.2 was signed off in a clean clone of `967c9da`: `make signoff SIGNOFF_ARGS=--release` gave
+**SIGNOFF PASS** at `rx_port_power` (29 checks passed) and, after the machine's disk had filled and space was
+freed, at `inversion_stf_power` (31 checks passed) in the same clone at `daa8510`, which changed make files,
+hot configurations and the top's leakage goal only. Both hot measurements met their goals. The sign-off
+command's lines are excerpted in [runs/signoff_excerpts_1_2.rst](runs/signoff_excerpts_1_2.rst), and the run
+is recorded in [runs/release_1_2.rst](runs/release_1_2.rst).
+
+### Release 1.2: what changed from release 1.1
 
 Release 1.2 changes threshold flavours only. The breakdown of release 1.1 showed that leakage is small against
 the workload power (0.15% at TT and 1.5% at SS, 100 C in a partition), that the SLVT cells off the clock
 network held a fifth of a partition's leakage at SS and two thirds of the top's own, and that the clock
-network, whose buffers are all SLVT, held a third of a partition's. The ECO swaps cells off the clock network whose every
-path keeps 10 ps above release 1.0's sign-off slack, timed on the sign-off command's own extraction at SS for
-setup and FF for hold. It keeps the cells on paths within that band, the loads and drivers of their nets, the
-registers on their clock leaf nets, every register and every port cone at the top, and the clock network at
-both levels (specification, section Power).
+network, whose buffers are all SLVT, held a third of a partition's. The ECO swaps cells off the clock network
+whose every path keeps 10 ps above release 1.0's sign-off slack, timed on the sign-off command's own
+extraction at SS for setup and FF for hold. It keeps the cells on paths within that band, the loads and
+drivers of their nets, the registers on their clock leaf nets, every register and every port cone at the top,
+and the clock network at both levels (specification, section Power).
 
 The power ECO's figures are given in the following table, from the release runs of 1.1 and 1.2 (power in mW;
 the top's row at SS holds its own cells and the SRAM models, as its hot run counts the partitions by their
@@ -247,7 +240,7 @@ clock gate on each elastic buffer word, about 9 mW of a partition's 27.5 mW at T
 0.085 mW of a partition's leakage at SS, which would take `rx_clk` insertion over its 380 ps limit with the
 present trees.
 
-## What changed from release 1.0
+### Release 1.1: what changed from release 1.0
 
 Release 1.1 fixes four review rows. The specification ([doc/plan.rst](doc/plan.rst), Framing recovery and
 Port states) and [doc/interface.rst](doc/interface.rst) give the fixed behaviour and say where release 1.0
@@ -279,11 +272,11 @@ against the patched RTL before the layout takes it on. Every released cell stays
 that change are the GDS, netlists, SPEF and timing views of both levels; both LEFs and the constraints equal
 those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
 
-## What is open
+### Open in release 1.x
 
-- Flat timing of the hierarchy passes, but its functional setup at SS fell from +7.4 ps in release 1.1 to
-  +6.3 ps. The cause is traced in [runs/power_1_2.rst](runs/power_1_2.rst), section 5: no swapped cell lies
-  on either worst path; the flat session moved the reference register of the `core_clk` port budgets into a
+- Flat timing of the hierarchy passes, but its functional setup at SS fell from +7.4 ps in release 1.1 to +6.3
+  ps. The cause is traced in [runs/power_1_2.rst](runs/power_1_2.rst), section 5: no swapped cell lies on
+  either worst path; the flat session moved the reference register of the `core_clk` port budgets into a
   partition when the 11 swapped partition registers lightened their clock nets, and the `egress_ready` path
   lost 2.06 ps at its launch. Each level's sign-off keeps its own figures.
 - Release 1.2 swaps threshold flavours only. No cell was downsized, because a smaller cell moves its pins and
@@ -297,25 +290,10 @@ those of release 1.0 ([doc/integration.rst](doc/integration.rst)).
   swap on that extraction and on the flow's own, because the two differ on the top's long nets by up to 32 ps
   either way ([runs/power_1_2.rst](runs/power_1_2.rst)). The flow's reports, flat timing and the partition's
   timing views use the flow's extraction, as in the earlier releases.
-- Release 1.2's layouts carry the four port defects. Their fixes for the 1.x sources are the patch
-  `eco/port_fixes/rtl_port_fixes.patch`, which `make bench-fixes-1` and `make check-idle-fields` with
-  `DESIGN_JSON=designs/inversion_stf_fixes_1.json` check; no 1.x layout takes them.
-- The release 1.x top balances `cfg_clk` to `core_clk` with the same code and two-mode partition views as
-  release 2.0 did, whose partitions' `scan_clk` pins read an infinite arrival and left `cfg_clk` without its
-  root delay. Whether the 1.x build met the same was found by reasoning only and not checked; its signed-off
-  layouts stay as they are.
-- A header lost on three or more lanes directly after a malformed header is dropped with that slice without
-  a framing event, and costs a unit of ingress space until the next PORT_INIT. It needs two faults in
-  consecutive headers, and the first shows in DISCARD_COUNT (specification, Framing recovery).
-- The `resets` case under `test_mode` runs `scan_clk` at the `cfg_clk` rate with `scan_en` at 0, which the
-  interface allows for each pin but lists in no mode of its table.
-- Mutants that the bench does not kill: at the partition, 10 and 93, and at the top, 7, each argued equivalent in [tb/README.rst](tb/README.rst), whose release 1.1 text comes with the testbench patches of `eco/`. The partition's mutant 30 and the top's mutant 15, which release 1.0 left, are killed since release 1.1 by `test=registers` and `test=resets`.
-- The protocol models run outside CI, as the requirements place `make model`. No release after 1.0 changed a
-  protocol rule.
-- `make signoff RELEASE=1.1` and `RELEASE=1.0` were not run whole again for release 1.2. Their routed-results
-  check, which now reads `tb/pending`, was run and passed on both (`make check-flow RELEASE=1.1` and
-  `RELEASE=1.0`). Release 1.2 itself was rebuilt twice from later checkouts with the same hand-off sums
-  ([runs/release_1_2.rst](runs/release_1_2.rst), section 4).
+- Mutants that the bench does not kill: at the partition, 10 and 93, and at the top, 7, each argued equivalent
+  in [tb/README.rst](tb/README.rst), whose release 1.1 text comes with the testbench patches of `eco/`. The
+  partition's mutant 30 and the top's mutant 15, which release 1.0 left, are killed since release 1.1 by
+  `test=registers` and `test=resets`.
 
 ## Building and testing
 
